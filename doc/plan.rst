@@ -1,0 +1,503 @@
+Moire-DPD transmit baseband
+===========================
+
+``moire_tx`` is the whole S1G (802.11ah) transmit baseband of a HaLow access-point SoC. It takes coded,
+interleaved bits and configuration packets from the PHY encoder, maps them onto 32- or 64-point OFDM
+symbols, shapes and interpolates them to 16 Msps, predistorts them with a four-tap memory polynomial and
+hands them to the DAC. An adaptation engine captures the predistorter output and the observation receiver's
+feedback and accumulates the indirect-learning normal equations, which host firmware solves. The new
+coefficients are written back and expanded into the predistorter tables.
+
+The block is one flat level on sky130hd, about 38,000 cells and seven SRAM macros, with ``clk_core`` at
+80 MHz and ``clk_conv`` at 16 MHz. What is seen at the ports and registers is in the interface document
+(Moire-DPD interface). This document is the specification of everything behind them.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module and sign-off level
+     - ``moire_tx``
+   * - ECO configuration
+     - ``moire_tx_eco``
+   * - Clocks
+     - ``clk_core`` (12.5 ns), ``clk_conv`` (62.5 ns), asynchronous to each other
+   * - Resets
+     - ``rst_core_n``, ``rst_conv_n``
+   * - Modes
+     - ``func``, ``shift`` (both clocks at 25 MHz, ``scan_en`` = 1, ``test_mode`` = 1)
+   * - Sizing parameter
+     - ``LANES``, correlation lanes, 1 to 4
+
+Units and data flow
+-------------------
+
+One OFDM symbol lasts 40 us in both bandwidths, which is 3,200 core cycles, and the converter takes one
+sample every five core cycles. Samples are 16-bit I and Q (Q1.15, one 32-bit word, I in the upper half)
+from the mapper to the predistorter, and 12-bit at the converter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Memory
+   * - ``ingress``
+     - packet parser, register file, read engine with a four-entry request queue, PPDU control and abort
+     -
+   * - ``mapper``
+     - STF and LTF from stored tone values, SIG and data tones from coded bits, pilots, tone placement
+     -
+   * - ``ifft``
+     - 32/64-point radix-2 IFFT with one butterfly, cyclic prefix on readout
+     - F, ``sram_256x32``
+   * - ``shaper``
+     - symbol windowing, then three (2 MHz) or four (1 MHz) halfband x2 stages to 16 Msps
+     -
+   * - ``dpd``
+     - table index, four-tap delay line, four table reads in one cycle, one complex multiply-accumulate
+     - T0 to T3, ``sram_256x32``
+   * - ``conv_fifo``
+     - asynchronous FIFO to the converter domain, prefill, DAC registers
+     - flops
+   * - ``obs_fifo``
+     - capture window in the converter domain, asynchronous FIFO to the core
+     - flops
+   * - ``adapt``
+     - capture, basis, ``LANES`` complex correlation lanes, 168-word clock-gated accumulator bank, expansion
+     - CX and CY, ``sram_512x32``
+
+The wrappers are ``sram_256x32``, ``sram_512x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``.
+
+Mapper
+~~~~~~
+
+Tone k (k = -N/2 .. N/2-1) is IFFT bin k for k >= 0 and bin N+k for k < 0. The 2 MHz symbol has N = 64 with
+tones -28..28 in use, pilots on -21, -7, 7 and 21, and 52 data tones. The 1 MHz symbol has N = 32 with tones
+-13..13 in use, pilots on -7 and 7, and 24 data tones. DC and the guard tones are 0. Data symbols d_0,
+d_1 ... go onto the data tones in increasing order of k.
+
+A PPDU is STF, LTF, SIG and data symbols. At 2 MHz there are 2 STF, 2 LTF and 2 SIG symbols, at 1 MHz 4, 4
+and 6. SIG and data symbols take their bits from the encoder stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - Bits per tone
+     - Step K (value = level x K)
+   * - BPSK
+     - 1
+     - 16384
+   * - QPSK
+     - 2
+     - 11585
+   * - 16-QAM
+     - 4
+     - 5181
+   * - 64-QAM
+     - 6
+     - 2528
+   * - 256-QAM
+     - 8
+     - 1257
+
+Each tone takes its bits in stream order. BPSK sets I = (2b - 1) K and Q = 0. For the other modulations the
+first half of the bits gives I and the second half Q. Within a half, the first bit is the most significant
+bit of a Gray code g, and the level is 2 * gray_to_binary(g) - (M - 1) for M levels per axis. MCS10 takes 12
+bits c_0..c_11 and maps them as BPSK onto data tones 0..11, then maps c_i XOR m_i onto data tones 12..23,
+with m = 1,0,0,0,0,1,0,1,0,1,1,1.
+
+Pilots are real, 16384 times the base value times the polarity p_n, where n counts symbols from the first SIG
+symbol. The base values are 1, 1, 1, -1 on tones -21, -7, 7, 21 (2 MHz) and 1, -1 on tones -7, 7 (1 MHz).
+p_n = 1 - 2 b_n, where b_n is the n-th output of the scrambler x^7 + x^4 + 1 started at all ones (output
+x7 XOR x4, shifted into x1), so p starts 1, 1, 1, 1, -1, -1, -1, 1.
+
+STF tones are (1 + j) s_k 23170 on tones -24, -20 .. 24 at 2 MHz and -12, -8 .. 12 at 1 MHz, with
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - -24
+     - -20
+     - -16
+     - -12
+     - -8
+     - -4
+     - 4
+     - 8
+     - 12
+     - 16
+     - 20
+     - 24
+   * - s_k
+     - 1
+     - -1
+     - 1
+     - -1
+     - -1
+     - 1
+     - -1
+     - -1
+     - 1
+     - 1
+     - 1
+     - 1
+
+LTF tones are real, 16384 times l_k on every used tone but DC, where l_k for k = -28..-1 is
+1,1,1,1,-1,-1,1,1,-1,1,-1,1,1,1,1,1,1,-1,-1,1,1,-1,1,-1,1,1,1,1 and for k = 1..28 is
+1,-1,-1,1,1,-1,1,-1,1,-1,-1,-1,-1,-1,1,1,-1,-1,1,-1,1,-1,1,1,1,1,-1,-1. The 1 MHz LTF takes the same values on
+tones -13..13.
+
+The mapper writes all N bins of a symbol to the IFFT in bin order 0..N-1.
+
+IFFT
+~~~~
+
+The IFFT is radix-2 decimation in frequency, in place, with natural-order input and bit-reversed output. For
+stage s = 0 .. log2(N) - 1, with h = N >> (s + 1), each butterfly on bins i and i + h, where j = i mod h, is
+
+- a' = sat16((a + b) >>> 1) for each component
+- d = a - b (17 bits), w = W_N(j << s)
+- b' = sat16((d_re w_re - d_im w_im + 2^15) >>> 16) and sat16((d_re w_im + d_im w_re + 2^15) >>> 16)
+
+W_N(m) = floor(32767 cos(2 pi m / N) + 0.5) + j floor(32767 sin(2 pi m / N) + 0.5). The output is
+x[n] = X[bitrev(n)], about (1/N) of the inverse DFT. A symbol is read out as x[N - N/4 .. N - 1] (cyclic
+prefix) followed by x[0 .. N - 1], so 80 samples at 2 MHz and 40 at 1 MHz. Every STF, LTF, SIG and data
+symbol carries the same quarter-length prefix.
+
+Macro F holds four 64-word regions used in rotation. Each butterfly takes two reads and two writes on port 0,
+so a 64-point symbol needs 64 fill, 768 compute and 80 readout accesses, and a 32-point symbol 32, 320 and
+40, within the 3,200 cycles of a symbol. Readout has priority at the port, then compute, then fill.
+
+Shaper
+~~~~~~
+
+Windowing replaces the first prefix sample of each symbol by (s_0 + p) >>> 1 per component, where p is
+x[0] of the previous symbol of the PPDU, or 0 for the first symbol.
+
+Each halfband stage doubles the rate of a sequence x[0..L-1], which is taken as 0 outside that range, into
+y[0..2L-1], with y[2n] = x[n] and
+
+    y[2n+1] = sat16((150 (x[n] + x[n+1]) - 25 (x[n-1] + x[n+2]) + 3 (x[n-2] + x[n+3]) + 128) >>> 8)
+
+per component. These are the odd taps of the 11-tap halfband filter (3, 0, -25, 0, 150, 256, 150, 0, -25, 0,
+3) / 256, and the constants are built from shifts and adds. The 2 MHz PPDU passes three stages and the
+1 MHz PPDU four, so either gives 640 samples a symbol at 16 Msps.
+
+Once the first output sample is ready, the shaper gives one sample every five core cycles, without a gap,
+until the PPDU's last sample. A base sample that the IFFT has not read out in time is an underrun, which
+aborts the PPDU. The shaper does not start a PPDU while an expansion is running. Its state is cleared at the
+start of every PPDU.
+
+Predistorter
+~~~~~~~~~~~~
+
+For each shaped sample x(n):
+
+- p(n) = x_re^2 + x_im^2 (32-bit unsigned, Q2.30), index(n) = min(255, p(n) >> DPD_SHIFT)
+- G_q = T_q[index(n - q)] for q = 0..3, each a word {real, imaginary} in Q2.14
+- y(n) = sat16((A + 2^13) >>> 14) per component, where A_re = sum over q of (G_re x_re - G_im x_im) and
+  A_im = sum over q of (G_re x_im + G_im x_re), with x = x(n - q)
+
+x(n - q) and index(n - q) are 0 before the PPDU's first sample, because the tap line is cleared at every PPDU
+start. The predistorter is in bypass (y = x) unless ``DPD_EN`` is set and a coefficient set has been
+expanded. Both, and ``DPD_SHIFT``, are taken at the PPDU's first sample and held for the PPDU. Bypass has the
+same latency as the table path.
+
+The latency from a shaped sample to its write into ``conv_fifo`` is fixed at ``DPD_LATENCY`` core cycles,
+at most 16, because capture aligns feedback to it by a fixed offset. An assertion in the RTL holds every
+output strobe to its input strobe ``DPD_LATENCY`` cycles earlier. The four tables are read in the same cycle,
+each at the index of its own delayed sample. Their outputs are registered at the pins, and the gains of T0 and
+T3 pass one more register stage. The complex multiply-accumulate runs over four of the five cycles of a
+sample. The table clocks are stopped unless a PPDU uses them or an expansion writes them.
+
+Converter crossing
+~~~~~~~~~~~~~~~~~~
+
+A predistorter sample y is rounded to 12 bits (add 8, shift right by 4, saturate) and written into
+``conv_fifo`` as ``{first, last, capture, i[11:0], q[11:0]}``. ``first`` and ``last`` mark the PPDU's first
+and last samples, and ``capture`` is set on the first word when this PPDU is captured. The FIFO holds 16
+words with Gray-coded pointers through two-flop synchronizers.
+
+The converter side waits for a word with ``first`` at the head and at least 8 words in the FIFO, then gives
+one word each ``clk_conv`` cycle with ``dac_valid`` high, and drops ``dac_valid`` after the word with
+``last``. Words without ``first`` that reach the head while it waits are dropped. An empty FIFO before the
+``last`` word is an underflow: ``dac_valid`` falls and a toggle crosses to the core, which aborts the PPDU and
+sets ``FIFO_FAULT`` unless it has already aborted it. A write into a full FIFO is an overflow, with the same
+outcome. Both can only follow a clock fault, because the integration notes require both clocks from one
+reference, locked at exactly 5:1.
+
+Feedback capture
+~~~~~~~~~~~~~~~~
+
+The converter side counts DAC samples from m = 0 at the PPDU's first sample. Observation sample m is the value
+on ``obs_i`` and ``obs_q`` at the ``clk_conv`` edge that ends the cycle in which DAC sample m is presented.
+If the first word carried ``capture``, the 512 observation samples m = CAPTURE_START + LOOP_DELAY .. +511 are
+pushed into ``obs_fifo`` (8 words) as ``{first, valid, i[11:0], q[11:0]}``, where ``valid`` is ``obs_valid``
+and ``first`` marks the first of the 512. A new PPDU's first sample restarts the count and ends any window
+still open. ``CAPTURE_START`` and ``LOOP_DELAY`` are held static while a capture is armed or running, so the
+converter side reads them as static values.
+
+The core side writes predistorter samples n = CAPTURE_START .. +511 of a captured PPDU into CX, and the
+obs_fifo words from a ``first`` word onward into CY, both from address 0. The capture completes when both
+hold 512 samples. It is cancelled (``CAPTURE_CANCEL``, disarmed) when the PPDU is aborted, when a feedback
+word has ``valid`` low, or when the PPDU ends before sample CAPTURE_START + 511. A capture is taken from a
+PPDU only if it was armed before the PPDU's first sample and no correlation is running.
+
+Adaptation engine
+~~~~~~~~~~~~~~~~~
+
+For feedback sample y(n) from CY, with p = y_re^2 + y_im^2 and m = min(32767, p >> BASIS_SHIFT):
+
+- phi_{0,1}(n) = y(n)
+- phi_{0,3}(n) = sat16((y(n) m + 2^14) >>> 15) per component
+- phi_{0,5}(n) = sat16((phi_{0,3}(n) m + 2^14) >>> 15) per component
+- phi_{q,k}(n) = phi_{0,k}(n - q), held in a shift register
+
+Basis index b = 3q + k' with k' = 0, 1, 2 for k = 1, 3, 5. z(n) is CX word n. Samples n = 0, 1 and 2 only load
+the shift register, and n = 3..511 (509 samples) accumulate, so no term uses a sample from outside the capture.
+
+For each sample the 90 terms t are taken in order, term t on lane t mod ``LANES`` in cycle t div ``LANES``, so
+a sample takes ceil(90 / ``LANES``) cycles. Terms 0 to 77 are conj(phi_i) phi_j for i <= j in row order, and
+terms 78 to 89 are conj(phi_i) z. Each real or imaginary part, a sum of two 16x16 products, is rounded to 31
+bits as sat31((s + 1) >>> 1) and added into its 40-bit accumulator. The first accumulating sample writes the
+product in place of the sum, which clears the previous terms. Diagonal terms keep only the real part, so the
+bank holds 12 + 2 x 78 = 168 words of 40 bits, each behind its own clock gate. 509 products of at most 2^30 fit
+40 bits, so no sum overflows.
+
+A correlation starts on ``COMMAND`` bit 2, or when a capture completes with ``AUTO_CORR`` set. It then waits
+while an expansion runs and while the read queue holds or sends an accumulator read. It ends with the terms
+ready after 509 x ceil(90 / ``LANES``) cycles plus the pipeline.
+
+Expansion evaluates the gain polynomial at the centre of every table bin. For tap q and entry e, with
+r = (2e + 1) << 6 (Q1.15, the bin centre on the table's own scale) and a_k = ``COEF[3q + k']``, per component:
+
+- s = sat16(a_3 + rnd(r a_5))
+- g = sat16(a_1 + rnd(r s)), where rnd(v) = (v + 2^14) >>> 15
+
+T_q[e] = {g_re, g_im}. Firmware scales a_3 and a_5 by the table's range and its square, since r runs over
+[0, 1) of the range that ``DPD_SHIFT`` sets. Expansion uses the lane multipliers, four real products an entry
+and tap, so 1,024 / ``LANES`` cycles plus the pipeline. It sets the tables valid when it ends.
+
+An expand command waits while a correlation runs and while the PPDU window is open, from a PPDU header's
+acceptance to its last predistorter sample. If an expansion is running when a header is accepted, the
+shaper holds the PPDU's first sample until it ends. No table write therefore falls inside a predistorter
+window, and a new coefficient set delays a PPDU by at most one expansion.
+
+Ingress
+~~~~~~~
+
+Ingress parses packets as the interface document gives them. A read request goes into the four-entry queue of
+the read engine, which sends the response under ``sts_ready``, so ``enc_ready`` never depends on
+``sts_ready``. Register and accumulator reads have a fixed latency of two cycles. During a PPDU payload
+``enc_ready`` follows the mapper. After a core reset, and after a malformed header, ingress discards words up
+to and including the next ``enc_last``, and the first status word after a core reset is the reset marker.
+
+An abort is a one-cycle pulse that clears the mapper, IFFT, shaper and predistorter, cancels any capture and
+makes ingress discard to the end of the PPDU's payload. It follows a converter reset seen in the core, a FIFO
+fault, a shaper underrun, or a payload whose ``enc_last`` is early or missing. A PPDU header accepted while
+the core sees the converter reset is aborted at once and its payload discarded.
+
+Unit boundaries
+---------------
+
+All signals are active high and synchronous to ``clk_core`` unless named otherwise. ``abort`` reaches every
+datapath unit. Streams use valid and ready, and a strobe is a one-cycle pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ingress
+     - mapper
+     - ``ppdu_start`` strobe with ``ppdu_wide`` (1 = 2 MHz), ``ppdu_mcs[3:0]``, ``ppdu_symbols[11:0]``;
+       stream ``coded_valid``, ``coded_ready``, ``coded_data[31:0]`` (the SIG and data words)
+   * - mapper
+     - ifft
+     - stream ``tone_valid``, ``tone_ready``, ``tone_data[31:0]``, ``tone_last`` (bin N-1), ``tone_final``
+       (with ``tone_last`` on the PPDU's last symbol), ``tone_wide``
+   * - ifft
+     - shaper
+     - stream ``sample_valid``, ``sample_ready``, ``sample_data[31:0]``, ``sample_symbol`` (first prefix sample
+       of a symbol), ``sample_final`` (PPDU's last sample), ``sample_wide``
+   * - shaper
+     - dpd
+     - strobe ``shaped_valid`` every five cycles with ``shaped_data[31:0]``, ``shaped_first``,
+       ``shaped_last``; ``underrun`` strobe to ingress; ``hold`` in from adapt (expansion busy)
+   * - dpd
+     - conv_fifo, adapt, ingress
+     - strobe ``pd_valid`` with ``pd_data[31:0]``, ``pd_first``, ``pd_last``; ``ppdu_done`` is ``pd_valid`` and
+       ``pd_last``
+   * - adapt
+     - dpd
+     - ``table_write`` strobe with ``table_tap[1:0]``, ``table_address[7:0]``, ``table_data[31:0]``;
+       ``tables_valid``
+   * - adapt
+     - top
+     - ``capture_take``, the ``capture`` bit of a first word
+   * - conv_fifo
+     - obs_fifo
+     - ``capture_begin`` strobe (``clk_conv``) at the first DAC sample of a captured PPDU
+   * - obs_fifo
+     - adapt
+     - ``obs_word_valid`` strobe with ``obs_word[25:0]``
+   * - ingress
+     - adapt
+     - ``cmd_arm``, ``cmd_expand``, ``cmd_correlate`` strobes; ``auto_corr``, ``basis_shift[4:0]``,
+       ``capture_start[15:0]``, ``coef[383:0]`` (coefficient b in bits 32b+31:32b); ``term_reads_pending``;
+       ``ppdu_window``; ``term_address[8:0]`` (4t + part) with ``term_data[31:0]`` two cycles later
+   * - conv_fifo
+     - ingress
+     - ``fifo_fault`` strobe (overflow, or an underflow seen in the core)
+
+Clocks, resets and gating
+-------------------------
+
+Both clocks come from the SoC and are timed as unrelated. They cross only through ``conv_fifo``, ``obs_fifo``
+and ``sync_2ff`` synchronizers, each bounded by ``set_max_delay`` of one core period with the hold check
+removed. ``LOOP_DELAY`` and ``CAPTURE_START`` reach the converter domain as static values.
+
+Each reset asserts asynchronously only in its own domain and is released there through ``reset_sync``. The
+other domain takes it through ``sync_2ff``, for assertion and release alike, and uses it as a synchronous
+clear of its side of both FIFOs. The core thereby sees a converter reset within three core cycles, and the
+converter side sees a core reset within three converter cycles. In those three converter cycles it may still
+present words from the FIFO storage, after which ``dac_valid`` falls. The minimum reset length, 8 converter
+cycles (500 ns), covers the synchronizer in the other domain (3 cycles), the release synchronizer (2 cycles)
+and the predistorter pipeline (16 core cycles, about 3 converter cycles).
+
+In ``shift`` mode ``test_mode`` bypasses both reset synchronizers, so scan controls every reset pin.
+
+Every unit has coarse clock gates (``clock_gate``, ``sky130_fd_sc_hd__sdlclkp`` with its test enable on
+``scan_en``) on its datapath, and only small control stays on the free clock. In idle (no PPDU, no adaptation,
+both clocks running) only the trunk, the ingress parser and read engine, the crossing control, the unit
+controllers and the synchronizers toggle. The register file has its own gate, opened on a write. The
+accumulator bank has one gate per word below the adaptation gate. The converter domain has one gate for the
+DAC and feedback registers.
+
+The SRAM clock pins are disconnected before the tree is built and hung on their unit's register tree
+afterwards. A script then reports the insertion delay of every gated branch and pads the short ones. The
+frozen design aims at 0.45 ns of skew, under the specification's 0.6 ns, to leave room for the ECO's added
+capacitance.
+
+Cycle budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Work
+     - Cycles
+     - Budget
+   * - One converter sample
+     - 5
+     - 5 (``FIGURE sample_cycles`` at most 5.05)
+   * - 64-point IFFT symbol (fill, compute, readout accesses)
+     - 64 + 768 + 80 = 912
+     - 3,200
+   * - 32-point IFFT symbol
+     - 32 + 320 + 40 = 392
+     - 3,200
+   * - One correlation update
+     - 509 x ceil(90 / LANES): 45,810, 22,905, 15,270, 11,707 for 1 to 4 lanes
+     - 46,080 / LANES + 800
+   * - One expansion
+     - 1,024 / LANES plus the pipeline
+     - outside the PPDU window
+   * - Lead from the header to the first predistorter sample, 2 MHz
+     - about 64 + 768 + 60
+     - more than the expansion only with 2 or more lanes, so the shaper holds the PPDU instead
+   * - Lead, 1 MHz
+     - about 32 + 320 + 60
+     - always less than the expansion, so the shaper holds the PPDU
+
+The lead was first taken as 900 cycles for every PPDU, which holds only at 2 MHz. The hold in the shaper makes
+the order safe for every bandwidth and lane count.
+
+Timing budget
+-------------
+
+At ss, 1.60 V, 100 C, a 12.5 ns cycle leaves about 10.5 ns of logic after 0.4 ns of uncertainty, 5% OCV,
+clock-to-output, setup and the scan mux. A full adder or a mux4 takes about 1.2 ns there, so a stage holds
+about eight of them.
+
+- Every 16x16 multiplier takes two pipeline stages or more, and each 40-bit accumulation is split into two
+  registered 20-bit halves. Carry-save storage is not used, because it would double the 6,720-flop bank.
+- SRAM read data arrive up to 0.58 ns after the falling edge (typical model at full load, derated 10%), which
+  leaves about 4.5 ns. Every macro output goes straight into a register placed next to the pins, with at most
+  one mux ahead of it, and addresses and controls come from registers near the macro. A ``dout0`` net has
+  27.6 fF at most, about 120 um of met3, so macro outputs are closed with a 12% capacitance margin for the ECO.
+  These figures rest on a typical-only model and are estimates.
+- The SRAM input pins carry a 0.04 ns transition limit that no cell meets. The flow uses a run-time copy of the
+  Liberty without it, the SDC sets a maximum transition, and the pins are listed as macro pins with that reason.
+- Placed timing at ss, with scan flops, clock gates, OCV and uncertainty, must be within 5% of the period (WNS
+  no worse than -0.625 ns) before work moves past placement.
+
+Floorplan
+---------
+
+The core is sized for a starting utilization of 45% (standard-cell plus macro area over core area). Five
+256x32 macros (479.78 x 397.5 um) and two 512x32 macros (683.1 x 416.54 um) take 1.52 mm2, and about
+0.49 mm2 of cells gives 4.47 mm2, a rectangle of about 2,500 x 1,790 um (1.4:1) with the wide side north and
+south. The outline is fixed at RTL freeze.
+
+::
+
+   north:  scan/test    enc_*    clk_core rst_core_n    sts_*
+   +-----------+-------------------------------------+-----------+
+   | F   (MY)  | ingress, mapper, ifft logic, shaper |           |
+   |-----------+                                     |           |
+   |           |                                     +-----------+
+   | CY (R180) |  basis, correlation lanes,          | CX  (MX)  |
+   |           |  accumulator bank, expansion        |           |
+   +-----+-----+------+-----------------------+------+-----+-----+
+   | T0  | T1  |      | dpd, conv_fifo,       |      | T2  | T3  |
+   |R180 |R180 |      | obs_fifo, clk_conv    |      | MX  | MX  |
+   +-----+-----+------+-----------------------+------+-----+-----+
+   south:      obs_*    clk_conv rst_conv_n    dac_*
+
+- T0 to T3 sit flush with the south edge with their port-0 corners facing north. The predistorter sits in the
+  centre gap with the converter FIFOs and the ``clk_conv`` logic, next to the converter pins.
+- The channels between T0 and T1 and between T2 and T3 are about 100 um wide, with no placement blockage along
+  the pin edges, so the read registers of T0 and T3 sit at their pins.
+- CY (R180) and CX (MX) sit on the west and east edges above the tables, with their data pins facing north
+  into open area and their control pins facing the correlation logic. F sits in the north-west corner beside
+  the mapper and IFFT control.
+- Macros are otherwise at least 60 um apart and flush with the core edge. Channels without pins get soft
+  placement blockages. Each macro's top edge is kept about 0.8 um above a multiple of 6.9 um.
+- Signals route on met1 to met4. The SRAMs block met1 to met4, so all traffic goes through the channels.
+
+Power grid and IR drop
+----------------------
+
+VDD and VSS have met1 followpin rails, the block's own met4 straps over the standard cells, and the SoC's met5
+straps (3.2 um wide, one pair every 100 um, horizontal) across the whole block, including the macros, whose
+met4 ring pins they contact. The met5 straps are the block's supply pins, fed only at their east and west ends
+as the SoC feeds them.
+
+With about 20 mW of standard-cell power and 3 mW for each SRAM (estimate), the block draws about 41 mW, 23 mA
+at 1.8 V. Each of about 18 strap pairs carries 1.3 mA over 2,500 um of met5 (about 11 ohm from each end to
+the middle), which drops about 4 mV at the middle. The rest of the 2% limit (36 mV) is left for met4, the vias
+and the rails.
+
+Test
+----
+
+Full scan with ``sky130_fd_sc_hd__sdfxtp`` and ``sdfrtp`` flops, eight chains on ``clk_core`` and one on
+``clk_conv``, stitched by placement. No chain mixes clocks or ends on a synchronizer's first stage. Clock gates
+use their test enable. A scan shift simulation on the final netlist flushes every chain.
+
+Hold and ECO margins
+--------------------
+
+The kit update bans the ``dlygate4sd`` and ``dlymetal6s`` delay families, the ``clkdlybuf4s`` clock delay
+buffers and the drive-1 ``xor2``, ``xnor2``, ``xor3`` and ``mux4``, and raises met1 to met3 capacitance by 12%.
+The allowed ``buf_1`` gives less than half the hold delay per area of ``dlygate4sd3_1``, so the frozen
+hold-buffer area is held to 3.5% of cell area, which keeps it under the specification's 8% after the ECO.
