@@ -161,33 +161,35 @@ def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-def write_case(name, stream, extras=()):
+def write_case(directory, name, stream, extras=()):
     model = moire.MoireTx(pa_delay=PA_DELAY).run(stream.words)
     assert sum(len(ppdu.dac) for ppdu in model.ppdus) == stream.samples
     dac = np.concatenate([ppdu.dac for ppdu in model.ppdus])
 
-    write_lines(CASES / f"{name}.enc.hex", [f"{last:01x}{data:08x}" for last, data in stream.words])
-    write_lines(CASES / f"{name}.dac.hex", [f"{int(sample):06x}" for sample in dac])
-    write_lines(CASES / f"{name}.sts.hex", [f"{last:01x}{data:08x}" for last, data in model.status])
+    write_lines(directory / f"{name}.enc.hex", [f"{last:01x}{data:08x}" for last, data in stream.words])
+    write_lines(directory / f"{name}.dac.hex", [f"{int(sample):06x}" for sample in dac])
+    write_lines(directory / f"{name}.sts.hex", [f"{last:01x}{data:08x}" for last, data in model.status])
     counts = [len(stream.words), len(dac), len(model.status), len(model.ppdus), len(stream.gates)]
     counts += [len(ppdu.dac) for ppdu in model.ppdus]
     for gate in stream.gates:
         counts += list(gate)
-    write_lines(CASES / f"{name}.len.hex", [f"{count:08x}" for count in counts])
+    write_lines(directory / f"{name}.len.hex", [f"{count:08x}" for count in counts])
 
     if "tab" in extras:
         words = [word for tables in model.expansions for word in moire.pack_tables(tables)]
-        write_lines(CASES / f"{name}.tab.hex", [f"{word:08x}" for word in words])
+        write_lines(directory / f"{name}.tab.hex", [f"{word:08x}" for word in words])
     if "shp" in extras:
         words = np.concatenate([moire.pack_sample(p.shaped_re, p.shaped_im) for p in model.ppdus])
-        write_lines(CASES / f"{name}.shp.hex", [f"{int(word):08x}" for word in words])
+        write_lines(directory / f"{name}.shp.hex", [f"{int(word):08x}" for word in words])
     if "pd" in extras:
         words = np.concatenate([moire.pack_sample(p.pd_re, p.pd_im) for p in model.ppdus])
-        write_lines(CASES / f"{name}.pd.hex", [f"{int(word):08x}" for word in words])
+        write_lines(directory / f"{name}.pd.hex", [f"{int(word):08x}" for word in words])
     return model
 
 
-def report(name, model):
+def report(name, model, quiet):
+    if quiet:
+        return
     print(f"{name}: {len(model.ppdus)} PPDUs, "
           f"{sum(len(p.dac) for p in model.ppdus)} DAC samples, {len(model.status)} status words")
     for ppdu in model.ppdus:
@@ -195,23 +197,25 @@ def report(name, model):
         print(f"  {'2' if ppdu.wide else '1'} MHz MCS{ppdu.mcs}: index max {index.max()}, "
               f"median {int(np.median(index))}, at 255 {int((index == 255).sum())}, "
               f"DAC peak {int(max(abs(ppdu.dac_i).max(), abs(ppdu.dac_q).max()))}")
+    if model.captured:
+        magnitude = np.minimum(32767, (model.cy[0] ** 2 + model.cy[1] ** 2) >> model.basis_shift)
+        print(f"  basis m max {magnitude.max()}, median {int(np.median(magnitude))}")
 
 
-def main():
-    CASES.mkdir(parents=True, exist_ok=True)
+def main(directory=CASES, quiet=False):
+    directory = pathlib.Path(directory)
+    directory.mkdir(parents=True, exist_ok=True)
 
-    model = write_case("workload", workload(), extras=("tab", "shp", "pd"))
+    model = write_case(directory, "workload", workload(), extras=("tab", "shp", "pd"))
     assert model.terms_ready and model.captured
-    report("workload", model)
-    magnitude = np.minimum(32767, (model.cy[0] ** 2 + model.cy[1] ** 2) >> WORKLOAD_BASIS_SHIFT)
-    print(f"  basis m max {magnitude.max()}, median {int(np.median(magnitude))}")
+    report("workload", model, quiet)
 
-    report("mcs2", write_case("mcs2", mcs_sweep(True, MCS2_SEED)))
-    report("mcs1", write_case("mcs1", mcs_sweep(False, MCS1_SEED)))
+    report("mcs2", write_case(directory, "mcs2", mcs_sweep(True, MCS2_SEED)), quiet)
+    report("mcs1", write_case(directory, "mcs1", mcs_sweep(False, MCS1_SEED)), quiet)
 
-    model = write_case("coef", coef(), extras=("tab",))
+    model = write_case(directory, "coef", coef(), extras=("tab",))
     assert len(model.expansions) == 2
-    report("coef", model)
+    report("coef", model, quiet)
 
 
 if __name__ == "__main__":
