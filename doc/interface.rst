@@ -212,7 +212,8 @@ coded bits are taken from bit 0 of each word upward. Unused bits of a symbol's l
 
 MCS 0 is BPSK, 1 and 2 QPSK, 3 and 4 16-QAM, 5 to 7 64-QAM, 8 and 9 256-QAM, and MCS 10 is BPSK with
 twofold repetition at 1 MHz. SIG symbols are BPSK at 2 MHz and MCS10 at 1 MHz. The payload length is
-therefore fixed by the header. If ``enc_last`` comes before the expected last word, or is missing on it,
+therefore fixed by the header. A PPDU header that carries ``enc_last`` has an early ``enc_last``. If
+``enc_last`` comes before the expected last word, or is missing on it,
 the PPDU is aborted (``PPDU_ABORT`` and ``ABORTS``), and in the second case the words that follow are
 discarded up to and including the next ``enc_last``.
 
@@ -270,7 +271,7 @@ Addresses count 32-bit words. Writes to read-only addresses and to unmapped addr
    * - 0x005
      - ``DISCARDS``
      - RO
-     - 15:0 packets discarded, saturating
+     - 15:0 malformed packets discarded, saturating (the discard after a core reset is not counted)
    * - 0x006
      - ``ABORTS``
      - RO
@@ -294,7 +295,8 @@ Addresses count 32-bit words. Writes to read-only addresses and to unmapped addr
    * - 0x00C
      - ``COMMAND``
      - WO
-     - 0 arm a capture, 1 expand the coefficient set, 2 start correlation on the captured samples
+     - 0 arm a capture, 1 expand the coefficient set, 2 start correlation on the captured samples; with
+       several bits set, expansion is requested first, then correlation, then the arm
    * - 0x010 + b
      - ``COEF`` b = 0 to 11
      - RW

@@ -112,8 +112,8 @@ bit of a Gray code g, and the level is 2 * gray_to_binary(g) - (M - 1) for M lev
 bits c_0..c_11 and maps them as BPSK onto data tones 0..11, then maps c_i XOR m_i onto data tones 12..23,
 with m = 1,0,0,0,0,1,0,1,0,1,1,1.
 
-Pilots are real, 16384 times the base value times the polarity p_n, where n counts symbols from the first SIG
-symbol. The base values are 1, 1, 1, -1 on tones -21, -7, 7, 21 (2 MHz) and 1, -1 on tones -7, 7 (1 MHz).
+Pilots are real, 16384 times the base value times the polarity p_n, where n counts SIG and data symbols from
+the first SIG symbol. STF and LTF symbols carry no pilots. The base values are 1, 1, 1, -1 on tones -21, -7, 7, 21 (2 MHz) and 1, -1 on tones -7, 7 (1 MHz).
 p_n = 1 - 2 b_n, where b_n is the n-th output of the scrambler x^7 + x^4 + 1 started at all ones (output
 x7 XOR x4, shifted into x1), so p starts 1, 1, 1, 1, -1, -1, -1, 1.
 
@@ -179,7 +179,7 @@ Shaper
 ~~~~~~
 
 Windowing replaces the first prefix sample of each symbol by (s_0 + p) >>> 1 per component, where p is
-x[0] of the previous symbol of the PPDU, or 0 for the first symbol.
+the IFFT output x[0] of the previous symbol of the PPDU before windowing, or 0 for the first symbol.
 
 Each halfband stage doubles the rate of a sequence x[0..L-1], which is taken as 0 outside that range, into
 y[0..2L-1], with y[2n] = x[n] and
