@@ -1,0 +1,161 @@
+// Accumulator bank of 168 clock-gated 40-bit words with lane read ports and the term read port.
+module accumulator_bank #(
+  parameter int LANES = 2,
+  parameter int STEP_BITS = 6
+) (
+  input  logic                   clk,
+  input  logic                   term_clk,
+  input  logic                   scan_en,
+
+  // lane write and read-ahead
+  input  logic                   write_valid,
+  input  logic [STEP_BITS-1:0]   write_step,
+  input  logic [40*LANES-1:0]    write_real,
+  input  logic [40*LANES-1:0]    write_imag,
+  input  logic [STEP_BITS-1:0]   low_step,
+  input  logic [STEP_BITS-1:0]   high_step,
+  output logic [20*LANES-1:0]    low_real,
+  output logic [20*LANES-1:0]    low_imag,
+  output logic [20*LANES-1:0]    high_real,
+  output logic [20*LANES-1:0]    high_imag,
+
+  // term read port
+  input  logic [8:0]             term_address,
+  output logic [31:0]            term_data
+);
+
+  localparam int TERMS = 90;
+  localparam int BASIS = 12;
+  localparam int STEPS = (TERMS + LANES - 1) / LANES;
+  localparam int BLOCKS = 3;
+
+  function automatic bit diagonal(input int term);
+    int row_start;
+    bit result;
+    row_start = 0;
+    result = 1'b0;
+    for (int row = 0; row < BASIS; row++) begin
+      if (term == row_start) begin
+        result = 1'b1;
+      end
+      row_start += BASIS - row;
+    end
+    return result;
+  endfunction
+
+  // WORDS
+  logic [39:0]      real_word [TERMS];
+  logic [39:0]      imag_word [TERMS];
+  logic [STEPS-1:0] write_select;
+
+  always_comb begin
+    for (int s = 0; s < STEPS; s++) begin
+      write_select[s] = write_valid && write_step == STEP_BITS'(s);
+    end
+  end
+
+  for (genvar t = 0; t < TERMS; t++) begin : term
+    logic        real_clk;
+    logic [39:0] real_value;
+
+    clock_gate real_gate (
+      .clk         (clk),
+      .enable      (write_select[t / LANES]),
+      .test_enable (scan_en),
+      .gclk        (real_clk)
+    );
+
+    always_ff @(posedge real_clk) begin
+      real_value <= write_real[40*(t % LANES) +: 40];
+    end
+
+    assign real_word[t] = real_value;
+
+    // Diagonal terms are real, so their imaginary words do not exist and read as 0.
+    if (diagonal(t)) begin : real_only
+      assign imag_word[t] = '0;
+    end else begin : complex
+      logic        imag_clk;
+      logic [39:0] imag_value;
+
+      clock_gate imag_gate (
+        .clk         (clk),
+        .enable      (write_select[t / LANES]),
+        .test_enable (scan_en),
+        .gclk        (imag_clk)
+      );
+
+      always_ff @(posedge imag_clk) begin
+        imag_value <= write_imag[40*(t % LANES) +: 40];
+      end
+
+      assign imag_word[t] = imag_value;
+    end
+  end
+
+  // LANE READ
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    logic [39:0] lane_real [STEPS];
+    logic [39:0] lane_imag [STEPS];
+
+    for (genvar s = 0; s < STEPS; s++) begin : slot
+      if (s * LANES + l < TERMS) begin : present
+        assign lane_real[s] = real_word[s * LANES + l];
+        assign lane_imag[s] = imag_word[s * LANES + l];
+      end else begin : absent
+        assign lane_real[s] = '0;
+        assign lane_imag[s] = '0;
+      end
+    end
+
+    assign low_real[20*l +: 20] = lane_real[low_step][19:0];
+    assign low_imag[20*l +: 20] = lane_imag[low_step][19:0];
+    assign high_real[20*l +: 20] = lane_real[high_step][39:20];
+    assign high_imag[20*l +: 20] = lane_imag[high_step][39:20];
+  end
+
+  // TERM READ
+  // The first stage picks one 32-bit part in each block of 32 terms, the second picks the block.
+  logic [39:0] block_word [BLOCKS][64];
+  logic [31:0] candidate [BLOCKS];
+  logic [1:0]  block;
+
+  always_comb begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      for (int k = 0; k < 32; k++) begin
+        if (32 * b + k < TERMS) begin
+          block_word[b][k] = real_word[32*b + k];
+          block_word[b][32 + k] = imag_word[32*b + k];
+        end else begin
+          block_word[b][k] = '0;
+          block_word[b][32 + k] = '0;
+        end
+      end
+    end
+  end
+
+  logic [39:0] selected [BLOCKS];
+
+  always_comb begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      selected[b] = block_word[b][{term_address[1], term_address[6:2]}];
+    end
+  end
+
+  always_ff @(posedge term_clk) begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      candidate[b] <= term_address[0] ? {{24{selected[b][39]}}, selected[b][39:32]} : selected[b][31:0];
+    end
+    block <= term_address[8:7];
+  end
+
+  always_ff @(posedge term_clk) begin
+    case (block)
+      2'd0: term_data <= candidate[0];
+      2'd1: term_data <= candidate[1];
+      2'd2: term_data <= candidate[2];
+      default: term_data <= '0;
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,225 @@
+// Complex correlation lane with four split multipliers, rounding and a two-stage 40-bit accumulate.
+module correlation_lane #(
+  parameter int LANES = 2,
+  parameter int LANE = 0,
+  parameter int STEP_BITS = 6
+) (
+  input  logic                 clk,
+  input  logic [STEP_BITS-1:0] step,
+  input  logic [383:0]         phi,
+  input  logic [31:0]          output_sample,
+  input  logic                 first_low,
+  input  logic                 first_high,
+  input  logic [19:0]          read_low_real,
+  input  logic [19:0]          read_low_imag,
+  input  logic [19:0]          read_high_real,
+  input  logic [19:0]          read_high_imag,
+  output logic [39:0]          write_real,
+  output logic [39:0]          write_imag,
+
+  // Only lane 0 expands; the other lanes leave these unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                 expanding,
+  input  logic [1:0]           expansion_tap,
+  input  logic [7:0]           step1_entry,
+  input  logic [7:0]           step2_entry,
+  input  logic [31:0]          order3,
+  input  logic [31:0]          order1,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [31:0]          gain
+);
+
+  localparam int TERMS = 90;
+  localparam int GRAM_TERMS = 78;
+  localparam int BASIS = 12;
+
+  // Operand indices {i, j} of a term, j = 12 for the captured sample
+  function automatic logic [7:0] term_operands(input int term);
+    int row_start;
+    logic [3:0] left;
+    logic [3:0] right;
+    left = '0;
+    right = '0;
+    row_start = 0;
+    for (int row = 0; row < BASIS; row++) begin
+      if (term >= row_start && term < row_start + BASIS - row) begin
+        left = 4'(row);
+        right = 4'(row + term - row_start);
+      end
+      row_start += BASIS - row;
+    end
+    if (term >= GRAM_TERMS && term < TERMS) begin
+      left = 4'(term - GRAM_TERMS);
+      right = 4'(BASIS);
+    end
+    return {left, right};
+  endfunction
+
+  function automatic logic signed [24:0] low_product(input logic signed [15:0] x, input logic [7:0] y_low);
+    return 25'(x) * 25'($signed({1'b0, y_low}));
+  endfunction
+
+  function automatic logic signed [23:0] high_product(input logic signed [15:0] x, input logic signed [7:0] y_high);
+    return 24'(x) * 24'(y_high);
+  endfunction
+
+  function automatic logic signed [31:0] join_product(input logic signed [23:0] high, input logic signed [24:0] low);
+    return (32'(high) <<< 8) + 32'(low);
+  endfunction
+
+  // sat16((a + product + 2^14) >>> 15) with the coefficient a taken at 2^15
+  function automatic logic [15:0] polynomial_step(input logic signed [23:0] high, input logic signed [24:0] low,
+                                                  input logic [15:0] coefficient);
+    logic signed [18:0] scaled;
+    scaled = 19'(((34'(high) <<< 8) + 34'(low) + (34'($signed(coefficient)) <<< 15) + 34'sd16384) >>> 15);
+    if (scaled > 19'sd32767) begin
+      return 16'h7FFF;
+    end else if (scaled < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return scaled[15:0];
+  endfunction
+
+  // TERM SCHEDULE
+  logic [3:0] select_a;
+  logic [3:0] select_b;
+
+  always_ff @(posedge clk) begin
+    {select_a, select_b} <= term_operands(int'(step) * LANES + LANE);
+  end
+
+  // OPERAND SELECT
+  logic [31:0] basis_word [16];
+  logic [3:0]  index_b;
+  logic [31:0] word_a;
+  logic [31:0] word_b;
+
+  always_comb begin
+    for (int b = 0; b < BASIS; b++) begin
+      basis_word[b] = phi[32*b +: 32];
+    end
+    basis_word[BASIS] = output_sample;
+    for (int b = BASIS + 1; b < 16; b++) begin
+      basis_word[b] = '0;
+    end
+  end
+
+  assign word_a = basis_word[select_a];
+  assign word_b = basis_word[index_b];
+
+  logic signed [15:0] a_real;
+  logic signed [15:0] a_imag;
+  logic signed [15:0] b_real;
+  logic signed [15:0] b_imag;
+  logic signed [15:0] c_real;   // second operand of the a_imag products
+  logic signed [15:0] c_imag;
+
+  always_ff @(posedge clk) begin
+    b_real <= word_b[31:16];
+    b_imag <= word_b[15:0];
+  end
+
+  // PRODUCTS
+  logic signed [24:0] rr_low;
+  logic signed [23:0] rr_high;
+  logic signed [24:0] ri_low;
+  logic signed [23:0] ri_high;
+  logic signed [24:0] ii_low;
+  logic signed [23:0] ii_high;
+  logic signed [24:0] ir_low;
+  logic signed [23:0] ir_high;
+
+  always_ff @(posedge clk) begin
+    rr_low <= low_product(a_real, b_real[7:0]);
+    rr_high <= high_product(a_real, b_real[15:8]);
+    ri_low <= low_product(a_real, b_imag[7:0]);
+    ri_high <= high_product(a_real, b_imag[15:8]);
+    ii_low <= low_product(a_imag, c_imag[7:0]);
+    ii_high <= high_product(a_imag, c_imag[15:8]);
+    ir_low <= low_product(a_imag, c_real[7:0]);
+    ir_high <= high_product(a_imag, c_real[15:8]);
+  end
+
+  // EXPANSION OPERANDS
+  // Step 1 runs r(e) times a5 on the rr and ri products, step 2 runs r(e) times s on the ii and ir products.
+  if (LANE == 0) begin : expansion_unit
+    logic [15:0] slope_real;
+    logic [15:0] slope_imag;
+
+    assign index_b = expanding ? 4'(3 * expansion_tap + 2) : select_b;
+    assign slope_real = polynomial_step(rr_high, rr_low, order3[31:16]);
+    assign slope_imag = polynomial_step(ri_high, ri_low, order3[15:0]);
+    assign gain = {polynomial_step(ir_high, ir_low, order1[31:16]), polynomial_step(ii_high, ii_low, order1[15:0])};
+
+    always_ff @(posedge clk) begin
+      if (expanding) begin
+        a_real <= {1'b0, step1_entry, 7'b1000000};
+        a_imag <= {1'b0, step2_entry, 7'b1000000};
+        c_real <= slope_real;
+        c_imag <= slope_imag;
+      end else begin
+        a_real <= word_a[31:16];
+        a_imag <= word_a[15:0];
+        c_real <= word_b[31:16];
+        c_imag <= word_b[15:0];
+      end
+    end
+  end else begin : correlation_only
+    assign index_b = select_b;
+    assign gain = '0;
+    assign c_real = b_real;
+    assign c_imag = b_imag;
+
+    always_ff @(posedge clk) begin
+      a_real <= word_a[31:16];
+      a_imag <= word_a[15:0];
+    end
+  end
+
+  // CONJUGATE PRODUCT SUM
+  logic signed [31:0] real_half;
+  logic signed [30:0] imag_half;
+  logic [30:0]        real_value;
+  logic [30:0]        imag_value;
+
+  assign real_half = 32'((33'(join_product(rr_high, rr_low)) + 33'(join_product(ii_high, ii_low)) + 33'sd1) >>> 1);
+  assign imag_half = 31'((33'(join_product(ri_high, ri_low)) - 33'(join_product(ir_high, ir_low)) + 33'sd1) >>> 1);
+
+  // The rounded real sum reaches 2^30 only when all four operands are -32768, and the imaginary sum
+  // never leaves 31 bits, so only the upper bound of the real part is saturated.
+  always_ff @(posedge clk) begin
+    real_value <= (real_half[31:30] == 2'b01) ? 31'h3FFF_FFFF : real_half[30:0];
+    imag_value <= imag_half;
+  end
+
+  // LOW HALF
+  logic [19:0] real_low_read;
+  logic [19:0] imag_low_read;
+  logic [19:0] real_low;
+  logic [19:0] imag_low;
+  logic        real_carry;
+  logic        imag_carry;
+  logic [10:0] real_high_value;
+  logic [10:0] imag_high_value;
+  logic [19:0] real_high_read;
+  logic [19:0] imag_high_read;
+
+  always_ff @(posedge clk) begin
+    real_low_read <= first_low ? '0 : read_low_real;
+    imag_low_read <= first_low ? '0 : read_low_imag;
+  end
+
+  always_ff @(posedge clk) begin
+    {real_carry, real_low} <= {1'b0, real_low_read} + {1'b0, real_value[19:0]};
+    {imag_carry, imag_low} <= {1'b0, imag_low_read} + {1'b0, imag_value[19:0]};
+    real_high_value <= real_value[30:20];
+    imag_high_value <= imag_value[30:20];
+    real_high_read <= first_high ? '0 : read_high_real;
+    imag_high_read <= first_high ? '0 : read_high_imag;
+  end
+
+  // HIGH HALF
+  assign write_real = {real_high_read + {{9{real_high_value[10]}}, real_high_value} + {19'd0, real_carry}, real_low};
+  assign write_imag = {imag_high_read + {{9{imag_high_value[10]}}, imag_high_value} + {19'd0, imag_carry}, imag_low};
+
+endmodule
