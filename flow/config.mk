@@ -1,0 +1,65 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export DESIGN_NAME = moire_tx
+export DESIGN_NICKNAME = moire_tx
+export PLATFORM = sky130hd
+
+# SOURCES
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SDC_FILE = $(PROJECT_DIR)/flow/moire_tx.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# SRAM VIEWS
+# Run-time copies from flow/runtime_kit.py: Liberty without the 0.04 ns pin limit, LEF with antenna areas.
+KIT_DIR = $(PROJECT_DIR)/build/kit
+SRAM_LIBS = $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+            $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         $(KIT_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                        $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# CORNERS
+# The SRAMs have only a typical view, which stands in at both corners with its own derate in the SDC.
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Flops only from families with a scan twin, so that every flop can join a chain.
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
+                        sky130_fd_sc_hd__dfxbp_1 sky130_fd_sc_hd__dfxbp_2 \
+                        sky130_fd_sc_hd__dfrbp_1 sky130_fd_sc_hd__dfrbp_2 \
+                        sky130_fd_sc_hd__dfsbp_1 sky130_fd_sc_hd__dfsbp_2 \
+                        sky130_fd_sc_hd__dfbbp_1 sky130_fd_sc_hd__dfbbn_1 sky130_fd_sc_hd__dfbbn_2 \
+                        sky130_fd_sc_hd__dfrtn_1 \
+                        sky130_fd_sc_hd__sedfxtp_1 sky130_fd_sc_hd__sedfxtp_2 sky130_fd_sc_hd__sedfxtp_4 \
+                        sky130_fd_sc_hd__sedfxbp_1 sky130_fd_sc_hd__sedfxbp_2
+
+# SYNTHESIS
+# Units keep their hierarchy. ABC's area script maps for delay here, and with the adder map left out and
+# Yosys's own ABC pass skipped, the adders come out as fast carry-lookahead logic.
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# FLOORPLAN
+# 45% starting utilization at 1.4 to 1. The bottom margin puts the tables' top edges 0.88 um above a multiple of
+# 6.9 um, and the core height puts F's top edge 0.8 um above one.
+export DIE_AREA = 0 0 2540.58 1842.40
+export CORE_AREA = 20.24 38.08 2520.34 1822.40
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# PLACEMENT
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
