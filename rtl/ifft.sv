@@ -110,7 +110,8 @@ module ifft (
   logic [4:0] write_butterfly;
   logic       write_lower;
   logic [1:0] outstanding;
-  logic [4:0] arrive_butterfly;
+  logic [4:0] twiddle_index;                // j << s at N = 64, j << (s + 1) at N = 32
+  logic [4:0] twiddle_stride;
   logic       compute_wide;
   logic [5:0] stage_mask;
   logic [4:0] last_butterfly;
@@ -123,6 +124,7 @@ module ifft (
   assign stage_mask     = (compute_wide ? 6'd31 : 6'd15) >> stage;
   assign last_butterfly = compute_wide ? 5'd31 : 5'd15;
   assign last_stage     = stage == (compute_wide ? 3'd5 : 3'd4);
+  assign twiddle_stride = compute_wide ? 5'd1 << stage : 5'd2 << stage;
 
   // RESULT QUEUE
   // Up to three butterflies are between their reads and their writes. The upper result enters at the
@@ -326,7 +328,6 @@ module ifft (
   logic signed [16:0] operand_difference_re;
   logic signed [16:0] operand_difference_im;
   logic [31:0]        twiddle;
-  logic [4:0]         twiddle_index;
 
   // Bit 0 of each sum and the rounded-off bits of each rotation are dropped by the >>> of the butterfly.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -336,7 +337,6 @@ module ifft (
   logic signed [33:0] rotated_im_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign twiddle_index = (arrive_butterfly << stage) << !compute_wide;
   assign twiddle       = twiddle_rom(twiddle_index);
   assign sum_re        = $signed(upper_data[31:16]) + $signed(lower_data[31:16]);
   assign sum_im        = $signed(upper_data[15:0]) + $signed(lower_data[15:0]);
@@ -414,7 +414,7 @@ module ifft (
       write_butterfly  <= '0;
       write_lower      <= 1'b0;
       outstanding      <= '0;
-      arrive_butterfly <= '0;
+      twiddle_index    <= '0;
       operands_valid   <= 1'b0;
       difference_valid <= 1'b0;
       product_valid    <= 1'b0;
@@ -431,7 +431,7 @@ module ifft (
       write_butterfly  <= '0;
       write_lower      <= 1'b0;
       outstanding      <= '0;
-      arrive_butterfly <= '0;
+      twiddle_index    <= '0;
       operands_valid   <= 1'b0;
       difference_valid <= 1'b0;
       product_valid    <= 1'b0;
@@ -475,7 +475,7 @@ module ifft (
       endcase
 
       if (operands_valid) begin
-        arrive_butterfly <= arrive_butterfly + 5'd1;
+        twiddle_index    <= twiddle_index + twiddle_stride;
         upper_slot       <= next_slot(upper_slot);
       end
       if (rotated_valid) begin
@@ -487,7 +487,7 @@ module ifft (
         read_butterfly   <= '0;
         reads_done       <= 1'b0;
         write_butterfly  <= '0;
-        arrive_butterfly <= '0;
+        twiddle_index    <= '0;
       end
     end
   end

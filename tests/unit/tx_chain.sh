@@ -15,7 +15,7 @@ verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
 status=0
-for test in chain hold abort underrun; do
+for test in chain direct hold abort underrun; do
   # The macro model reports every access, so its lines are left out of the log.
   "$out/obj/tx_chain_tb" "+vectors=$out" "+test=$test" | grep -v " Reading \| Writing " > "$out/$test.log" || true
   grep -E "^(LATENCY|ERROR)" "$out/$test.log" | head -40 || true

@@ -29,6 +29,12 @@ module tx_chain_tb;
   logic        tone_last;
   logic        tone_final;
   logic        tone_wide;
+  logic        ifft_tone_valid;
+  logic        ifft_tone_ready;
+  logic [31:0] ifft_tone_data;
+  logic        ifft_tone_last;
+  logic        ifft_tone_final;
+  logic        ifft_tone_wide;
   logic        sample_valid;
   logic        sample_ready;
   logic [31:0] sample_data;
@@ -67,12 +73,12 @@ module tx_chain_tb;
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .abort         (abort),
-    .tone_valid    (tone_valid),
-    .tone_ready    (tone_ready),
-    .tone_data     (tone_data),
-    .tone_last     (tone_last),
-    .tone_final    (tone_final),
-    .tone_wide     (tone_wide),
+    .tone_valid    (ifft_tone_valid),
+    .tone_ready    (ifft_tone_ready),
+    .tone_data     (ifft_tone_data),
+    .tone_last     (ifft_tone_last),
+    .tone_final    (ifft_tone_final),
+    .tone_wide     (ifft_tone_wide),
     .sample_valid  (sample_valid),
     .sample_ready  (sample_ready),
     .sample_data   (sample_data),
@@ -99,6 +105,31 @@ module tx_chain_tb;
     .shaped_last   (shaped_last),
     .underrun      (underrun)
   );
+
+  // DIRECT TONES
+  // In the direct run the bench, not the mapper, feeds the IFFT.
+  localparam int DIRECT = 15;
+
+  bit          direct = 1'b0;
+  logic        direct_valid = 1'b0;
+  int          direct_pointer = 0;
+  int          direct_end = 0;
+  int          direct_size = 64;
+  bit          direct_feeding = 1'b0;
+
+  assign ifft_tone_valid = direct ? direct_valid : tone_valid;
+  assign ifft_tone_data  = direct ? tones[direct_pointer] : tone_data;
+  assign ifft_tone_last  = direct ? (direct_pointer - tone_base[current]) % direct_size == direct_size - 1 : tone_last;
+  assign ifft_tone_final = direct ? direct_pointer == direct_end - 1 : tone_final;
+  assign ifft_tone_wide  = direct ? direct_size == 64 : tone_wide;
+  assign tone_ready      = direct ? 1'b0 : ifft_tone_ready;
+
+  always @(posedge clk) begin
+    int next;
+    next = direct_pointer + int'(direct_valid && ifft_tone_ready);
+    direct_pointer <= next;
+    direct_valid   <= direct_feeding && next < direct_end && $urandom_range(3) != 0;
+  end
 
   // VECTORS
   logic [31:0] lengths [1 + 7 * MAX_PPDUS];
@@ -171,15 +202,15 @@ module tx_chain_tb;
 
   // TONE MONITOR
   always @(posedge clk) begin
-    if (rst_n && tone_valid && tone_ready && current >= 0) begin
+    if (rst_n && ifft_tone_valid && ifft_tone_ready && current >= 0) begin
       if (tone_index >= tone_base[current + 1]) begin
         fail("tone beyond the PPDU");
       end else begin
-        if (tone_data !== tones[tone_index]) begin
-          fail($sformatf("tone %0d is %08x, expected %08x", tone_index - tone_base[current], tone_data,
+        if (ifft_tone_data !== tones[tone_index]) begin
+          fail($sformatf("tone %0d is %08x, expected %08x", tone_index - tone_base[current], ifft_tone_data,
                          tones[tone_index]));
         end
-        if (tone_final !== (tone_index == tone_base[current + 1] - 1)) begin
+        if (ifft_tone_final !== (tone_index == tone_base[current + 1] - 1)) begin
           fail("tone_final misplaced");
         end
       end
@@ -218,8 +249,10 @@ module tx_chain_tb;
     end
     if (rst_n && shaped_valid && current >= 0) begin
       if (shaped_index == shaped_base[current]) begin
-        $display("LATENCY ppdu %0d %0s MHz MCS%0d: %0d cycles from ppdu_start to the first shaped sample",
-                 current, field(current, 0) ? "2" : "1", field(current, 1), cycle - start_cycle);
+        if (!direct) begin
+          $display("LATENCY ppdu %0d %0s MHz MCS%0d: %0d cycles from ppdu_start to the first shaped sample",
+                   current, field(current, 0) ? "2" : "1", field(current, 1), cycle - start_cycle);
+        end
       end else if (cycle - last_shaped_cycle != 5) begin
         fail($sformatf("shaped samples %0d cycles apart", cycle - last_shaped_cycle));
       end
@@ -297,6 +330,22 @@ module tx_chain_tb;
     feeding      <= 1'b1;
   endtask
 
+  task automatic send_direct(int p);
+    current      = p;
+    tone_index   = tone_base[p];
+    sample_index = sample_base[p];
+    shaped_index = shaped_base[p];
+    ppdu_done    = 1'b0;
+    @(negedge clk);
+    direct         = 1'b1;
+    direct_size    = field(p, 0) != 0 ? 64 : 32;
+    direct_end     = tone_base[p + 1];
+    direct_pointer <= tone_base[p];
+    start_cycle    = cycle;
+    @(negedge clk);
+    direct_feeding <= 1'b1;
+  endtask
+
   task automatic wait_done();
     int timeout;
     timeout = 0;
@@ -304,7 +353,8 @@ module tx_chain_tb;
       @(negedge clk);
       timeout++;
     end
-    feeding <= 1'b0;
+    feeding        <= 1'b0;
+    direct_feeding <= 1'b0;
     if (!ppdu_done) begin
       fail("PPDU did not end");
     end
@@ -343,8 +393,18 @@ module tx_chain_tb;
 
     if (test == "chain") begin
       for (int p = 0; p < ppdus; p++) begin
-        send_ppdu(p, -1, 0);
-        wait_done();
+        if (field(p, 1) != DIRECT) begin
+          send_ppdu(p, -1, 0);
+          wait_done();
+        end
+      end
+
+    end else if (test == "direct") begin
+      for (int p = 0; p < ppdus; p++) begin
+        if (field(p, 1) == DIRECT) begin
+          send_direct(p);
+          wait_done();
+        end
       end
 
     end else if (test == "hold") begin
