@@ -106,7 +106,7 @@ module mapper (
   logic [6:0]  scrambler;                  // x7 .. x1
   logic [5:0]  bit_count;
   logic [39:0] reservoir;
-  logic [7:0]  slot [26];
+  logic [7:0]  store [26];
 
   // SYMBOL PARAMETERS
   logic [2:0]  symbol_modulation;
@@ -151,7 +151,7 @@ module mapper (
   logic       tone_pilot;
   logic       tone_stf;
   logic       tone_positive;
-  logic       tone_data_slot;
+  logic       bin_data;
   logic [2:0] bin_class;
   logic       bin_negative;
   logic       bin_end;
@@ -190,7 +190,7 @@ module mapper (
     endcase
   end
 
-  assign tone_data_slot = bin_class == CLASS_DATA;
+  assign bin_data = bin_class == CLASS_DATA;
 
   // FRONT CONTROL
   logic       emitting;
@@ -204,12 +204,12 @@ module mapper (
   logic       m1_valid;
   logic       m1_free;
   logic       m2_load;
-  logic [7:0] slot_head;
-  logic       slot_shift;
+  logic [7:0] store_head;
+  logic       store_shift;
 
   assign emitting        = active && !gathering;
   assign reservoir_short = bit_count < {2'b00, bits_per_tone};
-  assign from_reservoir  = tone_data_slot && tone_positive && !symbol_repeat;
+  assign from_reservoir  = bin_data && tone_positive && !symbol_repeat;
   assign m2_load         = m1_valid && (!tone_valid || tone_ready);
   assign m1_free         = !m1_valid || m2_load;
   assign front_ready     = !(from_reservoir && reservoir_short);
@@ -218,13 +218,13 @@ module mapper (
   assign gather_take     = active && gathering && !reservoir_short;
   assign coded_ready     = active && reservoir_short && (gathering || (emitting && from_reservoir));
   assign word_take       = coded_valid && coded_ready;
-  assign slot_head       = wide ? slot[25] : slot[11];
-  assign slot_shift      = gather_take || (front_fire && tone_data_slot && (!tone_positive || symbol_repeat));
+  assign store_head       = wide ? store[25] : store[11];
+  assign store_shift      = gather_take || (front_fire && bin_data && (!tone_positive || symbol_repeat));
 
   // CLOCK GATES
   // The output stage still moves tones after the last symbol has left the front.
   logic datapath_clk;
-  logic slot_clk;
+  logic store_clk;
 
   clock_gate u_datapath_gate (
     .clk         (clk),
@@ -233,11 +233,11 @@ module mapper (
     .gclk        (datapath_clk)
   );
 
-  clock_gate u_slot_gate (
+  clock_gate u_store_gate (
     .clk         (clk),
-    .enable      (slot_shift),
+    .enable      (store_shift),
     .test_enable (scan_en),
-    .gclk        (slot_clk)
+    .gclk        (store_clk)
   );
 
   // SEQUENCE
@@ -285,7 +285,7 @@ module mapper (
         end
       end
 
-      if (front_fire && tone_data_slot && tone_positive && symbol_repeat) begin
+      if (front_fire && bin_data && tone_positive && symbol_repeat) begin
         tone_count <= tone_count + 5'd1;
       end
 
@@ -338,10 +338,10 @@ module mapper (
 
   // HALF-SYMBOL STORE
   // The negative data tones come first in the bit stream but last in bin order, so their bits wait here.
-  always_ff @(posedge slot_clk) begin
-    slot[0] <= gathering ? reservoir[7:0] : slot_head;
+  always_ff @(posedge store_clk) begin
+    store[0] <= gathering ? reservoir[7:0] : store_head;
     for (int index = 1; index < 26; index++) begin
-      slot[index] <= slot[index - 1];
+      store[index] <= store[index - 1];
     end
   end
 
@@ -354,11 +354,11 @@ module mapper (
 
   always_comb begin
     if (symbol_repeat && tone_positive) begin
-      tone_bits = {7'd0, slot_head[0] ^ REPEAT_MASK[tone_count[3:0]]};
+      tone_bits = {7'd0, store_head[0] ^ REPEAT_MASK[tone_count[3:0]]};
     end else if (tone_positive) begin
       tone_bits = reservoir[7:0];
     end else begin
-      tone_bits = slot_head;
+      tone_bits = store_head;
     end
     case (symbol_modulation)
       MOD_QPSK: begin
@@ -426,8 +426,8 @@ module mapper (
     if (front_fire) begin
       m1_class      <= bin_class;
       m1_modulation <= symbol_modulation;
-      m1_i_negative <= tone_data_slot ? !i_sign : bin_negative;
-      m1_q_negative <= tone_data_slot ? !q_sign : bin_negative;
+      m1_i_negative <= bin_data ? !i_sign : bin_negative;
+      m1_q_negative <= bin_data ? !q_sign : bin_negative;
       m1_i_index    <= level_index(i_gray);
       m1_q_index    <= level_index(q_gray);
       m1_last       <= bin_end;

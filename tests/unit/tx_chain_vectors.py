@@ -10,8 +10,8 @@ SEED = 20241107
 
 # Bandwidth (True = 2 MHz), MCS and data symbols of each PPDU, in the order the bench sends them.
 PPDUS = (
-    (True, 0, 1),
-    (False, 10, 1),
+    (True, 0, 6),
+    (False, 10, 4),
     (True, 4, 1),
     (False, 2, 1),
     (True, 7, 1),
