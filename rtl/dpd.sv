@@ -1,0 +1,432 @@
+// Four-tap memory-polynomial predistorter with one time-shared complex multiply-accumulate.
+module dpd (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        abort,
+
+  input  logic        shaped_valid,
+  input  logic [31:0] shaped_data,
+  input  logic        shaped_first,
+  input  logic        shaped_last,
+
+  input  logic        dpd_enable,
+  input  logic [4:0]  dpd_shift,
+  input  logic        tables_valid,
+
+  input  logic        table_write,
+  input  logic [1:0]  table_tap,
+  input  logic [7:0]  table_address,
+  input  logic [31:0] table_data,
+
+  output logic        pd_valid,
+  output logic [31:0] pd_data,
+  output logic        pd_first,
+  output logic        pd_last
+);
+
+  localparam int DPD_LATENCY = 13;
+
+  localparam logic [31:0] UNITY_GAIN = 32'h4000_0000;  // 1.0 + 0j in Q2.14
+  localparam logic signed [34:0] ROUNDING = 35'sd8192;
+
+  // SAMPLE SCHEDULE
+  // Bit k is high k cycles after the sample's shaped_valid. Samples arrive five cycles apart, so
+  // every step below belongs to exactly one sample.
+  logic [DPD_LATENCY:1] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else if (abort) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[DPD_LATENCY-1:1], shaped_valid};
+    end
+  end
+
+  assign pd_valid = stage[DPD_LATENCY];
+
+  logic use_tables;      // tables apply to the sample in the input stage
+  logic mac_use_tables;  // tables apply to the sample in the multiply-accumulate
+
+  logic square_step;
+  logic power_step;
+  logic index_step;
+  logic read_step;
+  logic capture_step;
+  logic tap1_step;
+  logic tap2_step;
+  logic tap0_step;
+  logic tap3_step;
+  logic accumulate_start;
+  logic output_step;
+
+  assign square_step      = stage[1];
+  assign power_step       = stage[2];
+  assign index_step       = stage[3] & use_tables;
+  assign read_step        = stage[4];
+  assign capture_step     = stage[5];
+  assign tap1_step        = stage[6];
+  assign tap2_step        = stage[7];
+  assign tap0_step        = stage[8];
+  assign tap3_step        = stage[9];
+  assign accumulate_start = stage[8];
+  assign output_step      = stage[12];
+
+  // CLOCK GATES
+  logic input_clk;
+  logic index_clk;
+  logic port_clk;
+  logic table_clk;
+  logic line_clk;
+  logic mac_clk;
+  logic output_clk;
+  logic write_pending;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (shaped_valid),
+    .test_enable (scan_en),
+    .gclk        (input_clk)
+  );
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      ((square_step | power_step) & use_tables),
+    .test_enable (scan_en),
+    .gclk        (index_clk)
+  );
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (table_write | index_step),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  // The macros and their read registers share one branch: a read edge, the capture edge after it,
+  // and write edges.
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (write_pending | ((read_step | capture_step) & use_tables)),
+    .test_enable (scan_en),
+    .gclk        (table_clk)
+  );
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (capture_step),
+    .test_enable (scan_en),
+    .gclk        (line_clk)
+  );
+
+  clock_gate u_mac_gate (
+    .clk         (clk),
+    .enable      (|stage[11:6]),
+    .test_enable (scan_en),
+    .gclk        (mac_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_step),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  // INPUT STAGE
+  logic signed [15:0] sample_re;
+  logic signed [15:0] sample_im;
+  logic               sample_first;
+  logic               sample_last;
+  logic [4:0]         index_shift;
+
+  always_ff @(posedge input_clk) begin
+    sample_re    <= shaped_data[31:16];
+    sample_im    <= shaped_data[15:0];
+    sample_first <= shaped_first;
+    sample_last  <= shaped_last;
+    if (shaped_first) begin
+      index_shift <= dpd_shift;
+    end
+  end
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      use_tables <= 1'b0;
+    end else if (shaped_first) begin
+      use_tables <= dpd_enable & tables_valid;
+    end
+  end
+
+  // TABLE INDEX
+  // Each square is split into two 8x16 products so that a stage holds one partial-product tree.
+  logic signed [23:0] square_re_high;
+  logic signed [23:0] square_re_low;
+  logic signed [23:0] square_im_high;
+  logic signed [23:0] square_im_low;
+  logic [31:0]        power;
+  logic signed [31:0] power_sum;
+  logic [31:0]        power_shifted;
+  logic [7:0]         index;
+
+  // The gate opens for two edges. The squares load the same sample twice, and the power is
+  // used only after the second edge.
+  always_ff @(posedge index_clk) begin
+    square_re_high <= $signed(sample_re[15:8]) * sample_re;
+    square_re_low  <= $signed({1'b0, sample_re[7:0]}) * sample_re;
+    square_im_high <= $signed(sample_im[15:8]) * sample_im;
+    square_im_low  <= $signed({1'b0, sample_im[7:0]}) * sample_im;
+    power          <= power_sum;
+  end
+
+  assign power_sum = (32'(square_re_high) <<< 8) + 32'(square_re_low)
+                   + (32'(square_im_high) <<< 8) + 32'(square_im_low);
+
+  assign power_shifted = power >> index_shift;
+  assign index         = (|power_shifted[31:8]) ? 8'hFF : power_shifted[7:0];
+
+  // TABLE PORTS
+  // The address registers sit at the macros and double as the index delay line.
+  logic [7:0]  macro_address [4];
+  logic [31:0] table_data_west;  // T0 and T1
+  logic [31:0] table_data_east;  // T2 and T3
+  logic        table_web_west;
+  logic        table_web_east;
+  logic [3:0]  table_csb;
+  logic [31:0] table_dout [4];
+
+  always_ff @(posedge port_clk) begin
+    if (table_write) begin
+      for (int tap = 0; tap < 4; tap++) begin
+        macro_address[tap] <= table_address;
+      end
+    end else begin
+      macro_address[0] <= index;
+      for (int tap = 1; tap < 4; tap++) begin
+        macro_address[tap] <= sample_first ? 8'd0 : macro_address[tap-1];
+      end
+    end
+    table_data_west <= table_data;
+    table_data_east <= table_data;
+    table_web_west  <= ~table_write;
+    table_web_east  <= ~table_write;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_csb     <= 4'hF;
+      write_pending <= 1'b0;
+    end else begin
+      for (int tap = 0; tap < 4; tap++) begin
+        table_csb[tap] <= table_write ? (table_tap != 2'(tap)) : ~index_step;
+      end
+      write_pending <= table_write;
+    end
+  end
+
+  sram_256x32 u_t0 (
+    .clk  (table_clk),
+    .csb  (table_csb[0]),
+    .web  (table_web_west),
+    .addr (macro_address[0]),
+    .din  (table_data_west),
+    .dout (table_dout[0])
+  );
+
+  sram_256x32 u_t1 (
+    .clk  (table_clk),
+    .csb  (table_csb[1]),
+    .web  (table_web_west),
+    .addr (macro_address[1]),
+    .din  (table_data_west),
+    .dout (table_dout[1])
+  );
+
+  sram_256x32 u_t2 (
+    .clk  (table_clk),
+    .csb  (table_csb[2]),
+    .web  (table_web_east),
+    .addr (macro_address[2]),
+    .din  (table_data_east),
+    .dout (table_dout[2])
+  );
+
+  sram_256x32 u_t3 (
+    .clk  (table_clk),
+    .csb  (table_csb[3]),
+    .web  (table_web_east),
+    .addr (macro_address[3]),
+    .din  (table_data_east),
+    .dout (table_dout[3])
+  );
+
+  // TABLE READ REGISTERS
+  // These registers sit at the macro pins. They also load on read and write edges, when the
+  // macro output is not yet valid, and are used only after the capture edge.
+  logic [31:0] gain [4];
+  logic [31:0] gain0_relay;
+  logic [31:0] gain3_relay;
+
+  always_ff @(posedge table_clk) begin
+    for (int tap = 0; tap < 4; tap++) begin
+      gain[tap] <= table_dout[tap];
+    end
+  end
+
+  // SAMPLE DELAY LINE
+  logic [31:0] line [4];
+  logic        line_first;
+  logic        line_last;
+
+  always_ff @(posedge line_clk) begin
+    line[0] <= {sample_re, sample_im};
+    for (int tap = 1; tap < 4; tap++) begin
+      line[tap] <= sample_first ? 32'd0 : line[tap-1];
+    end
+    line_first <= sample_first;
+    line_last  <= sample_last;
+  end
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_use_tables <= 1'b0;
+    end else begin
+      mac_use_tables <= use_tables;
+    end
+  end
+
+  // MULTIPLY-ACCUMULATE
+  // Taps run in the order 1, 2, 0, 3, so that T0 and T3 have their relay stage. In bypass, tap 0
+  // takes unity gain and the others zero, which keeps the latency.
+  logic [31:0]        operand_gain;
+  logic [31:0]        operand_sample;
+  logic [31:0]        gain_select;
+  logic [31:0]        sample_select;
+  logic signed [15:0] gain_re;
+  logic signed [15:0] gain_im;
+  logic signed [15:0] x_re;
+  logic signed [15:0] x_im;
+
+  assign gain_select = ({32{tap1_step & mac_use_tables}} & gain[1])
+                     | ({32{tap2_step & mac_use_tables}} & gain[2])
+                     | ({32{tap0_step & mac_use_tables}} & gain0_relay)
+                     | ({32{tap0_step & ~mac_use_tables}} & UNITY_GAIN)
+                     | ({32{tap3_step & mac_use_tables}} & gain3_relay);
+
+  always_comb begin
+    if (tap1_step) begin
+      sample_select = line[1];
+    end else if (tap2_step) begin
+      sample_select = line[2];
+    end else if (tap0_step) begin
+      sample_select = line[0];
+    end else begin
+      sample_select = line[3];
+    end
+  end
+
+  assign gain_re = operand_gain[31:16];
+  assign gain_im = operand_gain[15:0];
+  assign x_re    = operand_sample[31:16];
+  assign x_im    = operand_sample[15:0];
+
+  // Each 16x16 product is taken as two 8x16 partial products. The next stage adds the four of
+  // one component into the accumulator.
+  logic signed [23:0] product_rr_high;
+  logic signed [23:0] product_rr_low;
+  logic signed [23:0] product_ii_high;
+  logic signed [23:0] product_ii_low;
+  logic signed [23:0] product_ri_high;
+  logic signed [23:0] product_ri_low;
+  logic signed [23:0] product_ir_high;
+  logic signed [23:0] product_ir_low;
+  logic signed [34:0] accumulator_re;
+  logic signed [34:0] accumulator_im;
+  logic signed [34:0] accumulator_base_re;
+  logic signed [34:0] accumulator_base_im;
+  logic [1:0]         operand_flags;
+  logic [1:0]         product_flags;
+  logic [1:0]         accumulator_flags;
+
+  assign accumulator_base_re = accumulate_start ? ROUNDING : accumulator_re;
+  assign accumulator_base_im = accumulate_start ? ROUNDING : accumulator_im;
+
+  always_ff @(posedge mac_clk) begin
+    gain0_relay <= gain[0];
+    gain3_relay <= gain[3];
+
+    operand_gain   <= gain_select;
+    operand_sample <= sample_select;
+
+    product_rr_high <= $signed(gain_re[15:8]) * x_re;
+    product_rr_low  <= $signed({1'b0, gain_re[7:0]}) * x_re;
+    product_ii_high <= $signed(gain_im[15:8]) * x_im;
+    product_ii_low  <= $signed({1'b0, gain_im[7:0]}) * x_im;
+    product_ri_high <= $signed(gain_re[15:8]) * x_im;
+    product_ri_low  <= $signed({1'b0, gain_re[7:0]}) * x_im;
+    product_ir_high <= $signed(gain_im[15:8]) * x_re;
+    product_ir_low  <= $signed({1'b0, gain_im[7:0]}) * x_re;
+
+    accumulator_re <= accumulator_base_re
+                    + (35'(product_rr_high) <<< 8) + 35'(product_rr_low)
+                    - (35'(product_ii_high) <<< 8) - 35'(product_ii_low);
+    accumulator_im <= accumulator_base_im
+                    + (35'(product_ri_high) <<< 8) + 35'(product_ri_low)
+                    + (35'(product_ir_high) <<< 8) + 35'(product_ir_low);
+
+    operand_flags     <= {line_first, line_last};
+    product_flags     <= operand_flags;
+    accumulator_flags <= product_flags;
+  end
+
+  // OUTPUT
+  logic [15:0] result_re;
+  logic [15:0] result_im;
+
+  assign result_re = (accumulator_re[34:29] == {6{accumulator_re[29]}}) ? accumulator_re[29:14]
+                   : {accumulator_re[34], {15{~accumulator_re[34]}}};
+  assign result_im = (accumulator_im[34:29] == {6{accumulator_im[29]}}) ? accumulator_im[29:14]
+                   : {accumulator_im[34], {15{~accumulator_im[34]}}};
+
+  always_ff @(posedge output_clk) begin
+    pd_data <= {result_re, result_im};
+  end
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pd_first <= 1'b0;
+      pd_last  <= 1'b0;
+    end else begin
+      pd_first <= accumulator_flags[1];
+      pd_last  <= accumulator_flags[0];
+    end
+  end
+
+  // LATENCY CHECKS
+  if (DPD_LATENCY > 16) begin : g_latency_limit
+    $error("DPD_LATENCY is above 16 cycles");
+  end
+
+  logic [DPD_LATENCY-1:0] abort_history;  // aborts of the last DPD_LATENCY cycles, for the check only
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_history <= '0;
+    end else begin
+      abort_history <= {abort_history[DPD_LATENCY-2:0], abort};
+    end
+  end
+
+  // An abort removes the samples in flight, so the strobe is held to its input unless one came between.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    pd_valid == ($past(shaped_valid, DPD_LATENCY) && !(|abort_history)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(shaped_valid && (|stage[4:1])));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(table_write && (|stage[5:3]) && use_tables));
+
+endmodule
