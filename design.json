@@ -28,8 +28,22 @@
     "files": ["tb/moire_tx_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=mcs2",
+      "+test=mcs1",
+      "+test=coef",
+      "+test=backpressure",
+      "+test=dpd",
+      "+test=reset_core",
+      "+test=reset_conv",
+      "+test=reset_sweep",
+      "+test=errors",
+      "+test=clock_fault"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/moire.py",
