@@ -84,12 +84,11 @@ set_output_delay {*}$conv_ports -max [expr {0.25 * $conv_period}] [get_ports {sc
 set_output_delay {*}$conv_ports -min 0.0 [get_ports {scan_out[8]}]
 
 # The flow leaves scan_en and test_mode free, so that shift paths and the reset bypass are repaired with the rest.
+# They are timed from clk_core, and reach the converter domain within the crossing bound below.
 if {$mode eq "flow"} {
     set test_controls [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_ports -max [expr {0.25 * $core_period}] $test_controls
     set_input_delay {*}$core_ports -min 0.0 $test_controls
-    set_input_delay {*}$conv_ports -max [expr {0.25 * $conv_period}] $test_controls -add_delay
-    set_input_delay {*}$conv_ports -min 0.0 $test_controls -add_delay
 }
 
 # RESETS

@@ -90,8 +90,8 @@ foreach {role pattern orientation} $roles {
         continue
     }
     set macro($role) [lindex $found 0]
-    set box [$macro($role) getBBox]
-    set box($role) [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    set bbox [$macro($role) getBBox]
+    set box($role) [list [microns [$bbox xMin]] [microns [$bbox yMin]] [microns [$bbox xMax]] [microns [$bbox yMax]]]
     check_item macros/$role/orientation [expr {[$macro($role) getOrient] eq $orientation}] \
         "[$macro($role) getOrient], the target is $orientation"
     check_item macros/$role/fixed [expr {[$macro($role) getPlacementStatus] in {FIRM LOCKED COVER}}] \
