@@ -7,7 +7,7 @@ out=build/unit/dpd
 mkdir -p "$out"
 python3 tests/unit/dpd_vectors.py "$out"
 
-verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR \
   --top-module dpd_tb -Mdir "$out/obj" -o dpd_tb \
   tests/unit/dpd_tb.sv rtl/dpd.sv rtl/clock_gate.sv rtl/sram_256x32.sv \
   tests/unit/sky130_fd_sc_hd__sdlclkp_2.sv \
