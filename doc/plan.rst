@@ -229,7 +229,9 @@ The converter side waits for a word with ``first`` at the head and at least 8 wo
 one word each ``clk_conv`` cycle with ``dac_valid`` high, and drops ``dac_valid`` after the word with
 ``last``. Words without ``first`` that reach the head while it waits are dropped. An empty FIFO before the
 ``last`` word is an underflow: ``dac_valid`` falls and a toggle crosses to the core, which aborts the PPDU and
-sets ``FIFO_FAULT`` unless it has already aborted it. A write into a full FIFO is an overflow, with the same
+sets ``FIFO_FAULT``. An abort in the core crosses the other way as a toggle and flushes the FIFO, so that a
+PPDU aborted before its prefill cannot be joined to the next one. ``dac_valid`` then falls within about three
+converter cycles, and no underflow is reported. A write into a full FIFO is an overflow, with the same
 outcome. Both can only follow a clock fault, because the integration notes require both clocks from one
 reference, locked at exactly 5:1.
 
