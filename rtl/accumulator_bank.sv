@@ -94,51 +94,48 @@ module accumulator_bank #(
   end
 
   // LANE READ
-  for (genvar l = 0; l < LANES; l++) begin : lane
-    logic [39:0] lane_real [STEPS];
-    logic [39:0] lane_imag [STEPS];
+  logic [STEPS-1:0] low_select;
+  logic [STEPS-1:0] high_select;
 
-    for (genvar s = 0; s < STEPS; s++) begin : slot
-      if (s * LANES + l < TERMS) begin : present
-        assign lane_real[s] = real_word[s * LANES + l];
-        assign lane_imag[s] = imag_word[s * LANES + l];
-      end else begin : absent
-        assign lane_real[s] = '0;
-        assign lane_imag[s] = '0;
+  always_comb begin
+    for (int s = 0; s < STEPS; s++) begin
+      low_select[s] = low_step == STEP_BITS'(s);
+      high_select[s] = high_step == STEP_BITS'(s);
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : lane
+    always_comb begin
+      low_real[20*l +: 20] = '0;
+      low_imag[20*l +: 20] = '0;
+      high_real[20*l +: 20] = '0;
+      high_imag[20*l +: 20] = '0;
+      for (int s = 0; s * LANES + l < TERMS; s++) begin
+        low_real[20*l +: 20] |= real_word[s*LANES + l][19:0] & {20{low_select[s]}};
+        low_imag[20*l +: 20] |= imag_word[s*LANES + l][19:0] & {20{low_select[s]}};
+        high_real[20*l +: 20] |= real_word[s*LANES + l][39:20] & {20{high_select[s]}};
+        high_imag[20*l +: 20] |= imag_word[s*LANES + l][39:20] & {20{high_select[s]}};
       end
     end
-
-    assign low_real[20*l +: 20] = lane_real[low_step][19:0];
-    assign low_imag[20*l +: 20] = lane_imag[low_step][19:0];
-    assign high_real[20*l +: 20] = lane_real[high_step][39:20];
-    assign high_imag[20*l +: 20] = lane_imag[high_step][39:20];
   end
 
   // TERM READ
   // The first stage picks one 32-bit part in each block of 32 terms, the second picks the block.
-  logic [39:0] block_word [BLOCKS][64];
+  logic [63:0] term_select;
+  logic [39:0] selected [BLOCKS];
   logic [31:0] candidate [BLOCKS];
   logic [1:0]  block;
 
   always_comb begin
-    for (int b = 0; b < BLOCKS; b++) begin
-      for (int k = 0; k < 32; k++) begin
-        if (32 * b + k < TERMS) begin
-          block_word[b][k] = real_word[32*b + k];
-          block_word[b][32 + k] = imag_word[32*b + k];
-        end else begin
-          block_word[b][k] = '0;
-          block_word[b][32 + k] = '0;
-        end
-      end
+    for (int k = 0; k < 64; k++) begin
+      term_select[k] = {term_address[1], term_address[6:2]} == 6'(k);
     end
-  end
-
-  logic [39:0] selected [BLOCKS];
-
-  always_comb begin
     for (int b = 0; b < BLOCKS; b++) begin
-      selected[b] = block_word[b][{term_address[1], term_address[6:2]}];
+      selected[b] = '0;
+      for (int k = 0; k < 32 && 32 * b + k < TERMS; k++) begin
+        selected[b] |= real_word[32*b + k] & {40{term_select[k]}};
+        selected[b] |= imag_word[32*b + k] & {40{term_select[32 + k]}};
+      end
     end
   end
 

@@ -75,16 +75,17 @@ module adapt_capture (
 
   assign complete = running && output_count[9] && feedback_count[9];
 
-  // A new PPDU's first sample also cancels, because the converter side closes any open window there.
-  always_comb begin
-    cancel = 1'b0;
-    if ((running || capture_begin) && !complete) begin
-      cancel = abort
-            || (write_feedback && !obs_valid)
-            || (pd_valid && pd_last && !output_filled)
-            || (running && pd_valid && pd_first);
-    end
-  end
+  // A capture in progress is lost at an abort, at an invalid feedback word, at the end of its PPDU before
+  // the last sample, and at the first sample of a new PPDU, where the converter side closes its window.
+  // An abort also cancels a capture that is armed but not yet taken.
+  logic lost_running;
+  logic lost_at_begin;
+
+  assign lost_running = running && !complete
+                     && (abort || (write_feedback && !obs_valid) || (pd_valid && pd_last && !output_filled)
+                         || (pd_valid && pd_first));
+  assign lost_at_begin = capture_begin && (abort || (pd_last && !output_filled));
+  assign cancel = lost_running || lost_at_begin || (armed && abort);
 
   // STATE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,19 +95,19 @@ module adapt_capture (
       done <= 1'b0;
       capture_cancel <= 1'b0;
     end else begin
-      if (capture_begin) begin
-        armed <= 1'b0;
-      end else if (cmd_arm && !running) begin
+      if (cmd_arm) begin
         armed <= 1'b1;
+      end else if (capture_begin || abort) begin
+        armed <= 1'b0;
       end
 
       if (capture_begin) begin
-        running <= !cancel;
-      end else if (complete || cancel) begin
+        running <= !lost_at_begin;
+      end else if (complete || lost_running) begin
         running <= 1'b0;
       end
 
-      if (capture_begin) begin
+      if (cmd_arm) begin
         done <= 1'b0;
       end else if (complete) begin
         done <= 1'b1;

@@ -33,26 +33,26 @@ module correlation_lane #(
   localparam int GRAM_TERMS = 78;
   localparam int BASIS = 12;
 
-  // Operand indices {i, j} of a term, j = 12 for the captured sample
-  function automatic logic [7:0] term_operands(input int term);
+  // One-hot operand selects {j, i} of a term, j = 12 for the captured sample
+  function automatic logic [24:0] term_operands(input int term);
     int row_start;
-    logic [3:0] left;
-    logic [3:0] right;
+    logic [11:0] left;
+    logic [12:0] right;
     left = '0;
     right = '0;
     row_start = 0;
     for (int row = 0; row < BASIS; row++) begin
       if (term >= row_start && term < row_start + BASIS - row) begin
-        left = 4'(row);
-        right = 4'(row + term - row_start);
+        left[row] = 1'b1;
+        right[row + term - row_start] = 1'b1;
       end
       row_start += BASIS - row;
     end
     if (term >= GRAM_TERMS && term < TERMS) begin
-      left = 4'(term - GRAM_TERMS);
-      right = 4'(BASIS);
+      left[term - GRAM_TERMS] = 1'b1;
+      right[BASIS] = 1'b1;
     end
-    return {left, right};
+    return {right, left};
   endfunction
 
   function automatic logic signed [24:0] low_product(input logic signed [15:0] x, input logic [7:0] y_low);
@@ -81,31 +81,26 @@ module correlation_lane #(
   endfunction
 
   // TERM SCHEDULE
-  logic [3:0] select_a;
-  logic [3:0] select_b;
+  logic [11:0] select_a;
+  logic [12:0] select_b;
 
   always_ff @(posedge clk) begin
-    {select_a, select_b} <= term_operands(int'(step) * LANES + LANE);
+    {select_b, select_a} <= term_operands(int'(step) * LANES + LANE);
   end
 
   // OPERAND SELECT
-  logic [31:0] basis_word [16];
-  logic [3:0]  index_b;
+  logic [12:0] index_b;
   logic [31:0] word_a;
   logic [31:0] word_b;
 
   always_comb begin
+    word_a = '0;
+    word_b = output_sample & {32{index_b[BASIS]}};
     for (int b = 0; b < BASIS; b++) begin
-      basis_word[b] = phi[32*b +: 32];
-    end
-    basis_word[BASIS] = output_sample;
-    for (int b = BASIS + 1; b < 16; b++) begin
-      basis_word[b] = '0;
+      word_a |= phi[32*b +: 32] & {32{select_a[b]}};
+      word_b |= phi[32*b +: 32] & {32{index_b[b]}};
     end
   end
-
-  assign word_a = basis_word[select_a];
-  assign word_b = basis_word[index_b];
 
   logic signed [15:0] a_real;
   logic signed [15:0] a_imag;
@@ -146,7 +141,7 @@ module correlation_lane #(
     logic [15:0] slope_real;
     logic [15:0] slope_imag;
 
-    assign index_b = expanding ? 4'(3 * expansion_tap + 2) : select_b;
+    assign index_b = expanding ? 13'(1 << (3 * expansion_tap + 2)) : select_b;
     assign slope_real = polynomial_step(rr_high, rr_low, order3[31:16]);
     assign slope_imag = polynomial_step(ri_high, ri_low, order3[15:0]);
     assign gain = {polynomial_step(ir_high, ir_low, order1[31:16]), polynomial_step(ii_high, ii_low, order1[15:0])};

@@ -23,12 +23,10 @@ module expansion (
   localparam int STEP2_DELAY = 2;    // step 1 operands to step 2 operands
   localparam int WRITE_DELAY = 4;    // step 1 operands to the table data register
 
+  // Three counters run together, so the coefficient selects and the table address come straight from flops.
   logic [10:0] count;
   logic [9:0]  step2_index;
   logic [9:0]  write_index;
-
-  assign step2_index = count[9:0] - 10'(STEP2_DELAY);
-  assign write_index = count[9:0] - 10'(WRITE_DELAY);
 
   assign tap = count[9:8];
   assign step1_entry = count[7:0];
@@ -36,6 +34,7 @@ module expansion (
   assign finish = running && count == 11'(ENTRIES + WRITE_DELAY);
 
   // COEFFICIENTS
+  // The coefficients sit in the basis delay line, coefficient b = 3q + k' in word b.
   assign order3 = order3_taps[32*step2_index[9:8] +: 32];
   assign order1 = order1_taps[32*write_index[9:8] +: 32];
 
@@ -43,8 +42,12 @@ module expansion (
   always_ff @(posedge clk) begin
     if (start) begin
       count <= '0;
+      step2_index <= -10'(STEP2_DELAY);
+      write_index <= -10'(WRITE_DELAY);
     end else if (running) begin
       count <= count + 11'd1;
+      step2_index <= step2_index + 10'd1;
+      write_index <= write_index + 10'd1;
     end
   end
 

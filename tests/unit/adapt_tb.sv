@@ -534,7 +534,7 @@ module adapt_tb;
       fail("capture offered during a correlation");
     end
     run_ppdu(40, 1'b0, -100, -1, 1'b0);
-    if (!capture_armed || capture_done == 1'b0) begin
+    if (!capture_armed || capture_done) begin
       fail("arm lost or capture taken during the correlation");
     end
     while (corr_busy) begin
@@ -601,11 +601,28 @@ module adapt_tb;
       fail("a short PPDU did not cancel the capture");
     end
 
-    // SECOND CAPTURE WITH ANOTHER BASIS SHIFT
-    // A correlation command during the capture waits for it.
-    basis_shift = 5'd11;
-    capture_start = 16'(CAPTURE_OFFSET);
+    // an abort cancels an armed capture before its PPDU
     command(cmd_arm);
+    wait_cycles(10);
+    command(abort);
+    wait_cycles(2);
+    if (cancels != 4 || capture_armed) begin
+      fail("abort did not cancel an armed capture");
+    end
+
+    // A capture whose feedback never arrives is lost at the first sample of the next PPDU, which an arm
+    // given during the first one takes.
+    command(cmd_arm);
+    run_ppdu(CAPTURE_OFFSET + SAMPLES + 12, 1'b0, -100, -1, 1'b0);
+    wait_cycles(20);
+    if (!capture_armed || capture_done || cancels != 4) begin
+      fail("capture without feedback not held");
+    end
+    command(cmd_arm);
+
+    // SECOND CAPTURE WITH ANOTHER BASIS SHIFT
+    // The PPDU ends with the last captured sample, and a correlation command during the capture waits.
+    basis_shift = 5'd11;
     fork
       run_ppdu(CAPTURE_OFFSET + SAMPLES, 1'b1, -100, -1, 1'b1);
       begin
@@ -618,7 +635,7 @@ module adapt_tb;
       end
     join
     wait_for(corr_busy, 200, "correlation after the capture");
-    if (cancels != 3 || !capture_done) begin
+    if (cancels != 5 || !capture_done || capture_armed) begin
       fail("second capture not complete");
     end
     compute_terms(11);

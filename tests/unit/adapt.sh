@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# Builds and runs the adaptation engine unit test for one to four lanes, then checks its dump against the model.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+lanes="${*:-1 2 3 4}"
+for count in $lanes; do
+  out=build/unit/adapt/lanes$count
+  mkdir -p "$out"
+
+  verilator --binary --timing --assert -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -GLANES="$count" --top-module adapt_tb -Mdir "$out/obj" -o adapt_tb \
+    tests/unit/adapt_tb.sv rtl/adapt.sv rtl/adapt_capture.sv rtl/basis.sv rtl/correlation_lane.sv \
+    rtl/accumulator_bank.sv rtl/expansion.sv rtl/clock_gate.sv rtl/sram_512x32.sv \
+    tests/unit/sky130_fd_sc_hd__sdlclkp_2.sv \
+    "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
+    > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
+
+  # The macro model reports every access, so its lines are left out of the log.
+  "$out/obj/adapt_tb" +dump | grep -v " Reading \| Writing " > "$out/run.log" || true
+  echo "LANES=$count"
+  grep -E "BENCH FAIL|Assertion|%Error" "$out/run.log" | head -20 || true
+  grep -E "busy for|^BENCH" "$out/run.log"
+  grep -q "^BENCH PASS" "$out/run.log" && ! grep -qE "BENCH FAIL|Assertion failed|%Error" "$out/run.log"
+  python3 tests/unit/adapt_check.py "$out/run.log"
+done
