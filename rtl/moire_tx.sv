@@ -317,6 +317,7 @@ module moire_tx #(
 
   // CONVERTER FIFO
   logic capture_begin;  // clk_conv domain
+  logic ppdu_begin;     // clk_conv domain
 
   conv_fifo u_conv_fifo (
     .clk           (clk_core),
@@ -333,6 +334,7 @@ module moire_tx #(
     .dac_q         (dac_q),
     .dac_valid     (dac_valid),
     .capture_begin (capture_begin),
+    .ppdu_begin    (ppdu_begin),
     .fifo_fault    (fifo_fault)
   );
 
@@ -353,6 +355,7 @@ module moire_tx #(
     .obs_q          (obs_q),
     .obs_valid      (obs_valid),
     .capture_begin  (capture_begin),
+    .ppdu_begin     (ppdu_begin),
     .loop_delay     (loop_delay),
     .capture_start  (capture_start),
     .obs_word_valid (obs_word_valid),
