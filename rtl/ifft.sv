@@ -158,7 +158,7 @@ module ifft (
   assign last_position   = readout_wide ? 7'd79 : 7'd39;
   assign readout_last    = read_position == last_position;
   assign readout_pending = presented_read == READ_SAMPLE || arriving_read == READ_SAMPLE;
-  assign readout_issue   = readout_open && !readout_pending && (!sample_valid || sample_ready);
+  assign readout_issue   = readout_open && !readout_pending && !sample_valid;
 
   // The prefix index N - N/4 + p and the body index p - N/4 are the same value modulo N.
   always_comb begin
@@ -177,7 +177,8 @@ module ifft (
   end
 
   // PORT ARBITRATION
-  // Readout first, then the butterfly, then the mapper's fill.
+  // Readout first, then the butterfly, then the mapper's fill. A readout waits for an empty output register
+  // rather than for sample_ready, so that no path runs from the shaper through here into the mapper.
   logic       grant_compute;
   logic       grant_fill;
   logic [7:0] next_address;
