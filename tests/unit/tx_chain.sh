@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the mapper, IFFT and shaper unit test; fails on the first run that does not pass.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
