@@ -46,10 +46,11 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # FLOORPLAN
-# 45% starting utilization at 1.4 to 1. The bottom margin puts the tables' top edges 0.88 um above a multiple of
-# 6.9 um, and the core height puts F's top edge 0.8 um above one.
-export DIE_AREA = 0 0 2540.58 1842.40
-export CORE_AREA = 20.24 38.08 2520.34 1822.40
+# Sized from the first scanned netlist (0.922 mm2 of cells, 1.523 mm2 of SRAMs) for 45% utilization at 1.39 to 1.
+# The bottom margin puts the tables' top edges 0.88 um above a multiple of 6.9 um, and the core height puts F's
+# top edge 0.88 um above one.
+export DIE_AREA = 0 0 2788.06 2035.52
+export CORE_AREA = 20.24 38.08 2767.82 2015.52
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
