@@ -20,6 +20,7 @@ module accumulator_bank #(
   output logic [20*LANES-1:0]    high_imag,
 
   // term read port
+  input  logic                   terms_written,
   input  logic [8:0]             term_address,
   output logic [31:0]            term_data
 );
@@ -146,11 +147,12 @@ module accumulator_bank #(
     block <= term_address[8:7];
   end
 
+  // The words hold no reset, so the port reads 0 until a correlation has written them all.
   always_ff @(posedge term_clk) begin
     case (block)
-      2'd0: term_data <= candidate[0];
-      2'd1: term_data <= candidate[1];
-      2'd2: term_data <= candidate[2];
+      2'd0: term_data <= candidate[0] & {32{terms_written}};
+      2'd1: term_data <= candidate[1] & {32{terms_written}};
+      2'd2: term_data <= candidate[2] & {32{terms_written}};
       default: term_data <= '0;
     endcase
   end

@@ -67,6 +67,7 @@ module adapt #(
   logic activity;
   logic activity_tail;
   logic term_tail;
+  logic terms_written;
 
   assign expand_start = expand_pending && !expand_busy && !corr_busy && !ppdu_window;
   assign corr_start = corr_pending && !corr_busy && !expand_busy && !expand_start && !term_reads_pending
@@ -82,6 +83,7 @@ module adapt #(
       terms_ready <= 1'b0;
       activity_tail <= 1'b0;
       term_tail <= 1'b0;
+      terms_written <= 1'b0;
     end else begin
       expand_pending <= (expand_pending && !expand_start) || cmd_expand;
       expand_busy <= expand_start || (expand_busy && !expansion_finish);
@@ -91,6 +93,7 @@ module adapt #(
       terms_ready <= (terms_ready && !corr_start) || correlation_finish;
       activity_tail <= activity;
       term_tail <= term_reads_pending;
+      terms_written <= terms_written || correlation_finish;
     end
   end
 
@@ -160,8 +163,8 @@ module adapt #(
   assign basis_shift_now = slot_opening && slot != '0;
 
   // TERM PIPELINE TAGS
-  // issue: lane selects, operand: operand registers, product: partial products, sum: rounded sums,
-  // low: low halves. The bank word is written from the low stage.
+  // A term passes the issue, operand, product, sum and low stages of the lanes, and its bank word is written
+  // from the low stage.
   logic                 issue_valid;
   logic                 operand_valid;
   logic                 product_valid;
@@ -329,24 +332,25 @@ module adapt #(
 
   // ACCUMULATOR BANK
   accumulator_bank #(
-    .LANES     (LANES),
-    .STEP_BITS (STEP_BITS)
+    .LANES         (LANES),
+    .STEP_BITS     (STEP_BITS)
   ) bank (
-    .clk          (gated_clk),
-    .term_clk     (term_clk),
-    .scan_en      (scan_en),
-    .write_valid  (low_valid),
-    .write_step   (low_step),
-    .write_real   (write_real),
-    .write_imag   (write_imag),
-    .low_step     (product_step),
-    .high_step    (sum_step),
-    .low_real     (low_real),
-    .low_imag     (low_imag),
-    .high_real    (high_real),
-    .high_imag    (high_imag),
-    .term_address (term_address),
-    .term_data    (term_data)
+    .clk           (gated_clk),
+    .term_clk      (term_clk),
+    .scan_en       (scan_en),
+    .write_valid   (low_valid),
+    .write_step    (low_step),
+    .write_real    (write_real),
+    .write_imag    (write_imag),
+    .low_step      (product_step),
+    .high_step     (sum_step),
+    .low_real      (low_real),
+    .low_imag      (low_imag),
+    .high_real     (high_real),
+    .high_imag     (high_imag),
+    .terms_written (terms_written),
+    .term_address  (term_address),
+    .term_data     (term_data)
   );
 
 endmodule

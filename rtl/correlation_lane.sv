@@ -17,7 +17,7 @@ module correlation_lane #(
   output logic [39:0]          write_real,
   output logic [39:0]          write_imag,
 
-  // Only lane 0 expands; the other lanes leave these unused.
+  // Expansion inputs, used by lane 0 only
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                 expanding,
   input  logic [1:0]           expansion_tap,
@@ -115,6 +115,8 @@ module correlation_lane #(
   end
 
   // PRODUCTS
+  // Each 16x16 product is formed as two registered halves, split at bit 8 of its second operand, and the
+  // halves are joined in the next stage, so that neither stage exceeds the clock period.
   logic signed [24:0] rr_low;
   logic signed [23:0] rr_high;
   logic signed [24:0] ri_low;

@@ -42,7 +42,9 @@ def main(path):
             cy[n] = int(field[3], 16)
             words = None
         elif field[0] == "TERM":
-            if words is None:
+            if words is None and shift is None:
+                words = moire.MoireTx().term_values
+            elif words is None:
                 y_re, y_im = moire.unpack_sample(cy)
                 z_re, z_im = moire.unpack_sample(cx)
                 phi_re, phi_im = moire.basis(y_re, y_im, shift)

@@ -311,7 +311,7 @@ module adapt_tb;
     if (rst_n && corr_busy && expand_busy) begin
       fail("correlation and expansion together");
     end
-    if (capture_cancel) begin
+    if (rst_n && capture_cancel) begin
       cancels++;
     end
   end
@@ -340,10 +340,12 @@ module adapt_tb;
     end
   endtask
 
-  // One PPDU of length predistorter samples. The feedback window follows CAPTURE_OFFSET + LOOP_SAMPLES
+  // One PPDU of length predistorter samples. The feedback window follows capture_start + LOOP_SAMPLES
   // samples later with a crossing delay. bad_feedback marks a word invalid, abort_sample aborts there.
   task automatic run_ppdu(input int length, input bit send_feedback, input int bad_feedback, input int abort_sample,
                           input bit remember);
+    int offset;
+    offset = int'(capture_start);
     fork
       begin
         for (int n = 0; n < length; n++) begin
@@ -362,8 +364,8 @@ module adapt_tb;
           pd_first = n == 0;
           pd_last = n == length - 1;
           pd_data = sample;
-          if (remember && n >= CAPTURE_OFFSET && n < CAPTURE_OFFSET + SAMPLES) begin
-            captured_output[n - CAPTURE_OFFSET] = sample;
+          if (remember && n >= offset && n < offset + SAMPLES) begin
+            captured_output[n - offset] = sample;
           end
           @(negedge clk);
           pd_valid = 1'b0;
@@ -374,7 +376,7 @@ module adapt_tb;
       end
       begin
         if (send_feedback) begin
-          wait_cycles(5 * (CAPTURE_OFFSET + LOOP_SAMPLES) + 23);
+          wait_cycles(5 * (offset + LOOP_SAMPLES) + 23);
           for (int k = -2; k < SAMPLES; k++) begin
             logic [11:0] obs_i;
             logic [11:0] obs_q;
@@ -476,6 +478,7 @@ module adapt_tb;
         || tables_valid || capture_take || table_write) begin
       fail("status not clear after reset");
     end
+    read_terms(1'b1, "reset");
 
     // EXPANSION BEHIND THE PPDU WINDOW
     for (int b = 0; b < 12; b++) begin
@@ -618,13 +621,15 @@ module adapt_tb;
     if (!capture_armed || capture_done || cancels != 4) begin
       fail("capture without feedback not held");
     end
+    capture_start = '0;
     command(cmd_arm);
 
     // SECOND CAPTURE WITH ANOTHER BASIS SHIFT
-    // The PPDU ends with the last captured sample, and a correlation command during the capture waits.
+    // The capture starts at the first sample, the PPDU ends with the last captured sample, and a correlation
+    // command during the capture waits.
     basis_shift = 5'd11;
     fork
-      run_ppdu(CAPTURE_OFFSET + SAMPLES, 1'b1, -100, -1, 1'b1);
+      run_ppdu(SAMPLES, 1'b1, -100, -1, 1'b1);
       begin
         wait_cycles(1000);
         command(cmd_correlate);
