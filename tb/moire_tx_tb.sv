@@ -1075,6 +1075,7 @@ module moire_tx_tb;
           gap = 1'b1;
         end
       end
+      note($sformatf("%0d of 7 reads behind the held term read answered", answered));
       if (answered < 3 || answered > 4)
         fail($sformatf("%0d of 7 reads behind the term read were answered, expected the queue to hold 3 or 4", answered));
       expect_register(ADDR_ABORTS, 32'h0, 32'hFFFF, "no abort with sts_ready low");
@@ -1718,6 +1719,7 @@ module moire_tx_tb;
           gap = 1'b1;
         end
       end
+      note($sformatf("%0d of 7 back-to-back long reads answered", answered));
       if (answered < 4 || answered > 5) fail($sformatf("%0d of 7 back-to-back long reads answered, expected 4 or 5", answered));
       clear_flags();
 
