@@ -174,13 +174,18 @@ module ingress #(
   logic        abort_next;
   logic        ppdu_aborted;
   logic [15:0] write_pointer;
+  logic        write_valid;
+  logic [15:0] write_address;
+  logic [31:0] write_data;
 
   assign expected_last   = (segment_left == 4'd0) && (symbols_left == 12'd0);
   assign length_mismatch = head_last != expected_last;
   assign header_is_ppdu  = (header_type == TYPE_PPDU) && !header_malformed;
 
   // A PPDU header waits for the previous PPDU's window to close, because the datapath holds one PPDU.
-  assign ppdu_wait   = header_is_ppdu && ppdu_window;
+  // It also waits while a register write or an expand strobe is on its way to the adaptation engine,
+  // so that an expansion commanded ahead of the header starts before the window opens.
+  assign ppdu_wait   = header_is_ppdu && (ppdu_window || write_valid || cmd_expand);
   assign header_take = (parse_state == PARSE_HEADER) && head_valid && !ppdu_wait;
   assign ppdu_accept = header_take && header_is_ppdu;
 
@@ -308,9 +313,6 @@ module ingress #(
   end
 
   // REGISTER WRITES
-  logic        write_valid;
-  logic [15:0] write_address;
-  logic [31:0] write_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -721,6 +721,31 @@ module ingress_tb;
     pulse_ppdu_done();
     check(aborts_seen == abort_count, "abort while waiting for the window");
 
+    // An expand command ahead of a header reaches the adaptation engine before the window opens
+    $display("test: expand command ahead of a PPDU");
+    coded_ready_mode = 0;
+    fork
+      begin
+        write_register(16'h00C, 32'h0000_0002);
+        send_ppdu(1'b0, 4'd0, 1, payload_words(1'b0, 4'd0, 1));
+      end
+      begin
+        automatic int cycle = 0;
+        automatic int expand_cycle = -1;
+        automatic int window_cycle = -1;
+        while (window_cycle < 0 && cycle < 100) begin
+          @(negedge clk);
+          if (cmd_expand && expand_cycle < 0) expand_cycle = cycle;
+          if (ppdu_window && window_cycle < 0) window_cycle = cycle;
+          cycle++;
+        end
+        check(expand_cycle >= 0 && window_cycle >= expand_cycle + 2,
+              $sformatf("window opened in cycle %0d, expand strobe in cycle %0d", window_cycle, expand_cycle));
+      end
+    join
+    wait_coded(100);
+    pulse_ppdu_done();
+
     // Early enc_last
     $display("test: early enc_last");
     coded_ready_mode = 0;
