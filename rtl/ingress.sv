@@ -97,8 +97,12 @@ module ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
+  // The entries are reset so that coded_data is known while coded_valid is low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_word[0] <= '0;
+      buffer_word[1] <= '0;
+    end else if (buffer_push) begin
       buffer_word[buffer_write] <= {enc_last, enc_data};
     end
   end
@@ -224,8 +228,10 @@ module ingress #(
       end
       PARSE_HEADER: begin
         if (header_take) begin
-          if (header_malformed || ppdu_refuse) begin
-            parse_state_next = head_last ? PARSE_HEADER : PARSE_DISCARD;
+          if ((header_malformed || ppdu_refuse) && !head_last) begin
+            parse_state_next = PARSE_DISCARD;
+          end else if (header_malformed || ppdu_refuse) begin
+            parse_state_next = PARSE_HEADER;
           end else if (header_type == TYPE_WRITE) begin
             parse_state_next = PARSE_WRITE;
           end else if (header_type == TYPE_PPDU) begin

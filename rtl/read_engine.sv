@@ -233,12 +233,19 @@ module read_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < OUTPUT_DEPTH; e++) begin
-      if (output_push && (output_slot == 3'(e))) begin
-        output_word[e] <= output_in;
-      end else if (output_pop && (e < OUTPUT_DEPTH - 1)) begin
-        output_word[e] <= output_word[(e + 1) % OUTPUT_DEPTH];
+  // The entries are reset so that sts_data and sts_last are known while sts_valid is low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int e = 0; e < OUTPUT_DEPTH; e++) begin
+        output_word[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < OUTPUT_DEPTH; e++) begin
+        if (output_push && (output_slot == 3'(e))) begin
+          output_word[e] <= output_in;
+        end else if (output_pop && (e < OUTPUT_DEPTH - 1)) begin
+          output_word[e] <= output_word[(e + 1) % OUTPUT_DEPTH];
+        end
       end
     end
   end
