@@ -230,8 +230,8 @@ Status stream packets
    * - Reset marker
      - one word ``32'hF000_0000`` with ``sts_last``, the first status word after every core reset
 
-A read returns the value of each register at the time its data word is presented on ``sts_data``.
-Unmapped addresses read 0.
+A read takes each register's value shortly before its data word is presented on ``sts_data``, and earlier
+while ``sts_ready`` holds the word back. Unmapped addresses read 0.
 
 Registers
 ---------
@@ -343,10 +343,10 @@ Requests that meet
      - A correlation does not start, and so does not clear the terms, while the read queue holds or sends an
        accumulator read. A read posted after the start may see partial sums.
    * - Register read against a later register write
-     - The order is free: a read returns the value when its word is sent, so a write that follows it on the
+     - The order is free: a read takes the value when its word is prepared, so a write that follows it on the
        encoder stream may be seen by it. Firmware that needs the old value waits for the response.
    * - Full read queue
-     - The queue holds four reads. A read that finds it full is dropped, ``READ_DROP`` is set, and nothing is
+     - The queue holds four reads, the one being sent included. A read that finds it full is dropped, ``READ_DROP`` is set, and nothing is
        sent for it. ``enc_ready`` never waits for ``sts_ready``.
    * - Coefficient set or capture arm during a PPDU
      - Coefficient registers can be written at any time, and an expansion reads them when it starts. A
@@ -358,6 +358,14 @@ Requests that meet
      - Port 1 of every macro is disabled (chip select high), so the case cannot occur.
    * - Null packet
      - Ends a discard. Otherwise it has no effect.
+   * - PPDU header against earlier writes and commands
+     - A PPDU header is taken only once every earlier register write and command has reached its unit, so an
+       expansion commanded ahead of the header starts before the PPDU window opens.
+   * - PPDU header against the previous PPDU
+     - A PPDU header waits, with ``enc_ready`` low, until the previous PPDU's window has closed.
+   * - FIFO fault outside a PPDU
+     - A fault while no PPDU window is open sets ``FIFO_FAULT`` without an abort. A converter reset outside a
+       PPDU causes no abort and sets no flag.
 
 Resets
 ------
@@ -386,4 +394,6 @@ assertion and release alike, and uses it as a synchronous clear of its side of t
        packets are accepted.
 
 The host protocol after a reset marker: finish any packet in progress, send a null packet, then resend the
-configuration.
+configuration. After both resets are released together, the core sees the converter reset for up to two
+converter and two core cycles longer, so the host waits four converter cycles (250 ns) before a PPDU header,
+which would otherwise be aborted.
