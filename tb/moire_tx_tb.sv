@@ -419,6 +419,49 @@ module moire_tx_tb;
       $readmemh({"tests/cases/", set.name, ".tab.hex"}, table_memory);
     endfunction
 
+    // Checks the bench expansion against the model's tables of every set in the workload and coef cases.
+    static function void check_expansion(VecSet workload);
+      VecSet coef_case = load_case("coef");
+      logic [31:0] coef[$];
+      int sets = 0;
+      $readmemh("tests/cases/coef.tab.hex", table_memory, 1024);
+      vector_coef(workload, find_packet(workload, 4'h1, ADDR_COEF), coef);
+      expand(coef, 4096);
+      for (int i = 0; i < 1024; i++)
+        if (table_memory[4096 + i] !== table_memory[i]) begin
+          fail($sformatf("bench expansion differs from the workload tables at word %0d", i));
+          break;
+        end
+      for (int p = 0; p < coef_case.packet_first.size(); p++) begin
+        logic [31:0] header = enc_memory[coef_case.packet_first[p]][31:0];
+        if (header[31:28] == 4'h1 && header[15:0] == ADDR_COEF) begin
+          vector_coef(coef_case, p, coef);
+          expand(coef, 4096);
+          for (int i = 0; i < 1024; i++)
+            if (table_memory[4096 + i] !== table_memory[1024 + 1024 * sets + i]) begin
+              fail($sformatf("bench expansion differs from coefficient set %0d at word %0d", sets, i));
+              break;
+            end
+          sets++;
+        end
+      end
+      if (sets != 2) fail($sformatf("coef case has %0d coefficient sets, expected 2", sets));
+    endfunction
+
+    // Polls STATUS until no expansion is running or waiting.
+    static task wait_expansion();
+      logic [31:0] status;
+      longint start = core_cycle;
+      forever begin
+        read_register(ADDR_STATUS, status);
+        if (!status[STATUS_EXPANDING] && !status[STATUS_EXPAND_WAIT] && status[STATUS_TABLES]) return;
+        if (core_cycle - start > 20000) begin
+          fail($sformatf("expansion not finished, STATUS %08x", status));
+          return;
+        end
+      end
+    endtask
+
     // ENCODER DRIVER
     static function int open_packet();
       return next_seq++;
@@ -1107,8 +1150,36 @@ module moire_tx_tb;
       return beyond;
     endfunction
 
+    static function longint component(logic [31:0] word, int part);
+      return (part == 0) ? longint'($signed(word[31:16])) : longint'($signed(word[15:0]));
+    endfunction
+
+    // Expansion of a coefficient set into four tables at table_memory[base].
+    static function void expand(logic [31:0] coef[$], int base);
+      for (int q = 0; q < 4; q++) begin
+        for (int e = 0; e < 256; e++) begin
+          longint r = longint'(2 * e + 1) << 6;
+          logic [15:0] gain[2];
+          for (int part = 0; part < 2; part++) begin
+            longint a1 = component(coef[3 * q], part);
+            longint a3 = component(coef[3 * q + 1], part);
+            longint a5 = component(coef[3 * q + 2], part);
+            longint shaped_term = saturate16(a3 + ((r * a5 + 16384) >>> 15));
+            gain[part] = 16'(saturate16(a1 + ((r * shaped_term + 16384) >>> 15)));
+          end
+          table_memory[base + q * 256 + e] = {gain[0], gain[1]};
+        end
+      end
+    endfunction
+
+    // Coefficient words of the write packet at COEF in a vector case.
+    static function void vector_coef(VecSet set, int packet, ref logic [31:0] coef[$]);
+      coef.delete();
+      for (int b = 0; b < 12; b++) coef.push_back(enc_memory[set.packet_first[packet] + 1 + b][31:0]);
+    endfunction
+
     // Predistorter of the workload's shaped samples into DAC words from out_base.
-    static function void predistort(int count, int shift, bit enabled, int out_base, bit check);
+    static function void predistort(int count, int shift, bit enabled, int out_base, bit check, int table_base = 0);
       longint x_re[4];
       longint x_im[4];
       int index[4];
@@ -1136,7 +1207,7 @@ module moire_tx_tb;
         a_re = 0;
         a_im = 0;
         for (int q = 0; q < 4; q++) begin
-          logic [31:0] gain = table_memory[q * 256 + index[q]];
+          logic [31:0] gain = table_memory[table_base + q * 256 + index[q]];
           longint g_re = longint'($signed(gain[31:16]));
           longint g_im = longint'($signed(gain[15:0]));
           a_re += g_re * x_re[q] - g_im * x_im[q];
@@ -1158,10 +1229,12 @@ module moire_tx_tb;
       int count;
       int seq;
       int top_entries;
+      logic [31:0] coef[$];
       int shift;
       DacExpect d;
 
       load_extras(set);
+      check_expansion(set);
       count = set.ppdu_samples[0];
       packet = find_packet(set, 4'h1, ADDR_DPD_SHIFT);
       shift = enc_memory[set.packet_first[packet] + 1][4:0];
@@ -1207,6 +1280,30 @@ module moire_tx_tb;
       wait_dac_done(d, "index shift 12");
       wait_streams("dpd");
       expect_status(STATUS_TABLES, 1'b1, "tables valid after the expansion");
+
+      // Gains near 2 on every tap drive the sum and the converter word into saturation
+      coef.delete();
+      for (int q = 0; q < 4; q++) begin
+        coef.push_back(q == 0 ? 32'h4000_4000 : 32'h7FFF_7FFF);
+        coef.push_back(q == 0 ? 32'h4000_4000 : 32'h0000_0000);
+        coef.push_back(q == 2 ? 32'hC000_2000 : 32'h0000_0000);
+      end
+      expand(coef, 4096);
+      void'(write_registers(ADDR_COEF, coef));
+      write_register(ADDR_CTRL, 32'h1);
+      write_register(ADDR_COMMAND, COMMAND_EXPAND);
+      wait_expansion();
+      base = dac_fill;
+      predistort(count, 16, 1'b1, base, 1'b0, 4096);
+      dac_fill += count;
+      top_entries = 0;
+      for (int n = 0; n < count; n++)
+        if (dac_memory[base + n][23:12] == 12'h7FF || dac_memory[base + n][11:0] == 12'h7FF) top_entries++;
+      note($sformatf("large gains: %0d of %0d samples at the converter's positive limit", top_entries, count));
+      if (top_entries == 0) fail("the large-gain case reaches no saturation");
+      seq = push_ppdu_words(set, 0, 0, -1, -1, 0);
+      d = expect_ppdu(seq, base, count, count, 1'b0, "PPDU with large gains");
+      wait_streams("large gains");
       expect_clean("dpd");
     endtask
 
