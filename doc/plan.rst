@@ -274,8 +274,10 @@ bank holds 12 + 2 x 78 = 168 words of 40 bits, each behind its own clock gate. 5
 40 bits, so no sum overflows.
 
 A correlation starts on ``COMMAND`` bit 2, or when a capture completes with ``AUTO_CORR`` set. It then waits
-while an expansion runs and while the read queue holds or sends an accumulator read. It ends with the terms
-ready after 509 x ceil(90 / ``LANES``) cycles plus the pipeline.
+while an expansion or a capture runs and while the read queue holds or sends an accumulator read. It ends with
+the terms ready after 509 x ceil(90 / ``LANES``) cycles plus 70 (the basis of samples 0 to 3 and the lane
+pipeline). A new PPDU's first sample cancels a capture still running, because the converter side closes its
+window there.
 
 Expansion evaluates the gain polynomial at the centre of every table bin. For tap q and entry e, with
 r = (2e + 1) << 6 (Q1.15, the bin centre on the table's own scale) and a_k = ``COEF[3q + k']``, per component:
@@ -284,8 +286,9 @@ r = (2e + 1) << 6 (Q1.15, the bin centre on the table's own scale) and a_k = ``C
 - g = sat16(a_1 + rnd(r s)), where rnd(v) = (v + 2^14) >>> 15
 
 T_q[e] = {g_re, g_im}. Firmware scales a_3 and a_5 by the table's range and its square, since r runs over
-[0, 1) of the range that ``DPD_SHIFT`` sets. Expansion uses the lane multipliers, four real products an entry
-and tap, so 1,024 / ``LANES`` cycles plus the pipeline. It sets the tables valid when it ends.
+[0, 1) of the range that ``DPD_SHIFT`` sets. Expansion uses the four multipliers of lane 0, four real
+products an entry and tap, and writes one table word a cycle through the predistorter's table port, so it
+takes 1,024 cycles plus a short pipeline for any ``LANES``. It sets the tables valid when it ends.
 
 An expand command waits while a correlation runs and while the PPDU window is open, from a PPDU header's
 acceptance to its last predistorter sample. If an expansion is running when a header is accepted, the
@@ -411,17 +414,18 @@ Cycle budgets
      - 509 x ceil(90 / LANES): 45,810, 22,905, 15,270, 11,707 for 1 to 4 lanes
      - 46,080 / LANES + 800
    * - One expansion
-     - 1,024 / LANES plus the pipeline
+     - 1,024 plus the pipeline (1,029)
      - outside the PPDU window
    * - Lead from the header to the first predistorter sample, 2 MHz
-     - about 64 + 768 + 60
-     - more than the expansion only with 2 or more lanes, so the shaper holds the PPDU instead
+     - about 66 + 792 + 40 + 13
+     - less than the expansion, so the shaper holds the PPDU
    * - Lead, 1 MHz
-     - about 32 + 320 + 60
-     - always less than the expansion, so the shaper holds the PPDU
+     - about 433 + 13
+     - less than the expansion, so the shaper holds the PPDU
 
-The lead was first taken as 900 cycles for every PPDU, which holds only at 2 MHz. The hold in the shaper makes
-the order safe for every bandwidth and lane count.
+The lead was first taken as 900 cycles against an expansion of 600, which holds for neither bandwidth once the
+table port writes one word a cycle. The hold in the shaper makes the order safe for every bandwidth and lane
+count, at the cost of delaying a PPDU that follows a coefficient set by up to one expansion.
 
 Timing budget
 -------------
