@@ -129,7 +129,7 @@ module moire_tx_tb;
   int          dac_fill = 0;
   int          sts_fill = 0;
 
-  class DacExpect;
+  class ExpectedPpdu;
     int      seq;
     int      base;
     int      count;
@@ -145,7 +145,7 @@ module moire_tx_tb;
     string   what;
   endclass
 
-  class StsExpect;
+  class ExpectedReply;
     int          seq;
     bit          capture;
     bit          may_drop;
@@ -160,7 +160,7 @@ module moire_tx_tb;
     string       what;
   endclass
 
-  class VecSet;
+  class VectorCase;
     string    name;
     int       enc_base;
     int       enc_words;
@@ -183,7 +183,7 @@ module moire_tx_tb;
     int       packet_sts[$];
     int       packet_sts_count[$];
     int       ppdu_packet[$];
-    DacExpect played[$];
+    ExpectedPpdu played[$];
   endclass
 
   // ENCODER DRIVER
@@ -200,8 +200,8 @@ module moire_tx_tb;
   longint      packet_done_cycle[int];
 
   // STATUS CHECKER
-  StsExpect sts_expected[$];
-  StsExpect sts_current = null;
+  ExpectedReply sts_expected[$];
+  ExpectedReply sts_current = null;
   bit       sts_active = 1'b0;    // sts_current holds a response in progress
   int       sts_index = 0;
   int       sts_ready_mode = 1;
@@ -211,8 +211,8 @@ module moire_tx_tb;
   bit       checks_on = 1'b0;
 
   // DAC CHECKER
-  DacExpect dac_expected[$];
-  DacExpect dac_current = null;
+  ExpectedPpdu dac_expected[$];
+  ExpectedPpdu dac_current = null;
   bit       dac_active = 1'b0;    // dac_current holds a PPDU in progress
   longint   dac_total = 0;
   bit       dac_stray = 1'b0;
@@ -319,8 +319,8 @@ module moire_tx_tb;
     endfunction
 
     // VECTOR LOADING
-    static function VecSet load_case(string name);
-      VecSet set = new;
+    static function VectorCase load_case(string name);
+      VectorCase set = new;
       string prefix = {"tests/cases/", name};
       int gates;
       int start;
@@ -411,7 +411,7 @@ module moire_tx_tb;
       return set;
     endfunction
 
-    static function void load_extras(VecSet set);
+    static function void load_extras(VectorCase set);
       set.shaped_base = 0;
       set.table_base = 0;
       $readmemh({"tests/cases/", set.name, ".shp.hex"}, shaped_memory);
@@ -420,8 +420,8 @@ module moire_tx_tb;
     endfunction
 
     // Checks the bench expansion against the model's tables of every set in the workload and coef cases.
-    static function void check_expansion(VecSet workload);
-      VecSet coef_case = load_case("coef");
+    static function void check_expansion(VectorCase workload);
+      VectorCase coef_case = load_case("coef");
       logic [31:0] coef[$];
       int sets = 0;
       $readmemh("tests/cases/coef.tab.hex", table_memory, 1024);
@@ -541,31 +541,31 @@ module moire_tx_tb;
       end
     endfunction
 
-    static function StsExpect expect_words(int seq, string what);
-      StsExpect h = new;
-      h.seq = seq;
-      h.what = what;
-      sts_expected.push_back(h);
-      return h;
+    static function ExpectedReply expect_words(int seq, string what);
+      ExpectedReply reply = new;
+      reply.seq = seq;
+      reply.what = what;
+      sts_expected.push_back(reply);
+      return reply;
     endfunction
 
     // DAC CHECKER
-    static function DacExpect expect_ppdu(int seq, int base, int count, int compare, bit partial, string what);
-      DacExpect d = new;
-      d.seq = seq;
-      d.base = base;
-      d.count = count;
-      d.compare = compare;
-      d.partial = partial;
-      d.what = what;
-      dac_expected.push_back(d);
+    static function ExpectedPpdu expect_ppdu(int seq, int base, int count, int compare, bit partial, string what);
+      ExpectedPpdu expected_ppdu = new;
+      expected_ppdu.seq = seq;
+      expected_ppdu.base = base;
+      expected_ppdu.count = count;
+      expected_ppdu.compare = compare;
+      expected_ppdu.partial = partial;
+      expected_ppdu.what = what;
+      dac_expected.push_back(expected_ppdu);
       dac_quiet = 1'b0;
-      return d;
+      return expected_ppdu;
     endfunction
 
     // An aborted PPDU that never reached the converter leaves its expectation behind.
     static function void retire_partial();
-      DacExpect kept[$];
+      ExpectedPpdu kept[$];
       foreach (dac_expected[i])
         if (!(dac_expected[i].partial && !dac_expected[i].started)) kept.push_back(dac_expected[i]);
       dac_expected = kept;
@@ -580,24 +580,26 @@ module moire_tx_tb;
       dac_quiet_error = 1'b0;
     endfunction
 
-    static task wait_dac(DacExpect d, int samples, string what);
+    static task wait_dac(ExpectedPpdu expected_ppdu, int samples, string what);
       longint start = core_cycle;
-      while (d.received < samples && !d.done) begin
+      while (expected_ppdu.received < samples && !expected_ppdu.done) begin
         @(posedge clk_conv);
         if (core_cycle - start > 400000) begin
-          fail($sformatf("%s: %s reached %0d of %0d DAC samples", what, d.what, d.received, samples));
+          fail($sformatf("%s: %s reached %0d of %0d DAC samples", what, expected_ppdu.what,
+                         expected_ppdu.received, samples));
           return;
         end
       end
-      if (d.received < samples) fail($sformatf("%s: %s ended after %0d DAC samples", what, d.what, d.received));
+      if (expected_ppdu.received < samples)
+        fail($sformatf("%s: %s ended after %0d DAC samples", what, expected_ppdu.what, expected_ppdu.received));
     endtask
 
-    static task wait_dac_done(DacExpect d, string what);
+    static task wait_dac_done(ExpectedPpdu expected_ppdu, string what);
       longint start = core_cycle;
-      while (!d.done) begin
+      while (!expected_ppdu.done) begin
         @(posedge clk_conv);
         if (core_cycle - start > 400000) begin
-          fail($sformatf("%s: %s not finished, %0d DAC samples", what, d.what, d.received));
+          fail($sformatf("%s: %s not finished, %0d DAC samples", what, expected_ppdu.what, expected_ppdu.received));
           return;
         end
       end
@@ -640,8 +642,8 @@ module moire_tx_tb;
     // A core reset loses every response not yet sent and the packet that the sender is in or starts next.
     static function void core_reset_bookkeeping();
       int discarded = head_seq();
-      StsExpect kept[$];
-      StsExpect marker;
+      ExpectedReply kept[$];
+      ExpectedReply marker;
       if (sts_active) sts_current.lost = 1'b1;
       sts_active = 1'b0;
       foreach (sts_expected[i]) begin
@@ -717,12 +719,12 @@ module moire_tx_tb;
       conv_cycles(10);
     endtask
 
-    static function StsExpect expect_marker();
-      StsExpect h = expect_words(-1, "reset marker");
-      h.count = 1;
-      h.words.push_back(MARKER);
-      h.masks.push_back('1);
-      return h;
+    static function ExpectedReply expect_marker();
+      ExpectedReply reply = expect_words(-1, "reset marker");
+      reply.count = 1;
+      reply.words.push_back(MARKER);
+      reply.masks.push_back('1);
+      return reply;
     endfunction
 
     // REGISTER ACCESS
@@ -746,33 +748,33 @@ module moire_tx_tb;
       void'(write_registers(address, values));
     endfunction
 
-    static function StsExpect post_read(logic [15:0] address, int count, string what);
+    static function ExpectedReply post_read(logic [15:0] address, int count, string what);
       logic [31:0] header = {4'h2, count[11:0], address};
-      StsExpect h = expect_words(open_packet(), what);
-      h.capture = 1'b1;
-      h.count = count + 1;
-      h.words.push_back(header);
-      h.masks.push_back('1);
-      push_word(h.seq, 1'b1, header);
-      return h;
+      ExpectedReply reply = expect_words(open_packet(), what);
+      reply.capture = 1'b1;
+      reply.count = count + 1;
+      reply.words.push_back(header);
+      reply.masks.push_back('1);
+      push_word(reply.seq, 1'b1, header);
+      return reply;
     endfunction
 
-    static task wait_reply(StsExpect h);
+    static task wait_reply(ExpectedReply reply);
       longint start = core_cycle;
-      while (!h.done && !h.lost && !h.dropped) begin
+      while (!reply.done && !reply.lost && !reply.dropped) begin
         @(posedge clk_core);
         if (core_cycle - start > 300000) begin
-          fail($sformatf("%s: no reply within 300000 cycles", h.what));
+          fail($sformatf("%s: no reply within 300000 cycles", reply.what));
           return;
         end
       end
-      if (h.lost || h.dropped) fail($sformatf("%s: the reply was lost", h.what));
+      if (reply.lost || reply.dropped) fail($sformatf("%s: the reply was lost", reply.what));
     endtask
 
     static task read_register(input logic [15:0] address, output logic [31:0] value);
-      StsExpect h = post_read(address, 1, $sformatf("read of %03x", address));
-      wait_reply(h);
-      value = (h.got.size() > 1) ? h.got[1] : 32'hDEAD_BEEF;
+      ExpectedReply reply = post_read(address, 1, $sformatf("read of %03x", address));
+      wait_reply(reply);
+      value = (reply.got.size() > 1) ? reply.got[1] : 32'hDEAD_BEEF;
     endtask
 
     static task expect_register(logic [15:0] address, logic [31:0] value, logic [31:0] mask, string what);
@@ -813,12 +815,12 @@ module moire_tx_tb;
       bit started = 1'b0;
       ready_time = 0.0;
       forever begin
-        StsExpect h = post_read(ADDR_STATUS, 1, "STATUS poll");
-        wait_reply(h);
-        status = (h.got.size() > 1) ? h.got[1] : '0;
+        ExpectedReply reply = post_read(ADDR_STATUS, 1, "STATUS poll");
+        wait_reply(reply);
+        status = (reply.got.size() > 1) ? reply.got[1] : '0;
         if (status[STATUS_BUSY] || status[STATUS_CORR_WAIT] || !status[STATUS_READY]) started = 1'b1;
         if (started && status[STATUS_READY] && !status[STATUS_BUSY] && !status[STATUS_CORR_WAIT]) begin
-          ready_time = h.times[1];
+          ready_time = reply.times[1];
           return;
         end
         if (core_cycle - start > 200000) begin
@@ -835,32 +837,32 @@ module moire_tx_tb;
       return header[31:28] == 4'h2 && last >= ADDR_TERM && first < ADDR_TERM + TERM_WORDS;
     endfunction
 
-    static function DacExpect push_vector_packet(VecSet set, int packet, bit partial = 1'b0);
+    static function ExpectedPpdu push_vector_packet(VectorCase set, int packet, bit partial = 1'b0);
       int first = set.packet_first[packet];
       int words = set.packet_words[packet];
       logic [31:0] header = enc_memory[first][31:0];
       int seq = open_packet();
-      DacExpect d = null;
+      ExpectedPpdu expected_ppdu = null;
       if (header[31:28] == 4'h2) begin
-        StsExpect h = expect_words(seq, $sformatf("%s read %08x", set.name, header));
-        h.count = set.packet_sts_count[packet];
-        for (int i = 0; i < h.count; i++) begin
-          h.words.push_back(sts_memory[set.packet_sts[packet] + i][31:0]);
-          h.masks.push_back('1);
+        ExpectedReply reply = expect_words(seq, $sformatf("%s read %08x", set.name, header));
+        reply.count = set.packet_sts_count[packet];
+        for (int i = 0; i < reply.count; i++) begin
+          reply.words.push_back(sts_memory[set.packet_sts[packet] + i][31:0]);
+          reply.masks.push_back('1);
         end
       end
       if (header[31:28] == 4'h3) begin
-        d = expect_ppdu(seq, set.packet_dac[packet], set.packet_dac_count[packet], set.packet_dac_count[packet],
-                        partial, $sformatf("%s PPDU %08x", set.name, header));
-        set.played.push_back(d);
+        expected_ppdu = expect_ppdu(seq, set.packet_dac[packet], set.packet_dac_count[packet],
+                                    set.packet_dac_count[packet], partial, $sformatf("%s PPDU %08x", set.name, header));
+        set.played.push_back(expected_ppdu);
       end
       if (header[31:28] == 4'h1)
         for (int i = 1; i < words; i++) shadow_write(int'(header[15:0]) + i - 1, enc_memory[first + i][31:0]);
       for (int i = 0; i < words; i++) push_word(seq, enc_memory[first + i][32], enc_memory[first + i][31:0]);
-      return d;
+      return expected_ppdu;
     endfunction
 
-    static task play(VecSet set, int first, int last, bit poll_terms);
+    static task play(VectorCase set, int first, int last, bit poll_terms);
       for (int p = first; p <= last; p++) begin
         int word = set.packet_first[p] - set.enc_base;
         for (int g = 0; g < set.gate_word.size(); g++) begin
@@ -874,7 +876,7 @@ module moire_tx_tb;
       end
     endtask
 
-    static function int find_packet(VecSet set, logic [3:0] kind, logic [15:0] address);
+    static function int find_packet(VectorCase set, logic [3:0] kind, logic [15:0] address);
       for (int p = 0; p < set.packet_first.size(); p++) begin
         logic [31:0] header = enc_memory[set.packet_first[p]][31:0];
         if (header[31:28] == kind && (kind == 4'h3 || header[15:0] == address)) return p;
@@ -886,7 +888,7 @@ module moire_tx_tb;
     // Pushes a vector PPDU with optional changes: another symbol count (random words after the vector's),
     // enc_last on word last_at (-1 where it belongs, -2 nowhere), trap words after word traps_after, and
     // trap_words more words after the payload.
-    static function int push_ppdu_words(VecSet set, int ppdu, int symbols, int last_at, int traps_after,
+    static function int push_ppdu_words(VectorCase set, int ppdu, int symbols, int last_at, int traps_after,
                                            int trap_words);
       int packet = set.ppdu_packet[ppdu];
       int first = set.packet_first[packet];
@@ -899,7 +901,8 @@ module moire_tx_tb;
         logic [31:0] data;
         logic last;
         if (i == 0) data = header;
-        else if (i < set.packet_words[packet] && (traps_after < 0 || i <= traps_after)) data = enc_memory[first + i][31:0];
+        else if (i < set.packet_words[packet] && (traps_after < 0 || i <= traps_after))
+          data = enc_memory[first + i][31:0];
         else if (traps_after >= 0) data = trap_word(i);
         else data = random_word();
         last = (last_at == -1) ? (i == total - 1) : (i == last_at);
@@ -920,7 +923,7 @@ module moire_tx_tb;
     endfunction
 
     // Expects the samples of vector PPDU k; count 0 keeps its length, compare -1 compares all of them.
-    static function DacExpect expect_vector_ppdu(VecSet set, int ppdu, int seq, int count, int compare,
+    static function ExpectedPpdu expect_vector_ppdu(VectorCase set, int ppdu, int seq, int count, int compare,
                                                     bit partial);
       int packet = set.ppdu_packet[ppdu];
       int length = (count > 0) ? count : set.packet_dac_count[packet];
@@ -929,7 +932,7 @@ module moire_tx_tb;
     endfunction
 
     // Replays vector PPDU k as it stands.
-    static function DacExpect push_ppdu(VecSet set, int ppdu, bit partial);
+    static function ExpectedPpdu push_ppdu(VectorCase set, int ppdu, bit partial);
       return push_vector_packet(set, set.ppdu_packet[ppdu], partial);
     endfunction
 
@@ -948,10 +951,10 @@ module moire_tx_tb;
 
     // TEST CASES
     static task test_workload();
-      VecSet set = load_case("workload");
+      VectorCase set = load_case("workload");
       int ppdu_packet;
       int read_packet;
-      DacExpect ppdu;
+      ExpectedPpdu ppdu;
       real sample_cycles;
       int update_cycles;
 
@@ -973,13 +976,15 @@ module moire_tx_tb;
       if (ppdu.received > 1) sample_cycles = (ppdu.last_time - ppdu.first_time) / core_period / (ppdu.received - 1);
       update_cycles = $rtoi((terms_ready_time - fb_last_time) / core_period + 0.5);
       if (fb_last_time == 0.0 || terms_ready_time <= fb_last_time)
-        fail($sformatf("no update time: feedback end %0.1f ns, terms ready %0.1f ns", fb_last_time, terms_ready_time));
+        fail($sformatf("no update time: feedback end %0.1f ns, terms ready %0.1f ns", fb_last_time,
+                       terms_ready_time));
       $display("FIGURE sample_cycles %0.3f", sample_cycles);
       $display("FIGURE update_cycles %0d", update_cycles);
       $display("FIGURE lanes %0d", lanes);
 
       expect_clean("workload");
-      expect_register(ADDR_STATUS, (32'd1 << STATUS_READY) | (32'd1 << STATUS_TABLES), 32'h3FB, "STATUS after the update");
+      expect_register(ADDR_STATUS, (32'd1 << STATUS_READY) | (32'd1 << STATUS_TABLES), 32'h3FB,
+                      "STATUS after the update");
     endtask
 
     static task test_idle();
@@ -1002,7 +1007,7 @@ module moire_tx_tb;
     endtask
 
     static task test_vectors(string name, int gap_percent, int ready_mode);
-      VecSet set = load_case(name);
+      VectorCase set = load_case(name);
       boot();
       enc_gap_percent = gap_percent;
       sts_ready_mode = ready_mode;
@@ -1018,44 +1023,56 @@ module moire_tx_tb;
     // Both sets go in right before their PPDUs, so each PPDU waits for its expansion.
     static task test_coef();
       test_vectors("coef", 0, 1);
-      expect_register(ADDR_STATUS, 32'd1 << STATUS_TABLES, 32'h3FF & ~(32'd1 << STATUS_DONE), "STATUS after both sets");
+      expect_register(ADDR_STATUS, 32'd1 << STATUS_TABLES, 32'h3FF & ~(32'd1 << STATUS_DONE),
+                      "STATUS after both sets");
     endtask
 
     // Expected register values after the workload, for one long read of the register space.
-    static function void expect_map(StsExpect h, VecSet set, int read_packet);
-      for (int address = 0; address < h.count - 1; address++) begin
+    // Bits that a register defines; the others are not checked.
+    static function logic [31:0] field_mask(int address);
+      case (address)
+        ADDR_CAPS:                       return 32'h00FF_FFFF;
+        ADDR_CTRL:                       return 32'h0000_0003;
+        ADDR_FLAGS:                      return FLAGS_ALL;
+        ADDR_DISCARDS, ADDR_ABORTS:      return 32'h0000_FFFF;
+        ADDR_DPD_SHIFT, ADDR_BASIS_SHIFT: return 32'h0000_001F;
+        ADDR_LOOP_DELAY:                 return 32'h0000_03FF;
+        ADDR_CAPTURE_START:              return 32'h0000_FFFF;
+        ADDR_COMMAND:                    return 32'h0000_0000;
+        default:                         return 32'hFFFF_FFFF;
+      endcase
+    endfunction
+
+    static function void expect_map(ExpectedReply reply, VectorCase set, int read_packet);
+      for (int address = 0; address < reply.count - 1; address++) begin
         logic [31:0] value = '0;
-        logic [31:0] mask = '1;
+        logic [31:0] mask = field_mask(address);
         if (address == ADDR_ID) value = ID_VALUE;
-        else if (address == ADDR_CAPS) begin value = caps_value; mask = 32'h00FF_FFFF; end
-        else if (address == ADDR_CTRL) begin value = shadow[ADDR_CTRL]; mask = 32'h3; end
-        else if (address == ADDR_STATUS) begin
+        if (address == ADDR_CAPS) value = caps_value;
+        if (address == ADDR_STATUS) begin
           value = (32'd1 << STATUS_READY) | (32'd1 << STATUS_TABLES);
           mask = 32'h3FF & ~(32'd1 << STATUS_DONE);
         end
-        else if (address == ADDR_FLAGS) mask = FLAGS_ALL;
-        else if (address == ADDR_DISCARDS || address == ADDR_ABORTS) mask = 32'hFFFF;
-        else if (address == ADDR_DPD_SHIFT || address == ADDR_BASIS_SHIFT) begin value = shadow[address]; mask = 32'h1F; end
-        else if (address == ADDR_LOOP_DELAY) begin value = shadow[address]; mask = 32'h3FF; end
-        else if (address == ADDR_CAPTURE_START) begin value = shadow[address]; mask = 32'hFFFF; end
-        else if (address == ADDR_COMMAND) mask = '0;
-        else if (address >= ADDR_COEF && address < ADDR_COEF + 12) value = shadow[address];
-        else if (address >= ADDR_TERM && address < ADDR_TERM + TERM_WORDS)
+        if (address == ADDR_CTRL || (address >= ADDR_DPD_SHIFT && address <= ADDR_CAPTURE_START)
+            || (address >= ADDR_COEF && address < ADDR_COEF + 12))
+          value = shadow[address];
+        if (address >= ADDR_TERM && address < ADDR_TERM + TERM_WORDS)
           value = sts_memory[set.packet_sts[read_packet] + 1 + address - ADDR_TERM][31:0];
-        h.words.push_back(value);
-        h.masks.push_back(mask);
+        reply.words.push_back(value);
+        reply.masks.push_back(mask);
       end
     endfunction
 
     static task test_backpressure();
-      VecSet set = load_case("workload");
+      VectorCase set = load_case("workload");
       int ppdu_packet;
       int read_packet;
       realtime ready_time;
-      DacExpect ppdu;
-      StsExpect terms;
-      StsExpect space;
-      StsExpect reads[$];
+      ExpectedPpdu ppdu;
+      ExpectedReply terms;
+      ExpectedReply stalled;
+      ExpectedReply space;
+      ExpectedReply reads[$];
       logic [15:0] addresses[$];
       int answered;
       bit gap;
@@ -1074,8 +1091,21 @@ module moire_tx_tb;
       ppdu_packet = set.ppdu_packet[0];
       read_packet = set.packet_first.size() - 1;
 
-      // A second correlation on the same capture gives the same terms
+      // A second correlation on the same capture gives the same terms. It is commanded while a term read
+      // waits in the queue behind a stalled register read, so it starts only once that read has been sent.
+      sts_ready_mode = 0;
+      core_cycles(2);
+      stalled = post_read(ADDR_ID, 1, "register read ahead of a queued term read");
+      stalled.capture = 1'b0;
+      stalled.words.push_back(ID_VALUE);
+      stalled.masks.push_back('1);
+      void'(push_vector_packet(set, read_packet));
+      terms = sts_expected[sts_expected.size() - 1];
+      terms.what = "term read queued before a correlation command";
       write_register(ADDR_COMMAND, COMMAND_CORRELATE);
+      core_cycles(3000);
+      sts_ready_mode = 1;
+      wait_reply(terms);
       wait_terms(ready_time);
       void'(push_vector_packet(set, read_packet));
       wait_streams("second correlation on one capture");
@@ -1088,18 +1118,21 @@ module moire_tx_tb;
       terms = sts_expected[sts_expected.size() - 1];
       terms.what = "term read held by sts_ready";
       write_register(ADDR_COMMAND, COMMAND_ARM);
-      addresses = '{ADDR_ID, ADDR_CAPS, ADDR_DPD_SHIFT, ADDR_BASIS_SHIFT, ADDR_LOOP_DELAY, ADDR_CAPTURE_START, ADDR_COEF};
+      addresses = '{ADDR_ID, ADDR_CAPS, ADDR_DPD_SHIFT, ADDR_BASIS_SHIFT, ADDR_LOOP_DELAY, ADDR_CAPTURE_START,
+                    ADDR_COEF};
       foreach (addresses[i]) begin
-        StsExpect h;
+        ExpectedReply reply;
         if (i == 2) ppdu = push_vector_packet(set, ppdu_packet);
-        h = post_read(addresses[i], 1, $sformatf("queued read %0d of %03x", i, addresses[i]));
-        h.may_drop = 1'b1;
-        h.capture = 1'b0;
-        h.count = 2;
-        h.words.push_back(addresses[i] == ADDR_ID ? ID_VALUE : addresses[i] == ADDR_CAPS ? caps_value : shadow[addresses[i]]);
-        h.masks.push_back('1);
-        reads.push_back(h);
-        last_seq = h.seq;
+        reply = post_read(addresses[i], 1, $sformatf("queued read %0d of %03x", i, addresses[i]));
+        reply.may_drop = 1'b1;
+        reply.capture = 1'b0;
+        reply.count = 2;
+        if (addresses[i] == ADDR_ID) reply.words.push_back(ID_VALUE);
+        else if (addresses[i] == ADDR_CAPS) reply.words.push_back(caps_value);
+        else reply.words.push_back(shadow[addresses[i]]);
+        reply.masks.push_back('1);
+        reads.push_back(reply);
+        last_seq = reply.seq;
       end
       wait_dac_done(ppdu, "PPDU with sts_ready low");
       if (!packet_done(last_seq)) fail("encoder stream stalled behind sts_ready during the PPDU");
@@ -1120,7 +1153,8 @@ module moire_tx_tb;
       end
       note($sformatf("%0d of 7 reads behind the held term read answered", answered));
       if (answered < 3 || answered > 4)
-        fail($sformatf("%0d of 7 reads behind the term read were answered, expected the queue to hold 3 or 4", answered));
+        fail($sformatf("%0d of 7 reads behind the term read answered, expected the queue to hold 3 or 4",
+                       answered));
       expect_register(ADDR_ABORTS, 32'h0, 32'hFFFF, "no abort with sts_ready low");
       clear_flags();
 
@@ -1173,7 +1207,7 @@ module moire_tx_tb;
     endfunction
 
     // Coefficient words of the write packet at COEF in a vector case.
-    static function void vector_coef(VecSet set, int packet, ref logic [31:0] coef[$]);
+    static function void vector_coef(VectorCase set, int packet, ref logic [31:0] coef[$]);
       coef.delete();
       for (int b = 0; b < 12; b++) coef.push_back(enc_memory[set.packet_first[packet] + 1 + b][31:0]);
     endfunction
@@ -1219,11 +1253,12 @@ module moire_tx_tb;
         dac_memory[out_base + n] = {saturate12((y_re + 8) >>> 4), saturate12((y_im + 8) >>> 4)};
       end
       if (check && differences > 0)
-        fail($sformatf("bench predistorter differs from the model's output in %0d of %0d samples", differences, count));
+        fail($sformatf("bench predistorter differs from the model's output in %0d of %0d samples", differences,
+                       count));
     endfunction
 
     static task test_dpd();
-      VecSet set = load_case("workload");
+      VectorCase set = load_case("workload");
       int packet;
       int base;
       int count;
@@ -1231,7 +1266,7 @@ module moire_tx_tb;
       int top_entries;
       logic [31:0] coef[$];
       int shift;
-      DacExpect d;
+      ExpectedPpdu expected_ppdu;
 
       load_extras(set);
       check_expansion(set);
@@ -1256,8 +1291,8 @@ module moire_tx_tb;
       predistort(count, shift, 1'b0, base, 1'b0);
       dac_fill += count;
       seq = push_ppdu_words(set, 0, 0, -1, -1, 0);
-      d = expect_ppdu(seq, base, count, count, 1'b0, "PPDU with DPD_EN and no tables");
-      wait_dac_done(d, "bypass");
+      expected_ppdu = expect_ppdu(seq, base, count, count, 1'b0, "PPDU with DPD_EN and no tables");
+      wait_dac_done(expected_ppdu, "bypass");
       expect_status(STATUS_TABLES, 1'b0, "no tables before the first expansion");
 
       // A small index shift sends most samples to the saturated top entry
@@ -1271,13 +1306,13 @@ module moire_tx_tb;
       note($sformatf("index shift 12: %0d of %0d samples beyond the top entry", top_entries, count));
       if (top_entries < count / 4) fail("too few saturated samples for the full-scale case");
       seq = push_ppdu_words(set, 0, 0, -1, -1, 0);
-      d = expect_ppdu(seq, base, count, count, 1'b0, "PPDU at index shift 12");
+      expected_ppdu = expect_ppdu(seq, base, count, count, 1'b0, "PPDU at index shift 12");
 
       // DPD_EN and DPD_SHIFT written inside a PPDU wait for the next one
-      wait_dac(d, 1000, "settings inside a PPDU");
+      wait_dac(expected_ppdu, 1000, "settings inside a PPDU");
       write_register(ADDR_DPD_SHIFT, 32'd16);
       write_register(ADDR_CTRL, 32'h0);
-      wait_dac_done(d, "index shift 12");
+      wait_dac_done(expected_ppdu, "index shift 12");
       wait_streams("dpd");
       expect_status(STATUS_TABLES, 1'b1, "tables valid after the expansion");
 
@@ -1302,7 +1337,7 @@ module moire_tx_tb;
       note($sformatf("large gains: %0d of %0d samples at the converter's positive limit", top_entries, count));
       if (top_entries == 0) fail("the large-gain case reaches no saturation");
       seq = push_ppdu_words(set, 0, 0, -1, -1, 0);
-      d = expect_ppdu(seq, base, count, count, 1'b0, "PPDU with large gains");
+      expected_ppdu = expect_ppdu(seq, base, count, count, 1'b0, "PPDU with large gains");
       wait_streams("large gains");
       expect_clean("dpd");
     endtask
@@ -1326,12 +1361,12 @@ module moire_tx_tb;
     endtask
 
     static task test_reset_core();
-      VecSet set = load_case("mcs2");
+      VectorCase set = load_case("mcs2");
       logic [31:0] values[$];
       int ks[$];
       int seq;
-      DacExpect d;
-      StsExpect h;
+      ExpectedPpdu expected_ppdu;
+      ExpectedReply reply;
 
       boot();
       enc_junk = 1'b1;
@@ -1375,11 +1410,11 @@ module moire_tx_tb;
         hold_reset(8);
         push_null();
         release_resets(1'b1, 1'b0);
-        h = post_read(ADDR_COEF, 12, $sformatf("COEF after a reset at word %0d", ks[j]));
-        h.capture = 1'b0;
+        reply = post_read(ADDR_COEF, 12, $sformatf("COEF after a reset at word %0d", ks[j]));
+        reply.capture = 1'b0;
         for (int i = 0; i < 12; i++) begin
-          h.words.push_back('0);
-          h.masks.push_back('1);
+          reply.words.push_back('0);
+          reply.masks.push_back('1);
         end
         after_core_reset($sformatf("register packet cut at word %0d", ks[j]));
         wait_streams("register packet cut by a reset");
@@ -1389,7 +1424,7 @@ module moire_tx_tb;
       ks = '{0, 3, 12};
       foreach (ks[j]) begin
         seq = push_ppdu_words(set, 9, 0, -1, ks[j], 0);
-        d = expect_vector_ppdu(set, 9, seq, 0, -1, 1'b1);
+        expected_ppdu = expect_vector_ppdu(set, 9, seq, 0, -1, 1'b1);
         enc_pause_seq = seq;
         enc_pause_word = ks[j];
         wait_paused("PPDU packet");
@@ -1407,8 +1442,8 @@ module moire_tx_tb;
       end
 
       // Reset while a PPDU is on the converter; each following PPDU shows the recovery
-      d = push_ppdu(set, 0, 1'b1);
-      wait_dac(d, 300, "core reset in a PPDU");
+      expected_ppdu = push_ppdu(set, 0, 1'b1);
+      wait_dac(expected_ppdu, 300, "core reset in a PPDU");
       core_quarter();
       assert_resets(1'b1, 1'b0);
       hold_reset(8);
@@ -1418,10 +1453,10 @@ module moire_tx_tb;
       retire_partial();
 
       // Reset while a long response is on the status stream
-      d = push_ppdu(set, 1, 1'b1);
-      wait_dac(d, 500, "PPDU after a core reset");
-      h = post_read(ADDR_ID, 400, "long read cut by a reset");
-      while (h.got.size() < 40 && !h.done) @(posedge clk_core);
+      expected_ppdu = push_ppdu(set, 1, 1'b1);
+      wait_dac(expected_ppdu, 500, "PPDU after a core reset");
+      reply = post_read(ADDR_ID, 400, "long read cut by a reset");
+      while (reply.got.size() < 40 && !reply.done) @(posedge clk_core);
       core_quarter();
       assert_resets(1'b1, 1'b0);
       hold_reset(8);
@@ -1432,8 +1467,8 @@ module moire_tx_tb;
       retire_partial();
 
       // Both resets together at the minimum length
-      d = push_ppdu(set, 2, 1'b1);
-      wait_dac(d, 700, "PPDU after a cut response");
+      expected_ppdu = push_ppdu(set, 2, 1'b1);
+      wait_dac(expected_ppdu, 700, "PPDU after a cut response");
       core_quarter();
       assert_resets(1'b1, 1'b1);
       hold_reset(8);
@@ -1445,8 +1480,8 @@ module moire_tx_tb;
       retire_partial();
 
       // Converter reset first, core reset released last
-      d = push_ppdu(set, 3, 1'b1);
-      wait_dac(d, 900, "PPDU after both resets");
+      expected_ppdu = push_ppdu(set, 3, 1'b1);
+      wait_dac(expected_ppdu, 900, "PPDU after both resets");
       core_quarter();
       assert_resets(1'b0, 1'b1);
       hold_reset(2);
@@ -1461,18 +1496,29 @@ module moire_tx_tb;
       expect_register(ADDR_ABORTS, 32'h0, 32'hFFFF, "overlapping resets: ABORTS");
       retire_partial();
 
+      // With test_mode set the reset pins reach the logic without the synchronizers
+      test_mode = 1'b1;
+      core_quarter();
+      assert_resets(1'b1, 1'b1);
+      hold_reset(8);
+      push_null();
+      release_resets(1'b1, 1'b1);
+      settle_conv_release();
+      after_core_reset("resets in test mode");
+      test_mode = 1'b0;
+
       // The last PPDU plays in full
-      d = push_ppdu(set, 4, 1'b0);
+      expected_ppdu = push_ppdu(set, 4, 1'b0);
       wait_streams("PPDU after the resets");
       expect_clean("reset_core");
     endtask
 
     static task test_reset_conv();
-      VecSet set = load_case("mcs2");
+      VectorCase set = load_case("mcs2");
       int seq;
       int remaining;
       longint release_cycle;
-      DacExpect d;
+      ExpectedPpdu expected_ppdu;
 
       boot();
       enc_junk = 1'b1;
@@ -1484,8 +1530,8 @@ module moire_tx_tb;
       // Converter reset in a captured PPDU whose payload is still arriving
       write_register(ADDR_COMMAND, COMMAND_ARM);
       seq = push_ppdu_words(set, 9, 30, -1, -1, 0);
-      d = expect_vector_ppdu(set, 9, seq, 36 * SYMBOL_SAMPLES, set.ppdu_samples[9] - 64, 1'b1);
-      wait_dac(d, 300, "captured PPDU");
+      expected_ppdu = expect_vector_ppdu(set, 9, seq, 36 * SYMBOL_SAMPLES, set.ppdu_samples[9] - 64, 1'b1);
+      wait_dac(expected_ppdu, 300, "captured PPDU");
       core_quarter();
       assert_resets(1'b0, 1'b1);
       remaining = enc_queue.size();
@@ -1540,8 +1586,8 @@ module moire_tx_tb;
       clear_flags();
 
       // Converter reset in a PPDU's lead, before its first sample
-      d = push_ppdu(set, 3, 1'b1);
-      wait_header(d.seq, "PPDU lead");
+      expected_ppdu = push_ppdu(set, 3, 1'b1);
+      wait_header(expected_ppdu.seq, "PPDU lead");
       core_cycles(100);
       core_quarter();
       assert_resets(1'b0, 1'b1);
@@ -1555,7 +1601,7 @@ module moire_tx_tb;
 
       // The next PPDU plays in full and its capture completes
       write_register(ADDR_COMMAND, COMMAND_ARM);
-      d = push_ppdu(set, 4, 1'b0);
+      expected_ppdu = push_ppdu(set, 4, 1'b0);
       wait_streams("PPDU after the converter resets");
       core_cycles(50);
       expect_register(ADDR_STATUS, 32'd1 << STATUS_DONE, 32'h87, "capture after the converter resets");
@@ -1563,9 +1609,9 @@ module moire_tx_tb;
     endtask
 
     static task test_reset_sweep();
-      VecSet narrow = load_case("mcs1");
-      VecSet wide = load_case("mcs2");
-      DacExpect d;
+      VectorCase narrow = load_case("mcs1");
+      VectorCase wide = load_case("mcs2");
+      ExpectedPpdu expected_ppdu;
       int kind;
       int offset;
       int sample;
@@ -1598,8 +1644,8 @@ module moire_tx_tb;
         core = kind != 1;
         conv = kind != 0;
         write_register(ADDR_COMMAND, COMMAND_ARM);
-        d = push_ppdu(narrow, i % 11, 1'b1);
-        wait_dac(d, sample + 1, $sformatf("sweep step %0d", i));
+        expected_ppdu = push_ppdu(narrow, i % 11, 1'b1);
+        wait_dac(expected_ppdu, sample + 1, $sformatf("sweep step %0d", i));
         repeat (offset + 1) @(posedge clk_core);
         #(core_period * 0.35);
         assert_resets(core, conv);
@@ -1616,7 +1662,8 @@ module moire_tx_tb;
         end else begin
           aborts++;
           flags = FLAG_PPDU_ABORT | (sample <= 400 ? FLAG_CAPTURE_CANCEL : 32'h0);
-          expect_register(ADDR_FLAGS, flags, FLAGS_ALL, $sformatf("sweep step %0d, converter reset at sample %0d", i, sample));
+          expect_register(ADDR_FLAGS, flags, FLAGS_ALL,
+                          $sformatf("sweep step %0d, converter reset at sample %0d", i, sample));
           expect_register(ADDR_ABORTS, aborts, 32'hFFFF, $sformatf("sweep step %0d", i));
           expect_status(STATUS_ARMED, 1'b0, $sformatf("sweep step %0d", i));
           clear_flags();
@@ -1628,7 +1675,7 @@ module moire_tx_tb;
 
       // Both crossings still work: a full PPDU with a completed capture
       write_register(ADDR_COMMAND, COMMAND_ARM);
-      d = push_ppdu(wide, 0, 1'b0);
+      expected_ppdu = push_ppdu(wide, 0, 1'b0);
       wait_streams("PPDU after the sweep");
       core_cycles(50);
       expect_register(ADDR_STATUS, 32'd1 << STATUS_DONE, 32'h87, "capture after the sweep");
@@ -1636,13 +1683,13 @@ module moire_tx_tb;
     endtask
 
     static task test_errors();
-      VecSet set = load_case("mcs2");
+      VectorCase set = load_case("mcs2");
       logic [31:0] headers[$];
       int traps[$];
       logic [31:0] values[$];
-      StsExpect h;
-      StsExpect reads[$];
-      DacExpect d;
+      ExpectedReply reply;
+      ExpectedReply reads[$];
+      ExpectedPpdu expected_ppdu;
       int discards;
       int aborts;
       int seq;
@@ -1654,8 +1701,8 @@ module moire_tx_tb;
       push_null();
 
       // Reset values of the register space
-      h = post_read(16'h0000, 32, "registers after reset");
-      h.capture = 1'b0;
+      reply = post_read(16'h0000, 32, "registers after reset");
+      reply.capture = 1'b0;
       for (int address = 0; address < 32; address++) begin
         logic [31:0] value = '0;
         logic [31:0] mask = '1;
@@ -1664,21 +1711,21 @@ module moire_tx_tb;
         if (address == ADDR_DPD_SHIFT) value = 32'd22;
         if (address == ADDR_BASIS_SHIFT) value = 32'd15;
         if (address == ADDR_COMMAND) mask = '0;
-        h.words.push_back(value);
-        h.masks.push_back(mask);
+        reply.words.push_back(value);
+        reply.masks.push_back(mask);
       end
       read_caps();
-      h = post_read(ADDR_TERM, TERM_WORDS + 8, "terms after reset and the addresses above them");
-      h.capture = 1'b0;
+      reply = post_read(ADDR_TERM, TERM_WORDS + 8, "terms after reset and the addresses above them");
+      reply.capture = 1'b0;
       for (int i = 0; i < TERM_WORDS + 8; i++) begin
-        h.words.push_back('0);
-        h.masks.push_back('1);
+        reply.words.push_back('0);
+        reply.masks.push_back('1);
       end
-      h = post_read(16'hFFF0, 15, "top of the address space");
-      h.capture = 1'b0;
+      reply = post_read(16'hFFF0, 15, "top of the address space");
+      reply.capture = 1'b0;
       for (int i = 0; i < 15; i++) begin
-        h.words.push_back('0);
-        h.masks.push_back('1);
+        reply.words.push_back('0);
+        reply.masks.push_back('1);
       end
       wait_streams("reset values");
 
@@ -1696,11 +1743,11 @@ module moire_tx_tb;
       values.delete();
       for (int b = 0; b < 12; b++) values.push_back(32'h1357_9BDF * (b + 1) ^ 32'hA5A5_0F0F);
       void'(write_registers(ADDR_COEF, values));
-      h = post_read(ADDR_COEF, 12, "COEF written in one packet");
-      h.capture = 1'b0;
+      reply = post_read(ADDR_COEF, 12, "COEF written in one packet");
+      reply.capture = 1'b0;
       foreach (values[b]) begin
-        h.words.push_back(values[b]);
-        h.masks.push_back('1);
+        reply.words.push_back(values[b]);
+        reply.masks.push_back('1);
       end
       write_register(ADDR_ID, 32'h0);
       write_register(ADDR_CAPS, 32'h0);
@@ -1726,11 +1773,11 @@ module moire_tx_tb;
       expect_register(16'h2000, 32'h0, '1, "unmapped 2000 after a write");
       values = '{32'h0, 32'h5, 32'h5, 32'h5, 32'd3, 32'd4, 32'd5, 32'd6};
       void'(write_registers(ADDR_FLAGS, values));
-      h = post_read(ADDR_FLAGS, 8, "write across read-only and unmapped addresses");
-      h.capture = 1'b0;
-      h.words = '{h.words[0], 32'h0, 32'h0, 32'h0, 32'h0, 32'd3, 32'd4, 32'd5, 32'd6};
-      h.masks = '{32'hFFFF_FFFF, FLAGS_ALL, 32'hFFFF, 32'hFFFF, '1, 32'h1F, 32'h1F, 32'h3FF, 32'hFFFF};
-      wait_reply(h);
+      reply = post_read(ADDR_FLAGS, 8, "write across read-only and unmapped addresses");
+      reply.capture = 1'b0;
+      reply.words = '{reply.words[0], 32'h0, 32'h0, 32'h0, 32'h0, 32'd3, 32'd4, 32'd5, 32'd6};
+      reply.masks = '{32'hFFFF_FFFF, FLAGS_ALL, 32'hFFFF, 32'hFFFF, '1, 32'h1F, 32'h1F, 32'h3FF, 32'hFFFF};
+      wait_reply(reply);
       write_register(ADDR_CTRL, 32'h0);
       write_register(ADDR_DPD_SHIFT, 32'd22);
       write_register(ADDR_BASIS_SHIFT, 32'd15);
@@ -1764,7 +1811,7 @@ module moire_tx_tb;
       // Early enc_last in the payload: aborted, and the next packet is parsed
       aborts = 0;
       seq = push_ppdu_words(set, 0, 0, 3, -1, 0);
-      d = expect_vector_ppdu(set, 0, seq, 0, -1, 1'b1);
+      expected_ppdu = expect_vector_ppdu(set, 0, seq, 0, -1, 1'b1);
       expect_register(ADDR_ID, ID_VALUE, '1, "packet after an early enc_last");
       conv_cycles(1200);
       retire_partial();
@@ -1775,7 +1822,7 @@ module moire_tx_tb;
 
       // enc_last on the PPDU header itself
       seq = push_ppdu_words(set, 0, 0, 0, -1, 0);
-      d = expect_vector_ppdu(set, 0, seq, 0, -1, 1'b1);
+      expected_ppdu = expect_vector_ppdu(set, 0, seq, 0, -1, 1'b1);
       expect_register(ADDR_ID, ID_VALUE, '1, "packet after a header with enc_last");
       conv_cycles(300);
       retire_partial();
@@ -1786,7 +1833,7 @@ module moire_tx_tb;
 
       // Missing enc_last: aborted, and the following words are discarded up to the next enc_last
       seq = push_ppdu_words(set, 1, 0, -2, -1, 4);
-      d = expect_vector_ppdu(set, 1, seq, 0, -1, 1'b1);
+      expected_ppdu = expect_vector_ppdu(set, 1, seq, 0, -1, 1'b1);
       wait_packet(seq, 100000, "PPDU without enc_last");
       conv_cycles(100);
       retire_partial();
@@ -1800,9 +1847,9 @@ module moire_tx_tb;
 
       // Read queue full with sts_ready high
       for (int i = 0; i < 7; i++) begin
-        h = post_read(i, 100, $sformatf("long read %0d", i));
-        h.may_drop = 1'b1;
-        reads.push_back(h);
+        reply = post_read(i, 100, $sformatf("long read %0d", i));
+        reply.may_drop = 1'b1;
+        reads.push_back(reply);
       end
       core_cycles(1200);
       expect_register(ADDR_FLAGS, FLAG_READ_DROP, FLAGS_ALL, "READ_DROP from long reads");
@@ -1817,7 +1864,8 @@ module moire_tx_tb;
         end
       end
       note($sformatf("%0d of 7 back-to-back long reads answered", answered));
-      if (answered < 4 || answered > 5) fail($sformatf("%0d of 7 back-to-back long reads answered, expected 4 or 5", answered));
+      if (answered < 4 || answered > 5)
+        fail($sformatf("%0d of 7 back-to-back long reads answered, expected 4 or 5", answered));
       clear_flags();
 
       // Feedback word with obs_valid low cancels the capture; capture parameters are fixed while armed
@@ -1832,8 +1880,8 @@ module moire_tx_tb;
       shadow[ADDR_CAPTURE_START] = 32'd100;
       expect_status(STATUS_ARMED, 1'b1, "armed");
       obs_invalid_m = 400;
-      d = push_ppdu(set, 2, 1'b1);
-      wait_dac(d, 700, "invalid feedback word");
+      expected_ppdu = push_ppdu(set, 2, 1'b1);
+      wait_dac(expected_ppdu, 700, "invalid feedback word");
       core_cycles(100);
       expect_register(ADDR_FLAGS, FLAG_CAPTURE_CANCEL, FLAGS_ALL, "invalid feedback word");
       expect_register(ADDR_STATUS, 32'h0, 32'h6, "capture cancelled by an invalid feedback word");
@@ -1851,15 +1899,15 @@ module moire_tx_tb;
       // An arm inside a PPDU applies to the next, and a PPDU that ends inside the window cancels
       write_register(ADDR_CAPTURE_START, 32'd4180);
       expect_register(ADDR_CAPTURE_START, 32'd4180, 32'hFFFF, "CAPTURE_START written while disarmed");
-      d = push_ppdu(set, 3, 1'b0);
-      wait_dac(d, 100, "arm inside a PPDU");
+      expected_ppdu = push_ppdu(set, 3, 1'b0);
+      wait_dac(expected_ppdu, 100, "arm inside a PPDU");
       write_register(ADDR_COMMAND, COMMAND_ARM);
-      wait_dac_done(d, "arm inside a PPDU");
+      wait_dac_done(expected_ppdu, "arm inside a PPDU");
       core_cycles(100);
       expect_register(ADDR_STATUS, 32'd1 << STATUS_ARMED, 32'h7, "arm inside a PPDU waits for the next");
       expect_register(ADDR_FLAGS, 32'h0, FLAGS_ALL, "arm inside a PPDU");
-      d = push_ppdu(set, 4, 1'b0);
-      wait_dac_done(d, "PPDU shorter than the window");
+      expected_ppdu = push_ppdu(set, 4, 1'b0);
+      wait_dac_done(expected_ppdu, "PPDU shorter than the window");
       core_cycles(200);
       expect_register(ADDR_FLAGS, FLAG_CAPTURE_CANCEL, FLAGS_ALL, "PPDU shorter than the window");
       expect_register(ADDR_STATUS, 32'h0, 32'h7, "PPDU shorter than the window");
@@ -1875,20 +1923,20 @@ module moire_tx_tb;
       expect_register(ADDR_ABORTS, aborts, 32'hFFFF, "errors: ABORTS");
     endtask
 
-    static task clock_step(VecSet set, int ppdu, real scale, string what);
+    static task clock_step(VectorCase set, int ppdu, real scale, string what);
       int seq;
-      DacExpect d;
+      ExpectedPpdu expected_ppdu;
       longint start;
       write_register(ADDR_COMMAND, COMMAND_ARM);
       seq = push_ppdu_words(set, ppdu, 0, -1, -1, 0);
-      d = expect_vector_ppdu(set, ppdu, seq, 0, 100, 1'b1);
-      wait_dac(d, 20, what);
+      expected_ppdu = expect_vector_ppdu(set, ppdu, seq, 0, 100, 1'b1);
+      wait_dac(expected_ppdu, 20, what);
       conv_period = conv_nominal * scale;
       start = core_cycle;
-      while (!d.done && core_cycle - start < 20000) @(posedge clk_core);
+      while (!expected_ppdu.done && core_cycle - start < 20000) @(posedge clk_core);
       conv_period = conv_nominal;
-      if (!d.done) fail($sformatf("%s: no FIFO fault after %0d samples", what, d.received));
-      else note($sformatf("%s: dac_valid fell after %0d samples", what, d.received));
+      if (!expected_ppdu.done) fail($sformatf("%s: no FIFO fault after %0d samples", what, expected_ppdu.received));
+      else note($sformatf("%s: dac_valid fell after %0d samples", what, expected_ppdu.received));
       core_cycles(100);
       expect_register(ADDR_FLAGS, FLAG_FIFO_FAULT | FLAG_CAPTURE_CANCEL, FLAGS_ALL & ~FLAG_PPDU_ABORT, what);
       expect_register(ADDR_STATUS, 32'h0, 32'h7, {what, ": PPDU stopped, capture cancelled"});
@@ -1897,8 +1945,8 @@ module moire_tx_tb;
     endtask
 
     static task test_clock_fault();
-      VecSet set = load_case("mcs2");
-      DacExpect d;
+      VectorCase set = load_case("mcs2");
+      ExpectedPpdu expected_ppdu;
       boot();
       push_null();
       write_register(ADDR_LOOP_DELAY, 32'd7);
@@ -1906,7 +1954,7 @@ module moire_tx_tb;
       wait_streams("start");
       clock_step(set, 4, 1.04, "converter clock 4% slow");
       clock_step(set, 5, 0.96, "converter clock 4% fast");
-      d = push_ppdu(set, 6, 1'b0);
+      expected_ppdu = push_ppdu(set, 6, 1'b0);
       wait_streams("PPDU with the clocks locked again");
       expect_register(ADDR_FLAGS, 32'h0, FLAGS_ALL, "no flag with the clocks locked");
     endtask
@@ -2035,7 +2083,8 @@ module moire_tx_tb;
       if (dac_active) begin
         if (dac_current.received >= dac_current.count) begin
           if (!dac_current.overlong)
-            Bench::fail($sformatf("%s: dac_valid still high after all %0d samples", dac_current.what, dac_current.count));
+            Bench::fail($sformatf("%s: dac_valid still high after all %0d samples", dac_current.what,
+                                  dac_current.count));
           dac_current.overlong = 1'b1;
         end else if (dac_current.received < dac_current.compare) begin
           logic [23:0] expected;
