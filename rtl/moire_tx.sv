@@ -1,6 +1,6 @@
 // S1G transmit baseband with memory-polynomial predistortion and its adaptation engine.
 module moire_tx #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
