@@ -238,6 +238,7 @@ module moire_tx_tb;
 
   // VECTOR PLAYER
   realtime terms_ready_time = 0.0;
+  int      reads_sent = 0;        // read packets sent since the last core reset
 
   // BENCH PROCEDURES
   // Static class methods keep each procedure one routine in the simulator instead of a copy per call.
@@ -657,6 +658,7 @@ module moire_tx_tb;
       marker.masks.push_back('1);
       marker.what = "reset marker";
       sts_expected = {marker};
+      reads_sent = 0;
       foreach (kept[i]) sts_expected.push_back(kept[i]);
       if (dac_active) dac_current.partial = 1'b1;
       foreach (dac_expected[i])
@@ -751,6 +753,7 @@ module moire_tx_tb;
     static function ExpectedReply post_read(logic [15:0] address, int count, string what);
       logic [31:0] header = {4'h2, count[11:0], address};
       ExpectedReply reply = expect_words(open_packet(), what);
+      reads_sent++;
       reply.capture = 1'b1;
       reply.count = count + 1;
       reply.words.push_back(header);
@@ -845,6 +848,7 @@ module moire_tx_tb;
       ExpectedPpdu expected_ppdu = null;
       if (header[31:28] == 4'h2) begin
         ExpectedReply reply = expect_words(seq, $sformatf("%s read %08x", set.name, header));
+        reads_sent++;
         reply.count = set.packet_sts_count[packet];
         for (int i = 0; i < reply.count; i++) begin
           reply.words.push_back(sts_memory[set.packet_sts[packet] + i][31:0]);
@@ -1091,24 +1095,29 @@ module moire_tx_tb;
       ppdu_packet = set.ppdu_packet[0];
       read_packet = set.packet_first.size() - 1;
 
-      // A second correlation on the same capture gives the same terms. It is commanded while a term read
+      // Correlations repeated on the same capture give the same terms. Each is commanded while a term read
       // waits in the queue behind a stalled register read, so it starts only once that read has been sent.
-      sts_ready_mode = 0;
-      core_cycles(2);
-      stalled = post_read(ADDR_ID, 1, "register read ahead of a queued term read");
-      stalled.capture = 1'b0;
-      stalled.words.push_back(ID_VALUE);
-      stalled.masks.push_back('1);
+      // Answered reads first move the queue on by one place a round, so that over four rounds the term read
+      // waits in every entry of a four-entry ring.
+      for (int round = 0; round < 4; round++) begin
+        while ((reads_sent + 1) % 4 != round) expect_register(ADDR_ID, ID_VALUE, '1, "read that moves the queue on");
+        sts_ready_mode = 0;
+        core_cycles(2);
+        stalled = post_read(ADDR_ID, 1, "register read ahead of a queued term read");
+        stalled.capture = 1'b0;
+        stalled.words.push_back(ID_VALUE);
+        stalled.masks.push_back('1);
+        void'(push_vector_packet(set, read_packet));
+        terms = sts_expected[sts_expected.size() - 1];
+        terms.what = $sformatf("term read queued before correlation command %0d", round);
+        write_register(ADDR_COMMAND, COMMAND_CORRELATE);
+        core_cycles(1000);
+        sts_ready_mode = 1;
+        wait_reply(terms);
+        wait_terms(ready_time);
+      end
       void'(push_vector_packet(set, read_packet));
-      terms = sts_expected[sts_expected.size() - 1];
-      terms.what = "term read queued before a correlation command";
-      write_register(ADDR_COMMAND, COMMAND_CORRELATE);
-      core_cycles(3000);
-      sts_ready_mode = 1;
-      wait_reply(terms);
-      wait_terms(ready_time);
-      void'(push_vector_packet(set, read_packet));
-      wait_streams("second correlation on one capture");
+      wait_streams("correlations on one capture");
 
       // Term read, arm and a whole PPDU with sts_ready low: the read keeps the old terms, and the reads
       // beyond the queue are dropped without stalling the encoder stream.
@@ -1965,7 +1974,7 @@ module moire_tx_tb;
         "idle":         return 200;
         "mcs1":         return 14000;
         "mcs2":         return 6000;
-        "backpressure": return 5000;
+        "backpressure": return 8000;
         "errors":       return 5000;
         "coef":         return 3000;
         "reset_sweep":  return 3000;
