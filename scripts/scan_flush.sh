@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+fail() {
+    echo "SCAN FLUSH FAIL: $*" >&2
+    exit 1
+}
+
+[ $# -eq 1 ] || fail "usage: scripts/scan_flush.sh NETLIST (flat gate-level Verilog, or an OpenROAD .odb)"
+input=$1
+[ -f "$input" ] || fail "no netlist at $input"
+for tool in python3 iverilog vvp timeout; do
+    command -v "$tool" > /dev/null || fail "$tool is not on PATH"
+done
+cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+[ -f "$cells/primitives.v" ] && [ -f "$cells/sky130_fd_sc_hd.v" ] || fail "no sky130_fd_sc_hd Verilog models under PDK_ROOT"
+name=$(basename "${input%.*}")
+out=build/xsim/scan_flush/$name
+rm -rf "$out"
+mkdir -p "$out"
+start=$SECONDS
+
+# NETLIST
+netlist=$input
+if [[ $input == *.odb ]]; then
+    command -v openroad > /dev/null || fail "openroad is not on PATH"
+    netlist=$out/$name.v
+    DATABASE=$input NETLIST=$netlist openroad -exit -no_init -no_splash -threads 2 scripts/netlist_from_db.tcl \
+        > "$out/netlist.log" 2>&1 || { tail -20 "$out/netlist.log"; fail "no netlist written from $input"; }
+fi
+
+# CHAINS
+python3 scripts/scan_chains.py "$netlist" --plusargs "$out/chains.args" 2>&1 | tee "$out/chains.log" \
+    || fail "the chains of $netlist could not be traced"
+
+# SHIFT SIMULATION
+# Flops change 1 ns after their clock edge, so that clock-gate and buffer stages on the clock, which take no
+# time, cannot let a flop see its neighbour's new value.
+iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_flush_tb -o "$out/scan_flush.vvp" \
+    tests/gate/scan_flush_tb.v tests/gate/sky130_sram_1kbyte_1rw1r_32x256_8.v tests/gate/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$netlist" > "$out/build.log" 2>&1 \
+    || { tail -20 "$out/build.log"; fail "the netlist did not build in Icarus"; }
+if grep -qi "warning" "$out/build.log"; then
+    grep -i "warning" "$out/build.log" | head -20
+    fail "Icarus warned while building the netlist"
+fi
+
+status=0
+timeout 7200 vvp -n "$out/scan_flush.vvp" $(cat "$out/chains.args") > "$out/run.log" 2>&1 || status=$?
+grep -v "\$finish called" "$out/run.log" || true
+[ $status -eq 0 ] || fail "the simulation stopped with exit code $status"
+grep -q "ERROR" "$out/run.log" && fail "the simulator reported an error"
+grep -q "^SCAN FLUSH PASS" "$out/run.log" || fail "see $out/run.log"
+echo "scan flush of $netlist: $((SECONDS - start)) s"
