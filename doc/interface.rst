@@ -308,7 +308,9 @@ Addresses count 32-bit words. Writes to read-only addresses and to unmapped addr
      - +0 real bits 31:0, +1 real bits 39:32 sign-extended, +2 imaginary bits 31:0, +3 imaginary bits 39:32
        sign-extended
 
-Reset values are 0 except ``DPD_SHIFT`` (22) and ``BASIS_SHIFT`` (15). ``LOOP_DELAY`` and
+Every abort (a converter reset seen in a PPDU, a FIFO fault, a shaper underrun or a payload length error) sets
+``PPDU_ABORT`` and counts in ``ABORTS``, and a FIFO fault also sets ``FIFO_FAULT``. Reset values are 0 except
+``DPD_SHIFT`` (22) and ``BASIS_SHIFT`` (15). ``LOOP_DELAY`` and
 ``CAPTURE_START`` writes are ignored while a capture is armed or running, so that the converter domain can
 read them as static values.
 
