@@ -1,9 +1,13 @@
 include = "signoff/moire_tx.limits.toml"
 design = "design.json"
 
+# The netlist checks can read an earlier stage with -D stage=3_place.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/sky130hd/moire_tx/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/moire_tx/base/6_final.odb"
+odb = "build/flow/results/sky130hd/moire_tx/base/$stage.odb"
 gds = "build/flow/results/sky130hd/moire_tx/base/6_final.gds"
 
 # MODES
@@ -31,6 +35,44 @@ modes = ["func"]
 output_pct = [0.0, 25.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_conv_n"]
+modes = ["func"]
+reason = "each reset port asserts asynchronously and is released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_conv_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in shift mode, so scan drives every reset pin straight from the reset ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset/release_stages*", "u_conv_reset/release_stages*"]
+reason = "each domain takes the other's released reset through sync_2ff and uses it as a synchronous clear of its side of both FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_conv_fifo/write_gray*", "u_conv_fifo/read_gray*", "u_obs_fifo/write_gray*"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time, each through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_conv_fifo/abort_toggle*", "u_conv_fifo/underflow_toggle*"]
+reason = "abort and underflow events cross as toggles, which change once per event, through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_conv_fifo/g_storage*", "u_obs_fifo/g_storage*"]
+reason = "a FIFO word is read only once the synchronized write pointer shows it written, and it is held until the read pointer passes it"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ingress/u_register_file/loop_delay*", "u_ingress/u_register_file/capture_start*"]
+reason = "LOOP_DELAY and CAPTURE_START ignore writes while a capture is armed or running, so the converter side reads them as static values"
 
 # SRAMS
 # Run-time copies from flow/runtime_kit.py. The typical view is the only one, so it stands at every corner.
@@ -62,42 +104,46 @@ reason = "scan flops replace the flops after synthesis and are stitched after pl
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["met5", 0.8, 113.08], ["met5", 2539.78, 113.08],
-    ["met5", 0.8, 213.08], ["met5", 2539.78, 213.08],
-    ["met5", 0.8, 313.08], ["met5", 2539.78, 313.08],
-    ["met5", 0.8, 413.08], ["met5", 2539.78, 413.08],
-    ["met5", 0.8, 513.08], ["met5", 2539.78, 513.08],
-    ["met5", 0.8, 613.08], ["met5", 2539.78, 613.08],
-    ["met5", 0.8, 713.08], ["met5", 2539.78, 713.08],
-    ["met5", 0.8, 813.08], ["met5", 2539.78, 813.08],
-    ["met5", 0.8, 913.08], ["met5", 2539.78, 913.08],
-    ["met5", 0.8, 1013.08], ["met5", 2539.78, 1013.08],
-    ["met5", 0.8, 1113.08], ["met5", 2539.78, 1113.08],
-    ["met5", 0.8, 1213.08], ["met5", 2539.78, 1213.08],
-    ["met5", 0.8, 1313.08], ["met5", 2539.78, 1313.08],
-    ["met5", 0.8, 1413.08], ["met5", 2539.78, 1413.08],
-    ["met5", 0.8, 1513.08], ["met5", 2539.78, 1513.08],
-    ["met5", 0.8, 1613.08], ["met5", 2539.78, 1613.08],
-    ["met5", 0.8, 1713.08], ["met5", 2539.78, 1713.08],
-    ["met5", 0.8, 1813.08], ["met5", 2539.78, 1813.08],
+    ["met5", 0.8, 113.08], ["met5", 2787.26, 113.08],
+    ["met5", 0.8, 213.08], ["met5", 2787.26, 213.08],
+    ["met5", 0.8, 313.08], ["met5", 2787.26, 313.08],
+    ["met5", 0.8, 413.08], ["met5", 2787.26, 413.08],
+    ["met5", 0.8, 513.08], ["met5", 2787.26, 513.08],
+    ["met5", 0.8, 613.08], ["met5", 2787.26, 613.08],
+    ["met5", 0.8, 713.08], ["met5", 2787.26, 713.08],
+    ["met5", 0.8, 813.08], ["met5", 2787.26, 813.08],
+    ["met5", 0.8, 913.08], ["met5", 2787.26, 913.08],
+    ["met5", 0.8, 1013.08], ["met5", 2787.26, 1013.08],
+    ["met5", 0.8, 1113.08], ["met5", 2787.26, 1113.08],
+    ["met5", 0.8, 1213.08], ["met5", 2787.26, 1213.08],
+    ["met5", 0.8, 1313.08], ["met5", 2787.26, 1313.08],
+    ["met5", 0.8, 1413.08], ["met5", 2787.26, 1413.08],
+    ["met5", 0.8, 1513.08], ["met5", 2787.26, 1513.08],
+    ["met5", 0.8, 1613.08], ["met5", 2787.26, 1613.08],
+    ["met5", 0.8, 1713.08], ["met5", 2787.26, 1713.08],
+    ["met5", 0.8, 1813.08], ["met5", 2787.26, 1813.08],
+    ["met5", 0.8, 1913.08], ["met5", 2787.26, 1913.08],
+    ["met5", 0.8, 2013.08], ["met5", 2787.26, 2013.08],
 ]
 sources.VSS = [
-    ["met5", 0.8, 63.08], ["met5", 2539.78, 63.08],
-    ["met5", 0.8, 163.08], ["met5", 2539.78, 163.08],
-    ["met5", 0.8, 263.08], ["met5", 2539.78, 263.08],
-    ["met5", 0.8, 363.08], ["met5", 2539.78, 363.08],
-    ["met5", 0.8, 463.08], ["met5", 2539.78, 463.08],
-    ["met5", 0.8, 563.08], ["met5", 2539.78, 563.08],
-    ["met5", 0.8, 663.08], ["met5", 2539.78, 663.08],
-    ["met5", 0.8, 763.08], ["met5", 2539.78, 763.08],
-    ["met5", 0.8, 863.08], ["met5", 2539.78, 863.08],
-    ["met5", 0.8, 963.08], ["met5", 2539.78, 963.08],
-    ["met5", 0.8, 1063.08], ["met5", 2539.78, 1063.08],
-    ["met5", 0.8, 1163.08], ["met5", 2539.78, 1163.08],
-    ["met5", 0.8, 1263.08], ["met5", 2539.78, 1263.08],
-    ["met5", 0.8, 1363.08], ["met5", 2539.78, 1363.08],
-    ["met5", 0.8, 1463.08], ["met5", 2539.78, 1463.08],
-    ["met5", 0.8, 1563.08], ["met5", 2539.78, 1563.08],
-    ["met5", 0.8, 1663.08], ["met5", 2539.78, 1663.08],
-    ["met5", 0.8, 1763.08], ["met5", 2539.78, 1763.08],
+    ["met5", 0.8, 63.08], ["met5", 2787.26, 63.08],
+    ["met5", 0.8, 163.08], ["met5", 2787.26, 163.08],
+    ["met5", 0.8, 263.08], ["met5", 2787.26, 263.08],
+    ["met5", 0.8, 363.08], ["met5", 2787.26, 363.08],
+    ["met5", 0.8, 463.08], ["met5", 2787.26, 463.08],
+    ["met5", 0.8, 563.08], ["met5", 2787.26, 563.08],
+    ["met5", 0.8, 663.08], ["met5", 2787.26, 663.08],
+    ["met5", 0.8, 763.08], ["met5", 2787.26, 763.08],
+    ["met5", 0.8, 863.08], ["met5", 2787.26, 863.08],
+    ["met5", 0.8, 963.08], ["met5", 2787.26, 963.08],
+    ["met5", 0.8, 1063.08], ["met5", 2787.26, 1063.08],
+    ["met5", 0.8, 1163.08], ["met5", 2787.26, 1163.08],
+    ["met5", 0.8, 1263.08], ["met5", 2787.26, 1263.08],
+    ["met5", 0.8, 1363.08], ["met5", 2787.26, 1363.08],
+    ["met5", 0.8, 1463.08], ["met5", 2787.26, 1463.08],
+    ["met5", 0.8, 1563.08], ["met5", 2787.26, 1563.08],
+    ["met5", 0.8, 1663.08], ["met5", 2787.26, 1663.08],
+    ["met5", 0.8, 1763.08], ["met5", 2787.26, 1763.08],
+    ["met5", 0.8, 1863.08], ["met5", 2787.26, 1863.08],
+    ["met5", 0.8, 1963.08], ["met5", 2787.26, 1963.08],
 ]
