@@ -77,12 +77,23 @@ module register_file #(
   end
 
   // GATED CLOCK
-  // The gate also opens in reset, so the reset values load even where a simulator sees no reset edge.
+  // The gate also opens in reset and on the first edge after it, so the reset values load even where a
+  // simulator sees no reset edge. A flop holds the reset state for the gate, because the reset net itself
+  // reaches the gate too late, and the extra edge loads nothing since no write is valid then.
   logic register_clk;
+  logic reset_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
 
   clock_gate u_register_gate (
     .clk         (clk),
-    .enable      (write_valid || !rst_n),
+    .enable      (write_valid || reset_open),
     .test_enable (scan_en),
     .gclk        (register_clk)
   );
