@@ -357,39 +357,66 @@ module ifft (
     end
   end
 
-  // Each product is split at bit 8 of its twiddle operand, so that both halves fit one stage and are
-  // joined in the next.
-  logic signed [25:0] k1_high;
-  logic signed [25:0] k1_low;
-  logic signed [25:0] k2_high;
-  logic signed [25:0] k2_low;
-  logic signed [25:0] k3_high;
-  logic signed [25:0] k3_low;
+  // Each product is taken as four partial products, split at bit 9 of its data operand and bit 8 of its
+  // twiddle, and joined in the next stage. The multiplier maps every product at the width of its wider
+  // operand, so operands of at most ten bits keep a stage to one partial-product tree.
+  logic signed [17:0] k1_high_high;
+  logic signed [17:0] k1_high_low;
+  logic signed [17:0] k1_low_high;
+  logic signed [17:0] k1_low_low;
+  logic signed [17:0] k2_high_high;
+  logic signed [17:0] k2_high_low;
+  logic signed [17:0] k2_low_high;
+  logic signed [17:0] k2_low_low;
+  logic signed [17:0] k3_high_high;
+  logic signed [17:0] k3_high_low;
+  logic signed [17:0] k3_low_high;
+  logic signed [17:0] k3_low_low;
 
   always_ff @(posedge datapath_clk) begin
     if (difference_valid) begin
-      k1_high <= 26'(difference_sum * $signed(twiddle_re[15:8]));
-      k1_low  <= 26'(difference_sum * $signed({1'b0, twiddle_re[7:0]}));
-      k2_high <= 26'(difference_re * $signed(twiddle_difference[16:8]));
-      k2_low  <= 26'(difference_re * $signed({1'b0, twiddle_difference[7:0]}));
-      k3_high <= 26'(difference_im * $signed(twiddle_sum[16:8]));
-      k3_low  <= 26'(difference_im * $signed({1'b0, twiddle_sum[7:0]}));
+      k1_high_high <= $signed(difference_sum[17:9]) * $signed(twiddle_re[15:8]);
+      k1_high_low  <= $signed(difference_sum[17:9]) * $signed({1'b0, twiddle_re[7:0]});
+      k1_low_high  <= $signed({1'b0, difference_sum[8:0]}) * $signed(twiddle_re[15:8]);
+      k1_low_low   <= $signed({1'b0, difference_sum[8:0]}) * $signed({1'b0, twiddle_re[7:0]});
+      k2_high_high <= $signed(difference_re[16:9]) * $signed(twiddle_difference[16:8]);
+      k2_high_low  <= $signed(difference_re[16:9]) * $signed({1'b0, twiddle_difference[7:0]});
+      k2_low_high  <= $signed({1'b0, difference_re[8:0]}) * $signed(twiddle_difference[16:8]);
+      k2_low_low   <= $signed({1'b0, difference_re[8:0]}) * $signed({1'b0, twiddle_difference[7:0]});
+      k3_high_high <= $signed(difference_im[16:9]) * $signed(twiddle_sum[16:8]);
+      k3_high_low  <= $signed(difference_im[16:9]) * $signed({1'b0, twiddle_sum[7:0]});
+      k3_low_high  <= $signed({1'b0, difference_im[8:0]}) * $signed(twiddle_sum[16:8]);
+      k3_low_low   <= $signed({1'b0, difference_im[8:0]}) * $signed({1'b0, twiddle_sum[7:0]});
     end
   end
 
-  logic signed [17:0] rotated_re;
-  logic signed [17:0] rotated_im;
+  function automatic logic signed [33:0] join_product(input logic signed [17:0] high_high,
+                                                      input logic signed [17:0] high_low,
+                                                      input logic signed [17:0] low_high,
+                                                      input logic signed [17:0] low_low);
+    return (34'(high_high) <<< 17) + (34'(high_low) <<< 9) + (34'(low_high) <<< 8) + 34'(low_low);
+  endfunction
 
-  assign rotated_re_full = (34'(k1_high) <<< 8) + 34'(k1_low) - (34'(k3_high) <<< 8) - 34'(k3_low) + 34'sd32768;
-  assign rotated_im_full = (34'(k1_high) <<< 8) + 34'(k1_low) + (34'(k2_high) <<< 8) + 34'(k2_low) + 34'sd32768;
+  // The joined products are registered, and the rotation's sums and rounding follow in the stage that
+  // writes the result.
+  logic signed [33:0] k1;
+  logic signed [33:0] k2;
+  logic signed [33:0] k3;
 
   always_ff @(posedge datapath_clk) begin
     if (product_valid) begin
-      rotated_re <= rotated_re_full[33:16];
-      rotated_im <= rotated_im_full[33:16];
+      k1 <= join_product(k1_high_high, k1_high_low, k1_low_high, k1_low_low);
+      k2 <= join_product(k2_high_high, k2_high_low, k2_low_high, k2_low_low);
+      k3 <= join_product(k3_high_high, k3_high_low, k3_low_high, k3_low_low);
     end
+  end
+
+  assign rotated_re_full = k1 - k3 + 34'sd32768;
+  assign rotated_im_full = k1 + k2 + 34'sd32768;
+
+  always_ff @(posedge datapath_clk) begin
     if (rotated_valid) begin
-      result_lower[lower_slot] <= {saturate16(rotated_re), saturate16(rotated_im)};
+      result_lower[lower_slot] <= {saturate16(rotated_re_full[33:16]), saturate16(rotated_im_full[33:16])};
     end
   end
 
