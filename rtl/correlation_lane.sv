@@ -55,23 +55,35 @@ module correlation_lane #(
     return {right, left};
   endfunction
 
-  function automatic logic signed [24:0] low_product(input logic signed [15:0] x, input logic [7:0] y_low);
-    return 25'(x) * 25'($signed({1'b0, y_low}));
+  // A 16x16 product as four 8x8 partial products, each operand split into a signed high and an unsigned low byte
+  typedef struct packed {
+    logic signed [16:0] high_high;
+    logic signed [16:0] high_low;
+    logic signed [16:0] low_high;
+    logic signed [16:0] low_low;
+  } partial_products_t;
+
+  function automatic partial_products_t split_product(input logic signed [15:0] x, input logic signed [15:0] y);
+    partial_products_t p;
+    p.high_high = $signed(x[15:8]) * $signed(y[15:8]);
+    p.high_low  = $signed(x[15:8]) * $signed({1'b0, y[7:0]});
+    p.low_high  = $signed({1'b0, x[7:0]}) * $signed(y[15:8]);
+    p.low_low   = $signed({1'b0, x[7:0]}) * $signed({1'b0, y[7:0]});
+    return p;
   endfunction
 
-  function automatic logic signed [23:0] high_product(input logic signed [15:0] x, input logic signed [7:0] y_high);
-    return 24'(x) * 24'(y_high);
+  function automatic logic signed [33:0] sum_product(input partial_products_t p);
+    return (34'(p.high_high) <<< 16) + (34'(p.high_low) <<< 8) + (34'(p.low_high) <<< 8) + 34'(p.low_low);
   endfunction
 
-  function automatic logic signed [31:0] join_product(input logic signed [23:0] high, input logic signed [24:0] low);
-    return (32'(high) <<< 8) + 32'(low);
+  function automatic logic signed [31:0] join_product(input partial_products_t p);
+    return 32'(sum_product(p));
   endfunction
 
   // sat16((a + product + 2^14) >>> 15) with the coefficient a taken at 2^15
-  function automatic logic [15:0] polynomial_step(input logic signed [23:0] high, input logic signed [24:0] low,
-                                                  input logic [15:0] coefficient);
+  function automatic logic [15:0] polynomial_step(input partial_products_t p, input logic [15:0] coefficient);
     logic signed [18:0] scaled;
-    scaled = 19'(((34'(high) <<< 8) + 34'(low) + (34'($signed(coefficient)) <<< 15) + 34'sd16384) >>> 15);
+    scaled = 19'((sum_product(p) + (34'($signed(coefficient)) <<< 15) + 34'sd16384) >>> 15);
     if (scaled > 19'sd32767) begin
       return 16'h7FFF;
     end else if (scaled < -19'sd32768) begin
@@ -115,26 +127,19 @@ module correlation_lane #(
   end
 
   // PRODUCTS
-  // Each 16x16 product is formed as two registered halves, split at bit 8 of its second operand, and the
-  // halves are joined in the next stage, so that neither stage exceeds the clock period.
-  logic signed [24:0] rr_low;
-  logic signed [23:0] rr_high;
-  logic signed [24:0] ri_low;
-  logic signed [23:0] ri_high;
-  logic signed [24:0] ii_low;
-  logic signed [23:0] ii_high;
-  logic signed [24:0] ir_low;
-  logic signed [23:0] ir_high;
+  // Each 16x16 product is formed as four registered 8x8 partial products, which are joined in the next
+  // stage. The multiplier maps a product at the width of its wider operand, so a 16x8 half would still
+  // take a full 16x16 tree.
+  partial_products_t rr;
+  partial_products_t ri;
+  partial_products_t ii;
+  partial_products_t ir;
 
   always_ff @(posedge clk) begin
-    rr_low <= low_product(a_real, b_real[7:0]);
-    rr_high <= high_product(a_real, b_real[15:8]);
-    ri_low <= low_product(a_real, b_imag[7:0]);
-    ri_high <= high_product(a_real, b_imag[15:8]);
-    ii_low <= low_product(a_imag, c_imag[7:0]);
-    ii_high <= high_product(a_imag, c_imag[15:8]);
-    ir_low <= low_product(a_imag, c_real[7:0]);
-    ir_high <= high_product(a_imag, c_real[15:8]);
+    rr <= split_product(a_real, b_real);
+    ri <= split_product(a_real, b_imag);
+    ii <= split_product(a_imag, c_imag);
+    ir <= split_product(a_imag, c_real);
   end
 
   // EXPANSION OPERANDS
@@ -144,9 +149,9 @@ module correlation_lane #(
     logic [15:0] slope_imag;
 
     assign index_b = expanding ? 13'(1 << (3 * expansion_tap + 2)) : select_b;
-    assign slope_real = polynomial_step(rr_high, rr_low, order3[31:16]);
-    assign slope_imag = polynomial_step(ri_high, ri_low, order3[15:0]);
-    assign gain = {polynomial_step(ir_high, ir_low, order1[31:16]), polynomial_step(ii_high, ii_low, order1[15:0])};
+    assign slope_real = polynomial_step(rr, order3[31:16]);
+    assign slope_imag = polynomial_step(ri, order3[15:0]);
+    assign gain = {polynomial_step(ir, order1[31:16]), polynomial_step(ii, order1[15:0])};
 
     always_ff @(posedge clk) begin
       if (expanding) begin
@@ -179,8 +184,8 @@ module correlation_lane #(
   logic [30:0]        real_value;
   logic [30:0]        imag_value;
 
-  assign real_half = 32'((33'(join_product(rr_high, rr_low)) + 33'(join_product(ii_high, ii_low)) + 33'sd1) >>> 1);
-  assign imag_half = 31'((33'(join_product(ri_high, ri_low)) - 33'(join_product(ir_high, ir_low)) + 33'sd1) >>> 1);
+  assign real_half = 32'((33'(join_product(rr)) + 33'(join_product(ii)) + 33'sd1) >>> 1);
+  assign imag_half = 31'((33'(join_product(ri)) - 33'(join_product(ir)) + 33'sd1) >>> 1);
 
   // The rounded real sum reaches 2^30 only when all four operands are -32768, and the imaginary sum
   // never leaves 31 bits, so only the upper bound of the real part is saturated.
