@@ -25,20 +25,41 @@ module basis #(
   localparam int ORDER5_REAL = 14;
   localparam int ORDER5_IMAG = 15;
 
+  // A 16x16 product as four 8x8 partial products, each operand split into a signed high and an unsigned low byte
+  typedef struct packed {
+    logic signed [16:0] high_high;
+    logic signed [16:0] high_low;
+    logic signed [16:0] low_high;
+    logic signed [16:0] low_low;
+  } partial_products_t;
+
+  function automatic partial_products_t split_product(input logic signed [15:0] x, input logic signed [15:0] y);
+    partial_products_t p;
+    p.high_high = $signed(x[15:8]) * $signed(y[15:8]);
+    p.high_low  = $signed(x[15:8]) * $signed({1'b0, y[7:0]});
+    p.low_high  = $signed({1'b0, x[7:0]}) * $signed(y[15:8]);
+    p.low_low   = $signed({1'b0, x[7:0]}) * $signed({1'b0, y[7:0]});
+    return p;
+  endfunction
+
+  function automatic logic signed [31:0] sum_product(input partial_products_t p);
+    return (32'(p.high_high) <<< 16) + (32'(p.high_low) <<< 8) + (32'(p.low_high) <<< 8) + 32'(p.low_low);
+  endfunction
+
   logic signed [15:0] multiplicand;
   logic signed [15:0] multiplier;
-  logic signed [24:0] low_product;
-  logic signed [23:0] high_product;
+  partial_products_t  partial_products;
   logic signed [31:0] product;
   logic [31:0]        power;
   logic [31:0]        order3;
   logic [31:0]        order5;
 
   // MULTIPLIER
+  // The multiplier maps a product at the width of its wider operand, so the partial products take 8x8
+  // operands to keep a stage to one small tree.
   always_ff @(posedge clk) begin
-    low_product <= 25'(multiplicand) * 25'($signed({1'b0, multiplier[7:0]}));
-    high_product <= 24'(multiplicand) * 24'($signed(multiplier[15:8]));
-    product <= (32'(high_product) <<< 8) + 32'(low_product);
+    partial_products <= split_product(multiplicand, multiplier);
+    product          <= sum_product(partial_products);
   end
 
   // MAGNITUDE
