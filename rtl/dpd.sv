@@ -161,28 +161,59 @@ module dpd (
   end
 
   // TABLE INDEX
-  // Each square is split into two 8x16 products so that a stage holds one partial-product tree.
-  logic signed [23:0] square_re_high;
-  logic signed [23:0] square_re_low;
-  logic signed [23:0] square_im_high;
-  logic signed [23:0] square_im_low;
-  logic [31:0]        power;
-  logic signed [31:0] power_sum;
-  logic [31:0]        power_shifted;
-  logic [7:0]         index;
+  // Each square is taken from six signed products of at most six bits, since the multiplier maps a
+  // product at the width of its wider operand. With h = x[15:10], m = x[9:5] - 16 and l = x[4:0] - 16,
+  // x^2 = (h^2 << 20) + (h m << 16) + (h l << 11) + (m^2 << 10) + (m l << 6) + l^2 + (x << 10) + (x << 5) - 278784.
+  typedef struct packed {
+    logic signed [11:0] high_high;
+    logic signed [10:0] high_middle;
+    logic signed [10:0] high_low;
+    logic signed [9:0]  middle_middle;
+    logic signed [9:0]  middle_low;
+    logic signed [9:0]  low_low;
+  } square_products_t;
 
-  // The gate opens for two edges. The squares load the same sample twice, and the power is
-  // used only after the second edge.
+  function automatic square_products_t square_products(input logic signed [15:0] x);
+    logic signed [5:0] high;
+    logic signed [4:0] middle;
+    logic signed [4:0] low;
+    square_products_t p;
+    high            = x[15:10];
+    middle          = {~x[9], x[8:5]};
+    low             = {~x[4], x[3:0]};
+    p.high_high     = high * high;
+    p.high_middle   = high * middle;
+    p.high_low      = high * low;
+    p.middle_middle = middle * middle;
+    p.middle_low    = middle * low;
+    p.low_low       = low * low;
+    return p;
+  endfunction
+
+  function automatic logic [31:0] square_sum(input square_products_t p, input logic signed [15:0] x);
+    return (32'(p.high_high) <<< 20) + (32'(p.high_middle) <<< 16) + (32'(p.high_low) <<< 11)
+         + (32'(p.middle_middle) <<< 10) + (32'(p.middle_low) <<< 6) + 32'(p.low_low)
+         + (32'(x) <<< 10) + (32'(x) <<< 5) - 32'sd278784;
+  endfunction
+
+  square_products_t products_re;
+  square_products_t products_im;
+  logic [31:0]      square_re;
+  logic [31:0]      square_im;
+  logic [31:0]      power;
+  logic [31:0]      power_shifted;
+  logic [7:0]       index;
+
+  // The gate opens for two edges. The products load the same sample twice, and the squares are used
+  // only after the second edge.
   always_ff @(posedge index_clk) begin
-    square_re_high <= $signed(sample_re[15:8]) * sample_re;
-    square_re_low  <= $signed({1'b0, sample_re[7:0]}) * sample_re;
-    square_im_high <= $signed(sample_im[15:8]) * sample_im;
-    square_im_low  <= $signed({1'b0, sample_im[7:0]}) * sample_im;
-    power          <= power_sum;
+    products_re <= square_products(sample_re);
+    products_im <= square_products(sample_im);
+    square_re   <= square_sum(products_re, sample_re);
+    square_im   <= square_sum(products_im, sample_im);
   end
 
-  assign power_sum = (32'(square_re_high) <<< 8) + 32'(square_re_low)
-                   + (32'(square_im_high) <<< 8) + 32'(square_im_low);
+  assign power = square_re + square_im;
 
   assign power_shifted = power >> index_shift;
   assign index         = (|power_shifted[31:8]) ? 8'hFF : power_shifted[7:0];
