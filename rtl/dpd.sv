@@ -30,6 +30,50 @@ module dpd (
   localparam logic [31:0] UNITY_GAIN = 32'h4000_0000;  // 1.0 + 0j in Q2.14
   localparam logic signed [34:0] ROUNDING = 35'sd8192;
 
+  // A 16x16 product as nine 6x6 partial products. Each operand is split into a signed top part x[15:10] and
+  // unsigned parts x[9:5] and x[4:0].
+  typedef struct packed {
+    logic signed [11:0] high_high;
+    logic signed [11:0] high_middle;
+    logic signed [11:0] high_low;
+    logic signed [11:0] middle_high;
+    logic signed [11:0] middle_middle;
+    logic signed [11:0] middle_low;
+    logic signed [11:0] low_high;
+    logic signed [11:0] low_middle;
+    logic signed [11:0] low_low;
+  } partial_products_t;
+
+  function automatic partial_products_t split_product(input logic signed [15:0] x, input logic signed [15:0] y);
+    logic signed [5:0] x_part [3];
+    logic signed [5:0] y_part [3];
+    partial_products_t p;
+    x_part[0]       = x[15:10];
+    x_part[1]       = {1'b0, x[9:5]};
+    x_part[2]       = {1'b0, x[4:0]};
+    y_part[0]       = y[15:10];
+    y_part[1]       = {1'b0, y[9:5]};
+    y_part[2]       = {1'b0, y[4:0]};
+    p.high_high     = x_part[0] * y_part[0];
+    p.high_middle   = x_part[0] * y_part[1];
+    p.high_low      = x_part[0] * y_part[2];
+    p.middle_high   = x_part[1] * y_part[0];
+    p.middle_middle = x_part[1] * y_part[1];
+    p.middle_low    = x_part[1] * y_part[2];
+    p.low_high      = x_part[2] * y_part[0];
+    p.low_middle    = x_part[2] * y_part[1];
+    p.low_low       = x_part[2] * y_part[2];
+    return p;
+  endfunction
+
+  function automatic logic signed [31:0] sum_product(input partial_products_t p);
+    return (32'(p.high_high) <<< 20)
+         + (32'(p.high_middle) <<< 15) + (32'(p.middle_high) <<< 15)
+         + (32'(p.high_low) <<< 10) + (32'(p.middle_middle) <<< 10) + (32'(p.low_high) <<< 10)
+         + (32'(p.middle_low) <<< 5) + (32'(p.low_middle) <<< 5)
+         + 32'(p.low_low);
+  endfunction
+
   // SAMPLE SCHEDULE
   // Bit k is high k cycles after the sample's shaped_valid. Samples arrive five cycles apart, so
   // every step below belongs to exactly one sample.
@@ -71,7 +115,7 @@ module dpd (
   assign tap2_step        = stage[7];
   assign tap0_step        = stage[8];
   assign tap3_step        = stage[9];
-  assign accumulate_start = stage[8];
+  assign accumulate_start = stage[9];
   assign output_step      = stage[12];
 
   // CLOCK GATES
@@ -363,16 +407,18 @@ module dpd (
   assign x_re    = operand_sample[31:16];
   assign x_im    = operand_sample[15:0];
 
-  // Each 16x16 product is taken as two 8x16 partial products. The next stage adds the four of
-  // one component into the accumulator.
-  logic signed [23:0] product_rr_high;
-  logic signed [23:0] product_rr_low;
-  logic signed [23:0] product_ii_high;
-  logic signed [23:0] product_ii_low;
-  logic signed [23:0] product_ri_high;
-  logic signed [23:0] product_ri_low;
-  logic signed [23:0] product_ir_high;
-  logic signed [23:0] product_ir_low;
+  // Each 16x16 product is taken as nine 6x6 partial products, since the multiplier maps a product at
+  // the width of its wider operand. The next stage joins the partial products of each product, and the
+  // stage after adds them into the accumulator. The last tap's products join the accumulator in the
+  // output stage, which keeps the latency.
+  partial_products_t  product_rr;
+  partial_products_t  product_ii;
+  partial_products_t  product_ri;
+  partial_products_t  product_ir;
+  logic signed [31:0] joined_rr;
+  logic signed [31:0] joined_ii;
+  logic signed [31:0] joined_ri;
+  logic signed [31:0] joined_ir;
   logic signed [34:0] accumulator_re;
   logic signed [34:0] accumulator_im;
   logic signed [34:0] accumulator_base_re;
@@ -391,21 +437,18 @@ module dpd (
     operand_gain   <= gain_select;
     operand_sample <= sample_select;
 
-    product_rr_high <= $signed(gain_re[15:8]) * x_re;
-    product_rr_low  <= $signed({1'b0, gain_re[7:0]}) * x_re;
-    product_ii_high <= $signed(gain_im[15:8]) * x_im;
-    product_ii_low  <= $signed({1'b0, gain_im[7:0]}) * x_im;
-    product_ri_high <= $signed(gain_re[15:8]) * x_im;
-    product_ri_low  <= $signed({1'b0, gain_re[7:0]}) * x_im;
-    product_ir_high <= $signed(gain_im[15:8]) * x_re;
-    product_ir_low  <= $signed({1'b0, gain_im[7:0]}) * x_re;
+    product_rr <= split_product(gain_re, x_re);
+    product_ii <= split_product(gain_im, x_im);
+    product_ri <= split_product(gain_re, x_im);
+    product_ir <= split_product(gain_im, x_re);
 
-    accumulator_re <= accumulator_base_re
-                    + (35'(product_rr_high) <<< 8) + 35'(product_rr_low)
-                    - (35'(product_ii_high) <<< 8) - 35'(product_ii_low);
-    accumulator_im <= accumulator_base_im
-                    + (35'(product_ri_high) <<< 8) + 35'(product_ri_low)
-                    + (35'(product_ir_high) <<< 8) + 35'(product_ir_low);
+    joined_rr <= sum_product(product_rr);
+    joined_ii <= sum_product(product_ii);
+    joined_ri <= sum_product(product_ri);
+    joined_ir <= sum_product(product_ir);
+
+    accumulator_re <= accumulator_base_re + 35'(joined_rr) - 35'(joined_ii);
+    accumulator_im <= accumulator_base_im + 35'(joined_ri) + 35'(joined_ir);
 
     operand_flags     <= {line_first, line_last};
     product_flags     <= operand_flags;
@@ -413,13 +456,21 @@ module dpd (
   end
 
   // OUTPUT
-  logic [15:0] result_re;
-  logic [15:0] result_im;
+  // The bits below the rounding point are dropped.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [34:0] total_re;
+  logic signed [34:0] total_im;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]        result_re;
+  logic [15:0]        result_im;
 
-  assign result_re = (accumulator_re[34:29] == {6{accumulator_re[29]}}) ? accumulator_re[29:14]
-                   : {accumulator_re[34], {15{~accumulator_re[34]}}};
-  assign result_im = (accumulator_im[34:29] == {6{accumulator_im[29]}}) ? accumulator_im[29:14]
-                   : {accumulator_im[34], {15{~accumulator_im[34]}}};
+  assign total_re = accumulator_re + 35'(joined_rr) - 35'(joined_ii);
+  assign total_im = accumulator_im + 35'(joined_ri) + 35'(joined_ir);
+
+  assign result_re = (total_re[34:29] == {6{total_re[29]}}) ? total_re[29:14]
+                   : {total_re[34], {15{~total_re[34]}}};
+  assign result_im = (total_im[34:29] == {6{total_im[29]}}) ? total_im[29:14]
+                   : {total_im[34], {15{~total_im[34]}}};
 
   always_ff @(posedge output_clk) begin
     pd_data <= {result_re, result_im};
