@@ -33,3 +33,14 @@ test-flow: place
 	tests/flow/test_check_floorplan.sh $(FLOW_RESULTS)/3_place.odb
 
 ci-flow: place check-floorplan test-flow early
+
+# CHECKS
+.PHONY: test-model function ci
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+function:
+	signoff run signoff/moire_tx.toml --only lock,design,bench,mutants --out build/signoff-function
+
+ci: test-model function ci-flow
