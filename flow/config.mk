@@ -47,11 +47,11 @@ export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/l
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
 # FLOORPLAN
-# Sized from the first scanned netlist (0.922 mm2 of cells, 1.523 mm2 of SRAMs) for 45% utilization at 1.39 to 1.
-# The bottom margin puts the tables' top edges 0.88 um above a multiple of 6.9 um, and the core height puts F's
-# top edge 0.88 um above one.
-export DIE_AREA = 0 0 2788.06 2035.52
-export CORE_AREA = 20.24 38.08 2767.82 2015.52
+# Sized from the synthesized netlist of commit 17150f5 (0.701 mm2 of cells, about 0.788 mm2 once the flops take
+# their scan versions, and 1.523 mm2 of SRAMs) for 45% utilization at 1.44 to 1, with 694 rows. The bottom margin puts the tables' top
+# edges 0.88 um above a multiple of 6.9 um, and the core height puts F's top edge 0.66 um above one.
+export DIE_AREA = 0 0 2761.38 1945.76
+export CORE_AREA = 20.24 38.08 2741.14 1925.76
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl

@@ -104,46 +104,44 @@ reason = "scan flops replace the flops after synthesis and are stitched after pl
 [power]
 workload = "test=workload"
 sources.VDD = [
-    ["met5", 0.8, 113.08], ["met5", 2787.26, 113.08],
-    ["met5", 0.8, 213.08], ["met5", 2787.26, 213.08],
-    ["met5", 0.8, 313.08], ["met5", 2787.26, 313.08],
-    ["met5", 0.8, 413.08], ["met5", 2787.26, 413.08],
-    ["met5", 0.8, 513.08], ["met5", 2787.26, 513.08],
-    ["met5", 0.8, 613.08], ["met5", 2787.26, 613.08],
-    ["met5", 0.8, 713.08], ["met5", 2787.26, 713.08],
-    ["met5", 0.8, 813.08], ["met5", 2787.26, 813.08],
-    ["met5", 0.8, 913.08], ["met5", 2787.26, 913.08],
-    ["met5", 0.8, 1013.08], ["met5", 2787.26, 1013.08],
-    ["met5", 0.8, 1113.08], ["met5", 2787.26, 1113.08],
-    ["met5", 0.8, 1213.08], ["met5", 2787.26, 1213.08],
-    ["met5", 0.8, 1313.08], ["met5", 2787.26, 1313.08],
-    ["met5", 0.8, 1413.08], ["met5", 2787.26, 1413.08],
-    ["met5", 0.8, 1513.08], ["met5", 2787.26, 1513.08],
-    ["met5", 0.8, 1613.08], ["met5", 2787.26, 1613.08],
-    ["met5", 0.8, 1713.08], ["met5", 2787.26, 1713.08],
-    ["met5", 0.8, 1813.08], ["met5", 2787.26, 1813.08],
-    ["met5", 0.8, 1913.08], ["met5", 2787.26, 1913.08],
-    ["met5", 0.8, 2013.08], ["met5", 2787.26, 2013.08],
+    ["met5", 0.8, 113.08], ["met5", 2760.58, 113.08],
+    ["met5", 0.8, 213.08], ["met5", 2760.58, 213.08],
+    ["met5", 0.8, 313.08], ["met5", 2760.58, 313.08],
+    ["met5", 0.8, 413.08], ["met5", 2760.58, 413.08],
+    ["met5", 0.8, 513.08], ["met5", 2760.58, 513.08],
+    ["met5", 0.8, 613.08], ["met5", 2760.58, 613.08],
+    ["met5", 0.8, 713.08], ["met5", 2760.58, 713.08],
+    ["met5", 0.8, 813.08], ["met5", 2760.58, 813.08],
+    ["met5", 0.8, 913.08], ["met5", 2760.58, 913.08],
+    ["met5", 0.8, 1013.08], ["met5", 2760.58, 1013.08],
+    ["met5", 0.8, 1113.08], ["met5", 2760.58, 1113.08],
+    ["met5", 0.8, 1213.08], ["met5", 2760.58, 1213.08],
+    ["met5", 0.8, 1313.08], ["met5", 2760.58, 1313.08],
+    ["met5", 0.8, 1413.08], ["met5", 2760.58, 1413.08],
+    ["met5", 0.8, 1513.08], ["met5", 2760.58, 1513.08],
+    ["met5", 0.8, 1613.08], ["met5", 2760.58, 1613.08],
+    ["met5", 0.8, 1713.08], ["met5", 2760.58, 1713.08],
+    ["met5", 0.8, 1813.08], ["met5", 2760.58, 1813.08],
+    ["met5", 0.8, 1913.08], ["met5", 2760.58, 1913.08],
 ]
 sources.VSS = [
-    ["met5", 0.8, 63.08], ["met5", 2787.26, 63.08],
-    ["met5", 0.8, 163.08], ["met5", 2787.26, 163.08],
-    ["met5", 0.8, 263.08], ["met5", 2787.26, 263.08],
-    ["met5", 0.8, 363.08], ["met5", 2787.26, 363.08],
-    ["met5", 0.8, 463.08], ["met5", 2787.26, 463.08],
-    ["met5", 0.8, 563.08], ["met5", 2787.26, 563.08],
-    ["met5", 0.8, 663.08], ["met5", 2787.26, 663.08],
-    ["met5", 0.8, 763.08], ["met5", 2787.26, 763.08],
-    ["met5", 0.8, 863.08], ["met5", 2787.26, 863.08],
-    ["met5", 0.8, 963.08], ["met5", 2787.26, 963.08],
-    ["met5", 0.8, 1063.08], ["met5", 2787.26, 1063.08],
-    ["met5", 0.8, 1163.08], ["met5", 2787.26, 1163.08],
-    ["met5", 0.8, 1263.08], ["met5", 2787.26, 1263.08],
-    ["met5", 0.8, 1363.08], ["met5", 2787.26, 1363.08],
-    ["met5", 0.8, 1463.08], ["met5", 2787.26, 1463.08],
-    ["met5", 0.8, 1563.08], ["met5", 2787.26, 1563.08],
-    ["met5", 0.8, 1663.08], ["met5", 2787.26, 1663.08],
-    ["met5", 0.8, 1763.08], ["met5", 2787.26, 1763.08],
-    ["met5", 0.8, 1863.08], ["met5", 2787.26, 1863.08],
-    ["met5", 0.8, 1963.08], ["met5", 2787.26, 1963.08],
+    ["met5", 0.8, 63.08], ["met5", 2760.58, 63.08],
+    ["met5", 0.8, 163.08], ["met5", 2760.58, 163.08],
+    ["met5", 0.8, 263.08], ["met5", 2760.58, 263.08],
+    ["met5", 0.8, 363.08], ["met5", 2760.58, 363.08],
+    ["met5", 0.8, 463.08], ["met5", 2760.58, 463.08],
+    ["met5", 0.8, 563.08], ["met5", 2760.58, 563.08],
+    ["met5", 0.8, 663.08], ["met5", 2760.58, 663.08],
+    ["met5", 0.8, 763.08], ["met5", 2760.58, 763.08],
+    ["met5", 0.8, 863.08], ["met5", 2760.58, 863.08],
+    ["met5", 0.8, 963.08], ["met5", 2760.58, 963.08],
+    ["met5", 0.8, 1063.08], ["met5", 2760.58, 1063.08],
+    ["met5", 0.8, 1163.08], ["met5", 2760.58, 1163.08],
+    ["met5", 0.8, 1263.08], ["met5", 2760.58, 1263.08],
+    ["met5", 0.8, 1363.08], ["met5", 2760.58, 1363.08],
+    ["met5", 0.8, 1463.08], ["met5", 2760.58, 1463.08],
+    ["met5", 0.8, 1563.08], ["met5", 2760.58, 1563.08],
+    ["met5", 0.8, 1663.08], ["met5", 2760.58, 1663.08],
+    ["met5", 0.8, 1763.08], ["met5", 2760.58, 1763.08],
+    ["met5", 0.8, 1863.08], ["met5", 2760.58, 1863.08],
 ]
