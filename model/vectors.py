@@ -19,7 +19,7 @@ WORKLOAD_SYMBOLS = 4
 WORKLOAD_DPD_SHIFT = 16          # peaks reach index 255, median near 36
 WORKLOAD_BASIS_SHIFT = 10        # m reaches about 22,000
 WORKLOAD_CAPTURE_START = 4200    # data symbols 0 and 1 (data starts at 3840)
-WORKLOAD_CORRELATION_WAIT = 48000  # covers 509 x 90 cycles of one lane after the last DAC sample
+CORRELATION_WAIT = 48000         # covers 509 x 90 cycles of one lane after the last DAC sample
 
 MCS2_SEED = 20240902
 MCS1_SEED = 20240903
@@ -28,6 +28,13 @@ COEF_SEED = 20240904
 COEF_DPD_SHIFT = 17
 COEF_PPDUS = ((7, 1), (4, 1))    # MCS and data symbols of the two 1 MHz PPDUs
 COEF_GATE_WAIT = 32
+
+LIMITS_SEED = 20240905
+LIMITS_MCS = 7
+LIMITS_SYMBOLS = 1
+LIMITS_DPD_SHIFT = 14            # median index near 158, a quarter of the samples at 255
+LIMITS_BASIS_SHIFT = 10          # m clamped at 32767 on about 150 of the 512 captured samples
+LIMITS_CAPTURE_START = 3900      # the data symbol (data starts at 3840)
 
 Q14 = 1 << 14
 
@@ -57,6 +64,15 @@ COEF_SECOND = [
     -0.025 + 0.0j, 0.01 - 0.005j, 0.0 + 0.0j,
     0.01 + 0.005j, 0.0 + 0.0j, 0.0 + 0.0j,
     0.0 + 0.004j, 0.0 + 0.0j, 0.002 + 0.0j,
+]
+# Order 3 at the top of the range in the real part and at the bottom in the imaginary part, pushed further
+# out by order 5, so that a_3 + rnd(r a_5) saturates both ways at every entry of every tap. Order 1 keeps
+# each gain a_1 +- r inside Q2.14.
+LIMITS_COEF = [
+    0.0 + 0.0j, 1.99994 - 2.0j, 0.25 - 0.25j,
+    -1.0 + 0.0j, 1.99994 - 2.0j, 0.25 - 0.25j,
+    -1.0 + 0.0j, 1.99994 - 2.0j, 0.25 - 0.25j,
+    -1.0 + 0.0j, 1.99994 - 2.0j, 0.25 - 0.25j,
 ]
 
 
@@ -105,7 +121,7 @@ def workload():
     stream.write(0x00C, [0x2])
     stream.write(0x00C, [0x1])
     stream.ppdu(True, WORKLOAD_MCS, WORKLOAD_SYMBOLS, rng)
-    stream.gate(WORKLOAD_CORRELATION_WAIT)
+    stream.gate(CORRELATION_WAIT)
     stream.read(0x100, 4 * moire.TERMS)
     return stream
 
@@ -133,6 +149,21 @@ def coef():
         mcs, symbols = COEF_PPDUS[index]
         stream.ppdu(False, mcs, symbols, rng)
     stream.read(0x010, moire.BASIS_TERMS)
+    return stream
+
+
+def limits():
+    rng = np.random.default_rng(LIMITS_SEED)
+    stream = Stream()
+    stream.null()
+    stream.write(0x008, [LIMITS_DPD_SHIFT, LIMITS_BASIS_SHIFT, LOOP_DELAY, LIMITS_CAPTURE_START])
+    stream.write(0x010, [coefficient_word(value) for value in LIMITS_COEF])
+    stream.write(0x002, [0x3])
+    stream.write(0x00C, [0x2])
+    stream.write(0x00C, [0x1])
+    stream.ppdu(True, LIMITS_MCS, LIMITS_SYMBOLS, rng)
+    stream.gate(CORRELATION_WAIT)
+    stream.read(0x100, 4 * moire.TERMS)
     return stream
 
 
@@ -198,8 +229,10 @@ def report(name, model, quiet):
               f"median {int(np.median(index))}, at 255 {int((index == 255).sum())}, "
               f"DAC peak {int(max(abs(ppdu.dac_i).max(), abs(ppdu.dac_q).max()))}")
     if model.captured:
-        magnitude = np.minimum(32767, (model.cy[0] ** 2 + model.cy[1] ** 2) >> model.basis_shift)
-        print(f"  basis m max {magnitude.max()}, median {int(np.median(magnitude))}")
+        power = (model.cy[0] ** 2 + model.cy[1] ** 2) >> model.basis_shift
+        magnitude = np.minimum(32767, power)
+        print(f"  basis m max {magnitude.max()}, median {int(np.median(magnitude))}, "
+              f"clamped {int((power > 32767).sum())}")
 
 
 def main(directory=CASES, quiet=False):
@@ -216,6 +249,10 @@ def main(directory=CASES, quiet=False):
     model = write_case(directory, "coef", coef(), extras=("tab",))
     assert len(model.expansions) == 2
     report("coef", model, quiet)
+
+    model = write_case(directory, "limits", limits())
+    assert model.terms_ready and model.captured
+    report("limits", model, quiet)
 
 
 if __name__ == "__main__":

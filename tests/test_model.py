@@ -78,6 +78,29 @@ def terms_match(phi_re, phi_im, z_re, z_im, terms):
     return error.max() <= TERM_TOLERANCE
 
 
+def slope_saturates(coef, part, upward):
+    """a_3 + rnd(r a_5) leaves 16 bits in the given direction at every entry of every tap."""
+    r = (2 * np.arange(moire.TABLE_ENTRIES) + 1) << 6
+    for q in range(moire.TAPS):
+        a3, a5 = coef[3 * q + 1, part], coef[3 * q + 2, part]
+        slope = a3 + ((r * a5 + (1 << 14)) >> 15)
+        outside = slope > 32767 if upward else slope < -32768
+        if not np.all(outside):
+            return False
+    return True
+
+
+def gains_inside(coef):
+    tables = moire.expand(coef)
+    return np.all(np.abs(tables) < 32767)
+
+
+def clamp_mixed(y_re, y_im, shift):
+    """m = min(32767, p >> shift) is clamped on at least 50 captured samples and left alone on 50 more."""
+    clamped = int((((np.asarray(y_re) ** 2 + np.asarray(y_im) ** 2) >> shift) > 32767).sum())
+    return 50 <= clamped <= len(y_re) - 50
+
+
 def cases_equal(first, second):
     names = sorted(path.name for path in first.glob("*.hex"))
     if names != sorted(path.name for path in second.glob("*.hex")):
@@ -189,6 +212,22 @@ def test_basis_and_correlation_terms_against_float():
     z_re, z_im = model.cx
     assert terms_match(phi_re, phi_im, z_re, z_im, model.terms)
     assert not terms_match(phi_re, phi_im, z_re, z_im, perturbed(model.terms, 2 * 80 + 1, TERM_TOLERANCE + 1))
+
+
+def test_limits_case_reaches_both_clamps():
+    model = moire.MoireTx().run(vectors.limits().words)
+    assert model.terms_ready and len(model.expansions) == 1
+    coef = moire.coefficients(model.coef)
+    assert slope_saturates(coef, 0, True) and slope_saturates(coef, 1, False)
+    assert gains_inside(coef)
+    assert not slope_saturates(perturbed(coef, 2 * 10, -8192), 0, True)
+    assert not slope_saturates(perturbed(coef, 2 * 4 + 1, 8192), 1, False)
+    assert not gains_inside(perturbed(coef, 0, 200))
+
+    y_re, y_im = model.cy
+    assert clamp_mixed(y_re, y_im, vectors.LIMITS_BASIS_SHIFT)
+    assert not clamp_mixed(y_re, y_im, 4)
+    assert not clamp_mixed(y_re, y_im, 18)
 
 
 def test_power_amplifier_loop_against_float():
