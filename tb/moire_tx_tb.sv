@@ -1349,6 +1349,21 @@ module moire_tx_tb;
       expected_ppdu = expect_ppdu(seq, base, count, count, 1'b0, "PPDU with large gains");
       wait_streams("large gains");
       expect_clean("dpd");
+
+      test_limits();
+    endtask
+
+    // Slopes a_3 + rnd(r a_5) saturated both ways at every table entry, then the capture of that PPDU
+    // correlated with the basis magnitude clamped on part of it, against the model's DAC samples and terms.
+    static task test_limits();
+      VectorCase set = load_case("limits");
+      boot();
+      set.dac_origin = dac_total;
+      play(set, 0, set.packet_first.size() - 1, 1'b1);
+      wait_streams("limits");
+      expect_clean("limits");
+      expect_register(ADDR_STATUS, (32'd1 << STATUS_READY) | (32'd1 << STATUS_TABLES), 32'h3FB,
+                      "STATUS after the limits case");
     endtask
 
     static task wait_paused(string what);
@@ -1978,6 +1993,7 @@ module moire_tx_tb;
         "errors":       return 5000;
         "coef":         return 3000;
         "reset_sweep":  return 3000;
+        "dpd":          return 4000;
         default:        return 2000;
       endcase
     endfunction
