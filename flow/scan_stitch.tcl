@@ -160,10 +160,16 @@ proc port_buffer {port_name side} {
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_port_buffer_$port_name"]
     set box [[lindex [$bterm getBPins] 0] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set inner [odb::dbNet_create $block "scan_port_net_$port_name"]
     if {$side eq "in"} {
+        foreach iterm [$port_net getITerms] {
+            $iterm connect $inner
+        }
         [$buffer findITerm A] connect $port_net
         [$buffer findITerm X] connect $inner
     } else {
@@ -180,6 +186,10 @@ proc output_net {inst} {
     }
     return [$iterm getNet]
 }
+
+unset_case_analysis [get_ports scan_en]
+unset_dont_touch [get_nets scan_en]
+port_buffer scan_en in
 
 for {set index 0} {$index <= 8} {incr index} {
     if {[llength $chain($index)] == 0} {
