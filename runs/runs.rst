@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one flow run of the full design. Timing is at ss_100C_1v60 in functional mode with placement
+parasitics and ideal clocks, and rests on the typical-only SRAM view. A dash marks a figure that the run did
+not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Global-route overflow
+     - DRC count
+     - Cell area (mm2)
+   * - 01
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - see record
+   * - 02
+     - global placement, stopped in the resizer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 03
+     - detailed placement
+     - -1.159
+     - -53.1
+     - +0.530
+     - see record
+     - -
+     - 0.856
