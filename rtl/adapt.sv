@@ -163,21 +163,24 @@ module adapt #(
   assign basis_shift_now = slot_opening && slot != '0;
 
   // TERM PIPELINE TAGS
-  // A term passes the issue, operand, product, sum and low stages of the lanes, and its bank word is written
-  // from the low stage.
+  // A term passes the issue, operand, product, join, sum and low stages of the lanes, and its bank word is
+  // written from the low stage.
   logic                 issue_valid;
   logic                 operand_valid;
   logic                 product_valid;
+  logic                 join_valid;
   logic                 sum_valid;
   logic                 low_valid;
   logic [STEP_BITS-1:0] operand_step;
   logic [STEP_BITS-1:0] product_step;
+  logic [STEP_BITS-1:0] join_step;
   logic [STEP_BITS-1:0] sum_step;
   logic [STEP_BITS-1:0] low_step;
   logic [STEP_BITS-1:0] issue_step;
   logic                 issue_first;
   logic                 operand_first;
   logic                 product_first;
+  logic                 join_first;
   logic                 sum_first;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -185,13 +188,15 @@ module adapt #(
       issue_valid <= 1'b0;
       operand_valid <= 1'b0;
       product_valid <= 1'b0;
+      join_valid <= 1'b0;
       sum_valid <= 1'b0;
       low_valid <= 1'b0;
     end else begin
       issue_valid <= sequence_running && slot_sums;
       operand_valid <= issue_valid;
       product_valid <= operand_valid;
-      sum_valid <= product_valid;
+      join_valid <= product_valid;
+      sum_valid <= join_valid;
       low_valid <= sum_valid;
     end
   end
@@ -200,16 +205,19 @@ module adapt #(
     issue_step <= step;
     operand_step <= issue_step;
     product_step <= operand_step;
-    sum_step <= product_step;
+    join_step <= product_step;
+    sum_step <= join_step;
     low_step <= sum_step;
     issue_first <= slot == 10'(FIRST_SUM_SLOT);
     operand_first <= issue_first;
     product_first <= operand_first;
-    sum_first <= product_first;
+    join_first <= product_first;
+    sum_first <= join_first;
   end
 
+  // The correlation ends in the cycle of the last bank write, so the terms are ready as that word lands.
   assign correlation_finish = corr_busy && !sequence_running
-                           && !(issue_valid || operand_valid || product_valid || sum_valid || low_valid);
+                           && !(issue_valid || operand_valid || product_valid || join_valid || sum_valid);
 
   // CAPTURE
   logic [31:0] output_word;
@@ -312,7 +320,7 @@ module adapt #(
       .step           (step),
       .phi            (phi),
       .output_sample          (output_word),
-      .first_low      (product_first),
+      .first_low      (join_first),
       .first_high     (sum_first),
       .read_low_real  (low_real[20*l +: 20]),
       .read_low_imag  (low_imag[20*l +: 20]),
@@ -342,7 +350,7 @@ module adapt #(
     .write_step    (low_step),
     .write_real    (write_real),
     .write_imag    (write_imag),
-    .low_step      (product_step),
+    .low_step      (join_step),
     .high_step     (sum_step),
     .low_real      (low_real),
     .low_imag      (low_imag),

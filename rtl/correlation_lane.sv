@@ -72,18 +72,15 @@ module correlation_lane #(
     return p;
   endfunction
 
-  function automatic logic signed [33:0] sum_product(input partial_products_t p);
-    return (34'(p.high_high) <<< 16) + (34'(p.high_low) <<< 8) + (34'(p.low_high) <<< 8) + 34'(p.low_low);
-  endfunction
-
+  // The high-high and low-low products occupy separate bits, since the low-low one is never negative.
   function automatic logic signed [31:0] join_product(input partial_products_t p);
-    return 32'(sum_product(p));
+    return {p.high_high[15:0], p.low_low[15:0]} + (32'(p.high_low) <<< 8) + (32'(p.low_high) <<< 8);
   endfunction
 
   // sat16((a + product + 2^14) >>> 15) with the coefficient a taken at 2^15
-  function automatic logic [15:0] polynomial_step(input partial_products_t p, input logic [15:0] coefficient);
+  function automatic logic [15:0] polynomial_step(input logic signed [31:0] product, input logic [15:0] coefficient);
     logic signed [18:0] scaled;
-    scaled = 19'((sum_product(p) + (34'($signed(coefficient)) <<< 15) + 34'sd16384) >>> 15);
+    scaled = 19'((33'(product) + (33'($signed(coefficient)) <<< 15) + 33'sd16384) >>> 15);
     if (scaled > 19'sd32767) begin
       return 16'h7FFF;
     end else if (scaled < -19'sd32768) begin
@@ -127,9 +124,9 @@ module correlation_lane #(
   end
 
   // PRODUCTS
-  // Each 16x16 product is formed as four registered 8x8 partial products, which are joined in the next
-  // stage. The multiplier maps a product at the width of its wider operand, so a 16x8 half would still
-  // take a full 16x16 tree.
+  // Each 16x16 product is formed as four registered 8x8 partial products, which are joined and registered
+  // in the next stage. The multiplier maps a product at the width of its wider operand, so a 16x8 half
+  // would still take a full 16x16 tree.
   partial_products_t rr;
   partial_products_t ri;
   partial_products_t ii;
@@ -142,6 +139,19 @@ module correlation_lane #(
     ir <= split_product(a_imag, c_real);
   end
 
+  // JOINED PRODUCTS
+  logic signed [31:0] rr_product;
+  logic signed [31:0] ri_product;
+  logic signed [31:0] ii_product;
+  logic signed [31:0] ir_product;
+
+  always_ff @(posedge clk) begin
+    rr_product <= join_product(rr);
+    ri_product <= join_product(ri);
+    ii_product <= join_product(ii);
+    ir_product <= join_product(ir);
+  end
+
   // EXPANSION OPERANDS
   // Step 1 runs r(e) times a5 on the rr and ri products, step 2 runs r(e) times s on the ii and ir products.
   if (LANE == 0) begin : expansion_unit
@@ -149,9 +159,9 @@ module correlation_lane #(
     logic [15:0] slope_imag;
 
     assign index_b = expanding ? 13'(1 << (3 * expansion_tap + 2)) : select_b;
-    assign slope_real = polynomial_step(rr, order3[31:16]);
-    assign slope_imag = polynomial_step(ri, order3[15:0]);
-    assign gain = {polynomial_step(ir, order1[31:16]), polynomial_step(ii, order1[15:0])};
+    assign slope_real = polynomial_step(rr_product, order3[31:16]);
+    assign slope_imag = polynomial_step(ri_product, order3[15:0]);
+    assign gain = {polynomial_step(ir_product, order1[31:16]), polynomial_step(ii_product, order1[15:0])};
 
     always_ff @(posedge clk) begin
       if (expanding) begin
@@ -184,8 +194,8 @@ module correlation_lane #(
   logic [30:0]        real_value;
   logic [30:0]        imag_value;
 
-  assign real_half = 32'((33'(join_product(rr)) + 33'(join_product(ii)) + 33'sd1) >>> 1);
-  assign imag_half = 31'((33'(join_product(ri)) - 33'(join_product(ir)) + 33'sd1) >>> 1);
+  assign real_half = 32'((33'(rr_product) + 33'(ii_product) + 33'sd1) >>> 1);
+  assign imag_half = 31'((33'(ri_product) - 33'(ir_product) + 33'sd1) >>> 1);
 
   // The rounded real sum reaches 2^30 only when all four operands are -32768, and the imaginary sum
   // never leaves 31 bits, so only the upper bound of the real part is saturated.

@@ -20,8 +20,8 @@ module expansion (
 );
 
   localparam int ENTRIES = 1024;     // 256 entries of four taps
-  localparam int STEP2_DELAY = 2;    // step 1 operands to step 2 operands
-  localparam int WRITE_DELAY = 4;    // step 1 operands to the table data register
+  localparam int STEP2_DELAY = 3;    // step 1 operands to step 2 operands
+  localparam int WRITE_DELAY = 6;    // step 1 operands to the table data register
 
   // Three counters run together, so the coefficient selects and the table address come straight from flops.
   logic [10:0] count;

@@ -23,6 +23,8 @@ for count in $lanes; do
   echo "LANES=$count"
   grep -E "BENCH FAIL|Assertion|%Error" "$out/run.log" | head -20 || true
   grep -E "busy for|^BENCH" "$out/run.log"
-  grep -q "^BENCH PASS" "$out/run.log" && ! grep -qE "BENCH FAIL|Assertion failed|%Error" "$out/run.log"
+  if ! grep -q "^BENCH PASS" "$out/run.log" || grep -qE "BENCH FAIL|Assertion failed|%Error" "$out/run.log"; then
+    exit 1
+  fi
   python3 tests/unit/adapt_check.py "$out/run.log"
 done

@@ -9,6 +9,7 @@ module adapt_tb;
   localparam int TERM_STEPS = (TERMS + LANES - 1) / LANES;
   localparam int CAPTURE_OFFSET = 37;
   localparam int LOOP_SAMPLES = 3;
+  localparam int CORRELATION_PIPELINE = 70;   // basis of samples 0 to 3 and the lane pipeline
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -549,6 +550,10 @@ module adapt_tb;
     wait_cycles(2);
     $display("correlation busy for %0d cycles (%0d x %0d = %0d plus pipeline)", corr_cycles, SAMPLES - 3,
              TERM_STEPS, (SAMPLES - 3) * TERM_STEPS);
+    if (corr_cycles != longint'((SAMPLES - 3) * TERM_STEPS + CORRELATION_PIPELINE)) begin
+      fail($sformatf("correlation busy for %0d cycles, expected %0d", corr_cycles,
+                     (SAMPLES - 3) * TERM_STEPS + CORRELATION_PIPELINE));
+    end
     if (!terms_ready) begin
       fail("terms not ready");
     end
