@@ -61,9 +61,28 @@ export HOLD_SLACK_MARGIN = 0.05
 export TNS_END_PERCENT = 100
 
 # PLACEMENT
-export PLACE_DENSITY = 0.50
+# The logic fills about a quarter of the free core. At 0.50 a trial global route overflowed 36,061 edges, at 0.40
+# 26,872 for 1% more wire (run record 04), most of it in the accumulator bank.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/hold_flop_sizes.tcl
+
+# The port buffers would otherwise come from the clkdlybuf4s delay family, which adds 0.38 ns at ss to every
+# stream port and which the kit update bans.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+
+# CLOCK TREE
+# Timing is repaired in the POST hook, after the SDC is read again on the built tree. SDC_FILE is unset by then.
+export PROJECT_SDC_FILE = $(PROJECT_DIR)/flow/moire_tx.sdc
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# GLOBAL ROUTE
+# Antennas are repaired in the POST hook, with the ratio margin that the stock repair does not take.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_post.tcl
+export SKIP_ANTENNA_REPAIR = 1

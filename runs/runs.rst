@@ -37,6 +37,14 @@ not reach.
      - -1.159
      - -53.1
      - +0.530
-     - see record
+     - 36,061 (trial)
+     - -
+     - 0.856
+   * - 04
+     - detailed placement
+     - +0.441
+     - 0
+     - +0.584
+     - 26,872 (trial)
      - -
      - 0.856
