@@ -82,6 +82,9 @@ uncertainty and derates, and the typical SRAM view derated 10% (so the SRAM figu
      - 0
      - +0.166
 
+In shift mode (both clocks at 40 ns, ``scan_en`` and ``test_mode`` held at 1) the slow corner has +4.435 ns of
+setup slack and +0.583 ns of hold slack, and the fast corner +10.046 and +0.166 ns.
+
 All 62 failing endpoints are in the adaptation engine, 46 in ``u_adapt/lane[0].correlation`` (to
 ``real_value``, -1.16 ns) and 16 in ``u_adapt/expansion_unit`` (to ``table_data``, -1.08 ns). Both start at the
 registered partial products of lane 0 (``ii[51]``) and run through a half adder, a full adder and about 30 gates of
