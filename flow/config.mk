@@ -55,6 +55,7 @@ export CORE_AREA = 20.24 38.08 2741.14 1925.76
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export HOLD_SLACK_MARGIN = 0.05
@@ -69,6 +70,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/hold_flop_sizes.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
 
 # The port buffers would otherwise come from the clkdlybuf4s delay family, which adds 0.38 ns at ss to every
 # stream port and which the kit update bans.

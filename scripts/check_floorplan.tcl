@@ -295,20 +295,22 @@ foreach net_name {VDD VSS} {
     }
     check_item grid/$net_name/met5 [expr {[llength $centres] >= 17 && $pitches_ok}] \
         "[llength $centres] full-width met5 straps, pitch 100 um held: $pitches_ok"
+}
 
-    set loose {}
-    foreach inst $macros {
-        foreach iterm [$inst getITerms] {
-            set type [[$iterm getMTerm] getSigType]
-            if {$type eq "POWER" && $net_name eq "VDD" || $type eq "GROUND" && $net_name eq "VSS"} {
-                if {[$iterm getNet] ne $net} {
-                    lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
-                }
-            }
+# Every supply pin of every instance, SRAMs and cells added by placement included, sits on its net.
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $wanted} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
-    check_item grid/$net_name/macros [expr {[llength $loose] == 0}] "SRAM supply pins off $net_name: [join $loose {, }]"
 }
+check_item grid/supply_pins [expr {[llength $loose] == 0}] \
+    "[llength $loose] supply pins off their nets: [join [lrange $loose 0 9] {, }]"
 
 # The sign-off configuration feeds each strap at its two ends.
 set file [open $project_dir/signoff/moire_tx.toml]

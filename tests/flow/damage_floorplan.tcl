@@ -29,4 +29,11 @@ foreach iterm [$port_net getITerms] {
     }
 }
 
+# AN SRAM OFF ITS SUPPLY
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match {*u_t3/*} [$inst getName]]} {
+        [$inst findITerm vccd1] disconnect
+    }
+}
+
 write_db $::env(DAMAGED_DB)
