@@ -107,3 +107,13 @@ Other results
    * - Run time of ``make place`` from synthesis
      - 18 min 17 s (synthesis 1 min 54 s, floorplan 55 s, global placement 5 min 58 s, repair 3 min 2 s, detailed
        placement 3 min 31 s)
+
+Supply pins after placement
+---------------------------
+
+A new floorplan-check item then found 39,528 supply pins off their nets in ``3_place.odb``, all on cells that
+global placement and repair had added (``place*`` buffers). The stock flow joins them only in its final report.
+Detailed placement now ends with ``global_connect`` and a supply check (``flow/detail_place_post.tcl``), and
+pads tie cells by a site before legalization. We reran detailed placement alone on the same repaired
+placement. The check then passed all 83 items, and functional setup slack at ss became +0.394 ns (hold
++0.579 ns), the small change coming from the new legalization.

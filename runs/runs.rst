@@ -48,3 +48,11 @@ not reach.
      - 26,872 (trial)
      - -
      - 0.856
+   * - 04, detailed placement again
+     - detailed placement
+     - +0.394
+     - 0
+     - +0.579
+     - -
+     - -
+     - 0.856
