@@ -49,7 +49,8 @@ proc macro_size {inst} {
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Top edges sit 0.8 um above a multiple of 6.9 um, where the macros' pins met the routing grid cleanly.
+# Top edges sit 0.8 um above a multiple of 6.9 um, the offset at which channels beside these SRAMs are known to
+# route on this kit. Offsets of 2.5 and 3.6 um overflowed.
 proc top_on_grid {lowest_bottom height} {
     set top [expr {ceil(($lowest_bottom + $height - 0.8) / 6.9) * 6.9 + 0.8}]
     return [expr {$top - $height}]
