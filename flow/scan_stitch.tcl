@@ -128,6 +128,30 @@ for {incr chain_index} {$chain_index < 8} {incr chain_index} {
 }
 set chain(8) [serpentine $strings(clk_conv)]
 
+# CHAIN ENDS
+# Each chain ends on a flop with an asynchronous reset, so that scan_out is known after reset in functional
+# mode. The reset flop nearest the end of the order moves there, unless it belongs to a synchronizer string.
+proc end_on_reset {order stringed} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $order $index]
+        if {[dict exists $stringed $inst]} continue
+        if {[regexp {__sdf[rs]tp_} [[$inst getMaster] getName]]} {
+            return [concat [lreplace $order $index $index] [list $inst]]
+        }
+    }
+    error "scan_stitch: a chain has no flop with an asynchronous reset to end on"
+}
+
+set stringed [dict create]
+foreach inst [concat [array names follower] [array names led]] {
+    dict set stringed $inst 1
+}
+for {set index 0} {$index <= 8} {incr index} {
+    if {[llength $chain($index)] > 0} {
+        set chain($index) [end_on_reset $chain($index) $stringed]
+    }
+}
+
 # STITCHING
 # A port buffer stands between every scan port and its chain. The RTL ties scan_out low, and those ties go.
 proc drop_ties {net} {
