@@ -1,0 +1,115 @@
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each macro goes back on the tree below the net that drove it before the tree was built, on the leaf net
+# whose driver stands nearest its clock pin, so that it is clocked with the unit's registers beside it.
+proc clock_leaf_nets {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        set drives_register 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {dlclkp_} [$master getName]]} {
+                set drives_register 1
+            }
+        }
+        if {$drives_register} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc box_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set hung 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set property [odb::dbStringProperty_find $inst moire_clock_net]
+    if {$property eq "NULL"} {
+        error "cts_post: [$inst getName] carries no clock net from cts_pre.tcl"
+    }
+    set branch [$block findNet [$property getValue]]
+    if {$branch eq "NULL"} {
+        error "cts_post: clock net [$property getValue] of [$inst getName] is gone after the tree"
+    }
+    lassign [box_centre [[$inst findITerm clk0] getBBox]] pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf [clock_leaf_nets $branch] {
+        set driver [net_driver $leaf]
+        if {$driver eq ""} continue
+        lassign [box_centre [$driver getBBox]] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts_post: no register leaf below [$branch getName] for [$inst getName]"
+    }
+    [$inst findITerm clk0] connect $best
+    [$inst findITerm clk1] connect $best
+    puts [format "cts_post: %s clk0 and clk1 on %s (below %s), driver %.0f um away" [$inst getName] \
+        [$best getName] [$branch getName] [expr {$best_distance / 1000.0}]]
+    incr hung
+}
+if {$hung != 7} {
+    error "cts_post: expected 7 SRAM macros, hung $hung"
+}
+
+# CONSTRAINTS
+# Port budgets follow the built tree, so the SDC is read again now that clocks are propagated.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC_FILE)
+estimate_parasitics -placement
+
+# BANNED CELLS
+# The kit update bans these, so no repair may add them.
+set eco_banned_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*
+    */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__xor2_1 */sky130_fd_sc_hd__xnor2_1
+    */sky130_fd_sc_hd__xor3_1 */sky130_fd_sc_hd__mux4_1}]
+set_dont_use $eco_banned_cells
+
+# BRANCH BALANCE
+set ::env(CLOCK_BRANCH_REPORT) $::env(REPORTS_DIR)/4_clock_branches.rpt
+source $project_dir/scripts/clock_branches.tcl
+
+# TIMING REPAIR
+# The scan enable reaches 14,000 pins through a chain of buffers from placement, 12 ns long at ss. That settles
+# within a shift period but not within the core period that flow mode gives it, and setup repair stalled on it
+# at -4.2 ns without reaching the functional paths. Setup repair therefore leaves it aside, and hold repair
+# takes it as before.
+estimate_parasitics -placement
+set_false_path -setup -from [get_ports scan_en]
+repair_timing_helper -setup
+unset_path_exceptions -setup -from [get_ports scan_en]
+repair_timing_helper -hold
+
+# LEGALISATION
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

@@ -1,0 +1,334 @@
+namespace eval clock_branches {
+
+variable target_skew 0.45
+variable pad_cell sky130_fd_sc_hd__clkbuf_2
+variable pad_delay 0.30                         ;# slow corner, in front of one gate
+variable leaf_pad_cell sky130_fd_sc_hd__clkbuf_8
+variable leaf_pad_delay 0.70                    ;# slow corner, driving a leaf of about 30 registers
+variable pad_rounds 8
+variable pad_count 0
+
+# TREE WALK
+# Sinks fall into branches by the last clock gate above them. Registers are found by their CLK pin, so that
+# the gates' own CLK pins count as branch points rather than sinks. An SRAM's clk1 serves the disabled
+# port 1, so it is reported but neither counted in the skew nor padded.
+proc walk_clock_trees {} {
+    variable branch_of_pin
+    variable leaf_of_pin
+    variable macro_pins
+    variable spare_pins
+    variable register_pins
+    variable gate_of_branch
+    variable parent_of_branch
+    variable clock_of_branch
+    array unset branch_of_pin
+    array unset leaf_of_pin
+    array unset gate_of_branch
+    array unset parent_of_branch
+    array unset clock_of_branch
+    set macro_pins {}
+    set spare_pins {}
+    set register_pins {}
+    set block [ord::get_db_block]
+    foreach port {clk_core clk_conv} {
+        set clock_of_branch($port) $port
+        set parent_of_branch($port) ""
+        set queue [list [[$block findBTerm $port] getNet] $port]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net branch]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master_name [[$inst getMaster] getName]
+                set pin_name [[$iterm getMTerm] getName]
+                set full_name "[$inst getName]/$pin_name"
+                if {[regexp {dlclkp_} $master_name] && $pin_name eq "CLK"} {
+                    set gate_branch [$inst getName]
+                    set gate_of_branch($gate_branch) $inst
+                    set parent_of_branch($gate_branch) $branch
+                    set clock_of_branch($gate_branch) $port
+                    lappend queue [[$inst findITerm GCLK] getNet] $gate_branch
+                } elseif {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} $master_name]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend queue [$output getNet] $branch
+                        }
+                    }
+                } elseif {[[$inst getMaster] isBlock]} {
+                    if {$pin_name eq "clk0"} {
+                        lappend macro_pins $full_name
+                    } else {
+                        lappend spare_pins $full_name
+                    }
+                    set branch_of_pin($full_name) $branch
+                    set leaf_of_pin($full_name) $net
+                } elseif {$pin_name eq "CLK"} {
+                    lappend register_pins $full_name
+                    set branch_of_pin($full_name) $branch
+                    set leaf_of_pin($full_name) $net
+                }
+            }
+        }
+    }
+}
+
+# ARRIVALS
+# With both corners loaded, the latest arrival is the slow corner's with the late derate, and the earliest
+# is the fast corner's with the early derate.
+proc measure_arrivals {} {
+    variable macro_pins
+    variable spare_pins
+    variable register_pins
+    variable slow_arrival
+    variable fast_arrival
+    array unset slow_arrival
+    array unset fast_arrival
+    foreach name [concat $register_pins $macro_pins $spare_pins] {
+        set pin [sta::find_pin $name]
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} continue
+        set slow_arrival($name) $late
+        set fast_arrival($name) $early
+    }
+}
+
+proc spread {names corner} {
+    upvar #0 ::clock_branches::${corner}_arrival arrival
+    set values {}
+    foreach name $names {
+        if {[info exists arrival($name)]} {
+            lappend values $arrival($name)
+        }
+    }
+    if {[llength $values] == 0} {
+        return {}
+    }
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+}
+
+proc sinks_by_branch {} {
+    variable branch_of_pin
+    variable register_pins
+    set found {}
+    foreach name $register_pins {
+        dict lappend found $branch_of_pin($name) $name
+    }
+    return $found
+}
+
+proc sinks_of_clock {clock} {
+    variable branch_of_pin
+    variable register_pins
+    variable macro_pins
+    variable clock_of_branch
+    set found {}
+    foreach name [concat $register_pins $macro_pins] {
+        if {$clock_of_branch($branch_of_pin($name)) eq $clock} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+# REPORT
+proc write_branch_report {file title} {
+    variable macro_pins
+    variable spare_pins
+    variable branch_of_pin
+    variable slow_arrival
+    variable fast_arrival
+    puts $file "$title\n"
+    foreach clock {clk_core clk_conv} {
+        set sinks [sinks_of_clock $clock]
+        set line "$clock: [llength $sinks] sinks"
+        foreach corner {slow fast} {
+            lassign [spread $sinks $corner] low mean high
+            append line [format ", %s %.3f to %.3f ns (skew %.3f)" $corner $low $high [expr {$high - $low}]]
+        }
+        puts $file $line
+    }
+    puts $file "\nBranch insertion delay (ns), slow corner late and fast corner early\n"
+    puts $file [format "%-60s %6s %7s %7s %7s %7s %7s %7s" branch sinks slow_min slow_avg slow_max fast_min fast_avg fast_max]
+    dict for {branch names} [sinks_by_branch] {
+        set line [format "%-60s %6d" $branch [llength $names]]
+        foreach corner {slow fast} {
+            lassign [spread $names $corner] low mean high
+            append line [format " %7.3f %7.3f %7.3f" $low $mean $high]
+        }
+        puts $file $line
+    }
+    puts $file "\nSRAM clock pins (ns)\n"
+    puts $file [format "%-50s %-40s %7s %7s" pin branch slow fast]
+    foreach name [lsort [concat $macro_pins $spare_pins]] {
+        puts $file [format "%-50s %-40s %7.3f %7.3f" $name $branch_of_pin($name) $slow_arrival($name) $fast_arrival($name)]
+    }
+    puts $file ""
+}
+
+# PADDING
+# A branch whose earliest sink, its sub-branches included, lies more than the target below the clock's latest
+# sink gets a clock buffer in front of its gate, as long as its latest sink stays below the clock's. The latest
+# sink is taken once, before any padding, so that padded branches never chase each other upwards. Only the
+# highest such branch is padded, one buffer a round. An SRAM's clk0 gets a buffer of its own, and registers
+# that stay short after the rounds get one on their leaf net.
+proc pad_pins {pins cell} {
+    variable pad_count
+    incr pad_count
+    set iterm [[ord::get_db_block] findITerm [lindex $pins 0]]
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set loads {}
+    foreach name $pins {
+        lappend loads [sta::find_pin $name]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
+}
+
+proc ancestors {branch} {
+    variable parent_of_branch
+    set found {}
+    while {$parent_of_branch($branch) ne ""} {
+        set branch $parent_of_branch($branch)
+        lappend found $branch
+    }
+    return $found
+}
+
+proc covered {branch short} {
+    foreach ancestor [ancestors $branch] {
+        if {$ancestor in $short} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc subtree_sinks {} {
+    variable branch_of_pin
+    variable register_pins
+    variable macro_pins
+    set found {}
+    foreach name [concat $register_pins $macro_pins] {
+        set branch $branch_of_pin($name)
+        foreach owner [concat [list $branch] [ancestors $branch]] {
+            dict lappend found $owner $name
+        }
+    }
+    return $found
+}
+
+proc take_reference {} {
+    variable reference
+    foreach clock {clk_core clk_conv} {
+        lassign [spread [sinks_of_clock $clock] slow] low mean reference($clock)
+    }
+}
+
+proc pad_round {} {
+    variable reference
+    variable gate_of_branch
+    variable clock_of_branch
+    variable branch_of_pin
+    variable macro_pins
+    variable slow_arrival
+    variable target_skew
+    variable pad_delay
+    variable pad_cell
+    set padded 0
+    set subtrees [subtree_sinks]
+    foreach clock {clk_core clk_conv} {
+        set latest $reference($clock)
+        set floor [expr {$latest - $target_skew}]
+        set short {}
+        dict for {branch names} $subtrees {
+            if {$clock_of_branch($branch) ne $clock || ![info exists gate_of_branch($branch)]} continue
+            lassign [spread $names slow] branch_low branch_mean branch_high
+            if {$branch_low < $floor && $branch_high + $pad_delay < $latest} {
+                lappend short $branch
+            }
+        }
+        foreach branch $short {
+            if {[covered $branch $short]} continue
+            pad_pins [list "[$gate_of_branch($branch) getName]/CLK"] $pad_cell
+            incr padded
+        }
+        foreach name $macro_pins {
+            if {$clock_of_branch($branch_of_pin($name)) ne $clock} continue
+            if {[covered $branch_of_pin($name) $short] || $branch_of_pin($name) in $short} continue
+            if {$slow_arrival($name) < $floor && $slow_arrival($name) + $pad_delay < $latest} {
+                pad_pins [list $name] $pad_cell
+                incr padded
+            }
+        }
+    }
+    return $padded
+}
+
+proc pad_leaves {} {
+    variable reference
+    variable register_pins
+    variable leaf_of_pin
+    variable branch_of_pin
+    variable clock_of_branch
+    variable target_skew
+    variable leaf_pad_delay
+    variable leaf_pad_cell
+    variable pad_count
+    set padded 0
+    foreach clock {clk_core clk_conv} {
+        set latest $reference($clock)
+        set floor [expr {$latest - $target_skew}]
+        set by_leaf {}
+        foreach name $register_pins {
+            if {$clock_of_branch($branch_of_pin($name)) eq $clock} {
+                dict lappend by_leaf [$leaf_of_pin($name) getName] $name
+            }
+        }
+        dict for {leaf names} $by_leaf {
+            lassign [spread $names slow] leaf_low leaf_mean leaf_high
+            if {$leaf_low < $floor && $leaf_high + $leaf_pad_delay < $latest} {
+                incr pad_count
+                insert_buffer -buffer_cell $leaf_pad_cell -net [sta::find_net $leaf] -buffer_name clock_pad_$pad_count \
+                    -net_name clock_pad_net_$pad_count
+                incr padded
+            }
+        }
+    }
+    return $padded
+}
+
+proc remeasure {} {
+    estimate_parasitics -placement
+    walk_clock_trees
+    measure_arrivals
+}
+
+}
+
+set clock_branch_report [open $::env(CLOCK_BRANCH_REPORT) w]
+clock_branches::walk_clock_trees
+clock_branches::measure_arrivals
+clock_branches::write_branch_report $clock_branch_report "Before padding"
+
+if {![info exists ::env(CLOCK_BRANCH_PAD)] || $::env(CLOCK_BRANCH_PAD)} {
+    clock_branches::take_reference
+    for {set round 1} {$round <= $clock_branches::pad_rounds} {incr round} {
+        set padded [clock_branches::pad_round]
+        puts "clock_branches: round $round padded $padded branches and SRAMs"
+        if {$padded == 0} break
+        clock_branches::remeasure
+    }
+    set padded [clock_branches::pad_leaves]
+    puts "clock_branches: padded $padded leaf nets"
+    clock_branches::remeasure
+    clock_branches::write_branch_report $clock_branch_report "After $clock_branches::pad_count pad buffers"
+}
+close $clock_branch_report
+puts "clock_branches: report in $::env(CLOCK_BRANCH_REPORT), $clock_branches::pad_count pad buffers"
