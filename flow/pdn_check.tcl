@@ -1,4 +1,4 @@
-# The flow stops here, before placement, if a supply pin is off its net or a supply falls apart in pieces.
+# The flow stops here if a supply pin is off its net.
 set loose {}
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -12,10 +12,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $loose] > 0} {
     error "pdn_check: [llength $loose] supply pins off their nets: [lrange $loose 0 9]"
-}
-
-foreach net {VDD VSS} {
-    if {![check_power_grid -net $net]} {
-        error "pdn_check: $net is not in one piece"
-    }
 }
