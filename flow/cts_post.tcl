@@ -113,3 +113,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# SUPPLY PINS
+# Tree, pad and repair buffers join the supplies only here, since the stock flow connects them at the end.
+global_connect
