@@ -34,6 +34,53 @@ test-flow: place
 
 ci-flow: place check-floorplan test-flow early
 
+# CLOCK TREE AND ROUTING
+# These stages run in their own work folder, seeded from a placed run, so that a new placement can go on
+# beside them. PLACED_WORK names the run to start from.
+PLACED_WORK ?= $(FLOW_WORK)
+PLACED_RESULTS = $(PLACED_WORK)/results/sky130hd/moire_tx/base
+ROUTE_WORK = $(CURDIR)/build/flow-cts
+ROUTE_RESULTS = $(ROUTE_WORK)/results/sky130hd/moire_tx/base
+ROUTE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ROUTE_WORK) NUM_CORES=$(NUM_CORES)
+PLACED_FILES = 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_floorplan.odb 2_floorplan.sdc \
+               3_place.odb 3_place.sdc clock_period.txt mem.json
+
+.PHONY: seed-cts cts grt route final report-cts report-grt
+
+seed-cts: $(KIT)
+	mkdir -p $(ROUTE_RESULTS)
+	rm -f $(ROUTE_RESULTS)/4_* $(ROUTE_RESULTS)/5_* $(ROUTE_RESULTS)/6_*
+	cd $(PLACED_RESULTS) && cp $(PLACED_FILES) $(ROUTE_RESULTS)/
+	touch $(addprefix $(ROUTE_RESULTS)/,$(PLACED_FILES))
+
+cts: seed-cts
+	$(ROUTE_ORFS) do-cts
+
+grt:
+	$(ROUTE_ORFS) do-grt
+
+route: grt
+	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: route
+	$(ROUTE_ORFS) do-finish
+
+report-cts:
+	mkdir -p build/reports-cts
+	for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode STAGE_DB=$(ROUTE_RESULTS)/4_cts.odb PARASITICS=placement \
+	        CLOCK_BRANCH_REPORT=build/reports-cts/cts_branches_$$mode.rpt \
+	        openroad -no_init -threads $(NUM_CORES) -exit scripts/report_clocked.tcl > build/reports-cts/cts_$$mode.txt || exit 1; \
+	done
+
+report-grt:
+	mkdir -p build/reports-cts
+	for mode in func shift; do \
+	    SIGNOFF_MODE=$$mode STAGE_DB=$(ROUTE_RESULTS)/5_1_grt.odb PARASITICS=global_routing \
+	        CLOCK_BRANCH_REPORT=build/reports-cts/grt_branches_$$mode.rpt \
+	        openroad -no_init -threads $(NUM_CORES) -exit scripts/report_clocked.tcl > build/reports-cts/grt_$$mode.txt || exit 1; \
+	done
+
 # CHECKS
 .PHONY: test-model function ci
 
