@@ -56,3 +56,11 @@ not reach.
      - -
      - -
      - 0.856
+   * - 05
+     - detailed placement, early sign-off
+     - +0.404
+     - 0
+     - +0.584
+     - -
+     - -
+     - 0.856
