@@ -56,7 +56,7 @@ not reach.
      - -
      - -
      - 0.856
-   * - 05
+   * - 06
      - detailed placement, early sign-off
      - +0.404
      - 0
