@@ -69,13 +69,14 @@ First review
      - An index from the top 8 bits of the squared magnitude reaches only a quarter of the table.
      - Minor
      - A programmed shift with saturation to 255, and expansion at the bin centres on the same scale.
-     - Bench case at full-scale amplitude against the model
+     - Bench ``workload`` and ``dpd``: indices saturating at entry 255, every DAC sample against the model
    * - R10
      - The first three captured samples had no history for the delayed basis terms.
      - Minor
      - Samples 0 to 2 only load the shift register, and the tap line and shaper state are cleared at every
        PPDU start.
-     - Gate simulation from random starts, and two correlations on one capture giving equal terms
+     - Bench ``backpressure``: four correlations on one capture give equal terms; gate simulation from random
+       starts at sign-off (not run yet)
    * - R11
      - Expansion could stall ``enc_ready`` or wait a whole PPDU.
      - Minor
@@ -112,8 +113,8 @@ Second review
      - Serious
      - No expansion starts inside the PPDU window, and the shaper holds a PPDU's first sample while an
        expansion runs. The cycle budgets give the lead for each bandwidth.
-     - Bench ``coef`` (1 MHz PPDUs right after each set), bench assertion that no table write falls inside a
-       predistorter window
+     - Bench ``coef`` (1 MHz PPDUs right after each set), RTL assertion in the predistorter that no table write falls
+       while a sample reads the tables
    * - S2
      - Capture counted from the first DAC sample takes 512 samples of the STF, whose narrow amplitude range
        gives poor fifth-order terms.

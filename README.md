@@ -25,8 +25,8 @@ typical-only view and is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss, placed (func) | 80 MHz, WNS >= -0.625 ns at placement | +0.394 ns, TNS 0 | run 04, 4a876d3 |
-| Core clock, setup at ss after the clock tree (func) | WNS >= 0 | -0.006 ns | run 05, 3c7eea5 |
+| Core clock, setup at ss, placed (func) | 80 MHz, WNS >= -0.625 ns at placement | +0.404 ns, TNS 0, hold +0.584 ns | run 06, c9855a4 |
+| Core clock, setup at ss after the clock tree (func) | WNS >= 0 | -0.006 ns, on the run 03 placement | run 05, 3c7eea5 |
 | Hold at ff after the clock tree (func) | >= 0 | -0.019 ns | run 05, 3c7eea5 |
 | Shift mode (25 MHz), setup and hold at placement | >= 0 | +4.12 ns setup, +0.17 ns hold (ff) | placed report, 2755205 |
 | Converter clock | 16 MHz | met at placement; crossings bounded at 12.5 ns with +4.12 ns worst slack | placed report, 2755205 |
@@ -34,7 +34,7 @@ typical-only view and is an estimate.
 | Core clock skew | <= 0.6 ns (aim 0.45) | 0.59 ns spread of register and SRAM clock arrivals at ss, 0.22 at ff (tree script's figure, not the sign-off's) | run 05, 3c7eea5 |
 | Idle power against full load | <= 15% | not measured (needs the final netlist with extracted parasitics) | - |
 | Hold-buffer area | < 8% (aim 3.5%) | 0.57% after the clock tree | run 05, 3c7eea5 |
-| Starting utilization, aspect ratio | 45%, about 1.4:1 | 46% at the floorplan (scan flops and taps included), 1.44:1 | run 04 |
+| Starting utilization, aspect ratio | 45%, about 1.4:1 | 46.3% after placement (scan flops and taps included), 1.44:1 | run 06, c9855a4 |
 | Static IR drop | <= 2% per rail | not measured (needs routing) | - |
 | Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | bench `workload`, 2755205 |
 | Update time | 46,080 / LANES + 800 cycles | 45,894 with one lane (overhead -186) | bench `workload`, 2755205 |
