@@ -2,7 +2,7 @@ Clock tree and first global route
 =================================
 
 This run took the run 03 placement (``PLACE_DENSITY`` 0.50) through the clock tree, timing repair on the
-built tree and a diagnostic global route. It was copied into its own work folder and run stage by stage::
+built tree and a diagnostic global route, which still overflows over the accumulator bank. It was copied into its own work folder and run stage by stage::
 
    make cts PLACED_WORK=build/flow-g        # seeds build/flow-cts, then do-cts
    make report-cts                          # func and shift, both corners
@@ -162,3 +162,81 @@ which flow-mode repair had met with its 0.05 ns margin.
      - 1,045 ``buf_2``, 5,230 um2, 0.57% of 925,002 um2 cell area (limit 3.5%)
    * - Clock-tree stage run time (``do-4_1_cts``)
      - 6 min 49 s, of which the POST hook 4 min 3 s
+
+Global route
+------------
+
+The flow's global route (``flow/global_route_pre.tcl``: met1 to met4, adjustments 0.45, 0.35, 0.10 and 0.10,
+tie-cell padding, ECO-banned cells barred) was first run with the stock 30 congestion iterations. After 30
+iterations 8,301 gcells were still congested, and single gcells over the bank carried up to 1,628 routes on
+16 tracks. Half of the nets there were clock nets of the bank's word trees. The router then began taking the
+tree's double-spacing rule off the congested clock nets, about 27 nets a round of iterations, and we stopped
+it. The 168 word gates stand together (x 1,645 to 1,880 um, y 1,414 to 1,517 um), while each word's 40
+registers are spread over the bank by bit, so every word tree spans the whole bank.
+
+The rule now stays only on the two trunk trees, and the PRE hook takes it off the other 467 clock nets. With
+five iterations and ``-allow_congestion`` (a diagnostic setting given on the command line, not in the
+configuration), the route finished in 2 min 44 s after 3 min 32 s of pin access:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resource
+     - Demand
+     - Usage
+     - Overflow
+   * - met1
+     - 594,979
+     - 292,694
+     - 49.2%
+     - 256
+   * - met2
+     - 672,950
+     - 306,016
+     - 45.5%
+     - 289
+   * - met3
+     - 699,210
+     - 324,866
+     - 46.5%
+     - 3,597
+   * - met4
+     - 472,127
+     - 143,550
+     - 30.4%
+     - 1,660
+   * - Total
+     - 2,439,266
+     - 1,067,126
+     - 43.8%
+     - 5,802
+
+Wire length was 9.56 m over 105,470 nets. The congestion report lists 1,767 gcells, none more than 4 routes
+over, all but a few in the square from 1,250 to 2,000 um in x and y over the accumulator bank. Their nets are
+``u_adapt`` signals (16,778 mentions) and clock nets (7,323).
+
+.. image:: 05-global-route-congestion.png
+
+The picture (``scripts/congestion_picture.tcl``, 400 x 281 gcells, SRAMs in grey) shows the fullest layer of
+each gcell as route guides over the layer's raw tracks, from dark blue through green (half) and yellow (80%) to
+red (full). A guide counts as a whole track in every gcell it covers, local nets included, and no adjustment
+is taken off, so it reads higher than the router's own count (13,285 gcells at or over their tracks against
+1,767 congested). It shows where the demand lies, over the bank and the adaptation logic north of the tables,
+rather than the overflow itself.
+
+The stage then stopped in the stock flow's incremental route after power recovery, which does not take
+``-allow_congestion`` (GRT-0116), so no ``5_1_grt.odb`` was written and ``flow/global_route_post.tcl``
+(antenna repair, supply connection) has not run yet. The picture and the timing below come from the same
+route rerun in a scratch session on ``4_cts.odb`` with the same PRE hook (overflow 5,050: met1 250, met2 173,
+met3 3,389, met4 1,238, wire 9.45 m, 3 min 26 s). With its parasitics and no repair at global route,
+functional timing at ss was setup WNS -2.688 ns (TNS -156.6 ns) and hold WNS -0.418 ns, and at ff setup
++4.296 ns and hold -0.289 ns. The detours around the congestion account for part of that, and the stock
+repair after global route has not run on it.
+
+Next steps
+----------
+
+The bank needs its word registers placed with their gates, or gates placed at their words, before global
+route can close. The run 04 placement (density 0.40) has not been through the tree yet. The scan-enable
+chain should become a tree at placement, and detailed routing waits for a route without overflow.
