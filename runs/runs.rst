@@ -56,6 +56,14 @@ not reach.
      - -
      - -
      - 0.856
+   * - 05 (on the run 03 placement)
+     - clock tree; global route stopped on overflow (GRT-0116)
+     - -0.006 after the tree, -2.69 at global route
+     - -156.6 at global route
+     - -0.019 (ff) after the tree
+     - 5,802 (met3 3,597, met4 1,660)
+     - -
+     - see record
    * - 06
      - detailed placement, early sign-off
      - +0.404

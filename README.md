@@ -54,7 +54,10 @@ Known weaknesses:
 - The cell count is 2.4 times the requirements' estimate of 38,000. The 6,720-flop bank, the split-product
   pipelines that 80 MHz needs at the slow corner, and the Booth trees account for it (run 01).
 - The lock's planned size of 76,000 cells is twice the requirements' estimate of about 38,000.
-- Global routing overflows (trial on run 04: 26,872 over the accumulator bank), which is the next work.
+- Global routing overflows: 5,802 edges on met1 to met4 after the clock tree (run 05, picture
+  `runs/05-global-route-congestion.png`), almost all over the accumulator bank, whose 168 word clock gates sit
+  together while each word's 40 registers spread across the bank. The scan enable is placed as a chain of
+  19 buffers (12.8 ns at ss). Both are the next work, ahead of detailed routing.
 
 ## Test command
 
