@@ -32,7 +32,17 @@ check-floorplan: place
 test-flow: place
 	tests/flow/test_check_floorplan.sh $(FLOW_RESULTS)/3_place.odb
 
-ci-flow: place check-floorplan test-flow early
+# SCAN AND RESET SIMULATIONS
+# Flush of every chain and the four-state reset check on the placed netlist, each with its bad-input test.
+.PHONY: scan-checks
+
+scan-checks: place
+	scripts/scan_flush.sh $(FLOW_RESULTS)/3_place.odb
+	scripts/xcheck.sh $(FLOW_RESULTS)/3_place.odb
+	tests/flow/test_scan_flush.sh $(FLOW_RESULTS)/3_place.odb
+	tests/flow/test_xcheck.sh $(FLOW_RESULTS)/3_place.odb
+
+ci-flow: place check-floorplan test-flow early scan-checks
 
 # CLOCK TREE AND ROUTING
 # These stages run in their own work folder, seeded from a placed run, so that a new placement can go on

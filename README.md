@@ -67,7 +67,9 @@ make ci
 
 CI (`.ci/run`) installs what it needs and runs this command: the model self-test, `signoff run
 signoff/moire_tx.toml --only lock,design,bench,mutants`, the flow through global placement, `signoff run
---early` on the placed database, and the floorplan and scan check with its test on a bad input.
+--early` on the placed database, the floorplan and scan check, the scan flush of every chain and the
+four-state reset simulation on the placed netlist, each of the last three with its test on a bad input.
+`make signoff` (the whole flow to GDS and every sign-off check) is not written yet.
 
 ## Tools
 
