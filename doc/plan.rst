@@ -414,7 +414,7 @@ Cycle budgets
      - 509 x ceil(90 / LANES): 45,810, 22,905, 15,270, 11,707 for 1 to 4 lanes
      - 46,080 / LANES + 800
    * - One expansion
-     - 1,024 plus the pipeline (1,029)
+     - 1,024 plus the pipeline (1,031)
      - outside the PPDU window
    * - Lead from the header to the first predistorter sample, 2 MHz
      - about 66 + 792 + 40 + 13
