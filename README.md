@@ -32,8 +32,8 @@ typical-only view and is an estimate.
 | Converter clock | 16 MHz | met at placement; crossings bounded at 12.5 ns with +4.12 ns worst slack | placed report, 2755205 |
 | Port budgets, uncertainty, derates, exceptions | the specification's | `signoff --early` sdc, constrained, exceptions and taps pass | early run on the placed database, 7a281dd |
 | Core clock skew | <= 0.6 ns (aim 0.45) | 0.59 ns spread of register and SRAM clock arrivals at ss, 0.22 at ff (tree script's figure, not the sign-off's) | run 05, 3c7eea5 |
-| Idle power against full load | <= 15% | not measured (needs the final netlist with extracted parasitics) | - |
-| Hold-buffer area | < 8% (aim 3.5%) | 0.57% after the clock tree | run 05, 3c7eea5 |
+| Idle power against full load | <= 15% | 18.5% (10.43 of 56.27 mW) after the clock tree, placement-estimated parasitics: missed | run 07, `scripts/idle_power.sh` at 9516cc9 |
+| Hold-buffer area | < 8% (aim 3.5%) | 0.58% after the clock tree (1,063 `buf_2`) | run 07, `scripts/hold_area.sh` at 866652d |
 | Starting utilization, aspect ratio | 45%, about 1.4:1 | 46.3% after placement (scan flops and taps included), 1.44:1 | run 06, c9855a4 |
 | Static IR drop | <= 2% per rail | not measured (needs routing) | - |
 | Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | bench `workload`, 2755205 |
@@ -54,6 +54,8 @@ Known weaknesses:
 - The cell count is 2.4 times the requirements' estimate of 38,000. The 6,720-flop bank, the split-product
   pipelines that 80 MHz needs at the slow corner, and the Booth trees account for it (run 01).
 - The lock's planned size of 76,000 cells is twice the requirements' estimate of about 38,000.
+- Idle power misses the limit after the clock tree: 289 `clkbuf_16` on the ungated core trunk toggle in
+  idle (about 6.2 mW). The tree needs its gates higher and the free trunk smaller (run 07).
 - Global routing overflows: 5,802 edges on met1 to met4 after the clock tree (run 05, picture
   `runs/05-global-route-congestion.png`), almost all over the accumulator bank, whose 168 word clock gates sit
   together while each word's 40 registers spread across the bank. The scan enable is placed as a chain of
