@@ -98,6 +98,34 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 function:
-	signoff run signoff/moire_tx.toml --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/moire_tx.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 ci: test-model function ci-flow
+
+# LAYOUT AND SIGN-OFF
+# The whole flow runs in build/flow, which the sign-off configuration names. The sign-off tool's verdict comes
+# first, then the project's own checks on the same database and the tool's extracted parasitics. Every step runs
+# even after a miss, and the target fails if any of them did.
+SIGNOFF_OUT = build/signoff/moire_tx
+FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: layout signoff project-checks
+
+layout: place
+	$(ORFS) finish
+
+signoff: layout
+	status=0; \
+	signoff run signoff/moire_tx.toml || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
+
+project-checks:
+	status=0; \
+	PLACED_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	scripts/scan_flush.sh $(FINAL_DB) || status=1; \
+	scripts/xcheck.sh $(FINAL_DB) || status=1; \
+	SPEF_DIR=$(SIGNOFF_OUT)/parasitics scripts/clock_skew.sh $(FINAL_DB) || status=1; \
+	scripts/idle_power.sh $(FINAL_DB) $(SIGNOFF_OUT)/parasitics || status=1; \
+	scripts/hold_area.sh --frozen $(FINAL_DB) || status=1; \
+	exit $$status
