@@ -125,7 +125,7 @@ project-checks:
 	PLACED_DB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	scripts/scan_flush.sh $(FINAL_DB) || status=1; \
 	scripts/xcheck.sh $(FINAL_DB) || status=1; \
-	SPEF_DIR=$(SIGNOFF_OUT)/parasitics scripts/clock_skew.sh $(FINAL_DB) || status=1; \
+	STAGE_DB=$(FINAL_DB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics scripts/clock_skew.sh || status=1; \
 	scripts/idle_power.sh $(FINAL_DB) $(SIGNOFF_OUT)/parasitics || status=1; \
 	scripts/hold_area.sh --frozen $(FINAL_DB) || status=1; \
 	exit $$status
