@@ -59,6 +59,8 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export HOLD_SLACK_MARGIN = 0.05
+# The stock metrics report took about three minutes a stage at this size. The project's reports stand instead.
+export SKIP_REPORT_METRICS = 1
 export TNS_END_PERCENT = 100
 
 # PLACEMENT
@@ -68,8 +70,12 @@ export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_pre.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/hold_flop_sizes.tcl
+# Repair leaves 12% of capacitance in hand, so that an SRAM data output still meets its 27.6 fF limit after the
+# kit update's 12% increase, and 20% of slew, since the first placement left 17 pins just over 1.0 ns.
+export CAP_MARGIN = 12
+export SLEW_MARGIN = 20
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_pre.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
 
@@ -83,6 +89,11 @@ export PROJECT_SDC_FILE = $(PROJECT_DIR)/flow/moire_tx.sdc
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The builder's own latency balancing put chains of clkbuf_16 in front of the free registers and dummy loads on
+# 1,000 leaves, all of which toggle in idle. clock_branches.tcl balances the branches with clkbuf_2 chains in
+# front of their gates instead, and leaves are sized from the smaller buffers too.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -delay_buffer_derate 0 \
+                  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # GLOBAL ROUTE
 # Antennas are repaired in the POST hook, with the ratio margin that the stock repair does not take.

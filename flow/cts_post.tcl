@@ -93,15 +93,45 @@ set eco_banned_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_
     */sky130_fd_sc_hd__xor3_1 */sky130_fd_sc_hd__mux4_1}]
 set_dont_use $eco_banned_cells
 
+# GATE OUTPUTS
+# The builder puts a gated tree's root buffer at the centre of its sinks, and the gate's own output then drives
+# the wire to it. From the unit gate of the adaptation engine that was 0.3 pF and a 2.3 ns transition at ss. A
+# gate whose output net spans more than 300 um drives it through a clkbuf_16 beside the gate.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {dlclkp_} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set x_values {}
+    set y_values {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend x_values $x
+        lappend y_values $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]
+        + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+    if {$span <= 300 * $dbu} continue
+    lassign [$inst getLocation] x y
+    incr gate_buffers
+    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_gate_drive_$gate_buffers -net_name clock_gate_drive_net_$gate_buffers
+}
+puts "cts_post: $gate_buffers clock gates drive their trees through a clkbuf_16"
+estimate_parasitics -placement
+
+# IDLE CLOCK BUFFERS
+source $project_dir/flow/idle_clock_sizes.tcl
+
 # BRANCH BALANCE
 set ::env(CLOCK_BRANCH_REPORT) $::env(REPORTS_DIR)/4_clock_branches.rpt
 source $project_dir/scripts/clock_branches.tcl
 
 # TIMING REPAIR
-# The scan enable reaches 14,000 pins through a chain of buffers from placement, 12 ns long at ss. That settles
-# within a shift period but not within the core period that flow mode gives it, and setup repair stalled on it
-# at -4.2 ns without reaching the functional paths. Setup repair therefore leaves it aside, and hold repair
-# takes it as before.
+# Flow mode times the scan enable from clk_core's mean latency, which the crossing bound into clk_conv leaves
+# out, so its paths to chain 8 read several ns over that bound, and setup repair once stalled on the scan enable
+# without reaching the functional paths. Setup repair therefore leaves it aside, and hold repair takes it.
 estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_en]
 repair_timing_helper -setup

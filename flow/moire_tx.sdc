@@ -89,6 +89,10 @@ if {$mode eq "flow"} {
     set test_controls [get_ports {scan_en test_mode}]
     set_input_delay {*}$core_ports -max [expr {0.25 * $core_period}] $test_controls
     set_input_delay {*}$core_ports -min 0.0 $test_controls
+    # test_mode holds still through a test, and the sign-off modes fix it by case analysis. Its input delay counts
+    # from clk_core's mean latency, which the crossing bound below leaves out, so its paths into clk_conv read 3 ns
+    # over that bound and stalled setup repair after the tree. The flow leaves them out of the bound.
+    set_false_path -from [get_ports test_mode] -to [get_clocks clk_conv]
 }
 
 # RESETS

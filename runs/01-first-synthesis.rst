@@ -16,7 +16,7 @@ That is 13,860 flip-flops and 213 clock gates, against 10,000 to 11,000 flops an
 and it is over the size check's 1.5 times the planned 76,000 cells. The flop count (R13) is higher than the
 plan's because the predistorter, IFFT and shaper pipelines split every product into registered halves.
 
-We then synthesized the same RTL with ``LANES`` = 1 under six mapping settings and took a timing estimate at
+The same RTL was then synthesized with ``LANES`` = 1 under six mapping settings, with a timing estimate at
 ss_100C_1v60 on each netlist (OpenROAD ``repair_design`` on the unplaced netlist, the project SDC, ideal clocks,
 no wire load). The worst datapath slack leaves out the register-file clock-gate enable (-3.29 ns in every
 variant), which is an RTL path from the encoder inputs.

@@ -14,8 +14,8 @@ The timing-driven iteration at overflow 0.63 printed no progress for 30 minutes:
            0 |     +0.0% |       0 |       0 |             0 |    132510
 
 Stack samples showed ``repairNet`` re-estimating a very large net after each change. The largest net is the
-scan enable, which reaches 13,860 scan flops and 213 clock gates (14,073 pins). We held that net out of the
-placer's repair with ``set_dont_touch`` and let ``repair_design`` buffer it once after placement.
+scan enable, which reaches 13,860 scan flops and 213 clock gates (14,073 pins). That net was held out of the
+placer's repair with ``set_dont_touch``, and ``repair_design`` buffers it once after placement.
 
 Second attempt
 --------------
@@ -27,7 +27,7 @@ scan enable at every scan input and swamped the weights of the functional paths.
 Diagnosis
 ---------
 
-We repeated the repair alone on a copy placed to overflow 0.6. The repair ran through 118,000 of 122,515
+The repair was repeated alone on a copy placed to overflow 0.6. The repair ran through 118,000 of 122,515
 nets in two minutes and then stalled on the last 4,500, which are the flops' output nets. Resizing a flop
 moves its clock pin, and the estimator then re-estimates the whole clock net at that pin, up to 1,710 pins
 (``u_adapt/gated_clk``). With the other flop sizes barred (``set_dont_use`` on the drive 2 and 4 scan flops),

@@ -2,7 +2,7 @@ Placement density and port buffers
 ==================================
 
 Run 03 left most of the core west and east of the logic empty, and the placer's own estimate overflowed 31%
-of its routing tiles. We lowered ``PLACE_DENSITY`` from 0.50 to 0.40, and gave ``buffer_ports`` a
+of its routing tiles. ``PLACE_DENSITY`` went from 0.50 to 0.40, and ``buffer_ports`` was given
 ``buf_4``, since it had picked ``clkdlybuf4s15_1`` for all 63 input buffers (0.38 ns at ss on ``enc_valid``, a
 family that the kit update bans). The RTL also changed between the runs: the adaptation lanes and the
 expansion now register the joined products before the conjugate sum and the final add (commit 2755205).
@@ -114,6 +114,6 @@ Supply pins after placement
 A new floorplan-check item then found 39,528 supply pins off their nets in ``3_place.odb``, all on cells that
 global placement and repair had added (``place*`` buffers). The stock flow joins them only in its final report.
 Detailed placement now ends with ``global_connect`` and a supply check (``flow/detail_place_post.tcl``), and
-pads tie cells by a site before legalization. We reran detailed placement alone on the same repaired
+pads tie cells by a site before legalization. Detailed placement was run again alone on the same repaired
 placement. The check then passed all 83 items, and functional setup slack at ss became +0.394 ns (hold
 +0.579 ns), the small change coming from the new legalization.

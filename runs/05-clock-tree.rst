@@ -170,8 +170,8 @@ The flow's global route (``flow/global_route_pre.tcl``: met1 to met4, adjustment
 tie-cell padding, ECO-banned cells barred) was first run with the stock 30 congestion iterations. After 30
 iterations 8,301 gcells were still congested, and single gcells over the bank carried up to 1,628 routes on
 16 tracks. Half of the nets there were clock nets of the bank's word trees. The router then began taking the
-tree's double-spacing rule off the congested clock nets, about 27 nets a round of iterations, and we stopped
-it. The 168 word gates stand together (x 1,645 to 1,880 um, y 1,414 to 1,517 um), while each word's 40
+tree's double-spacing rule off the congested clock nets, about 27 nets a round of iterations, and the run was
+stopped. The 168 word gates stand together (x 1,645 to 1,880 um, y 1,414 to 1,517 um), while each word's 40
 registers are spread over the bank by bit, so every word tree spans the whole bank.
 
 The rule now stays only on the two trunk trees, and the PRE hook takes it off the other 467 clock nets. With

@@ -1,7 +1,7 @@
 The CI flow from an empty work folder
 =====================================
 
-We ran ``make ci-flow FLOW_WORK=build/flow-ci``, which is synthesis through detailed placement, the
+``make ci-flow FLOW_WORK=build/flow-ci`` ran synthesis through detailed placement, the
 floorplan check, its test on a damaged copy, and early sign-off, in a folder with no earlier results.
 
 First attempt

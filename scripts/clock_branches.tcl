@@ -9,7 +9,8 @@ variable pad_rounds 8
 variable pad_count 0
 
 # TREE WALK
-# Sinks fall into branches by the last clock gate above them. Registers are found by their CLK pin, so that
+# Sinks fall into branches by the last clock gate above them, or by the free-branch root buffer that
+# cts_pre.tcl puts above the registers that no gate serves. Registers are found by their CLK pin, so that
 # the gates' own CLK pins count as branch points rather than sinks. An SRAM's clk1 serves the disabled
 # port 1, so it is reported but neither counted in the skew nor padded.
 proc walk_clock_trees {} {
@@ -19,11 +20,13 @@ proc walk_clock_trees {} {
     variable spare_pins
     variable register_pins
     variable gate_of_branch
+    variable input_of_branch
     variable parent_of_branch
     variable clock_of_branch
     array unset branch_of_pin
     array unset leaf_of_pin
     array unset gate_of_branch
+    array unset input_of_branch
     array unset parent_of_branch
     array unset clock_of_branch
     set macro_pins {}
@@ -42,12 +45,14 @@ proc walk_clock_trees {} {
                 set master_name [[$inst getMaster] getName]
                 set pin_name [[$iterm getMTerm] getName]
                 set full_name "[$inst getName]/$pin_name"
-                if {[regexp {dlclkp_} $master_name] && $pin_name eq "CLK"} {
+                if {([regexp {dlclkp_} $master_name] && $pin_name eq "CLK") || [string match *_free_root [$inst getName]]} {
                     set gate_branch [$inst getName]
                     set gate_of_branch($gate_branch) $inst
+                    set input_of_branch($gate_branch) $full_name
                     set parent_of_branch($gate_branch) $branch
                     set clock_of_branch($gate_branch) $port
-                    lappend queue [[$inst findITerm GCLK] getNet] $gate_branch
+                    set output [expr {$pin_name eq "CLK" ? "GCLK" : "X"}]
+                    lappend queue [[$inst findITerm $output] getNet] $gate_branch
                 } elseif {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s\d+)_\d+$} $master_name]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -172,10 +177,10 @@ proc write_branch_report {file title} {
 
 # PADDING
 # A branch whose earliest sink, its sub-branches included, lies more than the target below the clock's latest
-# sink gets a clock buffer in front of its gate, as long as its latest sink stays below the clock's. The latest
+# sink gets clock buffers in front of its gate, as long as its latest sink stays below the clock's. The latest
 # sink is taken once, before any padding, so that padded branches never chase each other upwards. Only the
-# highest such branch is padded, one buffer a round. An SRAM's clk0 gets a buffer of its own, and registers
-# that stay short after the rounds get one on their leaf net.
+# highest such branch is padded, with a chain as long as its shortfall needs. An SRAM's clk0 gets a buffer of
+# its own, and registers that stay short after the rounds get one on their leaf net.
 proc pad_pins {pins cell} {
     variable pad_count
     incr pad_count
@@ -234,6 +239,7 @@ proc take_reference {} {
 proc pad_round {} {
     variable reference
     variable gate_of_branch
+    variable input_of_branch
     variable clock_of_branch
     variable branch_of_pin
     variable macro_pins
@@ -252,11 +258,16 @@ proc pad_round {} {
             lassign [spread $names slow] branch_low branch_mean branch_high
             if {$branch_low < $floor && $branch_high + $pad_delay < $latest} {
                 lappend short $branch
+                set needed [expr {int(ceil(($floor - $branch_low) / $pad_delay))}]
+                set room [expr {int(floor(($latest - $branch_high) / $pad_delay))}]
+                set chain($branch) [expr {max(1, min($needed, $room))}]
             }
         }
         foreach branch $short {
             if {[covered $branch $short]} continue
-            pad_pins [list "[$gate_of_branch($branch) getName]/CLK"] $pad_cell
+            for {set link 0} {$link < $chain($branch)} {incr link} {
+                pad_pins [list $input_of_branch($branch)] $pad_cell
+            }
             incr padded
         }
         foreach name $macro_pins {

@@ -1,5 +1,8 @@
 include = "signoff/moire_tx.limits.toml"
 design = "design.json"
+# About 90,000 cells and 14,000 flops: the gate-level simulations and the decks run for several times their
+# default time-outs.
+patience = 4
 
 # The netlist checks can read an earlier stage with -D stage=3_place.
 [vars]

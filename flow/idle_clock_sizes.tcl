@@ -1,0 +1,47 @@
+# The tree builder sizes every buffer as clkbuf_16. Buffers that keep toggling while the units are gated off,
+# on the trunk above the unit gates and on the free branch, are sized by the load that they drive instead: a
+# delay buffer drives one light pin, and most free leaves a handful of registers.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set resized 0
+set queue {}
+foreach port {clk_core clk_conv} {
+    lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {__clkbuf_\d+$} $master_name]} continue
+        set output [[$inst findITerm X] getNet]
+        lappend queue $output
+        if {[regexp {_port_buffer$|_free_root$} [$inst getName]]} continue
+        set loads 0
+        set x_values {}
+        set y_values {}
+        foreach load [$output getITerms] {
+            lassign [[$load getInst] getLocation] x y
+            lappend x_values $x
+            lappend y_values $y
+            if {![$load isInputSignal]} continue
+            incr loads
+        }
+        set span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]
+            + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
+        if {$span <= 150 * $dbu && $loads <= 2} {
+            set size sky130_fd_sc_hd__clkbuf_4
+        } elseif {$span <= 600 * $dbu && $loads <= 16} {
+            set size sky130_fd_sc_hd__clkbuf_8
+        } else {
+            continue
+        }
+        if {$master_name ne $size} {
+            replace_cell [get_cells [$inst getName]] $size
+            incr resized
+        }
+    }
+}
+puts "idle_clock_sizes: $resized trunk and free-branch buffers sized down"
+estimate_parasitics -placement
