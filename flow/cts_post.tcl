@@ -141,6 +141,13 @@ repair_timing_helper -hold
 # LEGALISATION
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+estimate_parasitics -placement
+
+# BRANCH BALANCE AFTER REPAIR
+# Repair and legalisation moved the arrivals by up to 0.45 ns (run 09), so the branches are padded once more.
+set ::env(CLOCK_BRANCH_REPORT) $::env(REPORTS_DIR)/4_clock_branches_final.rpt
+source $project_dir/scripts/clock_branches.tcl
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

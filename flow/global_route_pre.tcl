@@ -11,32 +11,13 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__d
 # LAYER ADJUSTMENTS
 # Set here rather than for the placer, which would inflate cells with them. met1 and met2 keep more room for pin
 # access and the rails, which detailed routing needs there. met3 and met4 carry the long routes through the
-# channels between the SRAMs.
-set_global_routing_layer_adjustment met1 0.45
+# channels between the SRAMs. The last overflow lay on the horizontal layers where the bank array's rows meet
+# the logic beside it (runs 08 and 09), so met1 keeps 0.30 rather than 0.45.
+set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_routing_layers -signal met1-met4 -clock met3-met4
-
-# SRAM EDGES
-# The gcells along an SRAM's edges lie partly over the macro, so the adjustment above left too few tracks for
-# the pins there, and every overflow at the first routes of the tables and capture memories sat in the gcell
-# row over their pin edges. No cell stands over the macro, so those gcells keep their met2 and met4 tracks.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set band 7.0
-    set x_low [expr {[$box xMin] / double($dbu) - $band}]
-    set y_low [expr {[$box yMin] / double($dbu) - $band}]
-    set x_high [expr {[$box xMax] / double($dbu) + $band}]
-    set y_high [expr {[$box yMax] / double($dbu) + $band}]
-    foreach edge [list [list $x_low [expr {$y_high - 2 * $band}] $x_high $y_high] \
-                       [list $x_low $y_low $x_high [expr {$y_low + 2 * $band}]]] {
-        set_global_routing_region_adjustment $edge -layer met2 -adjustment 0.0
-        set_global_routing_region_adjustment $edge -layer met4 -adjustment 0.0
-    }
-}
 
 # SCAN ENABLE
 # Setup repair leaves the scan enable aside, as after the tree (cts_post.tcl), and global_route_post.tcl

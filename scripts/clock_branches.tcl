@@ -6,11 +6,19 @@ variable pad_delay 0.30                         ;# slow corner, in front of one 
 variable leaf_pad_cell sky130_fd_sc_hd__clkbuf_8
 variable leaf_pad_delay 0.70                    ;# slow corner, driving a leaf of about 30 registers
 variable pad_rounds 8
+# Pad names continue from the highest already in the database, so that a later pass never repeats one.
 variable pad_count 0
+variable pad_added 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {clock_pad_(\d+)$} [$inst getName] -> number] && $number > $pad_count} {
+        set pad_count $number
+    }
+}
 
 # TREE WALK
-# Sinks fall into branches by the last clock gate above them, or by the free-branch root buffer that
-# cts_pre.tcl puts above the registers that no gate serves. Registers are found by their CLK pin, so that
+# Sinks fall into branches by the last clock gate above them, by the free-branch root buffer that
+# cts_pre.tcl puts above the registers that no gate serves, or by the buffer (clkbuf_regs_*) through which the
+# tree builder feeds a gate's registers apart from its gates and SRAMs, so that those registers pad on their own. Registers are found by their CLK pin, so that
 # the gates' own CLK pins count as branch points rather than sinks. An SRAM's clk1 serves the disabled
 # port 1, so it is reported but neither counted in the skew nor padded.
 proc walk_clock_trees {} {
@@ -45,7 +53,8 @@ proc walk_clock_trees {} {
                 set master_name [[$inst getMaster] getName]
                 set pin_name [[$iterm getMTerm] getName]
                 set full_name "[$inst getName]/$pin_name"
-                if {([regexp {dlclkp_} $master_name] && $pin_name eq "CLK") || [string match *_free_root [$inst getName]]} {
+                if {([regexp {dlclkp_} $master_name] && $pin_name eq "CLK")
+                    || [regexp {_free_root$|^clkbuf_regs_} [$inst getName]]} {
                     set gate_branch [$inst getName]
                     set gate_of_branch($gate_branch) $inst
                     set input_of_branch($gate_branch) $full_name
@@ -183,7 +192,9 @@ proc write_branch_report {file title} {
 # its own, and registers that stay short after the rounds get one on their leaf net.
 proc pad_pins {pins cell} {
     variable pad_count
+    variable pad_added
     incr pad_count
+    incr pad_added
     set iterm [[ord::get_db_block] findITerm [lindex $pins 0]]
     set box [$iterm getBBox]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -292,6 +303,7 @@ proc pad_leaves {} {
     variable leaf_pad_delay
     variable leaf_pad_cell
     variable pad_count
+    variable pad_added
     set padded 0
     foreach clock {clk_core clk_conv} {
         set latest $reference($clock)
@@ -306,6 +318,7 @@ proc pad_leaves {} {
             lassign [spread $names slow] leaf_low leaf_mean leaf_high
             if {$leaf_low < $floor && $leaf_high + $leaf_pad_delay < $latest} {
                 incr pad_count
+                incr pad_added
                 insert_buffer -buffer_cell $leaf_pad_cell -net [sta::find_net $leaf] -buffer_name clock_pad_$pad_count \
                     -net_name clock_pad_net_$pad_count
                 incr padded
@@ -339,7 +352,7 @@ if {![info exists ::env(CLOCK_BRANCH_PAD)] || $::env(CLOCK_BRANCH_PAD)} {
     set padded [clock_branches::pad_leaves]
     puts "clock_branches: padded $padded leaf nets"
     clock_branches::remeasure
-    clock_branches::write_branch_report $clock_branch_report "After $clock_branches::pad_count pad buffers"
+    clock_branches::write_branch_report $clock_branch_report "After $clock_branches::pad_added pad buffers"
 }
 close $clock_branch_report
-puts "clock_branches: report in $::env(CLOCK_BRANCH_REPORT), $clock_branches::pad_count pad buffers"
+puts "clock_branches: report in $::env(CLOCK_BRANCH_REPORT), $clock_branches::pad_added pad buffers"
