@@ -146,6 +146,46 @@ set stringed [dict create]
 foreach inst [concat [array names follower] [array names led]] {
     dict set stringed $inst 1
 }
+
+# A strip that holds only flops without a reset, as over the accumulator bank, takes the nearest free reset
+# flop of a chain that has more than one.
+proc reset_flops {order stringed} {
+    set found {}
+    foreach inst $order {
+        if {![dict exists $stringed $inst] && [regexp {__sdf[rs]tp_} [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+for {set index 0} {$index <= 8} {incr index} {
+    if {[llength $chain($index)] == 0 || [llength [reset_flops $chain($index) $stringed]] > 0} continue
+    lassign [location [lindex $chain($index) end]] end_x end_y
+    set best ""
+    for {set donor 0} {$donor <= 8} {incr donor} {
+        if {$donor == $index || ($donor == 8) != ($index == 8)} continue
+        set candidates [reset_flops $chain($donor) $stringed]
+        if {[llength $candidates] < 2} continue
+        foreach inst $candidates {
+            lassign [location $inst] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+                set best_donor $donor
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan_stitch: chain $index has no flop with an asynchronous reset and no chain can spare one"
+    }
+    set chain($best_donor) [lsearch -all -inline -not -exact $chain($best_donor) $best]
+    lappend chain($index) $best
+    puts [format "scan_stitch: chain %d borrows %s from chain %d, %.0f um from its end" $index [$best getName] \
+        $best_donor [expr {$best_distance / 1000.0}]]
+}
+
 for {set index 0} {$index <= 8} {incr index} {
     if {[llength $chain($index)] > 0} {
         set chain($index) [end_on_reset $chain($index) $stringed]
