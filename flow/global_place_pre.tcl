@@ -11,8 +11,9 @@ set_case_analysis 0 [get_ports scan_en]
 
 # SRAM PIN EDGES
 # The gcell row over an SRAM's pin edge lies partly over the macro, whose obstruction leaves it about two
-# vertical tracks, those at the pins. Cells placed in that row needed more, and every overflow left at global
-# route sat there (run 09). A hard blockage one gcell deep along each pin edge keeps cells out of it.
+# vertical tracks, those at the pins. Cells placed in that row needed more, and 120 of the 138 gcells still
+# congested at global route sat there (run 09). A soft blockage one gcell deep along each pin edge keeps global
+# placement out of it. A hard one also unseated the taps in those rows (DPL-0004, 409 taps).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set pin_edge_depth [expr {int(6.9 * $dbu)}]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -36,6 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     } else {
         set band [list [$box xMin] [expr {[$box yMin] - $pin_edge_depth}] [$box xMax] [$box yMin]]
     }
-    odb::dbBlockage_create [ord::get_db_block] {*}$band
+    set blockage [odb::dbBlockage_create [ord::get_db_block] {*}$band]
+    $blockage setSoft
     puts "global_place_pre: cells kept 6.9 um clear of the pin edge of [$inst getName]"
 }

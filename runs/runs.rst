@@ -72,3 +72,27 @@ not reach.
      - -
      - -
      - 0.856
+   * - 07 (analysis of the run 03 and 05 databases)
+     - idle power and hold area
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.925 after the tree
+   * - 08
+     - clock tree; global route stopped on overflow (GRT-0116)
+     - +0.481 placed, +0.020 after the tree
+     - 0
+     - -0.051 (ff) after the tree
+     - 1,273 (met3 897, met4 304)
+     - -
+     - 0.971 after the tree
+   * - 09
+     - clock tree; global route stopped twice
+     - +0.460 placed
+     - 0
+     - +0.126 (ff) placed
+     - 138 gcells left after 25 iterations (not run to the end)
+     - -
+     - -

@@ -68,10 +68,22 @@ make ci
 ```
 
 CI (`.ci/run`) installs what it needs and runs this command: the model self-test, `signoff run
-signoff/moire_tx.toml --only lock,design,bench,mutants`, the flow through global placement, `signoff run
---early` on the placed database, the floorplan and scan check, the scan flush of every chain and the
-four-state reset simulation on the placed netlist, each of the last three with its test on a bad input.
-`make signoff` (the whole flow to GDS and every sign-off check) is not written yet.
+signoff/moire_tx.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement,
+`signoff run --early` on the placed database, the floorplan and scan check, the scan flush of every chain and
+the four-state reset simulation on the placed netlist, each of the last three with its test on a bad input.
+
+`make signoff` runs the whole flow in `build/flow` to the GDS, then `signoff run signoff/moire_tx.toml` with
+every check in `func` and `shift` at the slow, typical and fast corners, then the project's own checks on the
+final database with the sign-off run's extracted parasitics: floorplan and utilization, scan flush, four-state
+reset, clock skew and clock-path slew at every corner and mode, idle power, and hold-buffer area against the
+frozen aim. Every step runs even after a miss, and the target fails if any did. Open items stand in
+`signoff/pending` with their figures.
+
+## RTL freeze
+
+The RTL is frozen at commit 2755205, the last change under `rtl/`. The runs since then (08 to 10) called for
+no RTL change: the routing and idle-power work was done in the layout. From here an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 ## Tools
 
