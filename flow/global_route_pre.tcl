@@ -10,13 +10,14 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__d
 
 # LAYER ADJUSTMENTS
 # Set here rather than for the placer, which would inflate cells with them. met1 and met2 keep more room for pin
-# access and the rails, which detailed routing needs there. met3 and met4 carry the long routes through the
-# channels between the SRAMs. The last overflow lay on the horizontal layers where the bank array's rows meet
-# the logic beside it (runs 08 and 09), so met1 keeps 0.30 rather than 0.45.
+# access and the rails, which detailed routing needs there. The last overflow lay first on the horizontal
+# layers where the bank array's rows meet the logic beside it (runs 08 and 09), then in the gcells over the
+# capture memories' pin edge, where the obstruction leaves each gcell zero to two vertical tracks and any
+# adjustment rounds one away (run 10). met4 is 30% used, so it keeps all its tracks.
 set_global_routing_layer_adjustment met1 0.30
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.00
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 # SCAN ENABLE

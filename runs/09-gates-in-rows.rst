@@ -26,6 +26,11 @@ latest sink). A second pass of the padding on that database, with the tree build
 (``clkbuf_regs_*``) counted as branch points, brought it to 0.699 ns with 129 more pads. The flow now pads
 again after repair and legalization, and counts those buffers as branch points.
 
+Idle power after the tree (``scripts/idle_power.sh`` on ``4_cts.odb``, placement parasitics): 8.52 mW idle
+against 54.94 mW in the workload window, 15.50%, just over the limit. By group in the idle window: the 906
+free registers 3.32 mW, trunk and free-branch buffers 3.30 mW, the 690 branch pads 0.79 mW (those in front of
+the unit gates keep toggling), the builder's balancing chains, now ``clkbuf_4``, 0.69 mW.
+
 Global route
 ------------
 
