@@ -111,7 +111,11 @@ FINAL_DB = $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: layout signoff project-checks
 
+# Global routing runs as a project stage (flow/global_route.tcl), since the stock one stops on any overflow.
 layout: place
+	$(ORFS) cts
+	test $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/4_cts.odb || \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) finish
 
 signoff: layout
