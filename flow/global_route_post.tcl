@@ -2,7 +2,9 @@
 unset_path_exceptions -setup -from [get_ports scan_en]
 
 # ANTENNAS
-repair_antennas -iterations 5 -ratio_margin 30
+# The router's own repair re-routes the nets that it gives diodes, and stops on the gcells over the SRAM pin
+# edges unless congestion is allowed there too (GRT-0232, run 10).
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
