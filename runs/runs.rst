@@ -96,3 +96,11 @@ not reach.
      - 138 gcells left after 25 iterations (not run to the end)
      - -
      - -
+   * - 10 (``make signoff`` from a clean checkout)
+     - global route with congestion allowed; detailed routing not reached in this record
+     - +0.569 placed, +0.114 after the tree, 0 after global-route repair (flow constraints)
+     - 0
+     - -0.128 after the tree, 0 after global-route repair
+     - 84 (met3 49, met2 22, met4 13), over SRAM pin edges
+     - -
+     - 0.971 after the tree

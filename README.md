@@ -11,55 +11,63 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and regist
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed layout: SRAMs blue, core flops yellow, converter flops magenta, other cells green](runs/04-placement-density.png)
+![Placed layout after the clock tree, run 10: SRAMs blue, core flops yellow, converter flops magenta, other cells green; the accumulator bank is the array of columns in the upper right](runs/10-clock-tree-placement.png)
 
-**Status: not signed off.** The design is placed with timing met at the slow corner and has a first clock
-tree. Global routing still overflows over the accumulator bank, so routing, GDS and the full sign-off run
-(`make signoff`) are not done, and no figure below comes from extracted parasitics.
+**Status: not signed off.** `make signoff` has run from a clean checkout through synthesis, placement, the
+clock tree and global routing (run 10). Detailed routing, the GDS and the sign-off tool's verdict were not
+reached in this session, so no figure below comes from extracted parasitics, and the sign-off checks on the
+final layout have not run. The layout reworks of runs 08 to 10 took global-route overflow from 5,802 edges to
+84, all in gcells over SRAM pin edges that detailed routing has to resolve.
 
 ## Targets and measured results
 
 Figures name the run record under `runs/` or the check that gave them, and the commit they were measured on.
-Timing before the clock tree uses placement parasitics and ideal clocks. SRAM timing rests on the kit's
-typical-only view and is an estimate.
+Timing before routing uses placement or global-route parasitics. SRAM timing rests on the kit's typical-only
+view and is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss, placed (func) | 80 MHz, WNS >= -0.625 ns at placement | +0.404 ns, TNS 0, hold +0.584 ns | run 06, c9855a4 |
-| Core clock, setup at ss after the clock tree (func) | WNS >= 0 | -0.006 ns, on the run 03 placement | run 05, 3c7eea5 |
-| Hold at ff after the clock tree (func) | >= 0 | -0.019 ns | run 05, 3c7eea5 |
+| Core clock, setup at ss, placed (func) | 80 MHz, WNS >= -0.625 ns at placement | +0.569 ns, TNS 0, hold +0.474 ns (ff +0.151) | run 10, 8162c92 |
+| Core clock after the clock tree (func, placement parasitics) | setup and hold >= 0 | setup +0.114 ns at ss; hold -0.128 ns at ss, -0.062 ns at ff, left to the repair at global route | run 10, 8162c92 |
+| Timing after global-route repair (flow constraints, both corners) | >= 0 | WNS 0, TNS 0 | run 10, d648321 |
 | Shift mode (25 MHz), setup and hold at placement | >= 0 | +4.12 ns setup, +0.17 ns hold (ff) | placed report, 2755205 |
 | Converter clock | 16 MHz | met at placement; crossings bounded at 12.5 ns with +4.12 ns worst slack | placed report, 2755205 |
-| Port budgets, uncertainty, derates, exceptions | the specification's | `signoff --early` sdc, constrained, exceptions and taps pass | early run on the placed database, 7a281dd |
-| Core clock skew | <= 0.6 ns (aim 0.45) | 0.59 ns spread of register and SRAM clock arrivals at ss, 0.22 at ff (tree script's figure, not the sign-off's) | run 05, 3c7eea5 |
-| Idle power against full load | <= 15% | 18.5% (10.43 of 56.27 mW) after the clock tree, placement-estimated parasitics: missed | run 07, `scripts/idle_power.sh` at 9516cc9 |
-| Hold-buffer area | < 8% (aim 3.5%) | 0.58% after the clock tree (1,063 `buf_2`) | run 07, `scripts/hold_area.sh` at 866652d |
-| Starting utilization, aspect ratio | 45%, about 1.4:1 | 46.3% after placement (scan flops and taps included), 1.44:1 | run 06, c9855a4 |
+| Port budgets, uncertainty, derates, exceptions | the specification's | `signoff --early` sdc, constrained, exceptions and taps pass in CI | CI on 8162c92 |
+| Core clock skew, every corner and mode | <= 0.6 ns (aim 0.45) | 0.612 ns at ss, 0.344 at tt, 0.258 at ff, func and shift alike, placement parasitics: missed at ss | run 10, `scripts/clock_skew.sh` on 8162c92 |
+| Clock-path slew (the SDC's 1.0 ns) | <= 1.0 ns | 0.643 ns worst, at ss | run 10, `scripts/clock_skew.sh` on 8162c92 |
+| Idle power against full load | <= 15% | 16.05% (8.62 of 53.69 mW) after the clock tree, placement parasitics: missed | run 10, `scripts/idle_power.sh` on 8162c92 |
+| Hold-buffer area | < 8%, frozen aim 3.5% | 1.05% after the clock tree | run 10, `scripts/hold_area.sh --frozen` on 8162c92 |
+| Starting utilization, aspect ratio | 45%, about 1.4:1 | 47.2% after placement (scan flops, taps and the scan-enable tree included), 1.44:1 | CI on 8162c92 |
+| Global routing | no overflow before detailed routing | 84 edges in 24 gcells over SRAM pin edges, where each gcell keeps 0 to 2 vertical tracks; routed with congestion allowed; 9.31 m of wire | run 10, d648321 |
 | Static IR drop | <= 2% per rail | not measured (needs routing) | - |
 | Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | bench `workload`, 2755205 |
 | Update time | 46,080 / LANES + 800 cycles | 45,894 with one lane (overhead -186) | bench `workload`, 2755205 |
 | Predistorter latency | fixed, <= 16 core cycles | 13, held by an RTL assertion in every bench run | 17150f5 |
 | Size | about 38,000 cells (estimate); the size check allows 1.5 x 76,000 | 90,181 cells after synthesis (LANES = 1), 14,119 flops, 213 clock gates | run 01 and placement of 2755205 |
-| Bench | every run passes | 12 of 12 | `signoff --only bench`, 2755205 |
-| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | `signoff --only coverage`, 2755205 |
-| Mutants | 85% of 30, 70% of 20 in control | 93% and 95%; one survivor is listed below | `signoff --only mutants`, 2755205 |
-| Scan | nine chains, flushed | 8 x 1,728 or 1,729 flops on `clk_core`, 289 on `clk_conv`; flush passes | `scripts/scan_flush.sh` on the placed database, 008a615 |
-| Four-state reset | no control output unknown | all known | `scripts/xcheck.sh` on the placed database, 008a615 |
+| Bench | every run passes | 12 of 12 | CI on 8162c92 |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | CI on 8162c92 |
+| Mutants | 85% of 30, 70% of 20 in control | 93% and 95%; one survivor is listed below | CI on 8162c92 |
+| Scan | nine chains, flushed | 8 chains of about 1,729 flops on `clk_core`, 289 on `clk_conv`; flush passes on the placed netlist | CI on 8162c92 |
+| Four-state reset | no control output unknown | all known on the placed netlist | CI on 8162c92 |
 
 Known weaknesses:
 
+- The sign-off tool has not run on a routed layout. Every layout, timing and deck check is still open.
 - One mutant survives: `product_valid` stuck at 1 in the IFFT's product stage (`rtl/ifft.sv`). It only adds
   loads whose values are overwritten before any use, and no input found makes it visible; the tool's proof
   timed out, so it stays counted as a survivor.
 - The cell count is 2.4 times the requirements' estimate of 38,000. The 6,720-flop bank, the split-product
   pipelines that 80 MHz needs at the slow corner, and the Booth trees account for it (run 01).
 - The lock's planned size of 76,000 cells is twice the requirements' estimate of about 38,000.
-- Idle power misses the limit after the clock tree: 289 `clkbuf_16` on the ungated core trunk toggle in
-  idle (about 6.2 mW). The tree needs its gates higher and the free trunk smaller (run 07).
-- Global routing overflows: 5,802 edges on met1 to met4 after the clock tree (run 05, picture
-  `runs/05-global-route-congestion.png`), almost all over the accumulator bank, whose 168 word clock gates sit
-  together while each word's 40 registers spread across the bank. The scan enable is placed as a chain of
-  19 buffers (12.8 ns at ss). Both are the next work, ahead of detailed routing.
+- Idle power misses the limit: 16.05% after the clock tree. The 906 registers on the free clock take 3.3 mW
+  of the 8.6 mW at 80 MHz, and the branch pads in front of the unit gates keep toggling (runs 08 and 09).
+  Gating the ingress registers that need no clock between packets, or padding after the gates, is the next
+  step.
+- Clock skew is 0.612 ns at ss, over 0.6 ns and well over the 0.45 ns aim. The accumulator bank's words are
+  two gates deep, the deepest branch, and the other branches are padded up to it (runs 08 to 10).
+- Global routing leaves 84 overflowing edges over the SRAM pin edges, so the project's global-route stage
+  allows congestion, and detailed routing must resolve them.
+- Antenna repair after global route inserts about 10,000 diodes (ratio margin 30%).
 
 ## Test command
 
@@ -81,9 +89,10 @@ frozen aim. Every step runs even after a miss, and the target fails if any did. 
 
 ## RTL freeze
 
-The RTL is frozen at commit 2755205, the last change under `rtl/`. The runs since then (08 to 10) called for
-no RTL change: the routing and idle-power work was done in the layout. From here an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit 2755205, the last change under `rtl/`. The runs since then (08 to 10) changed the
+layout, not the RTL, and took routing from 5,802 overflowing edges to 84. From here an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The idle-power miss of run 10 is such a reason
+if padding after the gates does not close it: the free ingress registers would then need a clock gate.
 
 ## Tools
 
