@@ -121,8 +121,41 @@ Wire length was 9.31 m, against 11.05 m in run 08 and 9.56 m in run 05. All 24 c
 pin edges, 17 at y 917.7 um (capture memories) and 7 at y 434.7 um (tables), with capacities of 0 to 2 and
 usage one or two over. Repair with global-route parasitics (flow constraints, both corners) resized 626 cells
 and inserted 175 buffers for slew and capacitance, and then met setup and hold (WNS 0, TNS 0) with 98 hold
-buffers in 849 s.
+buffers (849 s on the first pass, 1,269 s on the second).
 
 The first pass through the stage then stopped in the POST hook: ``repair_antennas`` inserted 9,955 diodes
 and re-routed their nets without allowing congestion (GRT-0232). Its ``-allow_congestion`` flag is now set
-(11a1425), and the stage was run again from the clock-tree database.
+(11a1425), and the stage was run again from the clock-tree database. On the second pass the antenna repair
+took five rounds and 123 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations found
+     - Diodes inserted
+   * - 1
+     - 3,227
+     - 9,955
+   * - 2
+     - 588
+     - 2,452
+   * - 3
+     - 132
+     - 649
+   * - 4
+     - 39
+     - 231
+   * - 5
+     - 28
+     - 165
+
+13,452 diodes in all, and ``check_antennas`` still reports 6 nets (6 pins) after the last round. The stage
+wrote ``5_1_grt.odb`` 32 minutes after it started, and detailed routing began at once.
+
+.. image:: 10-global-route-congestion.png
+
+The picture (``scripts/congestion_picture.tcl``, as in run 05) shows the fullest layer of each gcell as route
+guides over raw tracks, so it reads higher than the router's own count (6,767 gcells at or over their tracks
+against 24 congested). The bank array's columns carry its read trees; against run 05 the solid block over the
+bank is gone.
