@@ -159,3 +159,29 @@ The picture (``scripts/congestion_picture.tcl``, as in run 05) shows the fullest
 guides over raw tracks, so it reads higher than the router's own count (6,767 gcells at or over their tracks
 against 24 congested). The bank array's columns carry its read trees; against run 05 the solid block over the
 bank is gone.
+
+Detailed routing
+----------------
+
+Detailed routing (stock ``detailed_route``, eight threads) started at once on the global-route database. Its
+first pass left 77,993 violations, most of them on met1 (42,227 shorts, 9,923 spacing), and its first
+optimization pass 48,539:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Wire after the first pass (m)
+   * - met1
+     - 2.72
+   * - met2
+     - 2.39
+   * - met3
+     - 1.67
+   * - met4
+     - 0.80
+
+The router carried 36% of the wire on met1, where the cells' pins and rails sit. The met1 adjustment of 0.30,
+which cleared the overflow at the array's edges in run 09, let global routing put long routes there. Now that
+the project's global-route stage allows congestion, met1 can keep more of its tracks back again. This record was
+written while detailed routing was still running, so it has no final DRC count, GDS or sign-off run.

@@ -97,7 +97,7 @@ not reach.
      - -
      - -
    * - 10 (``make signoff`` from a clean checkout)
-     - global route with congestion allowed; detailed routing not reached in this record
+     - global route with congestion allowed; detailed routing still running (77,993 violations after its first pass)
      - +0.569 placed, +0.114 after the tree, 0 after global-route repair (flow constraints)
      - 0
      - -0.128 after the tree, 0 after global-route repair
