@@ -164,24 +164,29 @@ Detailed routing
 ----------------
 
 Detailed routing (stock ``detailed_route``, eight threads) started at once on the global-route database. Its
-first pass left 77,993 violations, most of them on met1 (42,227 shorts, 9,923 spacing), and its first
-optimization pass 48,539:
+first pass left 77,993 violations, most of them on met1 (42,227 shorts, 9,923 spacing), with 36% of the wire on
+met1 (2.72 m of 7.58 m), where the cells' pins and rails sit. The met1 adjustment of 0.30, which cleared the
+overflow at the array's edges in run 09, let global routing put long routes there. The router still converged:
 
 .. list-table::
    :header-rows: 1
 
-   * - Layer
-     - Wire after the first pass (m)
-   * - met1
-     - 2.72
-   * - met2
-     - 2.39
-   * - met3
-     - 1.67
-   * - met4
-     - 0.80
+   * - Pass
+     - Violations
+   * - first route
+     - 77,993
+   * - optimization 1 to 5
+     - 48,539, 45,063, 5,858, 569, 49
+   * - guide tiles 6 and 7
+     - 13, 13
+   * - stubborn tiles 8
+     - 0
 
-The router carried 36% of the wire on met1, where the cells' pins and rails sit. The met1 adjustment of 0.30,
-which cleared the overflow at the array's edges in run 09, let global routing put long routes there. Now that
-the project's global-route stage allows congestion, met1 can keep more of its tracks back again. This record was
-written while detailed routing was still running, so it has no final DRC count, GDS or sign-off run.
+The eight passes took about 40 minutes. The 84 overflowing global-route edges over the SRAM pin edges left no
+violation behind. The stock antenna check after routing then found 329 violations; its repair inserted 549
+diodes and routed again (3,227 violations down to 0 in six passes), found 28 more (79 diodes), and routed
+again.
+
+This record was written while that last antenna round was still routing, so it has no final DRC count, GDS or
+sign-off run. Now that the project's global-route stage allows congestion, met1 can keep more of its tracks back
+again, which should shorten the first passes.

@@ -97,7 +97,7 @@ not reach.
      - -
      - -
    * - 10 (``make signoff`` from a clean checkout)
-     - global route with congestion allowed; detailed routing still running (77,993 violations after its first pass)
+     - detailed routing: 0 violations after 8 passes, then antenna rounds still routing
      - +0.569 placed, +0.114 after the tree, 0 after global-route repair (flow constraints)
      - 0
      - -0.128 after the tree, 0 after global-route repair

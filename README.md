@@ -14,8 +14,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and regist
 ![Placed layout after the clock tree, run 10: SRAMs blue, core flops yellow, converter flops magenta, other cells green; the accumulator bank is the array of columns in the upper right](runs/10-clock-tree-placement.png)
 
 **Status: not signed off.** `make signoff` has run from a clean checkout through synthesis, placement, the
-clock tree and global routing, and was in detailed routing when these figures were written (run 10). The GDS
-and the sign-off tool's verdict on the final layout have not been reached, so no figure below comes from
+clock tree, global routing and detailed routing (0 violations after 8 passes), and was repairing antennas after
+routing when these figures were written (run 10). The GDS and the sign-off tool's verdict on the final layout
+have not been reached, so no figure below comes from
 extracted parasitics. The layout reworks of runs 08 to 10 took global-route overflow from 5,802 edges to 84,
 all in gcells over SRAM pin edges, which the project's global-route stage leaves to detailed routing.
 
@@ -69,7 +70,8 @@ Known weaknesses:
   allows congestion, and detailed routing must resolve them.
 - Antenna repair after global route inserts 13,452 diodes in five rounds (ratio margin 30%) and leaves 6 nets.
 - Detailed routing starts from 77,993 violations, mostly met1 shorts, with 36% of the wire on met1: the met1
-  adjustment of 0.30 lets global routing use met1 for long routes (run 10).
+  adjustment of 0.30 lets global routing use met1 for long routes. It reached 0 violations after 8 passes,
+  about 40 minutes (run 10).
 
 ## Test command
 
