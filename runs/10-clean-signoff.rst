@@ -183,10 +183,31 @@ overflow at the array's edges in run 09, let global routing put long routes ther
      - 0
 
 The eight passes took about 40 minutes. The 84 overflowing global-route edges over the SRAM pin edges left no
-violation behind. The stock antenna check after routing then found 329 violations; its repair inserted 549
-diodes and routed again (3,227 violations down to 0 in six passes), found 28 more (79 diodes), and routed
-again.
+violation behind. The stock antenna rounds after routing then ran, each followed by another detailed route
+that again ended at 0 violations:
 
-This record was written while that last antenna round was still routing, so it has no final DRC count, GDS or
-sign-off run. Now that the project's global-route stage allows congestion, met1 can keep more of its tracks back
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Antenna violations (nets)
+     - Diodes inserted
+   * - 1
+     - 329
+     - 549
+   * - 2
+     - 28
+     - 79
+   * - 3
+     - 6
+     - 18
+   * - 4
+     - 1
+     - 11
+   * - 5
+     - 1
+     - 2
+
+This record was written while the fifth round was still routing, so it has no final antenna or DRC count, GDS
+or sign-off run. Now that the project's global-route stage allows congestion, met1 can keep more of its tracks back
 again, which should shorten the first passes.
