@@ -2,7 +2,7 @@ namespace eval clock_branches {
 
 variable target_skew 0.45
 variable pad_cell sky130_fd_sc_hd__clkbuf_2
-variable pad_delay 0.30                         ;# slow corner, in front of one gate
+variable pad_delay 0.30                         ;# slow corner, one link of a branch's chain
 variable leaf_pad_cell sky130_fd_sc_hd__clkbuf_8
 variable leaf_pad_delay 0.70                    ;# slow corner, driving a leaf of about 30 registers
 variable pad_rounds 8
@@ -186,10 +186,11 @@ proc write_branch_report {file title} {
 
 # PADDING
 # A branch whose earliest sink, its sub-branches included, lies more than the target below the clock's latest
-# sink gets clock buffers in front of its gate, as long as its latest sink stays below the clock's. The latest
-# sink is taken once, before any padding, so that padded branches never chase each other upwards. Only the
-# highest such branch is padded, with a chain as long as its shortfall needs. An SRAM's clk0 gets a buffer of
-# its own, and registers that stay short after the rounds get one on their leaf net.
+# sink gets a chain of clock buffers at its clock gate's output (or in front of its free-root or register
+# buffer), as long as its latest sink stays below the clock's. The latest sink is taken once, before any
+# padding, so that padded branches never chase each other upwards. Only the highest such branch is padded, with
+# a chain as long as its shortfall needs. An SRAM's clk0 gets a buffer of its own, and registers that stay short
+# after the rounds get one on their leaf net.
 proc pad_pins {pins cell} {
     variable pad_count
     variable pad_added
@@ -203,6 +204,31 @@ proc pad_pins {pins cell} {
     foreach name $pins {
         lappend loads [sta::find_pin $name]
     }
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
+}
+
+# A clock gate's chain stands at its output, between the gate and its tree, where it stops with the gate in
+# idle. In front of the gate, run 10's 314 pads ran in idle and drew 1.0 mW of the 8.6 mW idle standard-cell
+# power (placement parasitics, typical corner). Each new link goes next to the gate, ahead of the earlier ones.
+proc pad_after_gate {gate cell} {
+    variable pad_count
+    variable pad_added
+    incr pad_count
+    incr pad_added
+    set net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads] == 0} {
+        error "clock_branches: [$gate getName] drives no clock load"
+    }
+    set box [[$gate findITerm GCLK] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
         -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
 }
@@ -277,7 +303,11 @@ proc pad_round {} {
         foreach branch $short {
             if {[covered $branch $short]} continue
             for {set link 0} {$link < $chain($branch)} {incr link} {
-                pad_pins [list $input_of_branch($branch)] $pad_cell
+                if {[regexp {dlclkp_} [[$gate_of_branch($branch) getMaster] getName]]} {
+                    pad_after_gate $gate_of_branch($branch) $pad_cell
+                } else {
+                    pad_pins [list $input_of_branch($branch)] $pad_cell
+                }
             }
             incr padded
         }
