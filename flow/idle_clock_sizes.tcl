@@ -1,6 +1,6 @@
 # The tree builder sizes every buffer as clkbuf_16. Buffers that keep toggling while the units are gated off,
 # on the trunk above the unit gates and on the free branch, are sized by the load that they drive instead: a
-# delay buffer drives one light pin, and most free leaves a handful of registers.
+# delay buffer drives one light pin, and most free leaves a handful of registers within 200 um.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set resized 0
@@ -19,6 +19,7 @@ while {[llength $queue] > 0} {
         lappend queue $output
         if {[regexp {_port_buffer$|_free_root$} [$inst getName]]} continue
         set loads 0
+        set registers 0
         set x_values {}
         set y_values {}
         foreach load [$output getITerms] {
@@ -27,10 +28,18 @@ while {[llength $queue] > 0} {
             lappend y_values $y
             if {![$load isInputSignal]} continue
             incr loads
+            if {[[$load getMTerm] getName] eq "CLK" && ![regexp {dlclkp_} [[[$load getInst] getMaster] getName]]} {
+                incr registers
+            }
         }
         set span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]
             + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
         if {$span <= 150 * $dbu && $loads <= 2} {
+            set size sky130_fd_sc_hd__clkbuf_4
+        } elseif {$registers == $loads && $span <= 200 * $dbu && $loads <= 16} {
+            # A leaf of the free branch drives 2 to 12 registers within 200 um. As clkbuf_4 rather than clkbuf_8,
+            # run 10's 121 leaves drew 0.38 mW less in idle (placement parasitics), and the branch's spread at
+            # ss went from 0.309 to 0.362 ns before padding.
             set size sky130_fd_sc_hd__clkbuf_4
         } elseif {$span <= 600 * $dbu && $loads <= 16} {
             set size sky130_fd_sc_hd__clkbuf_8
