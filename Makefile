@@ -120,7 +120,7 @@ layout: place
 
 signoff: layout
 	status=0; \
-	signoff run signoff/moire_tx.toml || status=1; \
+	signoff run signoff/moire_tx.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
