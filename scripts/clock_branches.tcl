@@ -3,6 +3,7 @@ namespace eval clock_branches {
 variable target_skew 0.45
 variable pad_cell sky130_fd_sc_hd__clkbuf_2
 variable pad_delay 0.30                         ;# slow corner, one link of a branch's chain
+variable gate_slack_margin 0.50                 ;# enable setup kept in hand for routing
 variable leaf_pad_cell sky130_fd_sc_hd__clkbuf_8
 variable leaf_pad_delay 0.70                    ;# slow corner, driving a leaf of about 30 registers
 variable pad_rounds 8
@@ -211,6 +212,17 @@ proc pad_pins {pins cell} {
 # A clock gate's chain stands at its output, between the gate and its tree, where it stops with the gate in
 # idle. In front of the gate, run 10's 314 pads ran in idle and drew 1.0 mW of the 8.6 mW idle standard-cell
 # power (placement parasitics, typical corner). Each new link goes next to the gate, ahead of the earlier ones.
+# A link at the output makes the gate's own clock earlier, and so shortens its enable's setup. In run 11 that
+# left the adaptation engine's unit gate 0.63 ns short, its enable coming from a register 11 ns down the tree,
+# so a link goes in front of the gate once the enable's slack is within a link and a margin.
+proc enable_slack {gate} {
+    set slack [get_property [sta::find_pin "[$gate getName]/GATE"] slack_max]
+    if {![string is double -strict $slack]} {
+        return 1e9
+    }
+    return $slack
+}
+
 proc pad_after_gate {gate cell} {
     variable pad_count
     variable pad_added
@@ -284,6 +296,7 @@ proc pad_round {} {
     variable target_skew
     variable pad_delay
     variable pad_cell
+    variable gate_slack_margin
     set padded 0
     set subtrees [subtree_sinks]
     foreach clock {clk_core clk_conv} {
@@ -303,8 +316,9 @@ proc pad_round {} {
         foreach branch $short {
             if {[covered $branch $short]} continue
             for {set link 0} {$link < $chain($branch)} {incr link} {
-                if {[regexp {dlclkp_} [[$gate_of_branch($branch) getMaster] getName]]} {
-                    pad_after_gate $gate_of_branch($branch) $pad_cell
+                set gate $gate_of_branch($branch)
+                if {[regexp {dlclkp_} [[$gate getMaster] getName]] && [enable_slack $gate] > $pad_delay + $gate_slack_margin} {
+                    pad_after_gate $gate $pad_cell
                 } else {
                     pad_pins [list $input_of_branch($branch)] $pad_cell
                 }
