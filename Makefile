@@ -133,3 +133,20 @@ project-checks:
 	scripts/idle_power.sh $(FINAL_DB) $(SIGNOFF_OUT)/parasitics || status=1; \
 	scripts/hold_area.sh --frozen $(FINAL_DB) || status=1; \
 	exit $$status
+
+# ECO
+# A repair round on the routed database, run as a flow variant of its own, so that the variant's results folder
+# ends with its own 6_final.odb and GDS. Timing comes from the sign-off run's extracted parasitics. With
+# ECO_SPEF_DIR set empty, the round estimates them from placement instead.
+ECO_SOURCE ?= $(FINAL_DB)
+ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/moire_tx/eco
+
+.PHONY: eco
+
+eco: $(KIT)
+	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	    ECO_SOURCE=$(abspath $(ECO_SOURCE)) SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -1,0 +1,313 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# INPUTS
+foreach name {ECO_SOURCE PROJECT_SDC_FILE FILL_CELLS} {
+    if {![env_var_exists_and_non_empty $name]} {
+        error "eco: $name is not set"
+    }
+}
+if {![file isfile $::env(ECO_SOURCE)]} {
+    error "eco: no routed database at $::env(ECO_SOURCE)"
+}
+set spef_dir [env_var_or_empty SPEF_DIR]
+set spef_files [dict create]
+if {$spef_dir ne ""} {
+    foreach corner $::env(CORNERS) {
+        # Sign-off names each SPEF after its corner's Liberty (ss_100C_1v60 for the slow one).
+        set lib_file [lindex $::env([string toupper $corner]_LIB_FILES) 0]
+        if {![regexp {__([^_]+_[^_]+_[^_.]+)\.lib$} [file tail $lib_file] -> lib_corner]} {
+            error "eco: no corner name in $lib_file"
+        }
+        set spef [file join $spef_dir $lib_corner.spef]
+        if {![file isfile $spef]} {
+            error "eco: no SPEF for corner $corner at $spef"
+        }
+        dict set spef_files $corner $spef
+    }
+}
+
+# DESIGN
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_SOURCE)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+}
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+set block [ord::get_db_block]
+if {![design_is_routed]} {
+    error "eco: $::env(ECO_SOURCE) is not routed"
+}
+
+# ANTENNAS BEFORE
+set antennas_before [check_antennas]
+
+# PARASITICS
+# The SDC places the port delays at the clocks' mean arrival, so the parasitics go in ahead of it. A load that the
+# SDC sets after a SPEF is read is timed wrongly until the SPEF is read again, hence the second reading. Without
+# sign-off's SPEF the wires are estimated from placement. The global route kept in a routed database serves no
+# estimate (GRT-0008), and extraction here would drop the router's patches from the database.
+proc read_eco_parasitics {spef_files} {
+    if {[dict size $spef_files] > 0} {
+        dict for {corner spef} $spef_files {
+            log_cmd read_spef -corner $corner $spef
+        }
+    } else {
+        log_cmd estimate_parasitics -placement
+    }
+}
+
+read_eco_parasitics $spef_files
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC_FILE)
+read_eco_parasitics $spef_files
+if {[dict size $spef_files] > 0} {
+    puts "eco: parasitics extracted by sign-off, [join [dict values $spef_files] {, }]"
+} else {
+    puts "eco: parasitics ESTIMATED from placement (no SPEF_DIR given)"
+}
+
+# FIGURES
+proc report_eco_figures {stage} {
+    foreach corner $::env(CORNERS) {
+        puts [format "eco %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f (ns)" $stage $corner \
+            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+            [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    }
+    puts [format "eco %s: %d max slew and %d max capacitance violators" $stage \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/6_eco_${stage}_violators.rpt
+}
+
+# GLOBAL ROUTE SETTINGS
+# The flow's global route hook gives the layer adjustments and routing layers. It also leaves the scan enable
+# out of setup timing, as the flow does in every repair, and the figures here leave it out too, since sign-off
+# holds it constant in both modes.
+source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+report_eco_figures before
+
+# BANNED CELLS
+# The kit update bans these, so no repair may add them.
+set_dont_use $::env(DONT_USE_CELLS)
+set eco_banned_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_hd__dlymetal6s*
+    */sky130_fd_sc_hd__clkdlybuf4s* */sky130_fd_sc_hd__xor2_1 */sky130_fd_sc_hd__xnor2_1
+    */sky130_fd_sc_hd__xor3_1 */sky130_fd_sc_hd__mux4_1}]
+set_dont_use $eco_banned_cells
+
+# STARTING STATE
+# Every cell's master and location, and every net's pins, so that the cells and nets that the repairs touch can
+# be told from the rest afterwards.
+log_cmd remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets_before [$net getName] [net_pins $net]
+}
+
+# INCREMENTAL ROUTE
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+log_cmd global_route -start_incremental
+
+# REPAIR
+# Nets that the repairs create or change are estimated from placement, and every other net keeps the parasitics
+# read above. On a routed design repair_timing switches to routed parasitics and builds its buffer trees on the
+# global route, which a routed database holds only as guides. That stopped it with RSZ-0074 or a crash, so it
+# runs with the routing check answering no. Removing a buffer merges two nets' global routes, which stopped it
+# with GRT-0703 for the same reason, so setup repair keeps every buffer.
+if {[dict size $spef_files] > 0} {
+    est::set_parasitics_src placement
+} else {
+    estimate_parasitics -placement
+}
+rename design_is_routed design_is_routed_check
+proc design_is_routed {args} {
+    return 0
+}
+repair_timing_helper -setup -skip_buffer_removal
+repair_timing_helper -hold
+rename design_is_routed {}
+rename design_is_routed_check design_is_routed
+
+# repair_design estimates every net from placement again, which discards the SPEF, so it comes after the timing
+# repairs and only where a slew or capacitance limit is still broken.
+set electrical_violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical_violators slew and capacitance violators after timing repair"
+if {$electrical_violators > 0} {
+    repair_design_helper
+}
+
+# LEGALISATION
+# Cells that kept their master and place are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+log_cmd detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net whose pins changed, or that reaches a cell that was added, resized or moved, loses its wires and is
+# routed again. Every other net keeps its routing.
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        dict set changed_cells $name 1
+    }
+}
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins [net_pins $net]
+    set changed [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {!$changed} continue
+    incr rerouted
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $changed_cells] cells added, resized or moved, $rerouted nets to route again"
+log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+# Options as in the stock detailed route. A pin without an access point (DRT-1231) can stop the router on a net
+# that the repairs did not touch. Its net then loses its wires too, and the router starts again.
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+    set route_args $::env(DETAILED_ROUTE_ARGS)
+} else {
+    lappend route_args -drc_report_iter_step 5
+}
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
+
+proc route_eco {route_args} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set failed [catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0} {
+            error $message
+        }
+        foreach {match pin} $pins {
+            set separator [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: DRT-1231 on $pin, which is not in the database"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+            if {$net eq "NULL"} {
+                error "eco: DRT-1231 on $pin, which has no net"
+            }
+            puts "eco: DRT-1231 on $pin, net [$net getName] routed again"
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    error "eco: detailed routing stopped on pins without access points three times"
+}
+
+route_eco $route_args
+
+# ANTENNAS
+# Only what the new routing breaks is repaired. The database's own leftover violations would otherwise cost a
+# detailed route a round without going away, as the flow's own last rounds showed.
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set antenna_rounds 0
+    while {[check_antennas] > $antennas_before && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        route_eco $route_args
+        incr antenna_rounds
+    }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations routing violations after detailed routing"
+if {$violations > 0} {
+    error "eco: detailed routing left $violations violations, see $::env(REPORTS_DIR)/6_eco_drc.rpt"
+}
+if {![design_is_routed -verbose]} {
+    error "eco: nets left unrouted"
+}
+
+# FILL AND SUPPLIES
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# RESULTS
+# The database is written before extraction, which drops the router's patches.
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+report_design_area
+
+# FIGURES AFTER
+# Each corner is extracted with the kit's rules for its extreme (maximum for slow, minimum for fast).
+set rc_extremes [dict create slow max fast min]
+foreach corner $::env(CORNERS) {
+    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rc_extremes $corner].calibre
+    define_process_corner -ext_model_index 0 X
+    log_cmd extract_parasitics -ext_model_file $rules
+    log_cmd write_spef $::env(OBJECTS_DIR)/6_eco_$corner.spef
+    log_cmd read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_$corner.spef
+}
+puts "eco: parasitics after the ECO extracted with the kit's OpenRCX rules"
+report_eco_figures after
+
+# CONSTRAINTS
+if {[llength [get_ports -quiet scan_en]] > 0} {
+    unset_path_exceptions -setup -from [get_ports scan_en]
+}
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
