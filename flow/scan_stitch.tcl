@@ -222,14 +222,16 @@ proc port_buffer {port_name side} {
             return $inst
         }
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_port_buffer_$port_name"]
+    # Names without brackets: sign-off did not find scan_port_buffer_scan_out[8] in its own SPEF (run 10).
+    set plain_name [regsub -all {[][]} $port_name _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_port_buffer_$plain_name"]
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set core [$block getCoreArea]
     set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
     set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set inner [odb::dbNet_create $block "scan_port_net_$port_name"]
+    set inner [odb::dbNet_create $block "scan_port_net_$plain_name"]
     if {$side eq "in"} {
         foreach iterm [$port_net getITerms] {
             $iterm connect $inner

@@ -2,11 +2,20 @@ namespace eval clock_branches {
 
 variable target_skew 0.45
 variable pad_cell sky130_fd_sc_hd__clkbuf_2
-variable pad_delay 0.30                         ;# slow corner, one link of a branch's chain
+variable pad_delay                              ;# slow corner, one link of a branch's chain
+if {![info exists pad_delay]} {
+    set pad_delay 0.30
+}
 variable gate_slack_margin 0.50                 ;# enable setup kept in hand for routing
 variable leaf_pad_cell sky130_fd_sc_hd__clkbuf_8
 variable leaf_pad_delay 0.70                    ;# slow corner, driving a leaf of about 30 registers
 variable pad_rounds 8
+# On a routed database the nets keep their extracted parasitics, and only the nets that a pad changes are
+# estimated again.
+variable estimate_all_nets
+if {![info exists estimate_all_nets]} {
+    set estimate_all_nets 1
+}
 # Pad names continue from the highest already in the database, so that a later pass never repeats one.
 variable pad_count 0
 variable pad_added 0
@@ -14,6 +23,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {clock_pad_(\d+)$} [$inst getName] -> number] && $number > $pad_count} {
         set pad_count $number
     }
+}
+
+proc estimate_pad_nets {load} {
+    variable estimate_all_nets
+    if {$estimate_all_nets} return
+    set net [get_nets -of_objects $load]
+    set pad [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    est::estimate_parasitic_net $net
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == input"]]
 }
 
 # TREE WALK
@@ -207,6 +225,7 @@ proc pad_pins {pins cell} {
     }
     insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
         -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
+    estimate_pad_nets [lindex $loads 0]
 }
 
 # A clock gate's chain stands at its output, between the gate and its tree, where it stops with the gate in
@@ -243,6 +262,7 @@ proc pad_after_gate {gate cell} {
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
         -buffer_name clock_pad_$pad_count -net_name clock_pad_net_$pad_count
+    estimate_pad_nets [lindex $loads 0]
 }
 
 proc ancestors {branch} {
@@ -365,6 +385,7 @@ proc pad_leaves {} {
                 incr pad_added
                 insert_buffer -buffer_cell $leaf_pad_cell -net [sta::find_net $leaf] -buffer_name clock_pad_$pad_count \
                     -net_name clock_pad_net_$pad_count
+                estimate_pad_nets [sta::find_pin [lindex $names 0]]
                 incr padded
             }
         }
@@ -373,7 +394,10 @@ proc pad_leaves {} {
 }
 
 proc remeasure {} {
-    estimate_parasitics -placement
+    variable estimate_all_nets
+    if {$estimate_all_nets} {
+        estimate_parasitics -placement
+    }
     walk_clock_trees
     measure_arrivals
 }
