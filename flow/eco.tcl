@@ -229,9 +229,25 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
 
+# With congestion allowed, as the flow's global route has it, the antenna repair's incremental route marks the
+# guides that cross an overfull gcell, and the detailed router then refuses every guide (DRT-0352, in the first
+# ECO run on the routed database). The marks are taken off, as the flow's own detailed route routes those gcells
+# clean.
 proc route_eco {route_args} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set unmarked 0
+        foreach net [$block getNets] {
+            foreach guide [$net getGuides] {
+                if {![$guide isCongested]} continue
+                set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+                $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+                $copy setIsJumper [$guide isJumper]
+                odb::dbGuide_destroy $guide
+                incr unmarked
+            }
+        }
+        puts "eco: congestion marks taken off $unmarked guides"
         set failed [catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]
         if {!$failed} {
             return
