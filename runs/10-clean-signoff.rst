@@ -208,6 +208,74 @@ that again ended at 0 violations:
      - 1
      - 2
 
-This record was written while the fifth round was still routing, so it has no final antenna or DRC count, GDS
-or sign-off run. Now that the project's global-route stage allows congestion, met1 can keep more of its tracks back
-again, which should shorten the first passes.
+The last round left one net over its antenna ratio. Fill, the final report and the GDS followed (the clone was
+moved to 8ab5be1 for this part, which changed documents only).
+
+Sign-off on the final layout
+----------------------------
+
+``signoff run signoff/moire_tx.toml`` on ``6_final`` (all cores, 36 minutes, most of it in the decks) ended in
+``SIGNOFF FAIL``. Lock, design, size, coverage, bench, structure, equiv, grid, crossings, placement, gatesim,
+mutants, macros, corners, exceptions, constrained, sdc, routing, lvs, drc and goals passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - antenna
+     - FAIL, 1 net
+     - ``u_dpd/u_t3/net31698`` on met3 at the table SRAM's ``addr0[7]``, ratio 7,367 against 5,417, the net that
+       the flow's last antenna round left
+   * - parasitics
+     - FAIL
+     - 36 port nets with partial parasitics, all on the scan port buffers
+   * - power, ir
+     - ERROR
+     - sign-off did not find ``scan_port_buffer_scan_out\[8\]`` of its own SPEF in the layout: scan stitching
+       had named the port buffers after their ports, brackets included
+   * - electrical
+     - FAIL
+     - 796 pins over the 1.0 ns slew limit at ss (worst 2.53 ns) and 5 over capacitance, on nets in the
+       accumulator bank that carry up to 30 antenna diodes, all inserted after the last repair
+   * - slack
+     - FAIL
+     - setup -0.913 ns at ss (17 endpoints, on the slow nets above); hold -0.053 ns at ss, -0.084 ns at tt and
+       -0.076 ns at ff, from the scan inputs to their first flops
+   * - clocks
+     - FAIL
+     - clock transition at the registers 370 ps at tt against 150 ps, 163 pins, on long leaves along the
+       bank's word rows and past the SRAM clock pins
+   * - rtl
+     - FAIL
+     - 58 registers of the mapper unmatched or different between the RTL and the netlist (equiv, final against
+       synthesis, passed, and so did the gate-level bench)
+   * - record
+     - ERROR
+     - no ``runs/signoff.csv`` yet
+
+The project's checks then ran on the final database with sign-off's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and utilization
+     - pass
+   * - Scan flush
+     - pass, 9 chains in 1,809 shift cycles
+   * - Four-state reset
+     - pass, 0 of 5 control and 0 of 3 data outputs unknown
+   * - ``scripts/clock_skew.sh``
+     - fail, 0.965 ns at ss in func and shift (0.612 ns after the tree on placement parasitics), from
+       ``u_obs_fifo/obs_word[14]`` to ``u_adapt/bank/candidate[0][49]``
+   * - ``scripts/idle_power.sh``
+     - fail, 8.309 of 53.426 mW, 15.55%
+   * - ``scripts/hold_area.sh --frozen``
+     - pass, 1.77%
+
+Routing changed the clock tree's balance most: the branches were padded on placement estimates, and the routed
+clock wires moved them apart. Run 11 takes these findings into its clock tree and into a repair round on the
+routed database.
