@@ -103,13 +103,15 @@ function:
 ci: test-model function ci-flow
 
 # LAYOUT AND SIGN-OFF
-# The whole flow runs in build/flow, which the sign-off configuration names. The sign-off tool's verdict comes
-# first, then the project's own checks on the same database and the tool's extracted parasitics. Every step runs
-# even after a miss, and the target fails if any of them did.
-SIGNOFF_OUT = build/signoff/moire_tx
-FINAL_DB = $(FLOW_RESULTS)/6_final.odb
+# The whole flow runs in build/flow, which the sign-off configuration names. VARIANT picks the layout: base is
+# the flow's own, eco the repair round on it. The sign-off tool's verdict comes first, then the project's own
+# checks on the same database and the tool's extracted parasitics. Every step runs even after a miss, and the
+# target fails if any of them did.
+VARIANT ?= base
+SIGNOFF_OUT = build/signoff/moire_tx-$(VARIANT)
+FINAL_DB = $(FLOW_WORK)/results/sky130hd/moire_tx/$(VARIANT)/6_final.odb
 
-.PHONY: layout signoff project-checks
+.PHONY: layout parasitics signoff signoff-run project-checks release
 
 # Global routing runs as a project stage (flow/global_route.tcl), since the stock one stops on any overflow.
 layout: place
@@ -118,9 +120,11 @@ layout: place
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) finish
 
-signoff: layout
+signoff: layout signoff-run
+
+signoff-run:
 	status=0; \
-	signoff run signoff/moire_tx.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/moire_tx.toml -j $(NUM_CORES) -D variant=$(VARIANT) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) project-checks || status=1; \
 	exit $$status
 
@@ -134,12 +138,19 @@ project-checks:
 	scripts/hold_area.sh --frozen $(FINAL_DB) || status=1; \
 	exit $$status
 
+# The base layout's extraction alone, for the repair round. Its own checks may fail, so the target asks only
+# for the two SPEF files that the round reads.
+parasitics: layout
+	-signoff run signoff/moire_tx.toml -j $(NUM_CORES) --only parasitics --out build/signoff/moire_tx-base
+	test -s build/signoff/moire_tx-base/parasitics/ss_100C_1v60.spef
+	test -s build/signoff/moire_tx-base/parasitics/ff_n40C_1v95.spef
+
 # ECO
 # A repair round on the routed database, run as a flow variant of its own, so that the variant's results folder
 # ends with its own 6_final.odb and GDS. Timing comes from the sign-off run's extracted parasitics. With
 # ECO_SPEF_DIR set empty, the round estimates them from placement instead.
-ECO_SOURCE ?= $(FINAL_DB)
-ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+ECO_SOURCE ?= $(FLOW_RESULTS)/6_final.odb
+ECO_SPEF_DIR ?= build/signoff/moire_tx-base/parasitics
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/moire_tx/eco
 
 .PHONY: eco
@@ -150,3 +161,10 @@ eco: $(KIT)
 	    ECO_SOURCE=$(abspath $(ECO_SOURCE)) SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR)))
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# RELEASE
+# From a clean checkout: the flow, the base layout's extraction, the repair round, and the sign-off of the
+# repaired layout with the project's checks.
+release: parasitics
+	$(MAKE) eco
+	$(MAKE) signoff-run VARIANT=eco

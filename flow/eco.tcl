@@ -44,7 +44,7 @@ if {![design_is_routed]} {
 }
 
 # ANTENNAS BEFORE
-set antennas_before [check_antennas]
+set antennas_before [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_before.log]
 
 # PARASITICS
 # The SDC places the port delays at the clocks' mean arrival, so the parasitics go in ahead of it. A load that the
@@ -140,6 +140,47 @@ if {[dict size $spef_files] > 0} {
 } else {
     estimate_parasitics -placement
 }
+
+# CLOCK LEAVES AND BRANCHES
+source $::env(PROJECT_DIR)/flow/eco_clock.tcl
+
+# ANTENNA BUFFERS
+# A net that the flow's antenna rounds left over its ratio gets a buffer at the pin that breaks it, so that the
+# long wire ends on the buffer's gate. Run 10 left one such net, on a table SRAM's address pin, where diodes in
+# five rounds had not brought the ratio under the limit.
+set antenna_pins {}
+set antenna_file [open $::env(REPORTS_DIR)/6_eco_antennas_before.log]
+set antenna_pin ""
+foreach line [split [read $antenna_file] "\n"] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+        set antenna_pin $pin
+    } elseif {[string match *VIOLATED* $line] && $antenna_pin ne "" && $antenna_pin ni $antenna_pins} {
+        lappend antenna_pins $antenna_pin
+    }
+}
+close $antenna_file
+if {$antennas_before > 0 && [llength $antenna_pins] == 0} {
+    error "eco: check_antennas counted $antennas_before violations, and no violating pin was read from its report"
+}
+set antenna_buffers 0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach name $antenna_pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "eco: antenna pin $name is not in the design"
+    }
+    set box [[$block findITerm $name] getBBox]
+    incr antenna_buffers
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $pin] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name eco_antenna_buffer_$antenna_buffers -net_name eco_antenna_net_$antenna_buffers
+    set load_net [get_nets -of_objects $pin]
+    est::estimate_parasitic_net $load_net
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins -of_objects \
+        [get_cells -of_objects [get_pins -of_objects $load_net -filter "direction == output"]] -filter "direction == input"]]
+}
+puts "eco: $antenna_buffers antenna buffers at the pins that the flow's rounds left over their ratio"
+set antennas_before 0
 rename design_is_routed design_is_routed_check
 proc design_is_routed {args} {
     return 0
@@ -278,11 +319,11 @@ proc route_eco {route_args} {
 route_eco $route_args
 
 # ANTENNAS
-# Only what the new routing breaks is repaired. The database's own leftover violations would otherwise cost a
-# detailed route a round without going away, as the flow's own last rounds showed.
+# The leftover nets got buffers above, so every violation is new and is repaired, in two rounds at most: each
+# round costs a detailed route.
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set antenna_rounds 0
-    while {[check_antennas] > $antennas_before && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    while {[check_antennas] > $antennas_before && $antenna_rounds < min(2, $::env(MAX_REPAIR_ANTENNAS_ITER_DRT))} {
         repair_antennas
         route_eco $route_args
         incr antenna_rounds

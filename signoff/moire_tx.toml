@@ -5,13 +5,15 @@ design = "design.json"
 patience = 4
 
 # The netlist checks can read an earlier stage with -D stage=3_place.
+# The repaired layout is the eco variant (-D variant=eco); synthesis has no variant.
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
 synth = "build/flow/results/sky130hd/moire_tx/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/moire_tx/base/$stage.odb"
-gds = "build/flow/results/sky130hd/moire_tx/base/6_final.gds"
+odb = "build/flow/results/sky130hd/moire_tx/$variant/$stage.odb"
+gds = "build/flow/results/sky130hd/moire_tx/$variant/6_final.gds"
 
 # MODES
 [[mode]]
