@@ -45,6 +45,8 @@ export ABC_AREA = 1
 export SYNTH_ARGS = -noabc
 export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export ABC_CLOCK_PERIOD_IN_PS = 12500
+# The sign-off comparison with the RTL could not pair 58 of the tone mapper's registers in run 10's netlist.
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_canonicalize.tcl
 
 # FLOORPLAN
 # Sized from the synthesized netlist of commit 17150f5 (0.701 mm2 of cells, about 0.788 mm2 once the flops take
