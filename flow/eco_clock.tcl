@@ -21,6 +21,14 @@ foreach net [$block getNets] {
 }
 puts "eco_clock: $renamed scan port buffers and nets renamed without brackets"
 
+# The leaf and branch steps below stay off unless ECO_CLOCK_TREE is 1. In run 11 they split 59 leaves and added
+# 35 pads, after which hold repair added 470 buffers, and detailed routing stalled at 12,227 violations, most of
+# them shorts in the accumulator bank, from its fifth pass to its sixty-fourth.
+if {![info exists ::env(ECO_CLOCK_TREE)] || $::env(ECO_CLOCK_TREE) != 1} {
+    puts "eco_clock: leaf slew and branch padding left out (ECO_CLOCK_TREE is not 1)"
+    return
+}
+
 # LEAF SLEW
 # Sign-off holds the clock's transition at the registers to 150 ps at the typical corner, about 0.24 ns at the
 # slow one (run 10's extracted nets, where slow read 1.6 times typical). A leaf over 0.21 ns at the slow corner

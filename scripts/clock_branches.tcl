@@ -8,6 +8,8 @@ if {![info exists pad_delay]} {
 }
 variable gate_slack_margin 0.50                 ;# enable setup kept in hand for routing
 variable leaf_pad_cell sky130_fd_sc_hd__clkbuf_8
+variable macro_pad_cell sky130_fd_sc_hd__clkbuf_8
+variable macro_pad_delay 0.50                   ;# slow corner, a pad on an SRAM clock pin (run 11, extracted)
 variable leaf_pad_delay 0.70                    ;# slow corner, driving a leaf of about 30 registers
 variable pad_rounds 8
 # On a routed database the nets keep their extracted parasitics, and only the nets that a pad changes are
@@ -316,6 +318,8 @@ proc pad_round {} {
     variable target_skew
     variable pad_delay
     variable pad_cell
+    variable macro_pad_cell
+    variable macro_pad_delay
     variable gate_slack_margin
     set padded 0
     set subtrees [subtree_sinks]
@@ -348,8 +352,8 @@ proc pad_round {} {
         foreach name $macro_pins {
             if {$clock_of_branch($branch_of_pin($name)) ne $clock} continue
             if {[covered $branch_of_pin($name) $short] || $branch_of_pin($name) in $short} continue
-            if {$slow_arrival($name) < $floor && $slow_arrival($name) + $pad_delay < $latest} {
-                pad_pins [list $name] $pad_cell
+            if {$slow_arrival($name) < $floor && $slow_arrival($name) + $macro_pad_delay < $latest} {
+                pad_pins [list $name] $macro_pad_cell
                 incr padded
             }
         }
@@ -357,9 +361,24 @@ proc pad_round {} {
     return $padded
 }
 
+# A short leaf whose driver is a clock buffer gets a chain in front of that buffer, in the same links as a
+# branch, which lifts it by about a link at a time. A leaf that a gate drives directly gets a leaf pad instead.
+proc leaf_driver {leaf} {
+    set net [[ord::get_db_block] findNet $leaf]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {__clkbuf_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
 proc pad_leaves {} {
+    variable pad_delay
+    variable pad_cell
     variable reference
     variable register_pins
+    variable macro_pins
     variable leaf_of_pin
     variable branch_of_pin
     variable clock_of_branch
@@ -373,14 +392,23 @@ proc pad_leaves {} {
         set latest $reference($clock)
         set floor [expr {$latest - $target_skew}]
         set by_leaf {}
-        foreach name $register_pins {
+        foreach name [concat $register_pins $macro_pins] {
             if {$clock_of_branch($branch_of_pin($name)) eq $clock} {
                 dict lappend by_leaf [$leaf_of_pin($name) getName] $name
             }
         }
         dict for {leaf names} $by_leaf {
             lassign [spread $names slow] leaf_low leaf_mean leaf_high
-            if {$leaf_low < $floor && $leaf_high + $leaf_pad_delay < $latest} {
+            set driver [leaf_driver $leaf]
+            if {$driver ne "" && $leaf_low < $floor} {
+                set needed [expr {int(ceil(($floor - $leaf_low) / $pad_delay))}]
+                set room [expr {int(floor(($latest - $leaf_high) / (1.5 * $pad_delay)))}]
+                if {$room < 1} continue
+                for {set link 0} {$link < min($needed, $room)} {incr link} {
+                    pad_pins [list $driver/A] $pad_cell
+                }
+                incr padded
+            } elseif {$driver eq "" && $leaf_low < $floor && $leaf_high + $leaf_pad_delay < $latest} {
                 incr pad_count
                 incr pad_added
                 insert_buffer -buffer_cell $leaf_pad_cell -net [sta::find_net $leaf] -buffer_name clock_pad_$pad_count \
