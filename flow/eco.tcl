@@ -181,21 +181,29 @@ foreach name $antenna_pins {
 }
 puts "eco: $antenna_buffers antenna buffers at the pins that the flow's rounds left over their ratio"
 set antennas_before 0
-rename design_is_routed design_is_routed_check
-proc design_is_routed {args} {
-    return 0
-}
-repair_timing_helper -setup -skip_buffer_removal
-repair_timing_helper -hold
-rename design_is_routed {}
-rename design_is_routed_check design_is_routed
+# With ECO_REPAIR set to 0 the round makes only the changes above. On run 11's layout the repairs changed 1,049
+# cells in and around the accumulator bank, and detailed routing stalled at 10,392 violations, most of them
+# shorts among the bank's nets, from its sixth pass on.
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) != 0}]
+if {$eco_repair} {
+    rename design_is_routed design_is_routed_check
+    proc design_is_routed {args} {
+        return 0
+    }
+    repair_timing_helper -setup -skip_buffer_removal
+    repair_timing_helper -hold
+    rename design_is_routed {}
+    rename design_is_routed_check design_is_routed
 
-# repair_design estimates every net from placement again, which discards the SPEF, so it comes after the timing
-# repairs and only where a slew or capacitance limit is still broken.
-set electrical_violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $electrical_violators slew and capacitance violators after timing repair"
-if {$electrical_violators > 0} {
-    repair_design_helper
+    # repair_design estimates every net from placement again, which discards the SPEF, so it comes after the
+    # timing repairs and only where a slew or capacitance limit is still broken.
+    set electrical_violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $electrical_violators slew and capacitance violators after timing repair"
+    if {$electrical_violators > 0} {
+        repair_design_helper
+    }
+} else {
+    puts "eco: timing and electrical repairs left out (ECO_REPAIR is 0)"
 }
 
 # LEGALISATION
