@@ -155,6 +155,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/moire_tx/eco
 # The clock step of the round (flow/eco_clock.tcl) is off: its routing did not converge in run 11.
 ECO_CLOCK_TREE ?= 0
 ECO_REPAIR ?= 1
+ECO_ANTENNA_BUFFERS ?= 1
 
 .PHONY: eco
 
@@ -162,7 +163,8 @@ eco: $(KIT)
 	rm -f $(ECO_RESULTS)/6_*
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
 	    ECO_SOURCE=$(abspath $(ECO_SOURCE)) SPEF_DIR=$(if $(ECO_SPEF_DIR),$(abspath $(ECO_SPEF_DIR))) \
-	    ECO_CLOCK_TREE=$(ECO_CLOCK_TREE) ECO_REPAIR=$(ECO_REPAIR)
+	    ECO_CLOCK_TREE=$(ECO_CLOCK_TREE) ECO_REPAIR=$(ECO_REPAIR) \
+	    ECO_ANTENNA_BUFFERS=$(ECO_ANTENNA_BUFFERS)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 

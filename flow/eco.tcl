@@ -162,6 +162,11 @@ close $antenna_file
 if {$antennas_before > 0 && [llength $antenna_pins] == 0} {
     error "eco: check_antennas counted $antennas_before violations, and no violating pin was read from its report"
 }
+# With ECO_ANTENNA_BUFFERS set to 0 the pins are left as they are. In run 11 the one buffer stood in the
+# accumulator bank, and detailed routing ended with 7 shorts around it.
+if {[info exists ::env(ECO_ANTENNA_BUFFERS)] && $::env(ECO_ANTENNA_BUFFERS) == 0} {
+    set antenna_pins {}
+}
 set antenna_buffers 0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach name $antenna_pins {
@@ -180,7 +185,9 @@ foreach name $antenna_pins {
         [get_cells -of_objects [get_pins -of_objects $load_net -filter "direction == output"]] -filter "direction == input"]]
 }
 puts "eco: $antenna_buffers antenna buffers at the pins that the flow's rounds left over their ratio"
-set antennas_before 0
+if {$antenna_buffers > 0} {
+    set antennas_before 0
+}
 # With ECO_REPAIR set to 0 the round makes only the changes above. On run 11's layout the repairs changed 1,049
 # cells in and around the accumulator bank, and detailed routing stalled at 10,392 violations, most of them
 # shorts among the bank's nets, from its sixth pass on.
