@@ -97,10 +97,19 @@ not reach.
      - -
      - -
    * - 10 (``make signoff`` from a clean checkout)
-     - detailed routing: 0 violations after 8 passes, then antenna rounds still routing
-     - +0.569 placed, +0.114 after the tree, 0 after global-route repair (flow constraints)
-     - 0
-     - -0.128 after the tree, 0 after global-route repair
+     - GDS and sign-off: FAIL (antenna, parasitics, power, ir, electrical, slack, clocks, rtl, record)
+     - +0.569 placed, +0.114 after the tree, 0 after global-route repair (flow constraints), -0.913 at
+       sign-off
+     - -6.959 at sign-off
+     - -0.128 after the tree, 0 after global-route repair, -0.053 ss / -0.076 ff at sign-off
      - 84 (met3 49, met2 22, met4 13), over SRAM pin edges
-     - -
+     - 0 (router), drc and lvs pass at sign-off
      - 0.971 after the tree
+   * - 11 (run 10's placement, clock tree and routing again, then repair rounds)
+     - GDS of the base and eco variants; see the record for sign-off
+     - met after the tree and after global-route repair (flow constraints), -0.827 on extracted nets
+     - -4.965 on extracted nets
+     - -0.193 ss / -0.121 ff on extracted nets
+     - 75 (met3 43, met2 17, met4 15), over SRAM pin edges
+     - 0 (router) on the base layout
+     - see the record

@@ -1,0 +1,177 @@
+Clock tree for idle power, and a repair round on the routed layout
+==================================================================
+
+Run 11 starts from run 10's placement (``3_place.odb`` of the clean run on 8162c92, copied with its synthesis
+and floorplan into a fresh work folder) and runs the clock tree, global and detailed routing again on
+c497506, eight threads. Two earlier starts on the same placement were stopped: one at the clock tree to add the
+leaf sizing below, one in global-route repair when the adaptation unit gate's enable missed setup by 0.22 ns
+with every pad at the gate outputs.
+
+Idle power in run 10
+--------------------
+
+Run 10's tree, with the idle and workload activity of its ``scripts/idle_power.sh`` run and placement
+parasitics at the typical corner, split its 8.6 mW of idle standard-cell power as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells that toggle in idle
+     - Count
+     - Idle power (mW)
+   * - Free registers (ingress, crossing control, synchronizers)
+     - 963
+     - 3.32
+   * - Free branch of the tree (clkbuf_16 and clkbuf_8 leaves)
+     - 145
+     - 3.03
+   * - Pads in front of clock gates (clkbuf_2 chains)
+     - 314
+     - 1.01
+   * - The builder's delay buffers on the trunk
+     - 82
+     - 0.84
+   * - Trunk and port buffers, clock gates
+     - 66
+     - 0.42
+
+Changes
+-------
+
+- Pads stand at a clock gate's output (1f7c756), where they stop with the gate, and go in front of the gate
+  only while the gate's enable has less than one link and 0.5 ns of setup slack (c497506). The adaptation and
+  mapper store gates, whose enables come from registers 11 ns down the tree, keep theirs in front.
+- Free-branch leaves that drive only registers within 200 um are clkbuf_4 instead of clkbuf_8 (4a8bdff). On
+  run 10's tree that saved 0.38 mW in idle and widened the free branch's spread at ss from 0.309 to 0.362 ns
+  before padding.
+- Of the builder's 99 delay buffers only 5 serve a single gate, so they stay where the builder put them.
+
+After the clock tree
+--------------------
+
+Placement parasitics, as in run 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 10
+     - Run 11
+   * - Pads (first and second pass)
+     - 701 and 85
+     - 704 and 70
+   * - Skew at ss, ``scripts/clock_skew.sh``
+     - 0.612 ns
+     - 0.581 ns (tt 0.365, ff 0.274)
+   * - Idle power, ``scripts/idle_power.sh``
+     - 16.05% (8.62 of 53.69 mW)
+     - 14.28% (7.30 of 51.12 mW)
+   * - Hold buffers after the tree
+     - 1,794, 1.05% of cell area
+     - 2,030, 1.05%
+   * - Setup after repair
+     - met
+     - met, no violation left
+
+Global and detailed routing
+---------------------------
+
+Global route overflowed 75 edges (met2 17, met3 43, met4 15), again only over SRAM pin edges, with 9.31 m of
+wire. Repair resized 627 cells and added 204 buffers for slew and capacitance, resized 12 for setup (WNS
++0.002 ns) and added 488 hold buffers (hold WNS at the 0.05 ns margin). Antenna repair inserted 1,642 jumpers
+and 13,535 diodes in five rounds and left 23 violations. Detailed routing went from 77,540 violations after the
+first pass to 0 after eight passes; the stock antenna rounds after it inserted 541, 61 and 18 diodes, each
+followed by a route back to 0 violations, and left one net over its ratio. Routing took 77 minutes.
+
+.. image:: 11-routed-layout.png
+
+The picture is ORFS's routing image from the final report of the base layout (``final_routing``), scaled to
+1,000 pixels with ImageMagick. SRAMs are pink; the accumulator bank's vertical routing fills the upper right.
+
+On sign-off's extracted parasitics (``make parasitics``, ``signoff run --only parasitics``), the project's checks
+on the base layout read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 10
+     - Run 11
+   * - Skew at ss, ``scripts/clock_skew.sh``
+     - 0.965 ns
+     - 0.944 ns (tt 0.533, ff 0.350), from ``u_dpd/square_re[0]`` to ``u_adapt/basis_unit/phi[211]``
+   * - Idle power, ``scripts/idle_power.sh``
+     - 15.55% (8.31 of 53.43 mW)
+     - 13.80% (7.03 of 50.92 mW)
+
+Idle power now meets the specification's 15% without an RTL change. Skew does not: routing moved the branches
+apart again, as in run 10.
+
+Repair rounds on the routed layout
+----------------------------------
+
+``make eco`` (``flow/eco.tcl``) reads the routed database and sign-off's SPEF at ss and ff, changes cells,
+legalizes only new and resized ones, destroys and reroutes the nets whose pins changed, and writes the eco flow
+variant. It also renames the scan port buffers without brackets and puts a buffer at each pin that the flow's
+antenna rounds left over its ratio. Before any change, on the base layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - slow
+     - -0.827
+     - -4.965
+     - -0.193
+     - -0.255
+   * - fast
+     - +3.546
+     - 0
+     - -0.121
+     - -0.207
+
+with 696 slew and 6 capacitance violators. Three rounds ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changes
+     - Detailed routing
+   * - Clock step on, repairs on (82683c5)
+     - 12 leaf drivers resized and 59 leaves split for clock transition, 35 pads; 13 setup resizes, 470 hold
+       buffers, repair_design on 686 slew and capacitance violators; 1,444 cells, 3,644 nets rerouted
+     - stalled at 12,227 violations from the fifth pass to the sixty-fourth, shorts among the accumulator
+       bank's nets; stopped in the antenna round that followed
+   * - Clock step off, repairs on (03d7c5c)
+     - 10 setup resizes, 180 hold buffers, 746 resized and 92 buffers by repair_design; 1,049 cells, 2,894 nets
+     - stalled at 10,392 violations from the sixth pass, again in the bank; stopped
+   * - Clock step off, repairs off (0bf0433, ``ECO_REPAIR=0``)
+     - 27 scan port names, 1 antenna buffer in the accumulator bank; 19 cells, 38 nets
+     - 41 violations after the first pass, 7 shorts around the antenna buffer from the second pass on; the
+       antenna check then found no violation
+   * - Names only (e94b751, ``ECO_REPAIR=0 ECO_ANTENNA_BUFFERS=0``)
+     - 27 scan port names; 18 cells renamed, 36 nets rerouted
+     - 34 violations after the first pass, 3 met1 shorts at the north edge beside the scan ports from the
+       fourth pass on
+
+The clock step alone, run on the base layout's extracted nets without routing, left no leaf over 0.21 ns at
+ss and took skew from 0.944 to 0.543 ns at ss (128 pads: branches at the gates' outputs, leaf chains in front
+of leaf buffers, clkbuf_8 at SRAM clock pins). It did not reach a routed layout in this run.
+
+The stage stops on any routing violation, so no round wrote an eco layout, and no sign-off ran on one. Each
+round took about 8 minutes to load the layout and its SPEF and to make its changes, and 4 to 20 minutes of
+detailed routing on twelve threads. The router's incremental passes did not clear shorts that sit among
+unchanged nets in full regions, even for 36 rerouted nets at the die edge. Detailed routing with all wires of the
+changed nets' neighbours destroyed, or a full detailed route from the eco variant's global route, are the next
+things to try; neither has been run.
+
+Sign-off on the base layout
+---------------------------
+
+``signoff run signoff/moire_tx.toml -j 12 --out build/signoff/moire_tx-base`` on run 11's base layout was
+started after the last round and is not part of this record unless its result is given below.

@@ -11,67 +11,83 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and regist
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed layout after the clock tree, run 10: SRAMs blue, core flops yellow, converter flops magenta, other cells green; the accumulator bank is the array of columns in the upper right](runs/10-clock-tree-placement.png)
+![Routed layout of run 11 (the flow's final report picture, base variant): SRAMs pink, the accumulator bank's columns in the upper right](runs/11-routed-layout.png)
 
-**Status: not signed off.** `make signoff` has run from a clean checkout through synthesis, placement, the
-clock tree, global routing and detailed routing (0 violations after 8 passes), and was repairing antennas after
-routing when these figures were written (run 10). The GDS and the sign-off tool's verdict on the final layout
-have not been reached, so no figure below comes from
-extracted parasitics. The layout reworks of runs 08 to 10 took global-route overflow from 5,802 edges to 84,
-all in gcells over SRAM pin edges, which the project's global-route stage leaves to detailed routing.
+**Status: not signed off.** The flow runs from a clean checkout to a GDS (run 10, then run 11 on the same
+placement with a reworked clock tree). The sign-off tool's run on run 10's final layout ended in SIGNOFF FAIL:
+DRC, LVS, equivalence with the synthesized netlist, the gate-level bench, crossings, grid, placement and
+routing passed, and antenna (1 net), parasitics, power, IR, electrical, slack, clocks, rtl and record failed
+or could not run. Run 11 met the idle-power limit on extracted parasitics. A scripted repair round on the
+routed layout (`make eco`) was tried in four settings on run 11; none ended with a routing free of violations,
+so there is no repaired layout and no sign-off of one. Every open item is listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
 Figures name the run record under `runs/` or the check that gave them, and the commit they were measured on.
-Timing before routing uses placement or global-route parasitics. SRAM timing rests on the kit's typical-only
-view and is an estimate.
+"Extracted" means sign-off's SPEF of the final layout; earlier figures use placement or global-route
+parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss, placed (func) | 80 MHz, WNS >= -0.625 ns at placement | +0.569 ns, TNS 0, hold +0.474 ns (ff +0.151) | run 10, 8162c92 |
-| Core clock after the clock tree (func, placement parasitics) | setup and hold >= 0 | setup +0.114 ns at ss; hold -0.128 ns at ss, -0.062 ns at ff, left to the repair at global route | run 10, 8162c92 |
-| Timing after global-route repair (flow constraints, both corners) | >= 0 | WNS 0, TNS 0 | run 10, d648321 |
-| Shift mode (25 MHz), setup and hold at placement | >= 0 | +4.12 ns setup, +0.17 ns hold (ff) | placed report, 2755205 |
-| Converter clock | 16 MHz | met at placement; crossings bounded at 12.5 ns with +4.12 ns worst slack | placed report, 2755205 |
-| Port budgets, uncertainty, derates, exceptions | the specification's | `signoff --early` sdc, constrained, exceptions and taps pass in CI | CI on 8162c92 |
-| Core clock skew, every corner and mode | <= 0.6 ns (aim 0.45) | 0.612 ns at ss, 0.344 at tt, 0.258 at ff, func and shift alike, placement parasitics: missed at ss | run 10, `scripts/clock_skew.sh` on 8162c92 |
-| Clock-path slew (the SDC's 1.0 ns) | <= 1.0 ns | 0.643 ns worst, at ss | run 10, `scripts/clock_skew.sh` on 8162c92 |
-| Idle power against full load | <= 15% | 16.05% (8.62 of 53.69 mW) after the clock tree, placement parasitics: missed | run 10, `scripts/idle_power.sh` on 8162c92 |
-| Hold-buffer area | < 8%, frozen aim 3.5% | 1.05% after the clock tree | run 10, `scripts/hold_area.sh --frozen` on 8162c92 |
-| Starting utilization, aspect ratio | 45%, about 1.4:1 | 47.2% after placement (scan flops, taps and the scan-enable tree included), 1.44:1 | CI on 8162c92 |
-| Global routing | no overflow before detailed routing | 84 edges in 24 gcells over SRAM pin edges, where each gcell keeps 0 to 2 vertical tracks; routed with congestion allowed; 9.31 m of wire | run 10, d648321 |
-| Static IR drop | <= 2% per rail | not measured (needs routing) | - |
+| Core clock, setup at ss (func), extracted | 80 MHz, WNS >= 0 | -0.913 ns, 17 endpoints (run 10 sign-off); -0.827 ns (run 11, repair round's report) on nets slowed by antenna diodes: missed | run 10 on 8ab5be1; run 11 on 0bf0433 |
+| Hold, every corner, extracted | >= 0 | -0.053 ns ss, -0.084 tt, -0.076 ff, from scan inputs (run 10 sign-off); -0.193 ss, -0.121 ff (run 11): missed | run 10; run 11 |
+| Timing after global-route repair (flow constraints, both corners) | >= 0 | met, run 10 and run 11 | run 11, c497506 |
+| Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 796 pins over slew at ss (worst 2.53 ns), 5 over capacitance, on accumulator-bank nets with up to 30 antenna diodes: missed | run 10 sign-off |
+| Clock transition at the registers | <= 150 ps at tt (sign-off's limit) | 370 ps, 163 pins, long leaves along the bank's word rows and past SRAM clock pins: missed | run 10 sign-off |
+| Core clock skew, every corner and mode, extracted | <= 0.6 ns (aim 0.45) | 0.944 ns at ss, 0.533 at tt, 0.350 at ff (run 11); 0.965 at ss (run 10): missed. After the tree on placement parasitics: 0.581 ns at ss (run 11) | run 11, `scripts/clock_skew.sh` on 82683c5 |
+| Clock-path slew (the SDC's 1.0 ns), extracted | <= 1.0 ns | 0.584 ns worst at ss | run 11, `scripts/clock_skew.sh` |
+| Idle power against full load, extracted | <= 15% | 13.80% (7.03 of 50.92 mW): met; run 10 had 15.55% | run 11, `scripts/idle_power.sh` on 82683c5 |
+| Hold-buffer area | < 8%, frozen aim 3.5% | 1.77% on run 10's final layout; 1.05% after run 11's tree | run 10 final; run 11 |
+| Starting utilization, aspect ratio | 45%, about 1.4:1 | 47.2% after placement, 1.44:1 | CI on b595006 |
+| Global routing | no overflow before detailed routing | 75 edges over SRAM pin edges, each gcell keeping 0 to 2 vertical tracks; routed with congestion allowed: missed | run 11 |
+| Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass | run 10 sign-off |
+| Antennas | none | 1 net left, a table SRAM address pin (run 10) and a bank net (run 11): missed | run 10 sign-off; run 11 |
+| Static IR drop | <= 2% per rail | not measured: sign-off's power and IR checks stopped on the scan port buffer names | run 10 sign-off |
+| Comparison with the RTL | every register | 58 tone-mapper registers unpaired (state recoding, packed store words); synthesis hook added since, not yet through the flow: missed | run 10 sign-off; hook b595006 |
 | Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | bench `workload`, 2755205 |
 | Update time | 46,080 / LANES + 800 cycles | 45,894 with one lane (overhead -186) | bench `workload`, 2755205 |
 | Predistorter latency | fixed, <= 16 core cycles | 13, held by an RTL assertion in every bench run | 17150f5 |
 | Size | about 38,000 cells (estimate); the size check allows 1.5 x 76,000 | 90,181 cells after synthesis (LANES = 1), 14,119 flops, 213 clock gates | run 01 and placement of 2755205 |
-| Bench | every run passes | 12 of 12 | CI on 8162c92 |
-| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | CI on 8162c92 |
-| Mutants | 85% of 30, 70% of 20 in control | 93% and 95%; one survivor is listed below | CI on 8162c92 |
-| Scan | nine chains, flushed | 8 chains of about 1,729 flops on `clk_core`, 289 on `clk_conv`; flush passes on the placed netlist | CI on 8162c92 |
-| Four-state reset | no control output unknown | all known on the placed netlist | CI on 8162c92 |
+| Bench and gate-level bench | every run passes | 12 of 12 in CI; sign-off's gatesim 24 of 24 on run 10's final netlist | CI on b595006; run 10 |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | CI on b595006 |
+| Mutants | 85% of 30, 70% of 20 in control | 93% and 95%; one survivor is listed below | CI on b595006 |
+| Scan | nine chains, flushed | 8 chains of about 1,729 flops on `clk_core`, 289 on `clk_conv`; flush passes on run 10's final netlist (1,809 shift cycles) | run 10 final |
+| Four-state reset | no control output unknown | all known on run 10's final netlist | run 10 final |
 
 Known weaknesses:
 
-- The sign-off tool has not run on a routed layout. Every layout, timing and deck check is still open.
+- No layout is signed off. Run 10's final layout fails sign-off on the items above; run 11's base layout was
+  being signed off at the time of writing (see its record), and no repaired layout exists.
+- The repair round on the routed layout does not finish: with timing and slew repair it changed about 1,000
+  cells in and around the accumulator bank and detailed routing stalled at 10,000 to 12,000 violations; even
+  renaming 27 scan port nets left 3 shorts. Slack, slew, clock transition, skew and the antenna leftover all
+  wait on it (run 11).
+- The flow's antenna repair after global route inserts about 13,500 diodes after the last slew repair, so some
+  bank nets carry up to 30 diodes and their slew reaches 2.5 ns at ss. A slew repair after the antenna repair,
+  inside the global-route stage, is the fix that the flow still needs.
+- Clock skew is balanced on placement parasitics and moves by about 0.35 ns once routed. The repair round's
+  clock step (leaf splits for transition, padding on extracted nets) took skew to 0.543 ns at ss on run 11's
+  extracted nets without routing, but is off by default since its routing did not converge.
+- Scan stitching named the port buffers with brackets (`scan_port_buffer_scan_out[8]`), which sign-off's power
+  and IR checks could not read back from its own SPEF. New placements name them without brackets; run 10 and
+  run 11 predate that.
+- The sign-off comparison with the RTL fails on the tone mapper because synthesis recoded `m1_class` and packed
+  the `store` words. A synthesis hook (`flow/synth_canonicalize.tcl`) keeps them; on the mapper alone 368 of
+  369 points then prove, and `m1_i_negative` stays unproven, possibly through the RTL's X for tone counts 12
+  to 15. No layout has been built with the hook.
 - One mutant survives: `product_valid` stuck at 1 in the IFFT's product stage (`rtl/ifft.sv`). It only adds
   loads whose values are overwritten before any use, and no input found makes it visible; the tool's proof
   timed out, so it stays counted as a survivor.
 - The cell count is 2.4 times the requirements' estimate of 38,000. The 6,720-flop bank, the split-product
   pipelines that 80 MHz needs at the slow corner, and the Booth trees account for it (run 01).
 - The lock's planned size of 76,000 cells is twice the requirements' estimate of about 38,000.
-- Idle power misses the limit: 16.05% after the clock tree. The 906 registers on the free clock take 3.3 mW
-  of the 8.6 mW at 80 MHz, and the branch pads in front of the unit gates keep toggling (runs 08 and 09).
-  Gating the ingress registers that need no clock between packets, or padding after the gates, is the next
-  step.
-- Clock skew is 0.612 ns at ss, over 0.6 ns and well over the 0.45 ns aim. The accumulator bank's words are
-  two gates deep, the deepest branch, and the other branches are padded up to it (runs 08 to 10).
-- Global routing leaves 84 overflowing edges over the SRAM pin edges, so the project's global-route stage
-  allows congestion, and detailed routing must resolve them.
-- Antenna repair after global route inserts 13,452 diodes in five rounds (ratio margin 30%) and leaves 6 nets.
-- Detailed routing starts from 77,993 violations, mostly met1 shorts, with 36% of the wire on met1: the met1
-  adjustment of 0.30 lets global routing use met1 for long routes. It reached 0 violations after 8 passes,
-  about 40 minutes (run 10).
+- Global routing leaves 75 overflowing edges over the SRAM pin edges, so the project's global-route stage
+  allows congestion, and detailed routing resolves them (0 violations in runs 10 and 11).
+- The clock tree's insertion delay is about 10 ns at ss (nested unit gates, each with its own tree), which
+  leaves the top-level gates' enables little setup time once their branch pads stand after them; two gates
+  keep their pads in front for that reason (run 11).
+- Changes to `scripts/clock_branches.tcl` after run 11's tree (leaf chains in front of leaf buffers, clkbuf_8
+  pads at SRAM clock pins) have run only in the repair round's standalone test, not in a clock-tree stage.
 
 ## Test command
 
@@ -91,12 +107,17 @@ reset, clock skew and clock-path slew at every corner and mode, idle power, and 
 frozen aim. Every step runs even after a miss, and the target fails if any did. Open items stand in
 `signoff/pending` with their figures.
 
+`make parasitics` extracts the base layout only. `make eco` runs the repair round (`flow/eco.tcl`) on it as
+the flow variant `eco`; `ECO_REPAIR`, `ECO_ANTENNA_BUFFERS` and `ECO_CLOCK_TREE` switch its parts. `make
+signoff-run VARIANT=eco` signs off that variant, and `make release` chains the four from a clean checkout. The
+round has not yet finished on this design (see the weaknesses).
+
 ## RTL freeze
 
-The RTL is frozen at commit 2755205, the last change under `rtl/`. The runs since then (08 to 10) changed the
-layout, not the RTL, and took routing from 5,802 overflowing edges to 84. From here an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The idle-power miss of run 10 is such a reason
-if padding after the gates does not close it: the free ingress registers would then need a clock gate.
+The RTL is frozen at commit 2755205, the last change under `rtl/`. The runs since then (08 to 11) changed the
+layout, not the RTL. Run 11 met the idle-power limit with the clock tree alone (branch pads after the unit
+gates, smaller free leaves), so the free ingress registers keep their clock. From here an RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Tools
 
