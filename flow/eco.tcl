@@ -98,6 +98,26 @@ set eco_banned_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_
     */sky130_fd_sc_hd__xor3_1 */sky130_fd_sc_hd__mux4_1}]
 set_dont_use $eco_banned_cells
 
+# SCAN PORT NAMES
+# Scan stitching named the port buffers after their ports (scan_port_buffer_scan_out[8]). Sign-off's reading of
+# its own SPEF does not find such a name, so run 10's power and drop checks stopped and 36 port nets lost their
+# parasitics. Port nets keep their ports' names. The renaming comes before the starting state is taken, so that
+# the renamed nets keep their wires: rerouting them left 3 shorts at the north edge in run 11.
+set renamed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match scan_port_* $name] || ![regexp {[][]} $name]} continue
+    $inst rename [regsub -all {[][]} $name _]
+    incr renamed
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match scan_port_* $name] || ![regexp {[][]} $name] || [llength [$net getBTerms]] > 0} continue
+    $net rename [regsub -all {[][]} $name _]
+    incr renamed
+}
+puts "eco: $renamed scan port buffers and nets renamed without brackets"
+
 # STARTING STATE
 # Every cell's master and location, and every net's pins, so that the cells and nets that the repairs touch can
 # be told from the rest afterwards.

@@ -2,25 +2,6 @@ set project_dir [file normalize [file join [file dirname [info script]] ..]]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# SCAN PORT NAMES
-# Scan stitching named the port buffers after their ports (scan_port_buffer_scan_out[8]). Sign-off's reading of
-# its own SPEF does not find such a name, so run 10's power and drop checks stopped and 36 port nets lost their
-# parasitics. Port nets keep their ports' names.
-set renamed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match scan_port_* $name] || ![regexp {[][]} $name]} continue
-    $inst rename [regsub -all {[][]} $name _]
-    incr renamed
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![string match scan_port_* $name] || ![regexp {[][]} $name] || [llength [$net getBTerms]] > 0} continue
-    $net rename [regsub -all {[][]} $name _]
-    incr renamed
-}
-puts "eco_clock: $renamed scan port buffers and nets renamed without brackets"
-
 # The leaf and branch steps below stay off unless ECO_CLOCK_TREE is 1. In run 11 they split 59 leaves and added
 # 35 pads, after which hold repair added 470 buffers, and detailed routing stalled at 12,227 violations, most of
 # them shorts in the accumulator bank, from its fifth pass to its sixty-fourth.
