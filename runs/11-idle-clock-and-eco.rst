@@ -158,14 +158,17 @@ with 696 slew and 6 capacitance violators. Three rounds ran:
      - 27 scan port names; 18 cells renamed, 36 nets rerouted
      - 34 violations after the first pass, 3 met1 shorts at the north edge beside the scan ports from the
        fourth pass on
+   * - Names before the starting state (4e4e182, same switches)
+     - 27 scan port names, no net rerouted but the one whose pin the router could not reach (DRT-1231)
+     - 14 violations after the first pass, 0 after the fourth; fill, final report and GDS followed
 
 The clock step alone, run on the base layout's extracted nets without routing, left no leaf over 0.21 ns at
 ss and took skew from 0.944 to 0.543 ns at ss (128 pads: branches at the gates' outputs, leaf chains in front
 of leaf buffers, clkbuf_8 at SRAM clock pins). It did not reach a routed layout in this run.
 
-The stage stops on any routing violation, so no round wrote an eco layout, and no sign-off ran on one. Each
-round took about 8 minutes to load the layout and its SPEF and to make its changes, and 4 to 20 minutes of
-detailed routing on twelve threads. The router's incremental passes did not clear shorts that sit among
+The stage stops on any routing violation, so only the last round wrote an eco layout, which differs from the
+base layout in its scan port names and one rerouted net. Each round took about 8 minutes to load the layout
+and its SPEF and to make its changes, and 4 to 20 minutes of detailed routing on twelve threads. The router's incremental passes did not clear shorts that sit among
 unchanged nets in full regions, even for 36 rerouted nets at the die edge. Detailed routing with all wires of the
 changed nets' neighbours destroyed, or a full detailed route from the eco variant's global route, are the next
 things to try; neither has been run.
@@ -173,5 +176,39 @@ things to try; neither has been run.
 Sign-off on the base layout
 ---------------------------
 
-``signoff run signoff/moire_tx.toml -j 12 --out build/signoff/moire_tx-base`` on run 11's base layout was
-started after the last round and is not part of this record unless its result is given below.
+``signoff run signoff/moire_tx.toml -j 12 --out build/signoff/moire_tx-base`` on run 11's base layout (30
+minutes, the drc deck most of it) ended in ``SIGNOFF FAIL`` on the same checks as run 10: 21 passed, among them
+drc, lvs, routing, equiv, gatesim and crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 11 base layout
+   * - antenna
+     - 1 net, ``u_adapt/bank/term[29].complex.imag_value[37]`` on met1, ratio 523 against 400
+   * - parasitics, power, ir
+     - the scan port buffer names, as in run 10
+   * - electrical
+     - 696 pins over slew at ss (worst 1.81 ns, at antenna diodes), 6 over capacitance, among them a table
+       SRAM's ``dout0[29]`` at 86 fF against 27.6 fF
+   * - slack
+     - setup -0.827 ns at ss (15 endpoints), hold -0.192 ns ss, -0.161 tt, -0.119 ff from ``scan_in[2]``
+   * - clocks
+     - clock transition 359 ps at tt against 150 ps, 189 pins
+   * - rtl
+     - the tone mapper's 58 registers, as in run 10
+   * - record
+     - no ``runs/signoff.csv``
+
+Sign-off on the eco layout
+--------------------------
+
+``make signoff-run VARIANT=eco`` (fourteen threads) on the last round's layout. With the scan port buffers
+renamed, parasitics, power and IR passed their items: static drop 4.44 mV on VDD and 4.69 mV on VSS (0.26% of
+1.8 V, limit 2%), fed at the 38 met5 points of each rail. The run failed on the pending rows for those three
+checks, which nothing failed under any more, so they were removed from ``signoff/pending``. Antenna,
+electrical, slack and clocks stood open with the base layout's figures above. Hold-buffer area on this layout
+is 1.79% (``scripts/hold_area.sh --frozen``). At the time of writing the decks (drc, lvs) and the rtl check of
+this run had not finished, and the project's checks that follow it had not run; the eco layout differs from
+the base one, whose drc and lvs passed, only in 27 names and one rerouted net.

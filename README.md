@@ -14,12 +14,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and regist
 ![Routed layout of run 11 (the flow's final report picture, base variant): SRAMs pink, the accumulator bank's columns in the upper right](runs/11-routed-layout.png)
 
 **Status: not signed off.** The flow runs from a clean checkout to a GDS (run 10, then run 11 on the same
-placement with a reworked clock tree). The sign-off tool's run on run 10's final layout ended in SIGNOFF FAIL:
-DRC, LVS, equivalence with the synthesized netlist, the gate-level bench, crossings, grid, placement and
-routing passed, and antenna (1 net), parasitics, power, IR, electrical, slack, clocks, rtl and record failed
-or could not run. Run 11 met the idle-power limit on extracted parasitics. A scripted repair round on the
-routed layout (`make eco`) was tried in four settings on run 11; none ended with a routing free of violations,
-so there is no repaired layout and no sign-off of one. Every open item is listed in `signoff/pending` and below.
+placement with a reworked clock tree), and the sign-off tool has run on three final layouts. On run 11's
+repaired layout (the eco variant, which renames the scan port buffers) power, IR drop, parasitics,
+equivalence with the synthesized netlist, the gate-level bench, crossings, grid, placement, sdc, constraints
+and exceptions pass. DRC, LVS and routing passed on run 10's and run 11's base layouts; the eco run's decks
+were still running at the time of writing. Antenna (1 net), electrical, slack, clocks, rtl and record fail and
+stand in `signoff/pending`, as do the project's skew and global-route items. Run 11 meets the idle-power
+limit on extracted parasitics. The scripted repair round on the routed layout (`make eco`) routed clean only
+with its timing and slew repairs switched off, so the timing, slew and clock-transition misses remain.
 
 ## Targets and measured results
 
@@ -29,20 +31,20 @@ parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss (func), extracted | 80 MHz, WNS >= 0 | -0.913 ns, 17 endpoints (run 10 sign-off); -0.827 ns (run 11, repair round's report) on nets slowed by antenna diodes: missed | run 10 on 8ab5be1; run 11 on 0bf0433 |
-| Hold, every corner, extracted | >= 0 | -0.053 ns ss, -0.084 tt, -0.076 ff, from scan inputs (run 10 sign-off); -0.193 ss, -0.121 ff (run 11): missed | run 10; run 11 |
+| Core clock, setup at ss (func), extracted | 80 MHz, WNS >= 0 | -0.827 ns, 15 endpoints, on nets slowed by antenna diodes (run 10: -0.913 ns): missed | run 11 sign-off |
+| Hold, every corner, extracted | >= 0 | -0.192 ns ss, -0.161 tt, -0.119 ff, from `scan_in[2]` to its first flop: missed | run 11 sign-off |
 | Timing after global-route repair (flow constraints, both corners) | >= 0 | met, run 10 and run 11 | run 11, c497506 |
-| Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 796 pins over slew at ss (worst 2.53 ns), 5 over capacitance, on accumulator-bank nets with up to 30 antenna diodes: missed | run 10 sign-off |
-| Clock transition at the registers | <= 150 ps at tt (sign-off's limit) | 370 ps, 163 pins, long leaves along the bank's word rows and past SRAM clock pins: missed | run 10 sign-off |
+| Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 696 pins over slew at ss (worst 1.81 ns, at antenna diodes on accumulator-bank nets), 6 over capacitance, among them a table SRAM's `dout0[29]` at 86 fF: missed | run 11 sign-off |
+| Clock transition at the registers | <= 150 ps at tt (sign-off's limit) | 359 ps, 189 pins, long leaves along the bank's word rows and past SRAM clock pins: missed | run 11 sign-off |
 | Core clock skew, every corner and mode, extracted | <= 0.6 ns (aim 0.45) | 0.944 ns at ss, 0.533 at tt, 0.350 at ff (run 11); 0.965 at ss (run 10): missed. After the tree on placement parasitics: 0.581 ns at ss (run 11) | run 11, `scripts/clock_skew.sh` on 82683c5 |
 | Clock-path slew (the SDC's 1.0 ns), extracted | <= 1.0 ns | 0.584 ns worst at ss | run 11, `scripts/clock_skew.sh` |
 | Idle power against full load, extracted | <= 15% | 13.80% (7.03 of 50.92 mW): met; run 10 had 15.55% | run 11, `scripts/idle_power.sh` on 82683c5 |
-| Hold-buffer area | < 8%, frozen aim 3.5% | 1.77% on run 10's final layout; 1.05% after run 11's tree | run 10 final; run 11 |
+| Hold-buffer area | < 8%, frozen aim 3.5% | 1.79% on run 11's final layout: met | run 11 eco, `scripts/hold_area.sh --frozen` |
 | Starting utilization, aspect ratio | 45%, about 1.4:1 | 47.2% after placement, 1.44:1 | CI on b595006 |
 | Global routing | no overflow before detailed routing | 75 edges over SRAM pin edges, each gcell keeping 0 to 2 vertical tracks; routed with congestion allowed: missed | run 11 |
-| Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass | run 10 sign-off |
-| Antennas | none | 1 net left, a table SRAM address pin (run 10) and a bank net (run 11): missed | run 10 sign-off; run 11 |
-| Static IR drop | <= 2% per rail | not measured: sign-off's power and IR checks stopped on the scan port buffer names | run 10 sign-off |
+| Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass on run 10's and run 11's base layouts | run 10 and run 11 sign-off |
+| Antennas | none | 1 net left, a bank net at ratio 523 against 400 (run 10: a table SRAM address pin): missed | run 11 sign-off |
+| Static IR drop | <= 2% per rail | 4.44 mV on VDD, 4.69 mV on VSS (0.26% of 1.8 V), 38 feed points a rail: met | run 11 eco sign-off, 4e4e182 |
 | Comparison with the RTL | every register | 58 tone-mapper registers unpaired (state recoding, packed store words); synthesis hook added since, not yet through the flow: missed | run 10 sign-off; hook b595006 |
 | Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | bench `workload`, 2755205 |
 | Update time | 46,080 / LANES + 800 cycles | 45,894 with one lane (overhead -186) | bench `workload`, 2755205 |
@@ -56,12 +58,11 @@ parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 
 Known weaknesses:
 
-- No layout is signed off. Run 10's final layout fails sign-off on the items above; run 11's base layout was
-  being signed off at the time of writing (see its record), and no repaired layout exists.
-- The repair round on the routed layout does not finish: with timing and slew repair it changed about 1,000
-  cells in and around the accumulator bank and detailed routing stalled at 10,000 to 12,000 violations; even
-  renaming 27 scan port nets left 3 shorts. Slack, slew, clock transition, skew and the antenna leftover all
-  wait on it (run 11).
+- No layout is signed off. Run 11's layouts fail sign-off on the items above (run 11 record).
+- The repair round on the routed layout routes clean only with its repairs off: with timing and slew repair
+  it changed about 1,000 cells in and around the accumulator bank and detailed routing stalled at 10,000 to
+  12,000 violations, and one antenna buffer there left 7 shorts. Slack, slew, clock transition, skew and the
+  antenna leftover all wait on it (run 11).
 - The flow's antenna repair after global route inserts about 13,500 diodes after the last slew repair, so some
   bank nets carry up to 30 diodes and their slew reaches 2.5 ns at ss. A slew repair after the antenna repair,
   inside the global-route stage, is the fix that the flow still needs.
@@ -69,8 +70,8 @@ Known weaknesses:
   clock step (leaf splits for transition, padding on extracted nets) took skew to 0.543 ns at ss on run 11's
   extracted nets without routing, but is off by default since its routing did not converge.
 - Scan stitching named the port buffers with brackets (`scan_port_buffer_scan_out[8]`), which sign-off's power
-  and IR checks could not read back from its own SPEF. New placements name them without brackets; run 10 and
-  run 11 predate that.
+  and IR checks could not read back from its own SPEF. New placements name them without brackets; the repair
+  round renames them in older layouts, after which power, IR and parasitics passed (run 11 eco).
 - The sign-off comparison with the RTL fails on the tone mapper because synthesis recoded `m1_class` and packed
   the `store` words. A synthesis hook (`flow/synth_canonicalize.tcl`) keeps them; on the mapper alone 368 of
   369 points then prove, and `m1_i_negative` stays unproven, possibly through the RTL's X for tone counts 12
