@@ -15,13 +15,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and regist
 
 **Status: not signed off.** The flow runs from a clean checkout to a GDS (run 10, then run 11 on the same
 placement with a reworked clock tree), and the sign-off tool has run on three final layouts. On run 11's
-repaired layout (the eco variant, which renames the scan port buffers) power, IR drop, parasitics,
-equivalence with the synthesized netlist, the gate-level bench, crossings, grid, placement, sdc, constraints
-and exceptions pass. DRC, LVS and routing passed on run 10's and run 11's base layouts; the eco run's decks
-were still running at the time of writing. Antenna (1 net), electrical, slack, clocks, rtl and record fail and
-stand in `signoff/pending`, as do the project's skew and global-route items. Run 11 meets the idle-power
-limit on extracted parasitics. The scripted repair round on the routed layout (`make eco`) routed clean only
-with its timing and slew repairs switched off, so the timing, slew and clock-transition misses remain.
+repaired layout (the eco variant, which renames the scan port buffers) DRC, LVS, routing, power, IR drop,
+parasitics, equivalence with the synthesized netlist, the gate-level bench, crossings, grid, placement, sdc,
+constraints and exceptions pass (21 checks). Antenna (1 net), electrical, slack, clocks, rtl and record fail
+and stand in `signoff/pending`, so that run reads SIGNOFF OPEN against the open items as committed (it ran with
+three rows that it showed to be closed, since removed). The project's skew and global-route items are open
+too. Run 11 meets the idle-power limit on extracted parasitics. The scripted repair round on the routed layout
+(`make eco`) routed clean only with its timing and slew repairs switched off, so the timing, slew and
+clock-transition misses remain.
 
 ## Targets and measured results
 
@@ -42,7 +43,7 @@ parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 | Hold-buffer area | < 8%, frozen aim 3.5% | 1.79% on run 11's final layout: met | run 11 eco, `scripts/hold_area.sh --frozen` |
 | Starting utilization, aspect ratio | 45%, about 1.4:1 | 47.2% after placement, 1.44:1 | CI on b595006 |
 | Global routing | no overflow before detailed routing | 75 edges over SRAM pin edges, each gcell keeping 0 to 2 vertical tracks; routed with congestion allowed: missed | run 11 |
-| Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass on run 10's and run 11's base layouts | run 10 and run 11 sign-off |
+| Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass on run 10's and run 11's base and eco layouts: met | run 11 eco sign-off, 4e4e182 |
 | Antennas | none | 1 net left, a bank net at ratio 523 against 400 (run 10: a table SRAM address pin): missed | run 11 sign-off |
 | Static IR drop | <= 2% per rail | 4.44 mV on VDD, 4.69 mV on VSS (0.26% of 1.8 V), 38 feed points a rail: met | run 11 eco sign-off, 4e4e182 |
 | Comparison with the RTL | every register | 58 tone-mapper registers unpaired (state recoding, packed store words); synthesis hook added since, not yet through the flow: missed | run 10 sign-off; hook b595006 |
