@@ -124,6 +124,17 @@ estimate_parasitics -placement
 # IDLE CLOCK BUFFERS
 source $project_dir/flow/idle_clock_sizes.tcl
 
+# LEAF SLEW
+# On run 11's final placement, placement parasitics read its clock leaves at the slow corner about 1.25 times
+# faster than sign-off's extracted nets. A limit of 0.17 ns here took in all 28 leaves that sign-off found over
+# 150 ps at the typical corner (0.235 ns at the slow one), among 171 of the 1,455 leaves.
+namespace eval clock_leaf_slew {
+    variable limit 0.17
+}
+source $project_dir/flow/clock_leaf_slew.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # BRANCH BALANCE
 set ::env(CLOCK_BRANCH_REPORT) $::env(REPORTS_DIR)/4_clock_branches.rpt
 source $project_dir/scripts/clock_branches.tcl
