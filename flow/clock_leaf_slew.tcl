@@ -57,6 +57,28 @@ proc iterm_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The centre of an SRAM's clock pins lies over the macro, where legalisation finds no site within reach (a third
+# split of an FFT leaf, in a trial on run 11's tree). Such a point moves to the nearest macro edge, 10 um out.
+proc outside_macros {x y} {
+    set block [ord::get_db_block]
+    set margin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set moves [list \
+            [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+            [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+            [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $margin))}]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - $margin))}]
+    return [list $x $y]
+}
+
 proc split_leaf {net driver number} {
     set block [ord::get_db_block]
     set buffer [$driver getInst]
@@ -100,7 +122,8 @@ proc split_leaf {net driver number} {
         incr sum_x $x
         incr sum_y $y
     }
-    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    lassign [outside_macros [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]] x y
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     est::estimate_parasitic_net [sta::find_net [$net getName]]
     est::estimate_parasitic_net [sta::find_net ${name}_net]
