@@ -58,7 +58,8 @@ proc iterm_centre {iterm} {
 }
 
 # The centre of an SRAM's clock pins lies over the macro, where legalisation finds no site within reach (a third
-# split of an FFT leaf, in a trial on run 11's tree). Such a point moves to the nearest macro edge, 10 um out.
+# split of an FFT leaf, in a trial on run 11's tree). Such a point moves to the nearest macro edge inside the
+# core, 10 um out.
 proc outside_macros {x y} {
     set block [ord::get_db_block]
     set margin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -71,7 +72,15 @@ proc outside_macros {x y} {
             [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
             [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
             [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
-        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        set core [$block getCoreArea]
+        set inside {}
+        foreach move $moves {
+            lassign $move distance move_x move_y
+            if {$move_x > [$core xMin] && $move_x < [$core xMax] && $move_y > [$core yMin] && $move_y < [$core yMax]} {
+                lappend inside $move
+            }
+        }
+        lassign [lindex [lsort -integer -index 0 $inside] 0] distance x y
     }
     set core [$block getCoreArea]
     set x [expr {max([$core xMin], min($x, [$core xMax] - $margin))}]
