@@ -154,6 +154,7 @@ ECO_SPEF_DIR ?= build/signoff/moire_tx-base/parasitics
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/moire_tx/eco
 # The clock step of the round (flow/eco_clock.tcl) is off: its routing did not converge in run 11.
 ECO_CLOCK_TREE ?= 0
+# ECO_REPAIR takes 0 (no repair), 1 (setup, hold, slew and capacitance) or hold (hold only).
 ECO_REPAIR ?= 1
 ECO_ANTENNA_BUFFERS ?= 1
 

@@ -211,8 +211,21 @@ if {$antenna_buffers > 0} {
 # With ECO_REPAIR set to 0 the round makes only the changes above. On run 11's layout the repairs changed 1,049
 # cells in and around the accumulator bank, and detailed routing stalled at 10,392 violations, most of them
 # shorts among the bank's nets, from its sixth pass on.
-set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) != 0}]
-if {$eco_repair} {
+# With ECO_REPAIR set to hold, only hold is repaired: run 11's sign-off found hold misses on two or three scan
+# input paths outside the bank, where the flow's estimate had left them met.
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] ? 1 : $::env(ECO_REPAIR)}]
+if {$eco_repair ni {0 1 hold}} {
+    error "eco: ECO_REPAIR is $eco_repair; it takes 0, 1 or hold"
+}
+if {$eco_repair eq "hold"} {
+    rename design_is_routed design_is_routed_check
+    proc design_is_routed {args} {
+        return 0
+    }
+    repair_timing_helper -hold
+    rename design_is_routed {}
+    rename design_is_routed_check design_is_routed
+} elseif {$eco_repair} {
     rename design_is_routed design_is_routed_check
     proc design_is_routed {args} {
         return 0
