@@ -67,7 +67,7 @@ cts: seed-cts
 	$(ROUTE_ORFS) do-cts
 
 grt:
-	$(ROUTE_ORFS) do-grt
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 route: grt
 	$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

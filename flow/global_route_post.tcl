@@ -10,6 +10,10 @@ check_placement -verbose
 # over the slew limit, all on accumulator-bank nets, one of whose global routes ran about 1.1 mm between pins
 # 430 um apart (u_adapt/bank/_15868_). Slew, capacitance and timing are therefore repaired once more on the
 # routes as they now stand; the scan enable stays out of setup repair as in the stage itself.
+# Estimated on global routes alone, right after the antenna round, repair_design stopped with EST-0104
+# (inconsistent parasitics state) in runs 12 and 13, so every net is first estimated from placement, and the
+# routed nets then from their global routes.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
