@@ -113,3 +113,11 @@ not reach.
      - 75 (met3 43, met2 17, met4 15), over SRAM pin edges
      - 0 (router) on the base layout
      - see the record
+   * - 12 (``make signoff`` on a clean clone of 3f95d50 with 84ead08's leaf corrections)
+     - global route, stopped on EST-0104 at the repair after the antenna round
+     - -0.149 after global-route repair (flow constraints)
+     - -
+     - -
+     - 1,406 (met1 509, met2 414, met3 274, met4 209); placement a quarter longer than run 10's
+     - -
+     - -
