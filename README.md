@@ -11,18 +11,18 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and regist
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of run 11 (the flow's final report picture, base variant): SRAMs pink, the accumulator bank's columns in the upper right](runs/11-routed-layout.png)
+![Routed layout of run 13 (the flow's final report picture, base variant): SRAMs pink, the accumulator bank's columns in the upper right](runs/13-routed-layout.png)
 
-**Status: not signed off.** The flow runs from a clean checkout to a GDS (run 10, then run 11 on the same
-placement with a reworked clock tree), and the sign-off tool has run on three final layouts. On run 11's
-repaired layout (the eco variant, which renames the scan port buffers) DRC, LVS, routing, power, IR drop,
-parasitics, equivalence with the synthesized netlist, the gate-level bench, crossings, grid, placement, sdc,
-constraints and exceptions pass (21 checks). Antenna (1 net), electrical, slack, clocks, rtl and record fail
-and stand in `signoff/pending`, so that run reads SIGNOFF OPEN against the open items as committed (it ran with
-three rows that it showed to be closed, since removed). The project's skew and global-route items are open
-too. Run 11 meets the idle-power limit on extracted parasitics. The scripted repair round on the routed layout
-(`make eco`) routed clean only with its timing and slew repairs switched off, so the timing, slew and
-clock-transition misses remain.
+**Status: not signed off.** The flow has run from a clean checkout to a GDS and a sign-off verdict once (run
+10); the latest layout, run 13, takes run 10's placement through the clock tree, routing and the final stage
+of the current flow. On run 13's base layout sign-off passes 21 checks, DRC, LVS, antenna, clock transition,
+routing, equivalence with the synthesized netlist, the gate-level bench and crossings among them. Electrical
+(50 slew pins at ss, two SRAM outputs over capacitance), slack (setup -0.531 ns at ss, hold -0.077 ns) and the
+comparison with the RTL stay open in `signoff/pending`; power, IR drop and parasitics fail on that layout only
+because run 10's placement names its scan port buffers with brackets, which the repair round renames. Clock
+skew (1.008 ns at ss) and the global-route overflow are the project's own open items; idle power, hold-buffer
+area, scan flush, four-state reset and the floorplan check pass. The one clean-checkout run of the current
+flow (run 12) stopped in global route, and its placement came out a quarter longer than run 10's.
 
 ## Targets and measured results
 
@@ -32,19 +32,19 @@ parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss (func), extracted | 80 MHz, WNS >= 0 | -0.827 ns, 15 endpoints, on nets slowed by antenna diodes (run 10: -0.913 ns): missed | run 11 sign-off |
-| Hold, every corner, extracted | >= 0 | -0.192 ns ss, -0.161 tt, -0.119 ff, from `scan_in[2]` to its first flop: missed | run 11 sign-off |
-| Timing after global-route repair (flow constraints, both corners) | >= 0 | met, run 10 and run 11 | run 11, c497506 |
-| Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 696 pins over slew at ss (worst 1.81 ns, at antenna diodes on accumulator-bank nets), 6 over capacitance, among them a table SRAM's `dout0[29]` at 86 fF: missed | run 11 sign-off |
-| Clock transition at the registers | <= 150 ps at tt (sign-off's limit) | 359 ps, 189 pins, long leaves along the bank's word rows and past SRAM clock pins: missed | run 11 sign-off |
-| Core clock skew, every corner and mode, extracted | <= 0.6 ns (aim 0.45) | 0.944 ns at ss, 0.533 at tt, 0.350 at ff (run 11); 0.965 at ss (run 10): missed. After the tree on placement parasitics: 0.581 ns at ss (run 11) | run 11, `scripts/clock_skew.sh` on 82683c5 |
-| Clock-path slew (the SDC's 1.0 ns), extracted | <= 1.0 ns | 0.584 ns worst at ss | run 11, `scripts/clock_skew.sh` |
-| Idle power against full load, extracted | <= 15% | 13.80% (7.03 of 50.92 mW): met; run 10 had 15.55% | run 11, `scripts/idle_power.sh` on 82683c5 |
-| Hold-buffer area | < 8%, frozen aim 3.5% | 1.79% on run 11's final layout: met | run 11 eco, `scripts/hold_area.sh --frozen` |
+| Core clock, setup at ss (func), extracted | 80 MHz, WNS >= 0 | -0.531 ns, 8 endpoints, adaptation-engine correlation paths (run 11: -0.827 ns, 15 endpoints): missed | run 13 sign-off, base layout |
+| Hold, every corner, extracted | >= 0 | -0.060 ns ss, -0.074 tt, -0.077 ff, from `scan_in[2]` and `scan_in[3]` to their first flops (run 11: -0.192 ss): missed | run 13 sign-off, base layout |
+| Timing after global-route repair (flow constraints, both corners) | >= 0 | met before and after the antenna round (run 13), and in runs 10 and 11 before it | run 13, 1facebd |
+| Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 50 pins over slew at ss (worst 1.124 ns, an accumulator-bank net; run 11: 696 pins, 1.81 ns), 2 SRAM `dout0` pins over capacitance (87.2 fF on a table SRAM against 27.56): missed | run 13 sign-off, base layout |
+| Clock transition at the registers | <= 150 ps at tt (sign-off's limit) | within the limit on every pin (run 11: 359 ps, 189 pins): met | run 13 sign-off, base layout |
+| Core clock skew, every corner and mode, extracted | <= 0.6 ns (aim 0.45) | 1.008 ns at ss, 0.587 at tt, 0.384 at ff (run 11: 0.944 at ss): missed. After the tree on placement parasitics: 0.595 ns at ss | run 13, `scripts/clock_skew.sh` on 038743c |
+| Clock-path slew (the SDC's 1.0 ns), extracted | <= 1.0 ns | 0.672 ns worst at ss | run 13, `scripts/clock_skew.sh` |
+| Idle power against full load, extracted | <= 15% | 14.23% (run 11: 13.80%): met | run 13, `scripts/idle_power.sh` on 038743c |
+| Hold-buffer area | < 8%, frozen aim 3.5% | 2.20% on run 13's base layout: met | run 13, `scripts/hold_area.sh --frozen` |
 | Starting utilization, aspect ratio | 45%, about 1.4:1 | 47.2% after placement, 1.44:1 | CI on b595006 |
-| Global routing | no overflow before detailed routing | 75 edges over SRAM pin edges, each gcell keeping 0 to 2 vertical tracks; routed with congestion allowed: missed | run 11 |
+| Global routing | no overflow before detailed routing | 84 edges over SRAM pin edges (run 11: 75), each gcell keeping 0 to 2 vertical tracks; routed with congestion allowed: missed | run 13 |
 | Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass on run 10's and run 11's base and eco layouts: met | run 11 eco sign-off, 4e4e182 |
-| Antennas | none | 1 net left, a bank net at ratio 523 against 400 (run 10: a table SRAM address pin): missed | run 11 sign-off |
+| Antennas | none | none left after the flow's rounds (run 11: one bank net): met | run 13 sign-off, base layout |
 | Static IR drop | <= 2% per rail | 4.44 mV on VDD, 4.69 mV on VSS (0.26% of 1.8 V), 38 feed points a rail: met | run 11 eco sign-off, 4e4e182 |
 | Comparison with the RTL | every register | 58 tone-mapper registers unpaired (state recoding, packed store words); synthesis hook added since, not yet through the flow: missed | run 10 sign-off; hook b595006 |
 | Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | bench `workload`, 2755205 |
@@ -59,37 +59,51 @@ parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 
 Known weaknesses:
 
-- No layout is signed off. Run 11's layouts fail sign-off on the items above (run 11 record).
-- The repair round on the routed layout routes clean only with its repairs off: with timing and slew repair
-  it changed about 1,000 cells in and around the accumulator bank and detailed routing stalled at 10,000 to
-  12,000 violations, and one antenna buffer there left 7 shorts. Slack, slew, clock transition, skew and the
-  antenna leftover all wait on it (run 11).
-- The flow's antenna repair after global route inserts about 13,500 diodes after the last slew repair, so some
-  bank nets carry up to 30 diodes and their slew reaches 2.5 ns at ss. A slew repair after the antenna repair,
-  inside the global-route stage, is the fix that the flow still needs.
-- Clock skew is balanced on placement parasitics and moves by about 0.35 ns once routed. The repair round's
-  clock step (leaf splits for transition, padding on extracted nets) took skew to 0.543 ns at ss on run 11's
-  extracted nets without routing, but is off by default since its routing did not converge.
+- No layout is signed off. Run 13's layouts fail sign-off on the items above (run 13 record).
+- From a clean checkout the flow now gives a worse placement than run 10's. Run 12, the one full run with the
+  synthesis hook, spent 13 routability iterations in global placement instead of 9, and its placed
+  wirelength came out a quarter longer (8.45 m against 6.83 m); its global route overflowed on 1,406 edges,
+  and it stopped in global route (run 12 record). CI's placement with the same netlist repeats it. Runs 11
+  and 13 start from run 10's placement, which `make signoff` does not rebuild.
+- The accumulator bank's nets take long detours in global routing (one of 1.1 mm between pins 430 um apart,
+  run 11), so some bank nets leave the flow with slews that placement and global-route estimates do not show:
+  run 13 still has 50 pins over the 1.0 ns slew limit at ss (worst 1.124 ns) and 8 setup endpoints short,
+  after the repair that now follows the antenna round. The bank's array placement or more routing room over
+  it is the fix that remains.
+- The repair after the antenna round needs every net estimated from placement before the global-route
+  estimate: with the global-route estimate alone, OpenROAD stopped with EST-0104 in runs 12 and 13, and
+  crashed (signal 11) in a standalone test.
+- The resizer adds no buffer on the SRAMs' `dout0` nets, so two table SRAM outputs drive up to 87 fF against
+  their 27.56 fF limit (run 13). A buffer placed at each SRAM data pin is not yet in the flow.
+- The repair round on the routed layout (`make eco`) routed clean with hold repair alone (45 hold buffers on
+  run 13) and with no repair (run 11); with setup and slew repair it changed about 1,000 cells in and around
+  the accumulator bank and detailed routing stalled at 10,000 to 12,000 violations (run 11).
+- Clock skew is balanced on placement parasitics and grows by about 0.4 ns once routed: 0.595 ns after the
+  tree and 1.008 ns at ss on run 13's extracted nets. Padding short leaves in several rounds (a trial on run
+  12's tree) raised the latest sink as much as the earliest. The repair round's clock step (padding on
+  extracted nets) took skew to 0.543 ns at ss on run 11's extracted nets without routing, and is off by
+  default since its routing did not converge with hold repair after it.
 - Scan stitching named the port buffers with brackets (`scan_port_buffer_scan_out[8]`), which sign-off's power
-  and IR checks could not read back from its own SPEF. New placements name them without brackets; the repair
-  round renames them in older layouts, after which power, IR and parasitics passed (run 11 eco).
+  and IR checks could not read back from its own SPEF. New placements name them without brackets; run 10's
+  placement (runs 11 and 13) keeps the old names, and the repair round renames them, after which power, IR and
+  parasitics passed (run 11 eco).
 - The sign-off comparison with the RTL fails on the tone mapper because synthesis recoded `m1_class` and packed
   the `store` words. A synthesis hook (`flow/synth_canonicalize.tcl`) keeps them; on the mapper alone 368 of
   369 points then prove, and `m1_i_negative` stays unproven, possibly through the RTL's X for tone counts 12
-  to 15. No layout has been built with the hook.
+  to 15. No routed layout has been built with the hook (run 12 stopped in global route).
 - One mutant survives: `product_valid` stuck at 1 in the IFFT's product stage (`rtl/ifft.sv`). It only adds
   loads whose values are overwritten before any use, and no input found makes it visible; the tool's proof
   timed out, so it stays counted as a survivor.
 - The cell count is 2.4 times the requirements' estimate of 38,000. The 6,720-flop bank, the split-product
   pipelines that 80 MHz needs at the slow corner, and the Booth trees account for it (run 01).
 - The lock's planned size of 76,000 cells is twice the requirements' estimate of about 38,000.
-- Global routing leaves 75 overflowing edges over the SRAM pin edges, so the project's global-route stage
-  allows congestion, and detailed routing resolves them (0 violations in runs 10 and 11).
+- Global routing leaves 84 overflowing edges over the SRAM pin edges (run 13), so the project's global-route
+  stage allows congestion, and detailed routing resolves them (0 violations in runs 10, 11 and 13).
 - The clock tree's insertion delay is about 10 ns at ss (nested unit gates, each with its own tree), which
   leaves the top-level gates' enables little setup time once their branch pads stand after them; two gates
   keep their pads in front for that reason (run 11).
-- Changes to `scripts/clock_branches.tcl` after run 11's tree (leaf chains in front of leaf buffers, clkbuf_8
-  pads at SRAM clock pins) have run only in the repair round's standalone test, not in a clock-tree stage.
+- Five clock leaves on SRAM clock pins stay over the tree's 0.17 ns leaf limit after splitting (run 13); they
+  did not fail sign-off's clock check on run 13.
 
 ## Test command
 
