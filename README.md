@@ -43,19 +43,19 @@ parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 | Hold-buffer area | < 8%, frozen aim 3.5% | 2.20% on run 13's base layout: met | run 13, `scripts/hold_area.sh --frozen` |
 | Starting utilization, aspect ratio | 45%, about 1.4:1 | 47.2% after placement, 1.44:1 | CI on b595006 |
 | Global routing | no overflow before detailed routing | 84 edges over SRAM pin edges (run 11: 75), each gcell keeping 0 to 2 vertical tracks; routed with congestion allowed: missed | run 13 |
-| Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass on run 10's and run 11's base and eco layouts: met | run 11 eco sign-off, 4e4e182 |
+| Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass on run 13's base layout, as on run 10's and run 11's layouts: met | run 13 sign-off, 038743c |
 | Antennas | none | none left after the flow's rounds (run 11: one bank net): met | run 13 sign-off, base layout |
 | Static IR drop | <= 2% per rail | 4.44 mV on VDD, 4.69 mV on VSS (0.26% of 1.8 V), 38 feed points a rail: met | run 11 eco sign-off, 4e4e182 |
-| Comparison with the RTL | every register | 58 tone-mapper registers unpaired (state recoding, packed store words); synthesis hook added since, not yet through the flow: missed | run 10 sign-off; hook b595006 |
+| Comparison with the RTL | every register | 58 tone-mapper registers unpaired (state recoding, packed store words) on run 10's synthesis; the synthesis hook has not reached a routed layout: missed | run 13 sign-off; hook b595006 |
 | Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | bench `workload`, 2755205 |
 | Update time | 46,080 / LANES + 800 cycles | 45,894 with one lane (overhead -186) | bench `workload`, 2755205 |
 | Predistorter latency | fixed, <= 16 core cycles | 13, held by an RTL assertion in every bench run | 17150f5 |
 | Size | about 38,000 cells (estimate); the size check allows 1.5 x 76,000 | 90,181 cells after synthesis (LANES = 1), 14,119 flops, 213 clock gates | run 01 and placement of 2755205 |
-| Bench and gate-level bench | every run passes | 12 of 12 in CI; sign-off's gatesim 24 of 24 on run 10's final netlist | CI on b595006; run 10 |
+| Bench and gate-level bench | every run passes | 12 of 12 in CI; sign-off's gatesim 24 of 24 on run 13's final netlist | CI on 038743c; run 13 |
 | Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | CI on b595006 |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 95%; one survivor is listed below | CI on b595006 |
-| Scan | nine chains, flushed | 8 chains of about 1,729 flops on `clk_core`, 289 on `clk_conv`; flush passes on run 10's final netlist (1,809 shift cycles) | run 10 final |
-| Four-state reset | no control output unknown | all known on run 10's final netlist | run 10 final |
+| Scan | nine chains, flushed | 8 chains of about 1,729 flops on `clk_core`, 289 on `clk_conv`; flush passes on run 13's final netlist (1,809 shift cycles) | run 13 final |
+| Four-state reset | no control output unknown | all known on run 13's final netlist | run 13 final |
 
 Known weaknesses:
 
