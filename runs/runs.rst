@@ -121,3 +121,12 @@ not reach.
      - 1,406 (met1 509, met2 414, met3 274, met4 209); placement a quarter longer than run 10's
      - -
      - -
+   * - 13 (run 10's placement, clock tree and routing of f3ad031 with 1facebd's global-route stage)
+     - GDS and sign-off of the base layout: FAIL (power, ir, parasitics on the old scan port names; open rtl,
+       slack, electrical); see the record for the eco variant
+     - met after the tree and after global-route repair (flow constraints), -0.531 on extracted nets
+     - -1.766 on extracted nets
+     - -0.060 ss / -0.077 ff on extracted nets
+     - 84, over SRAM pin edges
+     - 0 (router), drc and lvs pass at sign-off
+     - 1.031 (sign-off's cell area)
