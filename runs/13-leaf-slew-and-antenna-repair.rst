@@ -135,4 +135,61 @@ on the same extracted parasitics:
      - 1.79%
      - 2.20%
 
-The worst setup and hold paths of each mode are in ``13-worst-paths.txt`` (``scripts/worst_paths.py``).
+
+Repair round: hold only
+-----------------------
+
+``make eco ECO_REPAIR=hold ECO_ANTENNA_BUFFERS=0`` on the base layout, with sign-off's SPEF: the 27 scan port
+buffers and their nets were renamed without brackets, hold repair at the slow and fast corners found 41
+endpoints and inserted 45 hold buffers, 47 cells were added, resized or moved and 94 nets routed again, and
+detailed routing ended with 0 violations. On the kit's OpenRCX extraction of the result the round read hold
+WNS +0.104 ns (slow) and +0.046 ns (fast), setup -0.528 ns at slow, and 50 slew and 2 capacitance violators
+as before. The round took 15 minutes with its report and GDS.
+
+Sign-off on the eco layout
+--------------------------
+
+``signoff run signoff/moire_tx.toml -j 14 -D variant=eco --record``, then ``make project-checks VARIANT=eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 13, eco layout
+   * - power, ir, parasitics
+     - pass (the renamed port buffers read back)
+   * - slack
+     - hold met at every corner and mode; setup -0.531 ns at ss, 8 endpoints, as on the base layout
+   * - electrical
+     - as on the base layout: 50 slew pins, 2 SRAM ``dout0`` capacitance pins
+   * - rtl
+     - 58 mapper registers, as on the base layout
+   * - drc, lvs, routing, equiv, gatesim, crossings, grid, placement, sdc, constrained, exceptions, macros,
+       corners, antenna, clocks, goals, mutants, coverage, bench, structure, size, design, lock
+     - pass (24 checks; drc took 33 minutes)
+   * - static IR drop
+     - 4.49 mV on VDD, 4.76 mV on VSS (0.25% and 0.26% of 1.8 V), power 71.2 mW in the workload run
+   * - clock skew (project)
+     - 1.007 ns at ss, 0.587 tt, 0.383 ff
+   * - idle power, hold-buffer area (project)
+     - 14.23%, 2.22%
+   * - floorplan, scan flush, four-state reset (project)
+     - pass
+
+The run read SIGNOFF FAIL only because its configuration still held the open items for antenna, clocks and
+record, which it found passing or recorded; with those rows removed (as committed after it), the failing
+checks are rtl, slack and electrical, all three open items, which reads SIGNOFF OPEN. ``--record`` wrote the
+eco layout's 19 figures to ``runs/signoff.csv``, which later runs are compared with. The worst setup and hold
+paths of each mode on the eco layout are in ``13-worst-paths.txt`` (``scripts/worst_paths.py``): setup
+-0.531 ns at ss in func and +4.306 ns in shift, hold +0.047 ns at ff in both.
+
+What is left
+------------
+
+- Setup: the worst path runs from ``u_adapt/sum_step[4]`` through the bank's read decoders (a ``buf_4``
+  driving 174 fF, a ``nand2_2`` driving 117 fF) to the lane correlation's ``real_high_read`` register; the
+  eight missing endpoints all sit on such read trees.
+- Slew: 50 pins on bank nets with long global routes; the repair after the antenna round cut them from 696,
+  but the estimates still read these nets shorter than they route.
+- The resizer left the two SRAM ``dout0`` nets over their capacitance limit at every stage.
+- Skew grew from 0.595 ns after the tree to 1.007 ns on extracted nets at ss.

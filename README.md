@@ -14,15 +14,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and regist
 ![Routed layout of run 13 (the flow's final report picture, base variant): SRAMs pink, the accumulator bank's columns in the upper right](runs/13-routed-layout.png)
 
 **Status: not signed off.** The flow has run from a clean checkout to a GDS and a sign-off verdict once (run
-10); the latest layout, run 13, takes run 10's placement through the clock tree, routing and the final stage
-of the current flow. On run 13's base layout sign-off passes 21 checks, DRC, LVS, antenna, clock transition,
-routing, equivalence with the synthesized netlist, the gate-level bench and crossings among them. Electrical
-(50 slew pins at ss, two SRAM outputs over capacitance), slack (setup -0.531 ns at ss, hold -0.077 ns) and the
-comparison with the RTL stay open in `signoff/pending`; power, IR drop and parasitics fail on that layout only
-because run 10's placement names its scan port buffers with brackets, which the repair round renames. Clock
-skew (1.008 ns at ss) and the global-route overflow are the project's own open items; idle power, hold-buffer
-area, scan flush, four-state reset and the floorplan check pass. The one clean-checkout run of the current
-flow (run 12) stopped in global route, and its placement came out a quarter longer than run 10's.
+10). The latest layout, run 13, takes run 10's placement through the current clock tree, routing and the
+scripted repair round (`make eco ECO_REPAIR=hold`). On run 13's eco layout sign-off passes 24 checks, DRC,
+LVS, antenna, clock transition, power, IR drop, parasitics, routing, equivalence with the synthesized
+netlist, the gate-level bench and crossings among them, and hold is met at every corner. Three checks fail,
+all listed in `signoff/pending`, so against the committed open items it reads SIGNOFF OPEN: slack (setup
+-0.531 ns at ss on 8 bank read-tree endpoints), electrical (50 slew pins on bank nets at ss, two SRAM outputs
+over capacitance) and the comparison with the RTL (the tone mapper's encoding in run 10's synthesis). Clock
+skew (1.007 ns at ss) and the global-route overflow are the project's own open items; idle power (14.23%),
+hold-buffer area, scan flush, four-state reset and the floorplan check pass. The one clean-checkout run of
+the current flow (run 12) stopped in global route, and its placement came out a quarter longer than run 10's.
 
 ## Targets and measured results
 
@@ -33,19 +34,19 @@ parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, setup at ss (func), extracted | 80 MHz, WNS >= 0 | -0.531 ns, 8 endpoints, adaptation-engine correlation paths (run 11: -0.827 ns, 15 endpoints): missed | run 13 sign-off, base layout |
-| Hold, every corner, extracted | >= 0 | -0.060 ns ss, -0.074 tt, -0.077 ff, from `scan_in[2]` and `scan_in[3]` to their first flops (run 11: -0.192 ss): missed | run 13 sign-off, base layout |
+| Hold, every corner, extracted | >= 0 | met at every corner and mode on the eco layout (45 hold buffers from the repair round); the base layout had -0.060 ns ss, -0.074 tt, -0.077 ff from `scan_in[2]` and `scan_in[3]` (run 11: -0.192 ss): met | run 13 eco sign-off |
 | Timing after global-route repair (flow constraints, both corners) | >= 0 | met before and after the antenna round (run 13), and in runs 10 and 11 before it | run 13, 1facebd |
 | Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 50 pins over slew at ss (worst 1.124 ns, an accumulator-bank net; run 11: 696 pins, 1.81 ns), 2 SRAM `dout0` pins over capacitance (87.2 fF on a table SRAM against 27.56): missed | run 13 sign-off, base layout |
 | Clock transition at the registers | <= 150 ps at tt (sign-off's limit) | within the limit on every pin (run 11: 359 ps, 189 pins): met | run 13 sign-off, base layout |
-| Core clock skew, every corner and mode, extracted | <= 0.6 ns (aim 0.45) | 1.008 ns at ss, 0.587 at tt, 0.384 at ff (run 11: 0.944 at ss): missed. After the tree on placement parasitics: 0.595 ns at ss | run 13, `scripts/clock_skew.sh` on 038743c |
+| Core clock skew, every corner and mode, extracted | <= 0.6 ns (aim 0.45) | 1.007 ns at ss, 0.587 at tt, 0.383 at ff on the eco layout (1.008 on the base layout; run 11: 0.944 at ss): missed. After the tree on placement parasitics: 0.595 ns at ss | run 13, `scripts/clock_skew.sh` on 038743c |
 | Clock-path slew (the SDC's 1.0 ns), extracted | <= 1.0 ns | 0.672 ns worst at ss | run 13, `scripts/clock_skew.sh` |
 | Idle power against full load, extracted | <= 15% | 14.23% (run 11: 13.80%): met | run 13, `scripts/idle_power.sh` on 038743c |
-| Hold-buffer area | < 8%, frozen aim 3.5% | 2.20% on run 13's base layout: met | run 13, `scripts/hold_area.sh --frozen` |
+| Hold-buffer area | < 8%, frozen aim 3.5% | 2.22% on run 13's eco layout (2.20% on its base layout): met | run 13, `scripts/hold_area.sh --frozen` |
 | Starting utilization, aspect ratio | 45%, about 1.4:1 | 47.2% after placement, 1.44:1 | CI on b595006 |
 | Global routing | no overflow before detailed routing | 84 edges over SRAM pin edges (run 11: 75), each gcell keeping 0 to 2 vertical tracks; routed with congestion allowed: missed | run 13 |
-| Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass on run 13's base layout, as on run 10's and run 11's layouts: met | run 13 sign-off, 038743c |
+| Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass on run 13's base and eco layouts, as on run 10's and run 11's: met | run 13 eco sign-off, 038743c |
 | Antennas | none | none left after the flow's rounds (run 11: one bank net): met | run 13 sign-off, base layout |
-| Static IR drop | <= 2% per rail | 4.44 mV on VDD, 4.69 mV on VSS (0.26% of 1.8 V), 38 feed points a rail: met | run 11 eco sign-off, 4e4e182 |
+| Static IR drop | <= 2% per rail | 4.49 mV on VDD, 4.76 mV on VSS (0.25% and 0.26% of 1.8 V), 38 feed points a rail: met | run 13 eco sign-off, 038743c |
 | Comparison with the RTL | every register | 58 tone-mapper registers unpaired (state recoding, packed store words) on run 10's synthesis; the synthesis hook has not reached a routed layout: missed | run 13 sign-off; hook b595006 |
 | Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | bench `workload`, 2755205 |
 | Update time | 46,080 / LANES + 800 cycles | 45,894 with one lane (overhead -186) | bench `workload`, 2755205 |
@@ -156,4 +157,4 @@ reason from a report, a review or a failing test, named in its commit.
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `scripts/` | project checks that the sign-off command does not make |
 | `doc/` | specification, interface, review table |
-| `runs/` | run table and the records of runs that decided something |
+| `runs/` | run table, the records of runs that decided something, and `signoff.csv` (written by `signoff run --record`) |
