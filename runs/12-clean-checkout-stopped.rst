@@ -34,8 +34,9 @@ Changes
   trials on run 11's tree corrected where the split copy goes: the centre of an SRAM's clock pins lies over
   the macro, where legalisation found no site (DPL-0036), and the first correction put such copies on the
   core edge, from where legalisation moved them up to 400 um. A copy now moves to the nearest macro edge
-  inside the core, 10 um out; the trial then split 110 leaves, sized up 77 and left 5 leaves over the limit
-  after legalisation, all on SRAM clock pins.
+  inside the core, 10 um out; the trial then split 110 leaves and sized up 77, and after legalisation 7
+  leaves read over the limit: five split leaves that serve the table and FFT SRAMs' clock pins (up to
+  0.27 ns) and two free-branch leaves (up to 0.18 ns).
 - ``flow/global_route_post.tcl`` repairs slew, capacitance and timing once more after the antenna round, with
   incremental global routes, and gives the repaired nets a second antenna round of two iterations.
 

@@ -22,7 +22,7 @@ Placement parasitics, slow corner late and fast corner early, as in the run 11 r
      - Run 13
    * - Leaf step
      - -
-     - 77 drivers sized up, 110 leaves split, 5 leaves left over 0.17 ns (all on SRAM clock pins)
+     - 77 drivers sized up, 110 leaves split, 5 leaves left over 0.17 ns
    * - clk_core skew at ss after the last padding
      - 0.604 ns
      - 0.595 ns

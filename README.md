@@ -33,11 +33,11 @@ parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss (func), extracted | 80 MHz, WNS >= 0 | -0.531 ns, 8 endpoints, adaptation-engine correlation paths (run 11: -0.827 ns, 15 endpoints): missed | run 13 sign-off, base layout |
+| Core clock, setup at ss (func), extracted | 80 MHz, WNS >= 0 | -0.531 ns, 8 endpoints, adaptation-engine correlation paths (run 11: -0.827 ns, 15 endpoints): missed | run 13 sign-off, base and eco layouts |
 | Hold, every corner, extracted | >= 0 | met at every corner and mode on the eco layout (45 hold buffers from the repair round); the base layout had -0.060 ns ss, -0.074 tt, -0.077 ff from `scan_in[2]` and `scan_in[3]` (run 11: -0.192 ss): met | run 13 eco sign-off |
 | Timing after global-route repair (flow constraints, both corners) | >= 0 | met before and after the antenna round (run 13), and in runs 10 and 11 before it | run 13, 1facebd |
-| Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 50 pins over slew at ss (worst 1.124 ns, an accumulator-bank net; run 11: 696 pins, 1.81 ns), 2 SRAM `dout0` pins over capacitance (87.2 fF on a table SRAM against 27.56): missed | run 13 sign-off, base layout |
-| Clock transition at the registers | <= 150 ps at tt (sign-off's limit) | within the limit on every pin (run 11: 359 ps, 189 pins): met | run 13 sign-off, base layout |
+| Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 50 pins over slew at ss (worst 1.124 ns, an accumulator-bank net; run 11: 696 pins, 1.81 ns), 2 SRAM `dout0` pins over capacitance (87.2 fF on a table SRAM against 27.56): missed | run 13 sign-off, base and eco layouts |
+| Clock transition at the registers | <= 150 ps at tt (sign-off's limit) | within the limit on every pin (run 11: 359 ps, 189 pins): met | run 13 sign-off, base and eco layouts |
 | Core clock skew, every corner and mode, extracted | <= 0.6 ns (aim 0.45) | 1.007 ns at ss, 0.587 at tt, 0.383 at ff on the eco layout (1.008 on the base layout; run 11: 0.944 at ss): missed. After the tree on placement parasitics: 0.595 ns at ss | run 13, `scripts/clock_skew.sh` on 038743c |
 | Clock-path slew (the SDC's 1.0 ns), extracted | <= 1.0 ns | 0.672 ns worst at ss | run 13, `scripts/clock_skew.sh` |
 | Idle power against full load, extracted | <= 15% | 14.23% (run 11: 13.80%): met | run 13, `scripts/idle_power.sh` on 038743c |
@@ -45,7 +45,7 @@ parasitics. SRAM timing rests on the kit's typical-only view and is an estimate.
 | Starting utilization, aspect ratio | 45%, about 1.4:1 | 47.2% after placement, 1.44:1 | CI on b595006 |
 | Global routing | no overflow before detailed routing | 84 edges over SRAM pin edges (run 11: 75), each gcell keeping 0 to 2 vertical tracks; routed with congestion allowed: missed | run 13 |
 | Detailed routing, DRC and LVS | clean | 0 router violations; sign-off drc and lvs pass on run 13's base and eco layouts, as on run 10's and run 11's: met | run 13 eco sign-off, 038743c |
-| Antennas | none | none left after the flow's rounds (run 11: one bank net): met | run 13 sign-off, base layout |
+| Antennas | none | none left after the flow's rounds (run 11: one bank net): met | run 13 sign-off, base and eco layouts |
 | Static IR drop | <= 2% per rail | 4.49 mV on VDD, 4.76 mV on VSS (0.25% and 0.26% of 1.8 V), 38 feed points a rail: met | run 13 eco sign-off, 038743c |
 | Comparison with the RTL | every register | 58 tone-mapper registers unpaired (state recoding, packed store words) on run 10's synthesis; the synthesis hook has not reached a routed layout: missed | run 13 sign-off; hook b595006 |
 | Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | bench `workload`, 2755205 |
@@ -103,8 +103,9 @@ Known weaknesses:
 - The clock tree's insertion delay is about 10 ns at ss (nested unit gates, each with its own tree), which
   leaves the top-level gates' enables little setup time once their branch pads stand after them; two gates
   keep their pads in front for that reason (run 11).
-- Five clock leaves on SRAM clock pins stay over the tree's 0.17 ns leaf limit after splitting (run 13); they
-  did not fail sign-off's clock check on run 13.
+- Five clock leaves stay over the tree's 0.17 ns leaf limit after splitting (run 13); in a trial on run 11's
+  tree they were split leaves serving SRAM clock pins and free-branch leaves. Sign-off's clock check passed
+  on run 13.
 
 ## Test command
 
