@@ -154,9 +154,11 @@ ECO_SPEF_DIR ?= build/signoff/moire_tx-base/parasitics
 ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/moire_tx/eco
 # The clock step of the round (flow/eco_clock.tcl) is off: its routing did not converge in run 11.
 ECO_CLOCK_TREE ?= 0
-# ECO_REPAIR takes 0 (no repair), 1 (setup, hold, slew and capacitance) or hold (hold only).
-ECO_REPAIR ?= 1
-ECO_ANTENNA_BUFFERS ?= 1
+# ECO_REPAIR takes 0 (no repair), 1 (setup, hold, slew and capacitance) or hold (hold only). Hold alone
+# routed clean on run 13 (45 buffers); with setup and slew repair, routing stalled in the bank (run 11), as it
+# did with an antenna buffer there, so both default to what routed.
+ECO_REPAIR ?= hold
+ECO_ANTENNA_BUFFERS ?= 0
 
 .PHONY: eco
 

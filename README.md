@@ -126,9 +126,11 @@ frozen aim. Every step runs even after a miss, and the target fails if any did. 
 `signoff/pending` with their figures.
 
 `make parasitics` extracts the base layout only. `make eco` runs the repair round (`flow/eco.tcl`) on it as
-the flow variant `eco`; `ECO_REPAIR`, `ECO_ANTENNA_BUFFERS` and `ECO_CLOCK_TREE` switch its parts. `make
-signoff-run VARIANT=eco` signs off that variant, and `make release` chains the four from a clean checkout. The
-round has not yet finished on this design (see the weaknesses).
+the flow variant `eco`; `ECO_REPAIR` (0, 1, or hold, the default), `ECO_ANTENNA_BUFFERS` (default 0) and
+`ECO_CLOCK_TREE` (default 0) switch its parts. `make signoff-run VARIANT=eco` signs off that variant, and `make
+release` chains the four from a clean checkout. With its defaults the round routed clean on run 13 (hold
+repair and the scan port renaming); with setup and slew repair it did not route on run 11 (see the
+weaknesses).
 
 ## RTL freeze
 
