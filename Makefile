@@ -74,7 +74,7 @@ report-grt:
 	done
 
 # CHECKS
-.PHONY: test-model test-kit-update function ci
+.PHONY: test-model test-kit-update test-access-retry function ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -87,10 +87,13 @@ function: $(KIT)
 FUNCTION_CORES = 6
 
 ci:
-	$(MAKE) -j 3 --output-sync=target test-model test-kit-update function ci-flow
+	$(MAKE) -j 3 --output-sync=target test-model test-kit-update test-access-retry function ci-flow
 
 test-kit-update:
 	tests/eco/test_kit_update.sh
+
+test-access-retry:
+	tests/flow/test_access_retry.sh
 
 # LAYOUT AND SIGN-OFF
 # The whole flow runs in build/flow. The stock stages build the routed layout in the base variant. Its corners are
@@ -118,11 +121,17 @@ routed: place
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) finish
 
+# A round that stops on a pin without an access point lists the pin's net and runs again in a new session, which
+# takes that net's wires off too (flow/access_retry.sh, flow/access_nets.tcl). Each session keeps its own log.
+REPAIR_ACCESS_NETS = $(FROZEN_RESULTS)/6_repair_access_nets.txt
+
 repair: $(KIT)
 	test -s $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl RUN_LOG_NAME_STEM=6_2_extract
 	rm -f $(FROZEN_RESULTS)/6_*
-	$(ORFS) FLOW_VARIANT=frozen run RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl RUN_LOG_NAME_STEM=6_3_repair \
+	flow/access_retry.sh $(REPAIR_ACCESS_NETS) \
+	    $(ORFS) FLOW_VARIANT=frozen run RUN_SCRIPT=$(CURDIR)/flow/post_route_repair.tcl \
+	    RUN_LOG_NAME_STEM=6_3_repair_@ATTEMPT@ \
 	    REPAIR_SOURCE=$(FLOW_RESULTS)/6_final.odb REPAIR_SPEF_DIR=$(FLOW_RESULTS) \
 	    POST_ROUTE_REPAIR=$(POST_ROUTE_REPAIR) HOLD_SLACK_MARGIN=$(POST_ROUTE_HOLD_MARGIN)
 	cp $(FROZEN_RESULTS)/6_1_fill.sdc $(FROZEN_RESULTS)/6_final.sdc
@@ -218,11 +227,15 @@ eco: $(KIT) eco-kit
 	rm -f $(ECO_RESULTS)/6_*
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract_frozen.tcl RUN_LOG_NAME_STEM=6_0_extract \
 	    ECO_SOURCE=$(abspath $(ECO_FROZEN_DB)) ECO_EXTRACT_NAME=6_0_frozen
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_1_eco ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=1 \
+	flow/access_retry.sh $(ECO_RESULTS)/6_1_eco_access_nets.txt \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_1_eco_@ATTEMPT@ \
+	    ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=1 \
 	    ECO_SOURCE=$(abspath $(ECO_FROZEN_DB)) ECO_SPEF_NAME=6_0_frozen ECO_RESULT=6_1_eco
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract_frozen.tcl RUN_LOG_NAME_STEM=6_2_extract \
 	    ECO_SOURCE=$(ECO_RESULTS)/6_1_eco.odb ECO_EXTRACT_NAME=6_2_routed
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_3_eco ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=2 \
+	flow/access_retry.sh $(ECO_RESULTS)/6_3_eco_access_nets.txt \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_3_eco_@ATTEMPT@ \
+	    ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=2 \
 	    ECO_SOURCE=$(ECO_RESULTS)/6_1_eco.odb ECO_SPEF_NAME=6_2_routed ECO_RESULT=6_1_fill
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds

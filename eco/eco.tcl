@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/access_nets.tcl
 
 # INPUTS
 foreach name {ECO_SOURCE ECO_KIT ECO_REPAIR ECO_ROUND ECO_SPEF_NAME ECO_RESULT PROJECT_SDC_FILE FILL_CELLS} {
@@ -402,6 +403,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $added cells added, $removed removed, $resized resized, $moved moved; $rerouted nets to route again"
+access_nets_unroute eco
 log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -420,47 +422,23 @@ lappend route_args -verbose 1 -drc_report_iter_step 5 \
     -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log
 
 # Guides that cross an overfull gcell are marked congested by the incremental route, and the detailed router then
-# refuses them all (DRT-0352), so the marks are taken off first. A pin without an access point (DRT-1231) can stop
-# the router on a net that the ECO did not touch. That net then loses its wires too, and the router starts again.
+# refuses them all (DRT-0352), so the marks are taken off first. A pin without an access point (DRT-1231) stops the
+# session, and flow/access_retry.sh runs the round again with that pin's net listed (flow/access_nets.tcl).
 proc route_eco {route_args} {
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set unmarked 0
-        foreach net [$block getNets] {
-            foreach guide [$net getGuides] {
-                if {![$guide isCongested]} continue
-                set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-                $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-                $copy setIsJumper [$guide isJumper]
-                odb::dbGuide_destroy $guide
-                incr unmarked
-            }
-        }
-        puts "eco: congestion marks taken off $unmarked guides"
-        if {![catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]} {
-            return
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        if {[llength $pins] == 0} {
-            error $message
-        }
-        foreach {match pin} $pins {
-            set separator [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: DRT-1231 on $pin, which is not in the database"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-            if {$net eq "NULL"} {
-                error "eco: DRT-1231 on $pin, which has no net"
-            }
-            puts "eco: DRT-1231 on $pin, net [$net getName] routed again"
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+    set unmarked 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} continue
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            $copy setIsJumper [$guide isJumper]
+            odb::dbGuide_destroy $guide
+            incr unmarked
         }
     }
-    error "eco: detailed routing stopped on pins without access points three times"
+    puts "eco: congestion marks taken off $unmarked guides"
+    access_nets_route eco $route_args
 }
 
 route_eco $route_args

@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PROJECT_DIR)/flow/access_nets.tcl
 
 # INPUTS
 foreach name {REPAIR_SOURCE REPAIR_SPEF_DIR PROJECT_SDC_FILE FILL_CELLS} {
@@ -218,6 +219,7 @@ foreach net [$block getNets] {
     }
 }
 puts "repair: [dict size $changed_cells] cells added, resized or moved, $rerouted nets to route again"
+access_nets_unroute repair
 log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 
@@ -245,47 +247,23 @@ set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_repair_drc.rpt \
 # With congestion allowed, as the flow's global route has it, the antenna repair's incremental route marks the
 # guides that cross an overfull gcell, and the detailed router then refuses every guide (DRT-0352, in the first
 # repair round on the routed database). The marks are taken off, as the flow's own detailed route routes those gcells
-# clean.
+# clean. A pin without an access point (DRT-1231) stops the session, and flow/access_retry.sh runs the round again
+# with that pin's net listed (flow/access_nets.tcl).
 proc route_repair {route_args} {
     set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        set unmarked 0
-        foreach net [$block getNets] {
-            foreach guide [$net getGuides] {
-                if {![$guide isCongested]} continue
-                set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-                $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-                $copy setIsJumper [$guide isJumper]
-                odb::dbGuide_destroy $guide
-                incr unmarked
-            }
-        }
-        puts "repair: congestion marks taken off $unmarked guides"
-        set failed [catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-        if {[llength $pins] == 0} {
-            error $message
-        }
-        foreach {match pin} $pins {
-            set separator [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
-            if {$inst eq "NULL"} {
-                error "repair: DRT-1231 on $pin, which is not in the database"
-            }
-            set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
-            if {$net eq "NULL"} {
-                error "repair: DRT-1231 on $pin, which has no net"
-            }
-            puts "repair: DRT-1231 on $pin, net [$net getName] routed again"
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+    set unmarked 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {![$guide isCongested]} continue
+            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+            $copy setIsJumper [$guide isJumper]
+            odb::dbGuide_destroy $guide
+            incr unmarked
         }
     }
-    error "repair: detailed routing stopped on pins without access points three times"
+    puts "repair: congestion marks taken off $unmarked guides"
+    access_nets_route repair $route_args
 }
 
 route_repair $route_args
