@@ -112,6 +112,9 @@ POST_ROUTE_REPAIR ?= hold
 # 97 shorts and spacing violations, incremental or from every wire off.
 POST_ROUTE_HOLD_MARGIN ?= 0.01
 
+# SIGNOFF_ARGS goes to both sign-off runs: the release run gives --record, which writes runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 .PHONY: layout routed repair signoff signoff-run project-checks
 
 # Global routing runs as a project stage (flow/global_route.tcl), the stock stage's route and repairs.
@@ -140,13 +143,16 @@ repair: $(KIT)
 layout: routed
 	test $(FROZEN_DB) -nt $(FLOW_RESULTS)/6_final.odb || $(MAKE) repair
 
-# The frozen level's verdict and checks, then the kit-update ECO on the frozen layout and its verdict and checks.
-# Each runs even after a miss of the one before, and the target fails if any did.
+# The frozen level's verdict and checks, then the kit-update ECO on the frozen layout and its verdict and checks,
+# then the hand-off views of both databases, each set read back. Each runs even after a miss of the one before,
+# and the target fails if any did.
 signoff: layout
 	status=0; \
 	$(MAKE) signoff-run || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) eco || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) views-eco || status=1; \
 	exit $$status
 
 # The project's checks stand in a variable rather than behind a recursive make, because make -n runs every line
@@ -162,7 +168,7 @@ PROJECT_CHECKS = \
 
 signoff-run:
 	status=0; \
-	signoff run signoff/moire_tx.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/moire_tx.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(PROJECT_CHECKS) \
 	exit $$status
 
@@ -253,7 +259,7 @@ ECO_CHECKS = \
 
 eco-signoff:
 	status=0; \
-	signoff run signoff/moire_tx_eco.toml -j $(NUM_CORES) -D frozen=$(ECO_FROZEN_DB) -D synth=$(ECO_SYNTH) \
+	signoff run signoff/moire_tx_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) -D frozen=$(ECO_FROZEN_DB) -D synth=$(ECO_SYNTH) \
 	    --out $(ECO_SIGNOFF_OUT) || status=1; \
 	$(ECO_CHECKS) \
 	exit $$status
