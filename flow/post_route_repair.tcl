@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/access_nets.tcl
+source $::env(PROJECT_DIR)/flow/violator_nets.tcl
 
 # INPUTS
 foreach name {REPAIR_SOURCE REPAIR_SPEF_DIR PROJECT_SDC_FILE FILL_CELLS} {
@@ -64,7 +65,9 @@ proc report_repair_figures {stage} {
     }
     puts [format "repair %s: %d max slew and %d max capacitance violators" $stage \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-    report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/6_repair_${stage}_violators.rpt
+    set report $::env(REPORTS_DIR)/6_repair_${stage}_violators.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    return $report
 }
 
 # GLOBAL ROUTE SETTINGS
@@ -72,7 +75,7 @@ proc report_repair_figures {stage} {
 # out of setup timing, as the flow does in every repair, and the figures here leave it out too, since sign-off
 # holds it constant in both modes.
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-report_repair_figures before
+set before_report [report_repair_figures before]
 
 # BANNED CELLS
 # The kit update bans these, so no repair may add them.
@@ -141,11 +144,24 @@ log_cmd global_route -start_incremental
 # with GRT-0703 for the same reason, so setup repair keeps every buffer.
 est::set_parasitics_src placement
 
+# CLOCK LEAF SLEW
+# Sign-off holds the transition at the register clock pins to 150 ps at the typical corner. On run 15's base
+# layout three pins broke it (238, 194 and 173 ps, on two leaves that run 500 um across the read engine and the
+# IFFT), although the tree's own repair (flow/cts_post.tcl) had passed them on placement parasitics. On sign-off's
+# extracted nets the slow corner read those pins 1.58 to 1.66 times the typical one, so a leaf whose worst sink is
+# over 0.225 ns at the slow corner here (150 ps x 1.58, less 5%) gets a larger driver or is split. Its nets are
+# estimated from placement until the round's extraction.
+namespace eval clock_leaf_slew {
+    variable limit 0.225
+}
+source $::env(PROJECT_DIR)/flow/clock_leaf_slew.tcl
+
 # REPAIR MODE
-# With POST_ROUTE_REPAIR set to hold, only hold is repaired: run 11's sign-off found hold misses on two or three
-# scan input paths outside the bank, where the flow's estimate had left them met. With full, setup, slew and
-# capacitance are repaired too. On run 11's layout those repairs changed 1,049 cells in and around the
-# accumulator bank, and detailed routing stalled at 10,392 violations, most of them shorts among the bank's nets.
+# With POST_ROUTE_REPAIR set to hold, timing repair takes hold only: run 11's sign-off found hold misses on two or
+# three scan input paths outside the bank, where the flow's estimate had left them met. With full, setup is
+# repaired too. On run 11's layout setup, slew and capacitance repairs together changed 1,049 cells in and around
+# the accumulator bank, and detailed routing stalled at 10,392 violations, most of them shorts among the bank's
+# nets. Slew and capacitance are repaired below in both modes, on the nets that break a limit only.
 set repair_mode $::env(POST_ROUTE_REPAIR)
 if {$repair_mode ni {hold full}} {
     error "repair: POST_ROUTE_REPAIR is $repair_mode; it takes hold or full"
@@ -161,13 +177,24 @@ repair_timing_helper -hold
 rename design_is_routed {}
 rename design_is_routed_check design_is_routed
 
+# SLEW AND CAPACITANCE
 # repair_design estimates every net from placement again, which discards the SPEF, so it comes after the timing
-# repairs and only where a slew or capacitance limit is still broken.
-if {$repair_mode eq "full"} {
-    set electrical_violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "repair: $electrical_violators slew and capacitance violators after timing repair"
-    if {$electrical_violators > 0} {
-        repair_design_helper
+# repairs and acts only on the nets that break a slew or capacitance limit on the extracted parasitics read before
+# the round: every other net is marked dont_touch for it. Unrestricted, on run 11's layout, it changed 1,049 cells
+# in and around the bank and detailed routing stalled; run 15's base layout had two such nets, an SRAM address
+# and a predistorter gain register's input, 1.032 and 1.008 ns at ss against 1.0.
+set repair_nets [violator_nets $before_report]
+puts "repair: [dict size $repair_nets] nets over a slew or capacitance limit on the extracted parasitics"
+if {[dict size $repair_nets] > 0} {
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $repair_nets [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    repair_design_helper
+    foreach net $held {
+        $net setDoNotTouch 0
     }
 }
 
@@ -269,11 +296,12 @@ proc route_repair {route_args} {
 route_repair $route_args
 
 # ANTENNAS
-# Only violations beyond those that the routed database already had are repaired here, in two rounds at most,
-# since each round costs a detailed route.
+# Every violation is repaired here, those that the routed database already had too (run 15's base layout kept
+# one net at a ratio of 415 against 400 after the flow's rounds), in two rounds at most, since each round costs a
+# detailed route.
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set antenna_rounds 0
-    while {[check_antennas] > $antennas_before && $antenna_rounds < min(2, $::env(MAX_REPAIR_ANTENNAS_ITER_DRT))} {
+    while {[check_antennas] > 0 && $antenna_rounds < min(2, $::env(MAX_REPAIR_ANTENNAS_ITER_DRT))} {
         repair_antennas
         route_repair $route_args
         incr antenna_rounds
