@@ -14,6 +14,13 @@ if {![info exists limit]} {
 variable sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 variable rounds 6
+# A caller that times the clock on extracted nets can forbid splits (variable split 0): a split's new buffer and
+# leaf are estimated from placement until they are routed, and on run 15's routed layout one split leaf came out
+# 0.2 to 0.5 ns later than that estimate, which the hold repair in the same session did not see.
+variable split
+if {![info exists split]} {
+    set split 1
+}
 
 proc clock_leaves {} {
     set leaves {}
@@ -168,6 +175,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
             est::estimate_parasitic_net [sta::find_net [$net getName]]
             incr resizes
             incr changed
+        } elseif {!$split} {
+            puts [format "clock_leaf_slew: leaf %s at %.3f ns is driven by %s and splits are off, left as it is" \
+                [$net getName] $slew $master_name]
         } elseif {[split_leaf $net $driver [incr split_count]]} {
             incr splits
             incr changed

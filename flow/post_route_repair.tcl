@@ -149,10 +149,13 @@ est::set_parasitics_src placement
 # layout three pins broke it (238, 194 and 173 ps, on two leaves that run 500 um across the read engine and the
 # IFFT), although the tree's own repair (flow/cts_post.tcl) had passed them on placement parasitics. On sign-off's
 # extracted nets the slow corner read those pins 1.58 to 1.66 times the typical one, so a leaf whose worst sink is
-# over 0.225 ns at the slow corner here (150 ps x 1.58, less 5%) gets a larger driver or is split. Its nets are
-# estimated from placement until the round's extraction.
+# over 0.225 ns at the slow corner here (150 ps x 1.58, less 5%) gets a larger driver. Its nets are estimated from
+# placement until the round's extraction. Leaves are not split here: on run 15's base layout the round split the
+# read engine's leaf (a clkbuf_16 over 500 um), and the routed split came out so much later than its placement
+# estimate that hold at ss fell from +0.124 to -0.162 ns on the read engine's scan inputs.
 namespace eval clock_leaf_slew {
     variable limit 0.225
+    variable split 0
 }
 source $::env(PROJECT_DIR)/flow/clock_leaf_slew.tcl
 
