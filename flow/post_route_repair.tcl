@@ -185,7 +185,10 @@ rename design_is_routed_check design_is_routed
 # repairs and acts only on the nets that break a slew or capacitance limit on the extracted parasitics read before
 # the round: every other net is marked dont_touch for it. Unrestricted, on run 11's layout, it changed 1,049 cells
 # in and around the bank and detailed routing stalled; run 15's base layout had two such nets, an SRAM address
-# and a predistorter gain register's input, 1.032 and 1.008 ns at ss against 1.0.
+# and a predistorter gain register's input, 1.032 and 1.008 ns at ss against 1.0. The address net runs 600 um
+# from a buf_6 to the SRAM pin with 33 antenna diodes on it; with the flow's 20% slew margin the repair judged it
+# met on its placement estimate and left it, and it read 1.03 ns again once routed and extracted. These nets have
+# already shown that their estimate reads low, so their repair aims 40% under the limit.
 set repair_nets [violator_nets $before_report]
 puts "repair: [dict size $repair_nets] nets over a slew or capacitance limit on the extracted parasitics"
 if {[dict size $repair_nets] > 0} {
@@ -195,7 +198,10 @@ if {[dict size $repair_nets] > 0} {
         $net setDoNotTouch 1
         lappend held $net
     }
+    set flow_slew_margin $::env(SLEW_MARGIN)
+    set ::env(SLEW_MARGIN) 40
     repair_design_helper
+    set ::env(SLEW_MARGIN) $flow_slew_margin
     foreach net $held {
         $net setDoNotTouch 0
     }
