@@ -8,9 +8,8 @@ route on met1 to met4. The ports, packets and registers are specified in the int
 interface), and the block itself in the plan (Moire-DPD transmit baseband). These notes give what the SoC
 must provide and what it gets.
 
-Figures below come from run 13, the latest layout, and name it. Run 13's layout is the one that its repair
-round wrote (the flow variant then called ``eco``, which is now the frozen flow's post-route repair round). The
-figures of the delivered databases go in their own table once the final run has been made.
+Figures below come from run 17, the release run of ``make signoff`` from a clean checkout, and name it: its
+frozen layout and the kit-update ECO made from it are the delivered databases (table at the end).
 
 Clocks
 ------
@@ -42,7 +41,7 @@ over a long PPDU (Design review, R5). A FIFO underflow or overflow aborts the PP
 (Moire-DPD interface, Registers). SoC jitter must fit within the uncertainties in the table.
 
 The clock trees inside the block are long. The timing models give the insertion delay from each clock pin to
-the registers as their clock tree path arcs (rising edge, run 13 views):
+the registers as their clock tree path arcs (rising edge, run 17 frozen views, without the sign-off derate):
 
 .. list-table::
    :header-rows: 1
@@ -53,20 +52,20 @@ the registers as their clock tree path arcs (rising edge, run 13 views):
      - ``clk_conv`` earliest
      - ``clk_conv`` latest
    * - ss_100C_1v60
-     - 9.24 ns
-     - 10.20 ns
+     - 7.30 ns
+     - 8.08 ns
      - 2.16 ns
-     - 2.50 ns
+     - 2.59 ns
    * - tt_025C_1v80
-     - 5.04 ns
-     - 5.60 ns
-     - 1.19 ns
-     - 1.37 ns
+     - 4.00 ns
+     - 4.46 ns
+     - 1.20 ns
+     - 1.42 ns
    * - ff_n40C_1v95
-     - 3.31 ns
-     - 3.67 ns
-     - 0.79 ns
-     - 0.90 ns
+     - 2.63 ns
+     - 2.94 ns
+     - 0.81 ns
+     - 0.94 ns
 
 The SoC registers on the encoder and status streams must therefore be clocked late by about this insertion
 delay, or the SoC must time the streams with the timing models, which include it. The port budgets below
@@ -117,9 +116,11 @@ IR drop). At integration we give three quarters of it to the SoC, which the meas
      - not known to the block
    * - Block, from the strap ends to any cell or SRAM pin
      - 0.5% (9 mV)
-     - 4.49 mV on VDD, 4.76 mV on VSS (0.25% and 0.26%), run 13 sign-off, each SRAM at 3 mW (estimate)
+     - 4.65 mV on VDD, 5.04 mV on VSS (0.26% and 0.28%), run 17 frozen sign-off, each SRAM at 3 mW
+       (estimate)
 
-The block draws about 40 mA (71.2 mW in the workload, run 13 sign-off), spread over 19 strap pairs.
+The block draws about 43 mA (78.09 mW in the workload at tt, run 17 frozen sign-off), spread over 19 strap
+pairs.
 
 Pins
 ----
@@ -128,8 +129,9 @@ Every signal pin is a met2 shape 0.28 um wide and 2 um deep on the north or sout
 edges carry only the supply straps. The order follows the floorplan (Moire-DPD transmit baseband,
 Floorplan): scan and test controls, the encoder stream, ``clk_core`` and ``rst_core_n`` and the status stream
 on the north edge, the observation inputs, chain 8, ``clk_conv`` and ``rst_conv_n`` and the DAC outputs on the
-south edge. The tables are generated from run 13's database by ``scripts/pin_table.tcl`` (``make pin-table``)
-and are not edited by hand. Positions are the pin centres in um from the block's lower left corner.
+south edge. The tables are generated from run 17's frozen database by ``scripts/pin_table.tcl``
+(``make pin-table``) and are not edited by hand; they came out the same as from run 13's database.
+Positions are the pin centres in um from the block's lower left corner.
 
 .. include:: integration_pins.rst
 
@@ -183,8 +185,8 @@ of transition on any net.
 Scan
 ----
 
-Full scan with nine chains, none of which mixes clocks. Chain lengths are from the scan flush of run 13's final
-netlist (``scripts/scan_flush.sh``, every chain flushed in 1,809 shift cycles, none inverting):
+Full scan with nine chains, none of which mixes clocks. Chain lengths are from the scan flush of run 17's frozen
+netlist (``scripts/scan_flush.sh``, every chain flushed in 1,922 shift cycles, none inverting):
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +198,7 @@ netlist (``scripts/scan_flush.sh``, every chain flushed in 1,809 shift cycles, n
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``, north
      - ``clk_core``
-     - 1,729 (1,728 on chains 4 and 7)
+     - 1,841 (1,842 on chain 0)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``, south
      - ``clk_conv``
@@ -295,14 +297,14 @@ Power
      - Value
      - Source
    * - Block in the workload, SRAMs included
-     - 71.2 mW
-     - run 13 sign-off, power check
+     - 78.09 mW (clock 20.24 mW, SRAMs 33.65 mW)
+     - run 17 frozen sign-off, power check, tt
    * - Standard cells in the workload
-     - 52.39 mW
-     - run 13, ``scripts/idle_power.sh``, tt with extracted parasitics
+     - 58.76 mW
+     - run 17 frozen, ``scripts/idle_power.sh``, tt with extracted parasitics
    * - Standard cells in idle (no PPDU, no adaptation, both clocks running)
-     - 7.46 mW, 14.23% of full load (limit 15%)
-     - run 13, ``scripts/idle_power.sh``
+     - 7.43 mW, 12.64% of full load (limit 15%)
+     - run 17 frozen, ``scripts/idle_power.sh``
    * - Each SRAM
      - 3 mW (estimate)
      - specification, for IR drop

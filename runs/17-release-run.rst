@@ -110,3 +110,103 @@ figure (150 ps x 1.58, less 5%).
 Run 17's round (form d) found no slew violator and no antenna net, sized up one leaf driver, inserted 28 hold
 buffers (29 cells and 58 nets changed) and routed to 0 violations in its first session, with no DRT-1231.
 On the kit's extraction afterwards: setup +0.249 ns at ss, hold +0.068 ns at ss and +0.011 ns at ff.
+
+Frozen layout at sign-off
+-------------------------
+
+``make signoff`` ran ``signoff run signoff/moire_tx.toml --record`` at eight threads on the frozen layout.
+Every check of the tool passed on the design: timing in both modes at all three corners, electrical limits,
+clocks, antennas, drc (3 of 3, 29 minutes), lvs, the comparison with the RTL (7 of 7), the gate-level bench
+(24 of 24), IR drop, power, routing, macros, grid, parasitics, crossings, structure, coverage and mutants. The
+verdict was SIGNOFF FAIL only because the open-items file of e23388d still held rows for slack, electrical,
+clocks, antenna and record, under which nothing failed any more, and the tool fails such a row. The rows
+were removed (3dce9e6), and the tool was run again on the same layout in the same clone with ``--record`` and
+five threads (``--out build/signoff/moire_tx-record``). The project's checks below ran once, in the first pass,
+on the same database and the tool's extracted nets; the second pass extracted the same layout again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15 base layout
+     - Run 17 frozen layout
+   * - Setup WNS, ss / tt / ff (func)
+     - +0.143 / +3.640 / +4.639
+     - +0.246 / +3.704 / +4.505
+   * - Hold WNS, ss / tt / ff
+     - +0.124 / -0.008 / -0.039
+     - +0.185 / +0.047 / +0.010
+   * - Slew pins over 1.0 ns at ss, worst
+     - 2, 1.032 ns
+     - 0, 0.9945 ns (an antenna diode's pin)
+   * - Clock pins over 150 ps at tt, worst
+     - 3, 238 ps
+     - 0, 131.75 ps
+   * - clk_core port skew at ss (limit 0.5 ns)
+     - 0.329
+     - 0.389
+   * - Antenna nets over the rule
+     - 1
+     - 0
+   * - Cell area, utilization
+     - 0.966 mm2, 49.6%
+     - 0.971 mm2, 49.7%
+   * - Routed wire, vias
+     - 5.14 m, 768,831
+     - 5.15 m, 771,342
+   * - Power at full load (tt, workload), IR drop
+     - 78.1 mW, 0.28% (5.05 mV)
+     - 78.09 mW, 0.28% (5.04 mV on VSS, 4.65 mV on VDD)
+   * - Comparison with the RTL
+     - 7 of 7
+     - 7 of 7 (411 of 45,690 compare points on 64 random runs of 20,000 cycles rather than proof, a note of
+       the tool's)
+
+The project's checks on the frozen layout with sign-off's extracted nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 15 base layout
+     - Run 17 frozen layout
+   * - clk_core skew, ss / tt / ff
+     - 0.796 / 0.443 / 0.315
+     - 0.820 / 0.483 / 0.332, fails against 0.6
+   * - Insertion delay at ss
+     - 7.61 to 8.41
+     - 7.75 to 8.57
+   * - SRAM data-output load, worst
+     - 7.97 fF
+     - 5.25 fF (T2 ``dout0[3]``), passes against 24.61
+   * - Hold-buffer area
+     - 1.64%
+     - 2.07% (4,019 buffers), passes against the frozen aim of 3.5%
+   * - Scan flush
+     - 9 chains, 1,922 cycles
+     - 9 chains, 1,922 cycles, passes
+   * - Four-state reset
+     - passes
+     - passes
+   * - Floorplan and utilization (placed database)
+     - passes
+     - passes (46.5%)
+   * - Idle power against full load
+     - 12.27%
+     - 12.64% (7.43 mW idle, 58.76 mW at full load, standard cells), passes
+
+The worst paths of each mode are in ``17-worst-paths.txt``. The flow's final report pictures of the frozen
+layout, reduced to 900 pixels, are ``17-routed-layout.png``, ``17-clock-tree.png`` and
+``17-routing-congestion.png``.
+
+Clock skew
+----------
+
+Skew stays the one miss of the frozen layout: 0.820 ns at ss against 0.6 (aim 0.45). On run 15's base layout
+the 14,736 register and SRAM clock pins of clk_core spread from 7.61 to 8.41 ns at ss on sign-off's nets; 575
+pins arrive before 7.7 ns and 343 after 8.3 ns. The late end is the adaptation unit's gated branch (the bank
+words' leaves, up to 8.41 ns) and three leaves of the free branch; the early end lies on 353 leaves with 3,279
+pins under 7.85 ns. Meeting 0.6 ns on extracted nets would take either the bank's gated branch shortened by
+about 0.2 ns or some 350 early leaves delayed, each a change to the tree with new routing of its leaves and new
+hold and setup repair. Neither was tried: the padded tree (runs 05 to 17) and the trunk with tapped branches
+(run 14 record, 1.026 ns after the tree) are the two attempts so far.

@@ -178,3 +178,19 @@ not reach.
      - -
      - 0 (router)
      - -
+   * - 15b (post-route repair round forms a to d on run 15's base layout, six threads; record 17)
+     - frozen layouts written by forms a, b, c and d; not signed off
+     - +0.145 (a) to +0.247 (b) after the round, kit's extraction
+     - 0
+     - +0.010 ff (a), -0.109 ff with split leaves (b), +0.009 ff (c, d)
+     - -
+     - 0 (router), each after one DRT-1231 retry
+     - -
+   * - 17 (``make routed`` on a644b92, ``make signoff SIGNOFF_ARGS=--record`` on e23388d, clean clone)
+     - frozen layout: every check of the sign-off command passes; clock skew 0.820 ns misses; ECO: see record
+     - +0.249 on the kit's extraction of the base layout; +0.246 at sign-off
+     - 0 at sign-off
+     - +0.010 ff at sign-off
+     - 0, congestion not allowed
+     - 0 (router), drc and lvs pass
+     - 0.971 (sign-off's cell area)
