@@ -121,8 +121,11 @@ clocks, antennas, drc (3 of 3, 29 minutes), lvs, the comparison with the RTL (7 
 verdict was SIGNOFF FAIL only because the open-items file of e23388d still held rows for slack, electrical,
 clocks, antenna and record, under which nothing failed any more, and the tool fails such a row. The rows
 were removed (3dce9e6), and the tool was run again on the same layout in the same clone with ``--record`` and
-five threads (``--out build/signoff/moire_tx-record``). The project's checks below ran once, in the first pass,
-on the same database and the tool's extracted nets; the second pass extracted the same layout again.
+five threads (``--out build/signoff/moire_tx-record``): **SIGNOFF PASS moire_tx, 28 checks passed** in 29
+minutes, with lock, frozen, rebuilt, levels, faults and record not applicable (the clone has no locked limits
+beside it, so the lock was compared in the work tree with ``signoff lock``, which passed; record wrote its 19
+figures to ``runs/signoff.csv``). The project's checks below ran once, in the first pass, on the same database
+and the tool's extracted nets; the second pass extracted the same layout again.
 
 .. list-table::
    :header-rows: 1

@@ -4,17 +4,17 @@ moire_tx,bench_idle_start_ns,1743.8
 moire_tx,bench_lanes,1
 moire_tx,bench_sample_cycles,5
 moire_tx,bench_update_cycles,45894
-moire_tx,cell_area_um2,1.03078e+06
+moire_tx,cell_area_um2,970731
 moire_tx,core_area_um2,5.13619e+06
 moire_tx,die_area_um2,5.37298e+06
-moire_tx,excepted_endpoints,2900
+moire_tx,excepted_endpoints,2898
 moire_tx,exceptions,10
-moire_tx,hold_slack_ns,0.046589
+moire_tx,hold_slack_ns,0.010442
 moire_tx,max_delays_ns,12.5
 moire_tx,period_ns,12.5
-moire_tx,power_mw,71.234
-moire_tx,setup_slack_ns,-0.530715
-moire_tx,synth_cells,90174
-moire_tx,timed_endpoints,60011
+moire_tx,power_mw,78.0896
+moire_tx,setup_slack_ns,0.246386
+moire_tx,synth_cells,87038
+moire_tx,timed_endpoints,63606
 moire_tx,update_overhead_cycles,-186
-moire_tx,wire_length_um,7.57967e+06
+moire_tx,wire_length_um,5.14576e+06
