@@ -284,8 +284,8 @@ Two sets are delivered, one for each kit:
 
 The ECO keeps pins, SRAM placement and the power grid exactly as frozen, so both abstracts have the same
 pins. Its SPEF and timing models hold only with the updated kit. The cells' Liberty is the same in both kits.
-On run 13's database the set was built and read back in 538 s on two threads (19 files, 0.70 GB, most of it
-GDS and SPEF).
+On run 17's frozen database the set was built and read back in 441 s on two threads (20 files, 0.59 GB, most of
+it GDS and SPEF); the check passed on all 144 port bits.
 
 Power
 -----
