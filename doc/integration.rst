@@ -312,46 +312,52 @@ Power
 Delivered databases
 -------------------
 
-**Pending: the final run's figures are entered here.** No final run of the frozen flow or the kit update has
-been made yet, so this table is empty on purpose. Until it is filled, the figures in these notes are run 13's.
+Both come from run 17, one ``make signoff`` in a clean clone (record 17-release-run).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Frozen database, final run
-     - ECO database, final run
+     - Frozen database
+     - ECO database (updated kit)
    * - Sign-off verdict
-     - pending
-     - pending
-   * - Setup and hold WNS at ss and ff
-     - pending
-     - pending
-   * - ``clk_core`` skew at ss
-     - pending
-     - pending
+     - SIGNOFF PASS (28 checks)
+     - SIGNOFF OPEN (28 checks pass; electrical open on 10 slew pins)
+   * - Setup WNS at ss, hold WNS at ff
+     - +0.246 ns, +0.010 ns
+     - +0.006 ns, +0.050 ns
+   * - Slew pins over 1.0 ns at ss
+     - 0
+     - 10 (1.04 ns)
+   * - ``clk_core`` skew at ss (limit 0.6 ns)
+     - 0.820 ns
+     - 0.837 ns
    * - Idle power against full load
-     - pending
-     - pending
+     - 12.64%
+     - 12.36%
+   * - Power at full load (tt)
+     - 78.09 mW
+     - 79.75 mW
    * - Static IR drop, VDD and VSS
-     - pending
-     - pending
+     - 4.65 mV and 5.04 mV
+     - 4.56 mV and 5.10 mV
    * - Views built and read back
-     - pending
-     - pending
+     - ``make views``: 441 s, check passed on 144 port bits
+     - ``make views-eco``: 484 s, check passed on 144 port bits
 
 Known misses and estimates
 --------------------------
 
-- The block is not signed off. On run 13's layout setup misses by 0.531 ns at ss on 8 accumulator-bank
-  read-tree endpoints, so the block's internal paths need about 13.0 ns there. 50 bank pins are over the
-  1.0 ns slew limit at ss (worst 1.124 ns), and two table SRAM ``dout0`` pins drive up to 87.2 fF against
-  27.56 fF. ``clk_core`` skew is 1.007 ns at ss against 0.6 ns. The sign-off comparison with the RTL fails on
-  the tone mapper's encoding. The README lists every open item.
+- ``clk_core`` skew is 0.820 ns at ss on the frozen database and 0.837 ns on the ECO database, against 0.6 ns.
+  Sign-off's port-clock skew (0.389 and 0.381 ns at ss against 0.5) passes, and the port budgets above count
+  from the mean arrival at the registers, so the SoC sees the spread only inside the block's own paths, which
+  meet setup and hold at every corner.
+- The ECO database has 10 pins over the 1.0 ns slew limit at ss (1.04 ns), inside the adaptation unit, and a
+  setup margin of 0.006 ns at ss on the updated kit.
 - The SRAMs have only a typical view, which stands in at every corner with a 10% derate in sign-off. SRAM
   read timing, and every figure that rests on it, is an estimate. The models' port arcs do not pass through
   an SRAM.
 - Each SRAM is counted at 3 mW for IR drop, an estimate of the specification.
 - Idle and workload power of the standard cells are measured at the typical corner from the bench's activity.
-- The run 13 views come from a layout that started from run 10's placement, which ``make`` no longer builds.
-  The delivered views will be written by ``make views`` and ``make views-eco`` from the final databases.
+- The views of both sets were written by ``make views`` and ``make views-eco`` from run 17's databases, inside
+  ``make signoff``; they stay under ``build/`` and are not committed.

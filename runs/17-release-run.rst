@@ -4,8 +4,11 @@ Release run: the frozen layout and the kit-update ECO from one clean checkout
 Run 17 is the first run of ``make signoff`` to both verdicts. It ran in a clean clone of the repository
 with an empty build folder at eight threads: ``make routed`` on a644b92 (synthesis to the routed base layout),
 then ``make signoff SIGNOFF_ARGS=--record`` on e23388d, whose new commits changed only the post-route repair
-round, the routing retry and the sign-off target. The stages that ``make routed`` had built were up to date
-and were not run again. The RTL is 8a9c329's. Unlike run 15, the SRAM data-output buffers were placed FIRM in
+round, the routing retry and the sign-off target; the stages that ``make routed`` had built were up to date and
+were not run again. ``make signoff`` ran the repair round, the frozen sign-off and
+the project's checks, the frozen views, the ECO, the ECO sign-off and its checks, and the ECO views, in 2 h 35
+min, and ended with exit status 2 because the project's clock-skew checks failed and both sign-off runs failed
+on stale open-item rows (below). The RTL is 8a9c329's. Unlike run 15, the SRAM data-output buffers were placed FIRM in
 their pins' gcell columns (f5807eb).
 
 Base layout
@@ -13,8 +16,8 @@ Base layout
 
 Run 17 follows run 15 closely from the same netlist and scripts: global placement ended at 3.60 m of HPWL
 (3.59 m), global routing at 6.74 m with no overflow (the same), and detailed routing at 5.15 m of wire
-(5.14 m) with 0 violations after 70 minutes (77). Stage times: synthesis 1.6 min, placement 5.2, clock tree
-6.8, detailed route 70, final 3.2.
+(5.14 m) with 0 violations after 70 minutes (77). ``make routed`` took 1 h 52 min: synthesis 1.6 min,
+placement 5.2, clock tree 6.8, detailed route 70 with its antenna rounds, final 3.2.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +216,166 @@ pins under 7.85 ns. Meeting 0.6 ns on extracted nets would take either the bank'
 about 0.2 ns or some 350 early leaves delayed, each a change to the tree with new routing of its leaves and new
 hold and setup repair. Neither was tried: the padded tree (runs 05 to 17) and the trunk with tapped branches
 (run 14 record, 1.026 ns after the tree) are the two attempts so far.
+
+Kit-update ECO
+--------------
+
+``make eco`` ran on the frozen layout of run 17 with the updated kit that ``eco/kit_update.py`` wrote to
+``build/eco/kit``. The bulletin as applied:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Entries changed
+   * - Technology LEF
+     - met1, met2 and met3: CAPACITANCE CPERSQDIST and EDGECAPACITANCE x1.12 (met1 25.7784e-6 to 28.8718e-6
+       pF/um2 and 40.567e-6 to 45.435e-6 pF/um)
+   * - OpenRCX rules, min, nom and max, and the flow's pattern rules
+     - met1, met2 and met3 coupling and fringe values x1.12 (344, 366 and 340 values in 14, 15 and 14 tables of
+       each file)
+   * - Layer estimate (``setRC.tcl``)
+     - met1, met2 and met3 ``set_layer_rc -capacitance`` x1.12
+   * - Banned cells
+     - 18 cells in 7 families (``dlygate4sd``, ``dlymetal6s``, ``clkdlybuf4s``, ``xor2_1``, ``xnor2_1``,
+       ``xor3_1``, ``mux4_1``)
+
+On the updated rules the frozen layout read setup -0.398 ns at ss and 60 slew violators (the ECO's own
+extraction). The ECO's rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Banned cells replaced
+     - Cells added, removed, resized, moved
+     - Nets routed again
+     - Setup at ss before and after repair (estimate)
+     - Route
+   * - 1 (frozen layout)
+     - 2,875 xor2_1 to xor2_2, 509 xnor2_1 to xnor2_2
+     - 148, 0, 3,398, 2,214
+     - 8,742
+     - -0.398 to +0.008; 84 slew violators, 22 nets repaired alone
+     - 0 violations, 68 of 3,922 clock nets with other wires
+   * - 2 (round 1's layout, extracted again)
+     - none left
+     - 5, 0, 10, 2
+     - 38
+     - -0.150 to +0.006; 54 slew violators, 8 nets repaired alone
+     - one DRT-1231 at ``u_ifft/_17098_/B``, listed; second session 0 violations, 1 clock net with other wires
+
+Banned instances by family, ``eco/check_banned.sh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Family
+     - Frozen layout
+     - ECO layout
+   * - dlygate4sd, dlymetal6s, clkdlybuf4s, xor3_1, mux4_1
+     - 0
+     - 0
+   * - xor2_1
+     - 2,875
+     - 0
+   * - xnor2_1
+     - 509
+     - 0
+
+``eco/check_frozen.sh`` found the 7 SRAM instances with their 865 pins, orientations and places, and every
+special wire and via on met1 to met5 (993, 24,160, 24,160, 150 and 43 wires; 24,160, 24,160, 24,160 and
+1,458 vias) as frozen, and the sign-off command's frozen check passed on ports, logic, pins, pin order,
+outline, met5 and via4 (0 changes each).
+
+ECO layout at sign-off
+----------------------
+
+``make eco-signoff`` ran ``signoff run signoff/moire_tx_eco.toml --record`` at eight threads. The design passes
+every check but electrical: 10 pins over the 1.0 ns slew limit at ss, worst 1.04 ns, inputs of
+``u_adapt/lane[0].correlation``, although the second round's estimate after its repair showed no slew
+violator (the placement estimate of repaired nets read low on run 15's SRAM address net too, where the frozen
+flow's repair round now aims 40% under the limit; the ECO's round still aims 20% under). The verdict was SIGNOFF FAIL, since the open-item rows of run 13's ECO
+for slack, clocks, antenna and rtl no longer had a failure under them, and electrical was OPEN. Those rows were
+removed (426a86f) and the sign-off was run again on the same layout with ``--record`` and six threads
+(``--out build/eco/signoff-record``): **SIGNOFF OPEN moire_tx_eco, 28 checks passed, electrical open**, in 31 minutes; its 19 figures went to
+``runs/signoff.csv`` beside the frozen ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen layout, installed kit
+     - ECO layout, updated kit
+   * - Setup WNS at ss / tt / ff (func)
+     - +0.246 / +3.704 / +4.505
+     - +0.006 / +3.625 / +4.493
+   * - Setup WNS at ss (shift)
+     - +4.432
+     - +4.200
+   * - Hold WNS at ss / tt / ff
+     - +0.185 / +0.047 / +0.010
+     - +0.251 / +0.084 / +0.050
+   * - Slew pins over 1.0 ns at ss
+     - 0
+     - 10 (1.04 ns): missed
+   * - Capacitance pins over their limit
+     - 0
+     - 0
+   * - Clock transition at tt, worst
+     - 131.75 ps
+     - 143.96 ps
+   * - clk_core port skew at ss
+     - 0.389
+     - 0.381
+   * - clk_core skew, ss / tt / ff (project check)
+     - 0.820 / 0.483 / 0.332
+     - 0.837 / 0.516 / 0.356: missed
+   * - Antenna nets, drc, lvs
+     - 0, pass, pass
+     - 0, pass (3 of 3), pass
+   * - Comparison with the RTL, gate-level bench
+     - 7 of 7, 24 of 24
+     - passes, 24 of 24
+   * - Cell area, utilization
+     - 0.971 mm2, 49.7%
+     - 0.997 mm2, 50.2%
+   * - Routed wire, vias
+     - 5.15 m, 771,342
+     - 5.16 m, 773,048
+   * - Power at full load (tt), IR drop worst
+     - 78.09 mW, 5.04 mV (0.28%)
+     - 79.75 mW, 5.10 mV (0.28%)
+   * - Hold-buffer area (project check)
+     - 2.07%
+     - 2.08%, passes against 8%
+   * - Idle power against full load (project check)
+     - 12.64%
+     - 12.36% (7.57 mW idle, 61.28 mW at full load, standard cells), passes
+   * - Scan flush, four-state reset (project checks)
+     - pass, pass
+     - pass (9 chains, 1,922 cycles), pass
+
+Hand-off views
+--------------
+
+``make views`` and ``make views-eco`` ran inside ``make signoff`` at two threads, one session a step. Each set
+has 20 files (0.59 GB): GDS, abstract LEF, both netlists, SPEF at three corners, SDC and Liberty for both modes
+at three corners. The read-back passed on both: 144 port bits in the LEF and every Liberty, 140 with arcs to a
+clock and ``scan_en`` and ``test_mode`` without, and every connected net of the netlist in each SPEF (105,141 in
+the frozen set). Frozen set 441 s, ECO set 484 s.
+
+What failed or went unchecked
+-----------------------------
+
+- ``make signoff`` itself exits with a failure while a project check fails: clock skew fails on both
+  databases (0.820 and 0.837 ns at ss against 0.6).
+- The ECO layout's electrical check stays open on 10 slew pins; the ECO was not run again with a wider slew
+  target for the nets it repairs.
+- The project's SRAM data-output check (the Liberty limit less 12%) is not among the ECO's checks; sign-off's
+  electrical check finds no pin over its capacitance limit on the ECO layout, the data outputs included, but
+  without that margin.
+- The release clone had no locked limits beside it, so the tool's lock check was not applicable there;
+  ``signoff lock`` in the work tree passed on the same files.
+- The frozen sign-off's second pass re-extracted the layout; the project's checks were not run again on its
+  parasitics.

@@ -187,7 +187,7 @@ not reach.
      - 0 (router), each after one DRT-1231 retry
      - -
    * - 17 (``make routed`` on a644b92, ``make signoff SIGNOFF_ARGS=--record`` on e23388d, clean clone)
-     - frozen layout: every check of the sign-off command passes; clock skew 0.820 ns misses; ECO: see record
+     - frozen layout SIGNOFF PASS (second pass, after stale open-item rows went); clock skew 0.820 ns misses. ECO layout: every check but electrical (10 slew pins at 1.04 ns); its skew 0.837 ns misses
      - +0.249 on the kit's extraction of the base layout; +0.246 at sign-off
      - 0 at sign-off
      - +0.010 ff at sign-off
