@@ -25,7 +25,7 @@ banned instances and keeps the SRAMs, pins and power grid exactly as frozen. On 
 electrical, where 10 pins are over the 1.0 ns slew limit at ss (1.04 ns); that item and the ECO's clock skew
 (0.837 ns at ss) are open. The hand-off views of both databases were built and read back.
 
-**Release 1.0 candidate: RELEASE_COMMIT.** It holds the flow, RTL and checks that run 17 ran (e23388d) and
+**Release 1.0 candidate: dbed6c8.** It holds the flow, RTL and checks that run 17 ran (e23388d) and
 differs from them only in records, documents and open-item rows. What is signed off: the frozen layout. What
 stays open: clock skew on both databases and the ECO's 10 slew pins. The release run that the release asks
 for, one `make signoff` on a clean checkout of this commit itself, has not been made; run 17 is its stand-in.
