@@ -86,10 +86,11 @@ Known weaknesses:
 - Detailed routing on a routed layout can stop on a pin without an access point (DRT-1231) on a net that the
   round did not touch, and the cause was not found (run 15's base layout stops so at one register's reset
   pin in every fresh session). The rounds list such a net and run again in a new session with its wires
-  taken off (`flow/access_retry.sh`); run 15's layout needed one retry, run 17's none.
+  taken off (`flow/access_retry.sh`); run 15's repair round needed one retry, run 17's none and its ECO's
+  second round one.
 - Hold at ff on scan-shift paths is repaired by the post-route repair round on the kit's extraction, not by
-  the flow's repair after global routing, whose estimate of the clock nets reads the tree's skew at 1.9 ns
-  where extraction reads 0.8: 28 endpoints at -0.023 ns before the round on run 17.
+  the flow's repair after global routing, whose estimate of the clock nets read run 15's tree at 1.88 ns of
+  skew where extraction read 0.80: 28 endpoints at -0.023 ns before the round on run 17.
 - The typical-only SRAM view stands in at every corner with a derate; SRAM timing, power and IR drop are
   estimates.
 - The registered read's 900 group and select registers run on the adaptation unit's clock during captures
