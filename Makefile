@@ -255,7 +255,8 @@ ECO_CHECKS = \
 	scripts/idle_power.sh $(ECO_DB) $(ECO_SIGNOFF_OUT)/parasitics || status=1; \
 	scripts/hold_area.sh $(ECO_DB) || status=1; \
 	scripts/scan_flush.sh $(ECO_DB) || status=1; \
-	scripts/xcheck.sh $(ECO_DB) || status=1;
+	scripts/xcheck.sh $(ECO_DB) || status=1; \
+	scripts/dout_cap.sh $(ECO_DB) spef $(ECO_SIGNOFF_OUT)/parasitics || status=1;
 
 eco-signoff:
 	status=0; \

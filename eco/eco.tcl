@@ -276,12 +276,17 @@ rename design_is_routed {}
 rename design_is_routed_check design_is_routed
 
 # repair_design estimates every net from placement again, which discards the SPEF, so it comes last. It may
-# change only the nets that break a limit on the extracted parasitics after timing repair. Every other net is
-# marked dont_touch for it, because in run 13 it acted on the placement estimate of every net and resized 1,420
-# cells, each of which took all of its nets back to the router.
+# change only the nets that break a limit on the extracted parasitics, read before the round or after its timing
+# repair. Every other net is marked dont_touch for it, because in run 13 it acted on the placement estimate of
+# every net and resized 1,420 cells, each of which took all of its nets back to the router.
+# These nets have shown that their estimate reads low, so their repair aims 40% under the limit, as in the frozen
+# flow's post-route round. In run 17's ECO, the second round found the net of
+# u_adapt/lane[0].correlation/c_real[11] at 1.05 ns before it, left it off its list once its timing repair had
+# resized a load, and sign-off read it at 1.04 ns on 10 pins; the nets that the same round repaired with the
+# flow's 20% aim passed.
 set timed_report [report_eco_figures timed]
-set repair_nets [violator_nets $timed_report]
-puts "eco: [dict size $repair_nets] nets over a slew or capacitance limit after timing repair"
+set repair_nets [dict merge [violator_nets $before_report] [violator_nets $timed_report]]
+puts "eco: [dict size $repair_nets] nets over a slew or capacitance limit before the round or after its timing repair"
 if {$repair_mode eq "full" && [dict size $repair_nets] > 0} {
     set held {}
     foreach net [$block getNets] {
@@ -289,7 +294,10 @@ if {$repair_mode eq "full" && [dict size $repair_nets] > 0} {
         $net setDoNotTouch 1
         lappend held $net
     }
+    set flow_slew_margin $::env(SLEW_MARGIN)
+    set ::env(SLEW_MARGIN) 40
     repair_design_helper
+    set ::env(SLEW_MARGIN) $flow_slew_margin
     foreach net $held {
         $net setDoNotTouch 0
     }
