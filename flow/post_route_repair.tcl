@@ -159,6 +159,13 @@ namespace eval clock_leaf_slew {
 }
 source $::env(PROJECT_DIR)/flow/clock_leaf_slew.tcl
 
+# CLOCK BALANCE ON EXTRACTED ARRIVALS
+# The tree is balanced on placement parasitics (flow/cts_post.tcl), to 0.689 ns at ss on run 17's placed layout,
+# and sign-off read 0.820 ns on the routed one, against a limit of 0.6. The flow's own extraction of run 15's base
+# layout gave the same skew as sign-off's (0.795 against 0.796 ns at ss), so the short leaves are lifted here on
+# the extracted arrivals (flow/clock_balance_routed.tcl).
+source $::env(PROJECT_DIR)/flow/clock_balance_routed.tcl
+
 # REPAIR MODE
 # With POST_ROUTE_REPAIR set to hold, timing repair takes hold only: run 11's sign-off found hold misses on two or
 # three scan input paths outside the bank, where the flow's estimate had left them met. With full, setup is
