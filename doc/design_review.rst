@@ -58,7 +58,8 @@ First review
      - Macro clock pins up to 1.3 mm from the gate cluster leave little of the 0.6 ns skew limit.
      - Serious
      - SRAM clock pins hung on their unit's register tree after CTS, a script that reports and pads gated
-       branches, 0.45 ns target for the frozen design.
+       branches, 0.45 ns target for the frozen design; after routing, the repair round lifts the short leaves
+       on extracted arrivals (0.449 ns at ss on sign-off's extraction, run 19).
      - Skew script after CTS and on the final layout, frozen and ECO
    * - R8
      - 46,080 / LANES undercounts the update for four lanes.

@@ -464,6 +464,15 @@ afterwards. A script then reports the insertion delay of every gated branch and 
 frozen design aims at 0.45 ns of skew, under the specification's 0.6 ns, to leave room for the ECO's added
 capacitance.
 
+The tree is balanced on placement parasitics, and routing spreads it further (0.689 ns after the tree, 0.820 ns
+on extracted nets in run 17). The post-route repair round therefore balances it once more on the routed
+layout's extracted arrivals: every leaf whose earliest register lies more than 0.45 ns under the latest one at
+ss gets a clock buffer between its driver and its registers, of the driver's own cell, as long as the leaf
+stays under the latest arrival and the paths that its registers launch keep 0.15 ns of setup slack. The
+latest arrival is not moved. Each such buffer adds about 0.21 ns at ss, one clock stage, to its leaf's insertion
+delay, so the insertion delay at ss lies between the latest arrival less 0.45 ns and the latest arrival
+(7.96 to 8.41 ns in run 19).
+
 Cycle budgets
 -------------
 

@@ -194,3 +194,19 @@ not reach.
      - 0, congestion not allowed
      - 0 (router), drc and lvs pass
      - 0.971 (sign-off's cell area)
+   * - 19 (post-route repair round with the clock balance on extracted arrivals, on run 15's base layout, 9bbe371, seven threads)
+     - frozen layout signed off on every check but the record of power (83.10 mW against 78.09 recorded); clock skew 0.449 ns at ss passes
+     - +0.212 after the round, kit's extraction; +0.210 at sign-off
+     - 0 at sign-off
+     - +0.008 ff at sign-off
+     - 0 (run 15's base layout)
+     - 0 (router), drc and lvs pass
+     - 0.983 (sign-off's cell area)
+   * - 19e (kit-update ECO of run 19's frozen layout, ECO round of feb75ba, seven threads)
+     - ECO layout: every check but clocks (8 pins of one bank leaf at 156.63 ps against 150 at tt) and the record of power; clock skew 0.510 ns at ss passes
+     - +0.0003 at sign-off (updated kit)
+     - 0 at sign-off
+     - +0.050 ff at sign-off
+     - -
+     - 0 (router), drc and lvs pass
+     - 1.010 (sign-off's cell area)
