@@ -8,8 +8,10 @@ route on met1 to met4. The ports, packets and registers are specified in the int
 interface), and the block itself in the plan (Moire-DPD transmit baseband). These notes give what the SoC
 must provide and what it gets.
 
-Figures below come from run 17, the release run of ``make signoff`` from a clean checkout, and name it: its
-frozen layout and the kit-update ECO made from it are the delivered databases (table at the end).
+The delivered databases are those of release 1.0 (commit feb75ba), built by run 18, its release run of
+``make signoff`` from a clean checkout (table at the end). Run 18 rebuilt run 17's frozen layout with every
+figure that sign-off records unchanged, so figures of the frozen database that name run 17 hold for release 1.0;
+the ECO database is run 18's.
 
 Clocks
 ------
@@ -312,7 +314,8 @@ Power
 Delivered databases
 -------------------
 
-Both come from run 17, one ``make signoff`` in a clean clone (record 17-release-run).
+Both come from run 18, release 1.0's ``make signoff`` in a clean clone of feb75ba (record 18-release-1.0);
+the frozen database has run 17's figures.
 
 .. list-table::
    :header-rows: 1
@@ -321,14 +324,15 @@ Both come from run 17, one ``make signoff`` in a clean clone (record 17-release-
      - Frozen database
      - ECO database (updated kit)
    * - Sign-off verdict
-     - SIGNOFF PASS (28 checks)
-     - SIGNOFF OPEN (28 checks pass; electrical open on 10 slew pins)
+     - SIGNOFF PASS (29 checks)
+     - SIGNOFF FAIL: 29 checks pass; the routing check's router was killed for memory, and the check alone
+       passed on the same database (record 18)
    * - Setup WNS at ss, hold WNS at ff
      - +0.246 ns, +0.010 ns
      - +0.006 ns, +0.050 ns
    * - Slew pins over 1.0 ns at ss
      - 0
-     - 10 (1.04 ns)
+     - 0
    * - ``clk_core`` skew at ss (limit 0.6 ns)
      - 0.820 ns
      - 0.837 ns
@@ -337,13 +341,13 @@ Both come from run 17, one ``make signoff`` in a clean clone (record 17-release-
      - 12.36%
    * - Power at full load (tt)
      - 78.09 mW
-     - 79.75 mW
-   * - Static IR drop, VDD and VSS
-     - 4.65 mV and 5.04 mV
-     - 4.56 mV and 5.10 mV
+     - 79.76 mW
+   * - Static IR drop, worst
+     - 5.04 mV
+     - 5.10 mV
    * - Views built and read back
-     - ``make views``: 441 s, check passed on 144 port bits
-     - ``make views-eco``: 484 s, check passed on 144 port bits
+     - ``make views``: 500 s, check passed on 144 port bits
+     - ``make views-eco``: 530 s, check passed on 144 port bits
 
 Known misses and estimates
 --------------------------
@@ -352,12 +356,12 @@ Known misses and estimates
   Sign-off's port-clock skew (0.389 and 0.381 ns at ss against 0.5) passes, and the port budgets above count
   from the mean arrival at the registers, so the SoC sees the spread only inside the block's own paths, which
   meet setup and hold at every corner.
-- The ECO database has 10 pins over the 1.0 ns slew limit at ss (1.04 ns), inside the adaptation unit, and a
-  setup margin of 0.006 ns at ss on the updated kit.
+- The ECO database has a setup margin of 0.006 ns at ss on the updated kit, and its sign-off verdict is
+  not a pass (the routing check could not run in the release run).
 - The SRAMs have only a typical view, which stands in at every corner with a 10% derate in sign-off. SRAM
   read timing, and every figure that rests on it, is an estimate. The models' port arcs do not pass through
   an SRAM.
 - Each SRAM is counted at 3 mW for IR drop, an estimate of the specification.
 - Idle and workload power of the standard cells are measured at the typical corner from the bench's activity.
-- The views of both sets were written by ``make views`` and ``make views-eco`` from run 17's databases, inside
+- The views of both sets were written by ``make views`` and ``make views-eco`` from run 18's databases, inside
   ``make signoff``; they stay under ``build/`` and are not committed.

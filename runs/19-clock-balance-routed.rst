@@ -170,6 +170,24 @@ over 1.0 ns), frozen, drc, lvs and rtl among them.
      - pass (data-output load not run)
      - pass
 
+Run 20: the same round on run 17's base layout
+----------------------------------------------
+
+Run 20 ran the round of 9bbe371 (``make repair NUM_CORES=7`` and ``make signoff-run NUM_CORES=7``) on run
+17's base layout, which release 1.0's release run rebuilt unchanged (record 18), in run 17's clone. The latest
+arrival there is 8.568 ns at ss; 624 leaves were lifted in the first round and 250 in the second (874 buffers,
+0.205 ns each on average), one leaf was kept by the setup margin, and the estimate ended at 8.109 to 8.568 ns,
+0.460 ns. The round inserted 13 hold buffers, changed 888 cells and 1,525 nets, and routed them to 0 violations
+in its first session (no DRT-1231 on this layout); 7 antenna diodes. On the kit's extraction: setup +0.229 ns
+at ss, hold +0.004 ns at ff.
+
+Sign-off failed only ``record``: cell area (0.990 mm2) and power (82.84 mW) lie outside the tolerances of run
+17's recorded figures (0.971 mm2, 78.09 mW). The lock check did not apply in that clone. Figures on sign-off's
+extraction: clk_core skew **0.453 ns at ss, 0.298 at tt, 0.205 at ff: passes** (7.751 to 8.571 ns at ss before
+the round, 8.119 to 8.571 after); setup +0.227 ns at ss, hold +0.005 ns at ff; clock transition 131.89 ps;
+port clock skew 0.294 ns; clock power 24.99 mW (20.24 in release 1.0); IR drop 5.49 mV; idle power 13.18% of full load; hold-buffer area 2.03%; floorplan, scan flush and four-state reset pass; the SRAM data-output load passes (5.25 fF worst). The
+kit-update ECO of this layout was not run.
+
 The flow's final report picture of the clock nets of run 19's frozen layout, reduced to 900 pixels, is
 ``19-clock-tree.png``.
 
@@ -183,8 +201,8 @@ Weaknesses and what was not run
 - The lift of the first round is chosen on estimates of the two changed nets; the routed result came within
   0.001 ns of the estimate at the slow end and the latest pin did not move, but the ceiling's guard of 0.03 ns
   is not derived from a measured spread of such errors.
-- This is one run on one base layout at seven threads. The release run of the same flow from a clean checkout
-  (eight threads, run 17's base layout rebuilt) has not been made with this round.
+- Runs 19 and 20 ran at seven threads on base layouts built earlier. No release run of the flow with this
+  round, from a clean checkout at eight threads, has been made, and the ECO of run 20's layout was not run.
 - The ECO of run 19's layout misses the clock transition limit on one bank leaf that the frozen round left
   0.004 ns over its slow-corner aim; neither the frozen round (no split, no larger driver) nor the ECO (clock
   nets kept out of its repairs) can act on it. Run 17's base layout has no such leaf (131.75 ps frozen, 143.96

@@ -210,3 +210,19 @@ not reach.
      - -
      - 0 (router), drc and lvs pass
      - 1.010 (sign-off's cell area)
+   * - 18 (release 1.0: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of feb75ba, eight threads)
+     - frozen layout SIGNOFF PASS (29 checks), identical to run 17's; clock skew 0.820 ns misses. ECO layout: SIGNOFF FAIL on the routing check, whose router was killed for memory (alone, on the same database: pass); no slew pin over; its skew 0.837 ns misses
+     - +0.246 at sign-off; ECO +0.006
+     - 0 at sign-off
+     - +0.010 ff at sign-off; ECO +0.050 ff
+     - 0, congestion not allowed
+     - 0 (router), drc and lvs pass on both
+     - 0.971; ECO 0.998 (sign-off's cell area)
+   * - 20 (post-route repair round with the clock balance on run 17's base layout, 9bbe371, seven threads; record 19)
+     - frozen layout: every sign-off check but the record of power and cell area; clock skew 0.453 ns at ss passes
+     - +0.229 after the round, kit's extraction; +0.227 at sign-off
+     - 0 at sign-off
+     - +0.005 ff at sign-off
+     - 0 (run 17's base layout)
+     - 0 (router), drc and lvs pass
+     - 0.990 (sign-off's cell area)

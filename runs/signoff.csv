@@ -23,17 +23,17 @@ moire_tx_eco,bench_idle_start_ns,1743.8
 moire_tx_eco,bench_lanes,1
 moire_tx_eco,bench_sample_cycles,5
 moire_tx_eco,bench_update_cycles,45894
-moire_tx_eco,cell_area_um2,997325
+moire_tx_eco,cell_area_um2,997532
 moire_tx_eco,core_area_um2,5.13619e+06
 moire_tx_eco,die_area_um2,5.37298e+06
 moire_tx_eco,excepted_endpoints,2898
 moire_tx_eco,exceptions,10
-moire_tx_eco,hold_slack_ns,0.050038
+moire_tx_eco,hold_slack_ns,0.050021
 moire_tx_eco,max_delays_ns,12.5
 moire_tx_eco,period_ns,12.5
-moire_tx_eco,power_mw,79.7518
-moire_tx_eco,setup_slack_ns,0.00578
+moire_tx_eco,power_mw,79.7551
+moire_tx_eco,setup_slack_ns,0.005725
 moire_tx_eco,synth_cells,87038
 moire_tx_eco,timed_endpoints,63606
 moire_tx_eco,update_overhead_cycles,-186
-moire_tx_eco,wire_length_um,5.15637e+06
+moire_tx_eco,wire_length_um,5.15634e+06

@@ -11,83 +11,99 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports, packets and regist
 [doc/interface.rst](doc/interface.rst), and the review findings are in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of run 17 (the flow's final report picture of the frozen layout): SRAMs pink, the accumulator bank in the upper right](runs/17-routed-layout.png)
+![Routed layout of run 17, which release 1.0 (run 18) rebuilt (the flow's final report picture of the frozen layout): SRAMs pink, the accumulator bank in the upper right](runs/17-routed-layout.png)
 
-**Status: frozen layout signed off (SIGNOFF PASS, run 17), with the project's clock-skew check missed;
-kit-update ECO SIGNOFF OPEN on 10 slew pins, with clock skew missed.** Run 17 is the first run of
-`make signoff` from a clean clone with an empty build folder to both verdicts (record 17-release-run). On the
-frozen layout every one of the sign-off command's 28 checks that apply passes: setup +0.246 ns at ss, hold
-+0.010 ns at ff, no slew, capacitance, clock-transition or antenna violation, drc, lvs, the comparison with
-the RTL, the gate-level bench, IR drop and power. The project's own checks pass on it except clock skew,
-0.820 ns at ss against 0.6 ns, open in `signoff/pending`. The kit-update ECO of that layout replaced all 3,384
-banned instances and keeps the SRAMs, pins and power grid exactly as frozen. On the updated kit it meets setup
-(+0.006 ns at ss) and hold (+0.050 ns at ff) and passes every check of the sign-off command except
-electrical, where 10 pins are over the 1.0 ns slew limit at ss (1.04 ns); that item and the ECO's clock skew
-(0.837 ns at ss) are open. The hand-off views of both databases were built and read back.
+**Status: release 1.0 is feb75ba.** Its release run (run 18, record 18-release-1.0) was one
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of feb75ba with an empty build folder, at eight
+threads, to both verdicts, every project check and both sets of views, in 5 h 03 min. It rebuilt run 17's
+frozen layout: every figure that sign-off records came out identical.
 
-**Release 1.0 candidate: dbed6c8.** It holds the flow, RTL and checks that run 17 ran (e23388d) and
-differs from them only in records, documents and open-item rows. What is signed off: the frozen layout. What
-stays open: clock skew on both databases and the ECO's 10 slew pins. The release run that the release asks
-for, one `make signoff` on a clean checkout of this commit itself, has not been made; run 17 is its stand-in.
+- **Frozen layout: SIGNOFF PASS moire_tx (29 checks, the locked limits compared).** Setup +0.246 ns at ss,
+  hold +0.010 ns at ff, no slew, capacitance, clock-transition or antenna violation, drc, lvs, the comparison
+  with the RTL, the gate-level bench, IR drop and power. The project's checks pass except clock skew:
+  0.820 ns at ss against 0.6 ns, open in `signoff/pending` of the release.
+- **Kit-update ECO: SIGNOFF FAIL moire_tx_eco, not signed off.** 29 checks passed, electrical among them (no
+  slew pin over its limit, where run 17's ECO left 10), setup +0.006 ns at ss and hold +0.050 ns at ff on the
+  updated kit, and the SRAMs, pins and grid exactly as frozen. The routing check could not run: the kernel
+  killed one of its router sessions for memory while another sign-off ran beside it on this machine, and a
+  check that cannot run fails. The routing check alone, run again on the same database, passed (record 18).
+  Clock skew is 0.837 ns at ss (open).
+- Views of both databases were built and read back.
+
+**After the release, main adds the third attempt at clock skew (9bbe371):** the post-route repair round lifts
+the short clock leaves on extracted arrivals (`flow/clock_balance_routed.tcl`). On run 15's base layout
+(run 19) sign-off read 0.449 ns at ss, and 0.510 ns on the ECO of that layout; on run 17's base layout, the
+one that release 1.0 rebuilt, 0.453 ns (run 20), with every other check of both kinds passing but the record of
+power and cell area. It costs about 5 mW of clock power. No clean-checkout `make signoff` of main with it has
+been made, so release 1.0 does not include it, and the ECO of run 19's layout missed the clock transition limit
+on one leaf (below).
 
 ## Targets and measured results
 
 Figures name the run record under `runs/` or the check that gave them, and the commit they were measured on.
-"Extracted" means sign-off's SPEF. SRAM timing rests on the kit's typical-only view and is an estimate. Run 17
-built the routed base layout on a644b92 and everything after it (post-route repair round, sign-off, views, ECO)
-on e23388d, with the RTL of 8a9c329. The first sign-off of each database failed only on open-item rows left
-from earlier runs, under which nothing failed any more. Those rows were removed (3dce9e6, 426a86f) and each
-sign-off was repeated with `--record` on the same layout: SIGNOFF PASS for the frozen layout, SIGNOFF OPEN for
-the ECO; `runs/signoff.csv` holds the figures of both. The ECO runs on the frozen layout with the updated kit
-(met1 to met3 capacitance +12%, banned cells).
+"Extracted" means sign-off's SPEF. SRAM timing rests on the kit's typical-only view and is an estimate. The
+release columns are run 18, the release run of feb75ba (RTL of 8a9c329); its frozen layout matches run
+17's in every figure that sign-off records, and `runs/signoff.csv` holds its record of both databases. The
+ECO runs on the frozen layout with the updated kit (met1 to met3 capacitance +12%, banned cells). The last
+column is main's flow after the release (9bbe371): its post-route round on run 17's base layout (run 20, seven
+threads) and the ECO of its round on run 15's base layout (run 19e); neither is a clean-checkout run.
 
-| Target | Limit | Frozen layout (run 17) | Kit-update ECO (run 17) |
-|---|---|---|---|
-| Setup at ss, func and shift, extracted | WNS >= 0 at 80 MHz | +0.246 ns (run 15 base: +0.143; run 13: -0.531): met | +0.006 ns at ss (on the updated kit the frozen layout read -0.398): met |
-| Hold, every corner and mode, extracted | >= 0 | +0.010 ns at ff, +0.047 at tt, +0.185 at ss: met | +0.050 ns at ff, +0.084 at tt, +0.251 at ss: met |
-| Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 0 pins over (worst 0.9945 ns at ss, an antenna diode pin): met | 10 pins over slew at ss (1.04 ns, `u_adapt/lane[0].correlation` inputs), no capacitance violation: missed (open) |
-| SRAM data-output load, extracted | 27.56 fF less 12% (24.61 fF) | 5.25 fF worst of 224 pins (run 13: 87.2 fF): met | not run by the project's check on the ECO; sign-off's electrical check lists a data output as the worst capacitance pin at tt and ff (5.15 and 4.91 fF) |
-| Clock transition at the registers | <= 150 ps at tt | 131.75 ps worst: met | 143.96 ps worst: met |
-| Core clock skew, every corner and mode, extracted | <= 0.6 ns (aim 0.45) | 0.820 ns at ss, 0.483 at tt, 0.332 at ff: missed (open) | 0.837 ns at ss, 0.516 at tt, 0.356 at ff: missed (open) |
-| Port clock skew (sign-off) | <= 0.5 ns func | 0.389 ns at ss: met | 0.381 ns at ss: met |
-| Idle power against full load, extracted | <= 15% | 12.64% (7.43 mW idle, 58.76 mW at full load, standard cells): met | 12.36% (7.57 mW idle, 61.28 mW at full load): met |
-| Hold-buffer area | < 8%, frozen aim 3.5% | 2.07% (4,019 buffers): met | 2.08%: met against 8% |
-| Banned cells (kit update) | none in the ECO layout | 2,875 xor2_1 and 509 xnor2_1 (allowed before the update) | 0 of every family (3,384 replaced by xor2_2 and xnor2_2): met |
-| Die area (locked goal) | <= 5,373,100 um2 | 2,761.38 x 1,945.76 um, 5,372,983 um2: met | unchanged (frozen outline) |
-| Global routing | no overflow before detailed routing | 0 overflow, 6.74 m: met | - |
-| Detailed routing, DRC and LVS | clean | 0 router violations, drc 3 of 3, lvs: met | 0 router violations, drc 3 of 3, lvs: met |
-| Antennas | none | 0 nets: met | 0 nets: met |
-| Static IR drop | <= 2% per rail | 5.04 mV worst (0.28% of 1.8 V), 38 feed points a rail; 78.09 mW at full load (tt): met | 5.10 mV worst (0.28%); 79.75 mW at full load (tt): met |
-| Comparison with the RTL | every register | passes, 7 of 7: met | passes: met |
-| Gate-level bench | every test passes | 24 of 24: met | 24 of 24: met |
-| Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | - |
-| Update time | 46,080 / LANES + 800 cycles | 45,894 with one lane (overhead -186) | - |
-| Predistorter latency | fixed, <= 16 core cycles | 13, held by an RTL assertion in every bench run (17150f5) | - |
-| Size | about 38,000 cells (estimate); the size check allows 1.5 x 76,000 | 87,038 cells after synthesis (LANES = 1), 15,018 flops and latches (unit table in the plan) | - |
-| Coverage | 90% lines and branches | 99.45% lines, 98.83% branches | - |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 95%; one survivor is listed below | - |
-| Scan | nine chains, flushed | 8 chains of 1,841 flops (1,842 on chain 0) on `clk_core`, 289 on `clk_conv`; flush passes (1,922 shift cycles) | flush passes (1,922 shift cycles) |
-| Four-state reset | no control output unknown | all known | all known |
+| Target | Limit | Release 1.0 frozen layout (run 18) | Release 1.0 kit-update ECO (run 18) | Main with the clock balance (runs 20 and 19e) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: routing check killed for memory, 29 checks pass | run 20: every check but the record of power and cell area; 19e: clocks and record fail |
+| Setup at ss, func and shift, extracted | WNS >= 0 at 80 MHz | +0.246 ns (run 13: -0.531): met | +0.006 ns (the frozen layout read -0.398 on the updated kit): met | +0.227 ns; ECO +0.0003 ns |
+| Hold, every corner and mode, extracted | >= 0 | +0.010 ns at ff, +0.047 at tt, +0.185 at ss: met | +0.050 ns at ff, +0.083 at tt, +0.251 at ss: met | +0.005 ns at ff; ECO +0.050 |
+| Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 0 pins over: met | 0 pins over (run 17's ECO: 10 at 1.04 ns): met | 0; ECO 0 |
+| SRAM data-output load, extracted | 27.56 fF less 12% (24.61 fF) | 5.25 fF worst of 224 pins (run 13: 87.2 fF): met | 5.38 fF worst of 224 pins (project check, new in feb75ba): met | 5.25 fF: met |
+| Clock transition at the registers | <= 150 ps at tt | 131.75 ps worst: met | 143.96 ps worst: met | 131.89 ps; ECO of run 19: 156.63 ps on 8 pins of one bank leaf, missed |
+| Core clock skew, every corner and mode, extracted | <= 0.6 ns (aim 0.45) | 0.820 ns at ss, 0.483 at tt, 0.332 at ff: missed (open) | 0.837 ns at ss, 0.516 at tt, 0.356 at ff: missed (open) | 0.453 ns at ss, 0.298 tt, 0.205 ff: met; ECO of run 19: 0.510 ns at ss, 0.325 tt, 0.217 ff, met |
+| Port clock skew (sign-off) | <= 0.5 ns func | 0.389 ns at ss: met | 0.382 ns at ss: met | 0.294 ns; ECO 0.257 |
+| Idle power against full load, extracted | <= 15% | 12.64% (7.43 mW idle, 58.76 mW at full load, standard cells): met | 12.36%: met | 13.18%; ECO of run 19: 12.14% |
+| Hold-buffer area | < 8%, frozen aim 3.5% | 2.07% (4,019 buffers): met | 2.08%: met against 8% | 2.03% (13 buffers added by the round); ECO of run 19: 1.64% |
+| Banned cells (kit update) | none in the ECO layout | 2,875 xor2_1 and 509 xnor2_1 (allowed before the update) | 0 of every family (3,384 replaced by xor2_2 and xnor2_2): met | ECO of run 19: 0 |
+| Die area (locked goal) | <= 5,373,100 um2 | 2,761.38 x 1,945.76 um, 5,372,983 um2: met | unchanged (frozen outline) | unchanged |
+| Global routing | no overflow before detailed routing | 0 overflow, 6.74 m: met | - | as release 1.0 |
+| Detailed routing, DRC and LVS | clean | 0 router violations, drc 3 of 3, lvs: met | 0 router violations, drc 3 of 3, lvs; sign-off's routing check did not run (above) | 0, drc, lvs: met |
+| Antennas | none | 0 nets: met | 0 nets: met | 0; ECO 0 |
+| Static IR drop | <= 2% per rail | 5.04 mV worst (0.28% of 1.8 V), 38 feed points a rail; 78.09 mW at full load (tt): met | 5.10 mV worst (0.28%); 79.76 mW at full load (tt): met | 5.49 mV (0.31%), 82.84 mW; ECO of run 19 5.59 mV, 84.79 mW |
+| Comparison with the RTL | every register | passes, 7 of 7: met | passes, 7 of 7: met | passes |
+| Gate-level bench | every test passes | 24 of 24: met | 24 of 24: met | 24 of 24 |
+| Converter sample rate | <= 5.05 core cycles a sample | 5.000 (`FIGURE sample_cycles`) | - | - |
+| Update time | 46,080 / LANES + 800 cycles | 45,894 with one lane (overhead -186) | - | - |
+| Predistorter latency | fixed, <= 16 core cycles | 13, held by an RTL assertion in every bench run (17150f5) | - | - |
+| Size | about 38,000 cells (estimate); the size check allows 1.5 x 76,000 | 87,038 cells after synthesis (LANES = 1), 15,018 flops and latches (unit table in the plan) | - | - |
+| Coverage | 90% lines and branches | 99.45% lines, 98.83% branches | - | - |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 95%; one survivor is listed below | - | - |
+| Scan | nine chains, flushed | 8 chains of 1,841 flops (1,842 on chain 0) on `clk_core`, 289 on `clk_conv`; flush passes (1,922 shift cycles) | flush passes (1,922 shift cycles) | flush passes |
+| Four-state reset | no control output unknown | all known | all known | all known |
 
 Known weaknesses:
 
-- Clock skew misses its limit on the frozen layout (0.820 ns at ss against 0.6). The padded tree reads 0.689 ns
-  at ss after the tree on placement parasitics and 0.820 ns on sign-off's extracted nets (run 17). A tree
-  built from a trunk and tapped branches to one latency (run 14 record) brought insertion delay at ss from 10.5
-  to about 6.4 ns but read 1.026 ns of skew after the tree, so it was not adopted. The late end is the
-  adaptation unit's gated bank branch; a third attempt (that branch shortened, or the early leaves delayed
-  after routing) has not been made (run 17 record).
-- The kit-update ECO leaves 10 pins over the slew limit at ss (1.04 ns against 1.0, inputs in
-  `u_adapt/lane[0].correlation`). Its second round repaired the nets that its extraction found over a limit to
-  20% under it on their placement estimate, which read low; the frozen flow's repair round aims 40% under for
-  such nets, and the ECO's round does not yet. The ECO's setup margin at ss is +0.006 ns.
+- Release 1.0 misses clock skew on both databases (0.820 and 0.837 ns at ss against 0.6). Its padded tree is
+  balanced on placement parasitics (0.689 ns after the tree) and spreads once routed. A trunk with tapped
+  branches (run 14 record) read 1.026 ns after the tree and was not adopted. The third attempt, the balance on
+  extracted arrivals in main's post-route round, met the limit in runs 19, 19e and 20 (0.449, 0.510 and 0.453
+  ns at ss) but is not in release 1.0 and has not run from a clean checkout.
+- The clock balance adds 743 to 874 clock buffers of their leaf drivers' cells, mostly clkbuf_16: clock power
+  rises by about 5 mW (25%) and the block's by 6% at full load, and idle power against full load from 12.64%
+  to 13.18% on run 17's base layout (limit 15%), since the lifts on the free-running leaves run in idle too. Lifting whole branches would take fewer
+  buffers and was not tried. The runs that met skew with it were not recorded, so main's next sign-off without
+  `--record` fails the record check on power and cell area until a release run records them.
+- The ECO of run 19's layout breaks the clock transition limit on 8 pins of one bank leaf (156.63 ps at tt):
+  the frozen round leaves that leaf 0.004 ns over its slow-corner aim because its driver is already a
+  clkbuf_16 and it splits no leaf, and the ECO keeps clock nets out of its repairs. Release 1.0's ECO has no
+  such leaf (143.96 ps).
+- Release 1.0's ECO verdict is SIGNOFF FAIL because sign-off's routing check could not run: its router was
+  killed for memory while another sign-off ran on the machine. The check alone passed on the same database;
+  a full sign-off of the ECO with nothing beside it has not been run. Its setup margin at ss is +0.006 ns, and
+  the ECO of run 19's layout had +0.0003 ns.
 - The post-route repair round does not split clock leaves: run 15's split leaf routed up to 0.5 ns later than
   its placement estimate and broke hold by 0.162 ns at ss (run 17 record). Run 17's layout needed no split.
 - Detailed routing on a routed layout can stop on a pin without an access point (DRT-1231) on a net that the
   round did not touch, and the cause was not found (run 15's base layout stops so at one register's reset
   pin in every fresh session). The rounds list such a net and run again in a new session with its wires
   taken off (`flow/access_retry.sh`); run 15's repair round needed one retry, run 17's none and its ECO's
-  second round one.
+  second round one, as did release 1.0's ECO.
 - Hold at ff on scan-shift paths is repaired by the post-route repair round on the kit's extraction, not by
   the flow's repair after global routing, whose estimate of the clock nets read run 15's tree at 1.88 ns of
   skew where extraction read 0.80: 28 endpoints at -0.023 ns before the round on run 17.
@@ -118,7 +134,8 @@ each of the last four with its test on a bad input. The function checks and the 
 `make` builds the frozen layout in `build/flow` at a pinned eight threads: synthesis to detailed routing with
 the ORFS stages and the project's global-route stage (`make routed`), then `make repair`, which extracts the
 routed layout at the slow and fast corners in a session of its own (`flow/extract_corners.tcl`) and runs the
-post-route repair round (`flow/post_route_repair.tcl`: clock leaves over 0.225 ns at ss sized up, hold
+post-route repair round (`flow/post_route_repair.tcl`: clock leaves over 0.225 ns at ss sized up, short
+clock leaves lifted on the extracted arrivals (`flow/clock_balance_routed.tcl`, on main since release 1.0), hold
 repair, slew and capacitance repair on the violating nets only, every antenna net repaired) into the flow
 variant `frozen`, with its GDS. A round that stops on a pin without an access point runs again in a new
 session (`flow/access_retry.sh`). `make layout` does both. `make signoff` builds it, runs `signoff run
@@ -128,7 +145,8 @@ utilization, scan flush, four-state reset, clock skew and clock-path slew at eve
 power, hold-buffer area against the frozen aim, and every SRAM data-output load against its limit less 12%.
 It then builds the kit-update ECO from the frozen layout (`make eco`: `eco/kit_update.py` writes the updated
 kit, `eco/eco.tcl` replaces the banned cells, repairs and reroutes) and signs it off with
-`signoff/moire_tx_eco.toml` and the project's checks, banned cells and the frozen SRAMs and grid among them
+`signoff/moire_tx_eco.toml` and the project's checks, banned cells, the frozen SRAMs and grid and the SRAM
+data-output load among them
 (`make eco-signoff`). Every step runs even after a miss, and the target fails if any did. Open items stand in
 `signoff/pending` with their figures. `make views` writes the hand-off views of the frozen layout and reads
 them back, and `make views-eco` those of the ECO (integration notes, doc/integration.rst); `make signoff` runs
