@@ -325,8 +325,8 @@ the frozen database has run 17's figures.
      - ECO database (updated kit)
    * - Sign-off verdict
      - SIGNOFF PASS (29 checks)
-     - SIGNOFF FAIL: 29 checks pass; the routing check's router was killed for memory, and the check alone
-       passed on the same database (record 18)
+     - SIGNOFF PASS (31 checks) in a sign-off run of its own; in the release run SIGNOFF FAIL, since the
+       routing check's router was killed for memory (record 18)
    * - Setup WNS at ss, hold WNS at ff
      - +0.246 ns, +0.010 ns
      - +0.006 ns, +0.050 ns
@@ -356,8 +356,8 @@ Known misses and estimates
   Sign-off's port-clock skew (0.389 and 0.381 ns at ss against 0.5) passes, and the port budgets above count
   from the mean arrival at the registers, so the SoC sees the spread only inside the block's own paths, which
   meet setup and hold at every corner.
-- The ECO database has a setup margin of 0.006 ns at ss on the updated kit, and its sign-off verdict is
-  not a pass (the routing check could not run in the release run).
+- The ECO database has a setup margin of 0.006 ns at ss on the updated kit. Its SIGNOFF PASS comes from a
+  sign-off run of its own; the release run's sign-off of it failed on a routing check killed for memory.
 - The SRAMs have only a typical view, which stands in at every corner with a 10% derate in sign-off. SRAM
   read timing, and every figure that rests on it, is an estimate. The models' port arcs do not pass through
   an SRAM.

@@ -65,7 +65,10 @@ frozen), drc 3 of 3, lvs, rtl 7 of 7, gatesim 24 of 24, IR drop 5.10 mV, power 7
 The routing check alone was run again on the same ECO database, with nothing else in sign-off's routing
 phase on the machine (``signoff run signoff/moire_tx_eco.toml --only routing -j 4 --out
 build/eco/signoff-routing``): routing passed, 6 of 6 items, in 343 s (SIGNOFF PARTIAL, since every other check
-was left out). A full sign-off of the ECO in one run has not been repeated.
+was left out). Then the whole ECO sign-off was run again on the same database and kit, alone on the machine, at
+eight threads without ``--record`` (``--out build/eco/signoff-again``, 15:23 to 15:54): **SIGNOFF PASS
+moire_tx_eco, 31 checks passed**, lock and record among them (the record compared with the release run's
+figures), with rebuilt, levels and faults not applicable.
 
 The project's checks on the ECO database: no banned instance (table below), SRAMs and every special wire as
 frozen, clock skew 0.837 ns at ss (0.516 tt, 0.356 ff), failing and open; idle power 12.36% of full load, hold-buffer area 2.08% (limit 8%), scan flush (9 chains, 1,922 cycles), four-state reset and the SRAM data-output load (5.38 fF worst of 224 pins against 24.61) pass.
@@ -91,7 +94,7 @@ Exit status and what stays open
 
 ``make signoff`` exited with status 2: the clock-skew checks fail on both databases, and the ECO's sign-off
 failed on the routing check's crash. Open in release 1.0: clock skew on both databases (0.820 and 0.837 ns at
-ss against 0.6), and the ECO's verdict, which needs a full sign-off run with nothing else on the machine.
+ss against 0.6). The ECO database passes sign-off in a run of its own, outside the release run.
 
 Not run: the sign-off command with ``--release`` (the release bars allow nothing open); a second release run on
 another machine.

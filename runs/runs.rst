@@ -211,7 +211,7 @@ not reach.
      - 0 (router), drc and lvs pass
      - 1.010 (sign-off's cell area)
    * - 18 (release 1.0: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of feb75ba, eight threads)
-     - frozen layout SIGNOFF PASS (29 checks), identical to run 17's; clock skew 0.820 ns misses. ECO layout: SIGNOFF FAIL on the routing check, whose router was killed for memory (alone, on the same database: pass); no slew pin over; its skew 0.837 ns misses
+     - frozen layout SIGNOFF PASS (29 checks), identical to run 17's; clock skew 0.820 ns misses. ECO layout: SIGNOFF FAIL on the routing check, whose router was killed for memory; sign-off run again alone on the same database: SIGNOFF PASS, 31 checks; no slew pin over; its skew 0.837 ns misses
      - +0.246 at sign-off; ECO +0.006
      - 0 at sign-off
      - +0.010 ff at sign-off; ECO +0.050 ff

@@ -26,7 +26,8 @@ frozen layout: every figure that sign-off records came out identical.
   slew pin over its limit, where run 17's ECO left 10), setup +0.006 ns at ss and hold +0.050 ns at ff on the
   updated kit, and the SRAMs, pins and grid exactly as frozen. The routing check could not run: the kernel
   killed one of its router sessions for memory while another sign-off ran beside it on this machine, and a
-  check that cannot run fails. The routing check alone, run again on the same database, passed (record 18).
+  check that cannot run fails. Sign-off run again in full on the same ECO database, alone on the machine,
+  gave **SIGNOFF PASS moire_tx_eco, 31 checks** (record 18); that pass is not the release run's own verdict.
   Clock skew is 0.837 ns at ss (open).
 - Views of both databases were built and read back.
 
@@ -50,7 +51,7 @@ threads) and the ECO of its round on run 15's base layout (run 19e); neither is 
 
 | Target | Limit | Release 1.0 frozen layout (run 18) | Release 1.0 kit-update ECO (run 18) | Main with the clock balance (runs 20 and 19e) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF FAIL: routing check killed for memory, 29 checks pass | run 20: every check but the record of power and cell area; 19e: clocks and record fail |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | release run: SIGNOFF FAIL, routing check killed for memory, 29 checks pass; run again alone on the same database: SIGNOFF PASS, 31 checks | run 20: every check but the record of power and cell area; 19e: clocks and record fail |
 | Setup at ss, func and shift, extracted | WNS >= 0 at 80 MHz | +0.246 ns (run 13: -0.531): met | +0.006 ns (the frozen layout read -0.398 on the updated kit): met | +0.227 ns; ECO +0.0003 ns |
 | Hold, every corner and mode, extracted | >= 0 | +0.010 ns at ff, +0.047 at tt, +0.185 at ss: met | +0.050 ns at ff, +0.083 at tt, +0.251 at ss: met | +0.005 ns at ff; ECO +0.050 |
 | Slew and capacitance, extracted | the SDC's 1.0 ns and Liberty's limits | 0 pins over: met | 0 pins over (run 17's ECO: 10 at 1.04 ns): met | 0; ECO 0 |
@@ -63,7 +64,7 @@ threads) and the ECO of its round on run 15's base layout (run 19e); neither is 
 | Banned cells (kit update) | none in the ECO layout | 2,875 xor2_1 and 509 xnor2_1 (allowed before the update) | 0 of every family (3,384 replaced by xor2_2 and xnor2_2): met | ECO of run 19: 0 |
 | Die area (locked goal) | <= 5,373,100 um2 | 2,761.38 x 1,945.76 um, 5,372,983 um2: met | unchanged (frozen outline) | unchanged |
 | Global routing | no overflow before detailed routing | 0 overflow, 6.74 m: met | - | as release 1.0 |
-| Detailed routing, DRC and LVS | clean | 0 router violations, drc 3 of 3, lvs: met | 0 router violations, drc 3 of 3, lvs; sign-off's routing check did not run (above) | 0, drc, lvs: met |
+| Detailed routing, DRC and LVS | clean | 0 router violations, drc 3 of 3, lvs: met | 0 router violations, drc 3 of 3, lvs; routing check passes when run again (above) | 0, drc, lvs: met |
 | Antennas | none | 0 nets: met | 0 nets: met | 0; ECO 0 |
 | Static IR drop | <= 2% per rail | 5.04 mV worst (0.28% of 1.8 V), 38 feed points a rail; 78.09 mW at full load (tt): met | 5.10 mV worst (0.28%); 79.76 mW at full load (tt): met | 5.49 mV (0.31%), 82.84 mW; ECO of run 19 5.59 mV, 84.79 mW |
 | Comparison with the RTL | every register | passes, 7 of 7: met | passes, 7 of 7: met | passes |
@@ -93,10 +94,10 @@ Known weaknesses:
   the frozen round leaves that leaf 0.004 ns over its slow-corner aim because its driver is already a
   clkbuf_16 and it splits no leaf, and the ECO keeps clock nets out of its repairs. Release 1.0's ECO has no
   such leaf (143.96 ps).
-- Release 1.0's ECO verdict is SIGNOFF FAIL because sign-off's routing check could not run: its router was
-  killed for memory while another sign-off ran on the machine. The check alone passed on the same database;
-  a full sign-off of the ECO with nothing beside it has not been run. Its setup margin at ss is +0.006 ns, and
-  the ECO of run 19's layout had +0.0003 ns.
+- Release 1.0's release run gave the ECO SIGNOFF FAIL because sign-off's routing check could not run: its
+  router was killed for memory while another sign-off ran on the machine. Sign-off run again on the same
+  database with nothing beside it passed (31 checks), but not within the release run. The ECO's setup margin
+  at ss is +0.006 ns, and the ECO of run 19's layout had +0.0003 ns.
 - The post-route repair round does not split clock leaves: run 15's split leaf routed up to 0.5 ns later than
   its placement estimate and broke hold by 0.162 ns at ss (run 17 record). Run 17's layout needed no split.
 - Detailed routing on a routed layout can stop on a pin without an access point (DRT-1231) on a net that the
