@@ -59,7 +59,8 @@ First review
      - Serious
      - SRAM clock pins hung on their unit's register tree after CTS, a script that reports and pads gated
        branches, 0.45 ns target for the frozen design; after routing, the repair round lifts the short leaves
-       on extracted arrivals (0.449 ns at ss on sign-off's extraction, run 19).
+       on extracted arrivals (0.449 ns at ss on sign-off's extraction, run 19; 0.453 ns on release 1.1's frozen
+       layout and 0.506 ns on its ECO, run 21).
      - Skew script after CTS and on the final layout, frozen and ECO
    * - R8
      - 46,080 / LANES undercounts the update for four lanes.

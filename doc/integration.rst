@@ -8,10 +8,11 @@ route on met1 to met4. The ports, packets and registers are specified in the int
 interface), and the block itself in the plan (Moire-DPD transmit baseband). These notes give what the SoC
 must provide and what it gets.
 
-The delivered databases are those of release 1.0 (commit feb75ba), built by run 18, its release run of
-``make signoff`` from a clean checkout (table at the end). Run 18 rebuilt run 17's frozen layout with every
-figure that sign-off records unchanged, so figures of the frozen database that name run 17 hold for release 1.0;
-the ECO database is run 18's.
+The delivered databases are those of release 1.1 (commit abb9182), built by run 21, its release run of
+``make signoff`` from a clean checkout (table at the end). Release 1.1 differs from release 1.0 (feb75ba, run
+18) by the clock balance after routing: the pins, the SRAM placement, the power grid and the scan chains are
+the same, and the figures below that name run 17 (release 1.0's layout) hold for it where they do not depend
+on the clock tree.
 
 Clocks
 ------
@@ -43,7 +44,7 @@ over a long PPDU (Design review, R5). A FIFO underflow or overflow aborts the PP
 (Moire-DPD interface, Registers). SoC jitter must fit within the uncertainties in the table.
 
 The clock trees inside the block are long. The timing models give the insertion delay from each clock pin to
-the registers as their clock tree path arcs (rising edge, run 17 frozen views, without the sign-off derate):
+the registers as their clock tree path arcs (rising edge, run 21 frozen views, without the sign-off derate):
 
 .. list-table::
    :header-rows: 1
@@ -54,17 +55,17 @@ the registers as their clock tree path arcs (rising edge, run 17 frozen views, w
      - ``clk_conv`` earliest
      - ``clk_conv`` latest
    * - ss_100C_1v60
-     - 7.30 ns
-     - 8.08 ns
+     - 7.37 ns
+     - 8.09 ns
      - 2.16 ns
      - 2.59 ns
    * - tt_025C_1v80
-     - 4.00 ns
+     - 4.07 ns
      - 4.46 ns
      - 1.20 ns
      - 1.42 ns
    * - ff_n40C_1v95
-     - 2.63 ns
+     - 2.67 ns
      - 2.94 ns
      - 0.81 ns
      - 0.94 ns
@@ -118,10 +119,10 @@ IR drop). At integration we give three quarters of it to the SoC, which the meas
      - not known to the block
    * - Block, from the strap ends to any cell or SRAM pin
      - 0.5% (9 mV)
-     - 4.65 mV on VDD, 5.04 mV on VSS (0.26% and 0.28%), run 17 frozen sign-off, each SRAM at 3 mW
+     - 5.06 mV on VDD, 5.49 mV on VSS (0.28% and 0.31%), run 21 frozen sign-off, each SRAM at 3 mW
        (estimate)
 
-The block draws about 43 mA (78.09 mW in the workload at tt, run 17 frozen sign-off), spread over 19 strap
+The block draws about 46 mA (82.84 mW in the workload at tt, run 21 frozen sign-off), spread over 19 strap
 pairs.
 
 Pins
@@ -287,7 +288,7 @@ Two sets are delivered, one for each kit:
 The ECO keeps pins, SRAM placement and the power grid exactly as frozen, so both abstracts have the same
 pins. Its SPEF and timing models hold only with the updated kit. The cells' Liberty is the same in both kits.
 On run 17's frozen database the set was built and read back in 441 s on two threads (20 files, 0.59 GB, most of
-it GDS and SPEF); the check passed on all 144 port bits.
+it GDS and SPEF); the check passed on all 144 port bits, as it did on run 21's.
 
 Power
 -----
@@ -299,14 +300,14 @@ Power
      - Value
      - Source
    * - Block in the workload, SRAMs included
-     - 78.09 mW (clock 20.24 mW, SRAMs 33.65 mW)
-     - run 17 frozen sign-off, power check, tt
+     - 82.84 mW (clock 24.99 mW, SRAMs 33.65 mW)
+     - run 21 frozen sign-off, power check, tt
    * - Standard cells in the workload
-     - 58.76 mW
-     - run 17 frozen, ``scripts/idle_power.sh``, tt with extracted parasitics
+     - 65.63 mW
+     - run 21 frozen, ``scripts/idle_power.sh``, tt with extracted parasitics
    * - Standard cells in idle (no PPDU, no adaptation, both clocks running)
-     - 7.43 mW, 12.64% of full load (limit 15%)
-     - run 17 frozen, ``scripts/idle_power.sh``
+     - 8.65 mW, 13.18% of full load (limit 15%)
+     - run 21 frozen, ``scripts/idle_power.sh``
    * - Each SRAM
      - 3 mW (estimate)
      - specification, for IR drop
@@ -314,8 +315,7 @@ Power
 Delivered databases
 -------------------
 
-Both come from run 18, release 1.0's ``make signoff`` in a clean clone of feb75ba (record 18-release-1.0);
-the frozen database has run 17's figures.
+Both come from run 21, release 1.1's ``make signoff`` in a clean clone of abb9182 (record 21-release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -325,43 +325,40 @@ the frozen database has run 17's figures.
      - ECO database (updated kit)
    * - Sign-off verdict
      - SIGNOFF PASS (29 checks)
-     - SIGNOFF PASS (31 checks) in a sign-off run of its own; in the release run SIGNOFF FAIL, since the
-       routing check's router was killed for memory (record 18)
+     - SIGNOFF PASS (30 checks)
    * - Setup WNS at ss, hold WNS at ff
-     - +0.246 ns, +0.010 ns
-     - +0.006 ns, +0.050 ns
+     - +0.227 ns, +0.005 ns
+     - +0.003 ns, +0.050 ns
    * - Slew pins over 1.0 ns at ss
      - 0
      - 0
    * - ``clk_core`` skew at ss (limit 0.6 ns)
-     - 0.820 ns
-     - 0.837 ns
+     - 0.453 ns
+     - 0.506 ns
    * - Idle power against full load
-     - 12.64%
-     - 12.36%
+     - 13.18%
+     - 12.91%
    * - Power at full load (tt)
-     - 78.09 mW
-     - 79.76 mW
+     - 82.84 mW
+     - 84.53 mW
    * - Static IR drop, worst
-     - 5.04 mV
-     - 5.10 mV
+     - 5.49 mV
+     - 5.54 mV
    * - Views built and read back
-     - ``make views``: 500 s, check passed on 144 port bits
-     - ``make views-eco``: 530 s, check passed on 144 port bits
+     - ``make views``: check passed on 144 port bits
+     - ``make views-eco``: check passed on 144 port bits
 
 Known misses and estimates
 --------------------------
 
-- ``clk_core`` skew is 0.820 ns at ss on the frozen database and 0.837 ns on the ECO database, against 0.6 ns.
-  Sign-off's port-clock skew (0.389 and 0.381 ns at ss against 0.5) passes, and the port budgets above count
-  from the mean arrival at the registers, so the SoC sees the spread only inside the block's own paths, which
-  meet setup and hold at every corner.
-- The ECO database has a setup margin of 0.006 ns at ss on the updated kit. Its SIGNOFF PASS comes from a
-  sign-off run of its own; the release run's sign-off of it failed on a routing check killed for memory.
+- The ECO database has a setup margin of 0.003 ns at ss on the updated kit (0.227 ns on the frozen database).
+- The clock trees are long (the insertion delays above): 874 clock buffers lift the short leaves after routing
+  to hold ``clk_core`` skew at 0.453 ns at ss, and the port budgets count from the mean arrival at the
+  registers.
 - The SRAMs have only a typical view, which stands in at every corner with a 10% derate in sign-off. SRAM
   read timing, and every figure that rests on it, is an estimate. The models' port arcs do not pass through
   an SRAM.
 - Each SRAM is counted at 3 mW for IR drop, an estimate of the specification.
 - Idle and workload power of the standard cells are measured at the typical corner from the bench's activity.
-- The views of both sets were written by ``make views`` and ``make views-eco`` from run 18's databases, inside
+- The views of both sets were written by ``make views`` and ``make views-eco`` from run 21's databases, inside
   ``make signoff``; they stay under ``build/`` and are not committed.

@@ -471,7 +471,7 @@ ss gets a clock buffer between its driver and its registers, of the driver's own
 stays under the latest arrival and the paths that its registers launch keep 0.15 ns of setup slack. The
 latest arrival is not moved. Each such buffer adds about 0.21 ns at ss, one clock stage, to its leaf's insertion
 delay, so the insertion delay at ss lies between the latest arrival less 0.45 ns and the latest arrival
-(7.96 to 8.41 ns in run 19).
+(7.96 to 8.41 ns in run 19, 8.12 to 8.57 ns in release 1.1's run 21).
 
 Cycle budgets
 -------------

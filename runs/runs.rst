@@ -226,3 +226,27 @@ not reach.
      - 0 (run 17's base layout)
      - 0 (router), drc and lvs pass
      - 0.990 (sign-off's cell area)
+   * - 20e (kit-update ECO of run 20's frozen layout, ECO round of feb75ba, seven threads; record 21)
+     - ECO layout: every sign-off check but the record of power (84.53 mW against release 1.0's 79.75), clocks and electrical among them; one DRT-1231 retry in the second round
+     - +0.003 at sign-off (updated kit)
+     - 0 at sign-off
+     - +0.050 ff at sign-off
+     - -
+     - 0 (router), drc and lvs pass
+     - 1.017 (sign-off's cell area)
+   * - 21 (release 1.1: ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of abb9182, eight threads)
+     - frozen layout SIGNOFF PASS (29 checks), every project check passes, clock skew 0.453 ns at ss; the same figures as run 20. ECO layout SIGNOFF PASS (30 checks), every project check passes, clock skew 0.506 ns at ss
+     - +0.227 at sign-off; ECO +0.003
+     - 0 at sign-off
+     - +0.005 ff at sign-off; ECO +0.050 ff
+     - 0, congestion not allowed
+     - 0 (router), drc and lvs pass on both
+     - 0.990; ECO 1.017 (sign-off's cell area)
+   * - 22 (branch pads before the leaf balance, on run 17's base layout as run 20; a trial, not in the flow; record 21)
+     - frozen layout: SIGNOFF FAIL on slack (hold -0.025 ns at ff, 7 endpoints) and record; clock skew 0.467 ns at ss passes; 80.98 mW against run 21's 82.84
+     - +0.254 after the round, kit's extraction; +0.251 at sign-off
+     - 0
+     - -0.022 ff after the round, kit's extraction; -0.025 ff at sign-off
+     - 0 (run 17's base layout)
+     - 0 (router)
+     - 0.976 (sign-off's cell area)
