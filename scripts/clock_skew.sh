@@ -21,6 +21,9 @@ listed_pins=20
 database=${STAGE_DB:-}
 [ -n "$database" ] || fail "STAGE_DB is not set (an OpenROAD .odb after clock tree synthesis)"
 [ -f "$database" ] || fail "no database at $database"
+# The name comes from the path as given, before links are resolved, so that a build folder linked elsewhere still
+# gives the frozen and ECO databases folders of their own (flow-6_final, eco-6_final).
+name=$(echo "$database" | sed -E 's#^(.*/)?build/([^/]+)/(.*/)?([^/]+)\.odb$#\2-\4#; s#^.*/##; s#\.odb$##')
 database=$(realpath "$database")
 command -v openroad > /dev/null || fail "openroad is not on PATH"
 spef_dir=${SPEF_DIR:-}
@@ -31,7 +34,6 @@ if [ -n "$spef_dir" ]; then
     spef_dir=$(realpath "$spef_dir")
 fi
 
-name=$(echo "$database" | sed -E 's#^(.*/)?build/([^/]+)/(.*/)?([^/]+)\.odb$#\2-\4#; s#^.*/##; s#\.odb$##')
 out=build/clock-skew/$name
 mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.status "$out/clock_skew.rpt"

@@ -17,7 +17,9 @@ for tool in iverilog vvp timeout; do
 done
 cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 [ -f "$cells/primitives.v" ] && [ -f "$cells/sky130_fd_sc_hd.v" ] || fail "no sky130_fd_sc_hd Verilog models under PDK_ROOT"
-name=$(basename "${input%.*}")
+# Outputs are named by the build folder's first level and the file (flow-6_final, eco-6_final), so that the
+# frozen and ECO databases keep their own folders.
+name=$(echo "$input" | sed -E 's#^(.*/)?build/([^/]+)/(.*/)?([^/]+)\.[^./]+$#\2-\4#; s#^.*/##; s#\.[^.]*$##')
 out=build/xsim/xcheck/$name
 rm -rf "$out"
 mkdir -p "$out"
