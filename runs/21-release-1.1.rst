@@ -318,6 +318,11 @@ another name, the ECO's report (``build/clock-skew/6_final``) replaced the froze
 in the run's log, from which the figures above were taken. The four-state reset and scan flush simulations
 named theirs by the file alone, so the ECO's replaced the frozen layout's in every ``make signoff``. The
 scripts now name them by the build folder's first level and the file (``flow-6_final``, ``eco-6_final``), on
-main after abb9182; release 1.1 keeps the old names.
+main after abb9182; release 1.1 keeps the old names. After that change the four-state reset and scan flush
+tests on bad inputs passed on run 21's placed database, and the clock-skew test on bad inputs
+(``tests/flow/test_clock_skew.sh``, not part of CI) passed on a copy of run 21's frozen database. On run 21's
+tree-stage database (``4_cts.odb``) that test fails: its intact copy reads 0.701 ns of skew at ss on placement
+parasitics, over the limit, and with the base folder's ``route.guide`` beside it the check stops on GRT-0234,
+since those guides belong to a later stage. The tree meets the limit only after the post-route balance.
 
 Not run: the sign-off command with ``--release``; a second release run on another machine.
