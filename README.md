@@ -103,6 +103,9 @@ Known weaknesses:
 - Detailed routing on a routed layout can stop on a pin without an access point (DRT-1231) on a net that the
   round did not touch, and the cause was not found. The rounds list such a net and run again in a new session
   with its wires taken off (`flow/access_retry.sh`); release 1.1's repair round needed none and its ECO's second round one, at `u_ifft/_17098_/B`, as in release 1.0.
+- The clock-skew check's test on bad inputs (`tests/flow/test_clock_skew.sh`) is not part of CI. It passes on
+  run 21's frozen database and fails on its tree-stage database, whose intact tree reads 0.701 ns on placement
+  parasitics before the post-route balance (record 21).
 - The typical-only SRAM view stands in at every corner with a derate; SRAM timing, power and IR drop are
   estimates.
 - The registered read's 900 group and select registers run on the adaptation unit's clock during captures
