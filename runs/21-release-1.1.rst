@@ -246,8 +246,8 @@ and the sinks 8.004 to 8.844 ns against 7.748 to 8.595 ns; its skew, 0.839 ns, i
 passes through more pad links and gates is estimated later than one through fewer, and a hold path launched
 from such a branch into another one reads better than it routes. With 0.05 ns of margin the flow's
 repair leaves such paths at -0.023 ns once extracted, and the round repairs them on the extraction (13 buffers
-in run 21, after the balance has moved the leaves). The issue's aim, hold at ff closed by the flow's own repair
-rather than by the round, is therefore not met. Two fixes follow from this and neither was run: a hold margin
+in run 21, after the balance has moved the leaves). Hold at ff is therefore closed by the round, not by the flow's own
+repair after global routing. Two fixes follow from this and neither was run: a hold margin
 at global route that covers the estimate's error (at least 0.10 ns on these paths, against 0.05), at the cost
 of more hold buffers, or an estimate of the short clock nets that matches extraction. The round repairs hold in any case,
 since its balance moves the leaves after routing.
