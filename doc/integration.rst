@@ -352,9 +352,29 @@ Known misses and estimates
 --------------------------
 
 - The ECO database has a setup margin of 0.003 ns at ss on the updated kit (0.227 ns on the frozen database).
+  The ECO's repair stops at zero slack on its own estimate (release 1.0 left +0.006 ns).
 - The clock trees are long (the insertion delays above): 874 clock buffers lift the short leaves after routing
   to hold ``clk_core`` skew at 0.453 ns at ss, and the port budgets count from the mean arrival at the
   registers.
+- The tree is balanced on placement parasitics when it is built and again on the extracted arrivals after
+  routing. Long chains of pads in front of and behind the clock gates put ``clk_core`` at 8.12 to 8.57 ns at ss
+  over every register and SRAM clock pin (run 21 frozen, clock-skew check). A tree built to one latency with a
+  short trunk was tried once, as a trunk with tapped branches (run 14, 1.026 ns of skew after the tree), and
+  not adopted.
+- Each of the 874 lift buffers copies its leaf driver's cell, mostly clkbuf_16. From release 1.0 to 1.1 the
+  clock network's power at full load rose from 20.24 to 24.99 mW (the block's from 78.09 to 82.84 mW), and idle
+  against full load from 12.64% to 13.18%, because the lifts on the free-running leaves toggle in idle too.
+  Lifting whole gated branches first (run 22, record 21) saved 1.86 mW at full load and nothing in idle, and it
+  missed hold at ff by 0.025 ns on 7 scan inputs, so it is not in the flow.
+- The 900 group and select registers of the registered lane read run on the adaptation engine's clock through
+  every capture and expansion as well, about 2.9 mW at tt (estimate, Design review, Registered lane read, B12).
+  A clock gate of their own would save it and has not been made.
+- One mutant survives: ``product_valid`` stuck at 1 in the IFFT's product stage. It only adds loads whose
+  values are overwritten before any use, and no input was found that makes it visible. The tool's proof timed
+  out, so it is counted as a survivor.
+- The block has 87,038 cells after synthesis, 2.3 times the specification's estimate of about 38,000, and the
+  lock's planned size of 76,000 cells is twice that estimate. The plan gives the cause (Moire-DPD transmit
+  baseband, Units and data flow).
 - The SRAMs have only a typical view, which stands in at every corner with a 10% derate in sign-off. SRAM
   read timing, and every figure that rests on it, is an estimate. The models' port arcs do not pass through
   an SRAM.
