@@ -1,13 +1,3 @@
-# Detailed routing on a routed database can stop with DRT-1231 (a pin without an access point) on a net that the
-# round did not touch: run 15's post-route repair round stopped so at a register's reset pin, and its base layout
-# alone, rerouted in a fresh session, stopped at the same pin. Restarting the router in the same session kept the
-# shapes of the stopped pass, and 97 of their violations (9 with fewer repairs) never cleared. A fresh session that
-# took that net's wires off before routing passed the pin.
-#
-# So a round that meets DRT-1231 writes the pins' nets to a list and stops without writing its database, and
-# flow/access_retry.sh runs it again in a new session, which takes the listed nets' wires off together with the
-# nets that the round changed. Sourced by the post-route repair round and the kit-update ECO.
-
 # The listed net names, one a line, from ACCESS_NETS_FILE. A missing file is an empty list; an empty variable is
 # an error, since the retry would then never see the nets.
 proc access_nets_file {} {
@@ -47,7 +37,9 @@ proc access_nets_unroute {label} {
 }
 
 # Runs detailed_route. On DRT-1231 it appends each pin's net to the list and stops the session with an error that
-# names the list; any other failure stops it as it came.
+# names the list; any other failure stops it as it came. DRT-1231 can fall on a net that the round did not touch,
+# and a router restarted in the same session kept the stopped pass's violations, so the next session
+# (flow/access_retry.sh) takes the listed nets' wires off and routes them afresh.
 proc access_nets_route {label route_args} {
     set block [ord::get_db_block]
     if {![catch {tee -variable route_log [list log_cmd detailed_route {*}$route_args]} message]} {

@@ -1,12 +1,4 @@
 #!/usr/bin/env bash
-# Runs a routing round (the post-route repair round or an ECO round) up to four times, each in a session of its
-# own. A round that stops on a pin without an access point (DRT-1231) appends the pin's net to NETS_FILE and
-# writes no database (flow/access_nets.tcl); the next session takes that net's wires off before routing. The
-# round is repeated only when its session added a net to the list, so any other failure stops here with the
-# round's own exit status. Every @ATTEMPT@ in the command becomes the attempt's number, which keeps each
-# session's log.
-#
-# Usage: flow/access_retry.sh NETS_FILE COMMAND [ARGUMENT...]
 set -uo pipefail
 
 if [ $# -lt 2 ]; then
@@ -28,6 +20,7 @@ count_nets() {
 attempts=4
 for attempt in $(seq 1 $attempts); do
     before=$(count_nets)
+    # Every @ATTEMPT@ becomes the attempt's number, so that each session keeps its own log.
     command=()
     for argument in "$@"; do
         command+=("${argument//@ATTEMPT@/$attempt}")
@@ -38,6 +31,8 @@ for attempt in $(seq 1 $attempts); do
         echo "access retry: round passed in attempt $attempt, $(count_nets) nets listed for pins without access points"
         exit 0
     fi
+    # A session that stops on a pin without an access point (DRT-1231) lists the pin's net and writes no
+    # database. Only then is the round run again, so any other failure ends here with the round's own status.
     after=$(count_nets)
     if [ "$after" -le "$before" ]; then
         echo "access retry: attempt $attempt failed with status $status and listed no new net; stopping" >&2

@@ -1,23 +1,3 @@
-# Clock balance on a routed layout, sourced by flow/post_route_repair.tcl with each corner's extracted parasitics
-# read. The tree is balanced on placement parasitics after it is built (flow/cts_post.tcl); once routed, the flow's
-# extraction and sign-off's agree on the arrivals, so the short leaves of clk_core are lifted here on those.
-#
-# A leaf is the set of registers and SRAM clock pins on one clock net. A short leaf, one whose earliest pin arrives
-# more than the target under the clock's latest pin at the slow corner, gets a clock buffer between its driver and
-# those pins, beside the driver, with the driver's own cell (a clkbuf_8 behind a clock gate), so that its pins keep
-# the transition that they had. A clock gate or buffer on the same net stays on the driver's side, so that its
-# subtree is not lifted too. The leaf's net and the new one are estimated from placement until the round routes
-# them, and every other net keeps its extracted parasitics, so the arrivals elsewhere stay as extracted.
-# After each buffer the leaf is timed again. If its latest pin then ends over the clock's latest arrival before
-# balancing, less a guard, or the paths that its registers and SRAMs launch keep less setup slack than a margin
-# (the round repairs setup by resizing alone), the buffer becomes a clkbuf_16, whose lift is smallest, and if that
-# misses too, it is taken out. Each round adds at most one buffer to a leaf; the rounds stop when none is added.
-# Hold is repaired after the balance.
-#
-# On run 15's base layout, 743 buffers (686 leaves in the first round, 57 in the second, about 0.21 ns each)
-# brought the round's estimate from 0.894 to 0.450 ns at ss, and sign-off read 0.449 ns at ss, 0.286 at tt and 0.192
-# at ff on its own extraction of the routed result (record 19).
-
 namespace eval clock_balance_routed {
 
 variable target_skew 0.45        ;# ns at the slow corner, the tree's aim
@@ -28,7 +8,7 @@ variable rounds 4
 variable added 0
 variable serial 0
 
-# The latest slow-corner arrival of each sink of clk_core, with the tree walk of scripts/clock_branches.tcl
+# Registers and SRAM clock pins of clk_core by leaf net, from the tree walk of scripts/clock_branches.tcl
 proc leaves_of_core {} {
     set by_leaf [dict create]
     foreach name [concat $::clock_branches::register_pins $::clock_branches::macro_pins] {
@@ -86,6 +66,8 @@ proc pad_leaf {leaf driver names} {
     variable gate_pad_cell
     variable added
     variable serial
+    # The lift takes the driver's own cell, or a clkbuf_8 behind a clock gate, so that the pins keep their
+    # transition.
     set master [[$driver getInst] getMaster]
     set cell [expr {[regexp {__clkbuf_\d+$} [$master getName]] ? [$master getName] : $gate_pad_cell}]
     set box [$driver getBBox]
@@ -116,6 +98,8 @@ proc pad_leaf {leaf driver names} {
     if {$inst eq "NULL" || [$inst getMaster] ne [[ord::get_db] findMaster $cell]} {
         error "clock_balance_routed: no new $cell drives $sink after insert_buffer on $leaf"
     }
+    # The changed nets are estimated from placement until the round routes them, and every other net keeps its
+    # extracted parasitics.
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
         est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
@@ -204,6 +188,7 @@ proc balance {} {
                 incr kept_room
                 continue
             }
+            # The round repairs setup by resizing alone, so a leaf whose paths are short of setup is not lifted.
             if {[launch_slack $names] < $launch_margin} {
                 incr kept_launch
                 continue

@@ -1,13 +1,6 @@
-# CLOCK LEAF SLEW
-# Sign-off holds the clock's transition at the register pins to 150 ps at the typical corner, about 0.24 ns at
-# the slow one (run 10's extracted nets, where slow read 1.6 times typical). A leaf whose worst sink transition
-# at the slow corner exceeds the caller's clock_leaf_slew::limit gets a driver one size up, and a leaf whose
-# driver is already a clkbuf_16 is split: a copy of the driver, on the same input, takes the half of the sinks
-# that lies further from it. The caller sets the limit for the parasitics in hand, legalises afterwards and
-# re-estimates. Run 11's long leaves ran along the accumulator bank's word rows, and past the SRAM clock pins.
 namespace eval clock_leaf_slew {
 
-variable limit
+variable limit                                  ;# ns at the slow corner, set by the caller for its parasitics
 if {![info exists limit]} {
     error "clock_leaf_slew: set clock_leaf_slew::limit (ns, slow corner) before sourcing this script"
 }
@@ -95,6 +88,7 @@ proc outside_macros {x y} {
     return [list $x $y]
 }
 
+# A copy of the driver, on the same input, takes the half of the sinks that lies further from it.
 proc split_leaf {net driver number} {
     set block [ord::get_db_block]
     set buffer [$driver getInst]
@@ -139,6 +133,7 @@ proc split_leaf {net driver number} {
         incr sum_y $y
     }
     lassign [outside_macros [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]] x y
+    # The copy is not legal yet. The caller legalises after this script.
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     est::estimate_parasitic_net [sta::find_net [$net getName]]
@@ -154,6 +149,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         set split_count $number
     }
 }
+# LEAF REPAIR
+# A leaf over the limit gets a driver one size up, and a clkbuf_16 leaf is split.
 variable splits 0
 variable resizes 0
 for {set round 1} {$round <= $rounds} {incr round} {

@@ -1,9 +1,3 @@
-# The resizer adds no buffer on a macro output, so a read register placed away from its SRAM left the dout pin
-# driving the whole wire (87.2 fF against the Liberty's 27.56 fF on run 13's extracted nets). Each data output
-# therefore drives one buffer at its pin, and the resizer treats the wire beyond it as any other net.
-# The buffer and its input net are dont_touch, so that repair can neither remove nor resize the buffer nor
-# put anything between it and the pin. The buffer is FIRM on a free site whose input lies in the pin's own
-# gcell column, since the router leaves a pin edge one track for each pin and nothing beside it (run 14).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set gcell [expr {round(6.9 * $dbu)}]
@@ -40,6 +34,9 @@ proc row_beyond_edge {block pin_x edge_y facing} {
     return $best
 }
 
+# DATA OUTPUT BUFFERS
+# The resizer adds no buffer on a macro output, so each data output drives one buf_4 at its pin, and the wire
+# beyond it is repaired as any other net.
 set added 0
 set kept 0
 set new_buffers {}
@@ -73,7 +70,8 @@ foreach inst [$block getInsts] {
         if {$row eq ""} {
             error "sram_dout_buffers: no row beyond the $facing edge of [$inst getName] at its $pin_name"
         }
-        # Sites by distance from the pin, those with the input in the pin's column first.
+        # Sites by distance from the pin, those with the input in the pin's gcell column first, since the router
+        # leaves a pin edge one track for each pin and nothing beside it.
         set site_width [[$row getSite] getWidth]
         lassign [$row getOrigin] row_x row_y
         set row_box [$row getBBox]
@@ -121,7 +119,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# global_connect skips dont_touch cells, so the new buffers join the supply nets first.
+# global_connect skips dont_touch cells, so the new buffers join the supply nets first. Each buffer and its
+# input net are then dont_touch, so that repair can neither remove nor resize the buffer nor put anything between
+# it and the pin.
 global_connect
 foreach {buffer pin_net} $new_buffers {
     $buffer setDoNotTouch 1

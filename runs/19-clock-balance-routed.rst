@@ -56,8 +56,9 @@ Three forms were started; the first two were stopped at the balance's own estima
 Form c's round
 --------------
 
-The round sized up two leaf drivers for clock-pin slew (as run 17's), added the 743 lift buffers, inserted 18
-hold buffers and repaired two slew nets, then routed 766 changed cells and 1,472 nets incrementally. Its first
+The round sized up two leaf drivers for clock-pin slew (as run 17's), added the 743 lift buffers, which
+brought its own estimate of clk_core skew at ss from 0.894 to 0.450 ns, inserted 18 hold buffers and repaired
+two slew nets, then routed 766 changed cells and 1,472 nets incrementally. Its first
 session stopped on DRT-1231 at the reset pin of ``u_ingress/u_register_file/discards[7]``, as every fresh
 session on run 15's base layout does, and the second routed to 0 violations; two antenna rounds inserted 18
 and 13 diodes. On the kit's extraction after the round: setup +0.212 ns at ss, hold +0.188 ns at ss and
