@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Sets two tables of scripts/clock_net_compare.tcl side by side (an estimate and an extraction of the same
-tree) and prints, by driver cell, the nets' wire capacitance and the driver's own delay in each, and how far
-the estimate moves the arrivals at the drivers' outputs.
-
-usage: scripts/clock_net_compare.py ESTIMATE_TABLE EXTRACTED_TABLE
-"""
 import statistics
 import sys
 from collections import defaultdict

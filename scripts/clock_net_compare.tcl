@@ -1,10 +1,3 @@
-# Writes one line per clk_core tree net at the slow corner: its driver, the driver's cell, the number of loads,
-# the driver's output arrival and input arrival, the net's wire and pin capacitance and the driver's output
-# slew, and the latest wire delay to a load. With PARASITICS=global_routing the nets are estimated from the
-# global routes stored in the database (the flow's estimate at its global-route stage); with
-# PARASITICS=spef they are read from SPEF. scripts/clock_net_compare.py sets two such tables side by side.
-#
-# STAGE_DB=DB PARASITICS=global_routing|spef [SPEF=FILE] OUT=FILE openroad -no_init -exit scripts/clock_net_compare.tcl
 proc fail {message} {
     puts "CLOCK NET COMPARE FAIL: $message"
     exit 2
@@ -31,6 +24,10 @@ if {[catch {read_db $::env(STAGE_DB)} message]} {
 set ::clock_tree_built 1
 cd $project_dir
 source flow/moire_tx.sdc
+
+# PARASITICS
+# global_routing estimates the nets from the global routes stored in the database, as the flow does at its
+# global-route stage.
 switch -- $::env(PARASITICS) {
     global_routing {
         source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -56,6 +53,7 @@ proc arrival {name} {
     return [expr {[string is double -strict $value] ? $value : ""}]
 }
 
+# TREE NETS
 set block [ord::get_db_block]
 set scene [sta::cmd_scene]
 set out [open $::env(OUT) w]

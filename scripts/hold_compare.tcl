@@ -1,14 +1,3 @@
-# Reports hold at the fast corner, as the flow's repair sees it, on one database: the worst endpoints, or those
-# named in ENDPOINTS, each with the arrival at its startpoint (a register's output: its clock arrival and its
-# clock-to-output delay), the data arrival, the required time (the capture clock's arrival with uncertainty, pessimism
-# removal and the register's hold time) and slack. With
-# PARASITICS=global_routing the nets are estimated from the global routes stored in the database (the flow's
-# estimate at its global-route stage); with PARASITICS=spef they are read from SPEF_SLOW and SPEF_FAST. Run on
-# the global-route database and on the routed one with its extraction, it shows where the estimate and the
-# extraction part on the same paths.
-#
-# STAGE_DB=DB PARASITICS=global_routing|spef [SPEF_SLOW=FILE SPEF_FAST=FILE] [ENDPOINTS="pin ..."] [COUNT=N]
-#     openroad -no_init -exit scripts/hold_compare.tcl
 proc fail {message} {
     puts "HOLD COMPARE FAIL: $message"
     exit 2
@@ -38,6 +27,10 @@ if {[catch {read_db $::env(STAGE_DB)} message]} {
 set ::clock_tree_built 1
 cd $project_dir
 source flow/moire_tx.sdc
+
+# PARASITICS
+# global_routing estimates the nets from the global routes stored in the database, as the flow does at its
+# global-route stage.
 switch -- $::env(PARASITICS) {
     global_routing {
         source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -58,6 +51,9 @@ switch -- $::env(PARASITICS) {
 
 puts [format "hold_compare: %s, %s parasitics, mode %s; fast-corner hold WNS %.3f ns" \
     [file tail $::env(STAGE_DB)] $::env(PARASITICS) $mode [worst_slack -corner fast -min]]
+# HOLD PATHS
+# start is the arrival at the launching register's output (its clock arrival and clock-to-output delay), and
+# required is the capture clock's arrival with uncertainty, pessimism removal and the register's hold time.
 # A search frees the paths of the one before, so each path is printed before the next search.
 proc print_path {path} {
     if {$path eq ""} {

@@ -119,6 +119,17 @@ Every generated file goes to `build/`, which is never committed. The flow runs a
 Plain `make` writes only the run-time copies of the SRAM views in `build/kit`. `POST_ROUTE_REPAIR` (hold or
 full) chooses the post-route round's repairs, and `ECO_REPAIR` (full or hold) the ECO's.
 
+Two analyses of the global-route estimate against extraction (record 21) are run by hand. The first prints
+the worst fast-corner hold paths with their launch and capture times. The second writes one line for each net
+of the clk_core tree, and the Python script sets two such tables side by side.
+
+```
+STAGE_DB=DB PARASITICS=global_routing|spef [SPEF_SLOW=FILE SPEF_FAST=FILE] [ENDPOINTS="PIN ..."] [COUNT=N] \
+    openroad -no_init -exit scripts/hold_compare.tcl
+STAGE_DB=DB PARASITICS=global_routing|spef [SPEF=FILE] OUT=FILE openroad -no_init -exit scripts/clock_net_compare.tcl
+scripts/clock_net_compare.py ESTIMATE_TABLE EXTRACTED_TABLE
+```
+
 ## RTL freeze
 
 The RTL is frozen at commit 8a9c329, and record 15 gives the reasons for its last two changes. From here an
