@@ -1,8 +1,3 @@
-# The accumulator bank's 168 words are written by word and read by bit. Left to the placer, its registers
-# gathered by bit, so every word's clock and select nets spanned the whole bank and global routing overflowed
-# there. The registers are set out here as an array, one word to a row and one bit to a column, with each
-# word's clock gate in its row, and held while global placement puts the read trees and the rest around them.
-# global_place_post.tcl releases them before legalisation.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -52,6 +47,9 @@ if {[llength $chosen] != [llength $words] || [lindex $chosen end] eq ""} {
 }
 
 # PLACEMENT
+# One word to a row and one bit to a column, FIRM through global placement until global_place_post.tcl releases
+# them. Left to the placer, the registers gathered by bit, so every word's clock and select nets spanned the
+# bank and global routing overflowed there.
 set tap_width [[[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1] getWidth]
 set flop_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]

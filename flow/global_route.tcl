@@ -1,5 +1,3 @@
-# The route and repairs of the stock stage. Every global route stops on overflow (GRT-0116), as in the stock
-# stage.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
@@ -7,6 +5,7 @@ load_design 4_cts.odb 4_cts.sdc
 source_step_tcl PRE GLOBAL_ROUTE
 
 # ROUTE
+# Every global route stops on overflow (GRT-0116), as in the stock stage.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -congestion_iterations 30 \
     -congestion_report_iter_step 5 -verbose

@@ -1,8 +1,10 @@
-# The tree builder sizes every buffer as clkbuf_16. Buffers that keep toggling while the units are gated off,
-# on the trunk above the unit gates and on the free branch, are sized by the load that they drive instead: a
-# delay buffer drives one light pin, and most free leaves a handful of registers within 200 um.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# TRUNK AND FREE BRANCH
+# The walk follows clock buffers only, so it covers the trunk above the unit gates and the free branch, which
+# keep toggling while the units are gated off. The tree builder makes each of them a clkbuf_16, and here each is
+# sized by its load: a delay buffer drives one light pin, and most free leaves a handful of registers within
+# 200 um.
 set resized 0
 set queue {}
 foreach port {clk_core clk_conv} {

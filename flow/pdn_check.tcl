@@ -1,4 +1,4 @@
-# The flow stops here if a supply pin is off its net.
+# SUPPLY PINS ON THEIR NETS
 set loose {}
 foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {

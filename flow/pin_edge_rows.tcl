@@ -1,8 +1,3 @@
-# The global router blocks every vertical edge of a gcell row that the macro obstruction reaches into, and gives
-# back one track for each macro pin in it. The SRAM obstructions stop 0.62 um inside the top edge, so the gcell
-# row that holds a north pin edge is blocked over the whole macro width, although most of it lies above the
-# macro. A cell placed there has no vertical track out, which left run 13 with 84 overflowing edges. The rows
-# are therefore cut from the pin edge up to the next gcell boundary beyond the obstruction.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set gcell [expr {round(6.9 * $dbu)}]  ;# 15 met2 pitches, the router's tile on this kit
@@ -34,6 +29,10 @@ proc cut_rows_in {block xl yl xh yh} {
 }
 
 # NORTH PIN EDGES
+# The global router blocks every vertical edge of a gcell row that a macro obstruction reaches into, less one
+# track for each pin. The SRAM obstructions stop 0.62 um inside the top edge, so the row holding a north pin edge
+# is blocked over the whole macro width and a cell placed there has no vertical track out. The rows are cut from
+# the pin edge up to the first gcell boundary beyond the obstruction.
 set ::pin_edge_keepouts {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -1,9 +1,9 @@
-# Every flop becomes its scan twin before the core is sized, with the scan enable on scan_en and the scan
-# input left open until placement has put the flops in order.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# SCAN FLOPS
+# Every flop takes its scan twin here, before the core is sized.
 set replaced 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
     foreach {pin net} $connections {
         [$inst findITerm $pin] connect $net
     }
+    # The scan input stays open until placement has put the flops in order.
     [$inst findITerm SCE] connect $scan_enable
     incr replaced
 }

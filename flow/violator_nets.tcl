@@ -1,6 +1,3 @@
-# Shared by the post-route repair round and the kit-update ECO: the repairs of slew and capacitance act only on the
-# nets that break a limit on extracted parasitics, and this proc finds them in a violator report.
-
 # The nets of every pin that the timer lists over a slew or capacitance limit
 proc violator_nets {report} {
     set block [ord::get_db_block]

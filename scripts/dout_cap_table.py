@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Joins tables written by scripts/dout_cap.sh into one table, a pair of ss and ff columns for each."""
 import argparse
 import sys
 from pathlib import Path

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cells and flops of each unit from the synthesis statistics, as a reStructuredText table."""
 import re
 import sys
 from collections import defaultdict

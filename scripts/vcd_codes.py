@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Renames the VCD identifier codes that begin with '#', in place."""
 import sys
 
 

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Write the worst setup and hold path of each mode from a sign-off run's timing reports.
-
-Usage: scripts/worst_paths.py SIGNOFF_OUT RUN_NAME > runs/NN-worst-paths.txt
-
-SIGNOFF_OUT is the folder given to `signoff run --out`; its timing/MODE/CORNER/setup.rpt and hold.rpt are
-read. For each mode the path with the least slack over every corner is printed in full, once for setup
-(register and port paths, asynchronous checks left out) and once for hold. A missing report, a report
-without a path, or a path without a slack line stops the script with an error.
-"""
 import re
 import sys
 from pathlib import Path
@@ -53,7 +44,8 @@ def worst(out, mode, kind):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit(__doc__)
+        sys.exit("usage: scripts/worst_paths.py SIGNOFF_OUT RUN_NAME > runs/NN-worst-paths.txt"
+                 " (SIGNOFF_OUT is the folder given to signoff run --out)")
     out = Path(sys.argv[1])
     run = sys.argv[2]
     print(f"Worst setup and hold paths of each mode, {run}, from sign-off's timing reports")
