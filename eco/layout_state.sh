@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Writes masters.txt, macros.txt and grid.txt of DATABASE into OUT; sourced by the ECO's checks.
+# The check that sources this file defines fail.
 layout_state() {
     local database=$1 out=$2
     [ -f "$database" ] || fail "no database at $database"

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The ECO's banned-cell and frozen-layout checks must fail on a copy of the ECO database with banned masters
-# swapped back in, on a copy with an SRAM moved and grid shapes removed, and on a missing database. The frozen
-# layout must pass its own frozen check.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 [ $# -eq 2 ] || { echo "usage: tests/eco/test_eco_checks.sh FROZEN_DB ECO_DB"; exit 1; }
@@ -10,11 +7,14 @@ eco=$2
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
+# DAMAGED COPIES
+# Banned masters swapped back into the ECO database, and an SRAM moved and grid shapes removed.
 DATABASE=$eco BANNED_DB=$work/banned.odb FROZEN_DB_DAMAGED=$work/moved.odb \
     openroad -no_init -no_splash -exit -threads 1 tests/eco/damage_eco_layout.tcl > "$work/damage.log" 2>&1 \
     || { cat "$work/damage.log"; echo "TEST FAIL: the damaged copies were not written"; exit 1; }
 grep "^damage:" "$work/damage.log"
 
+# CASES
 status=0
 expect() {
     local name=$1 code=$2 pattern=$3

@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The kit update must stop, and write nothing, on a technology LEF without met2's edge capacitance, on extraction
-# rules with a table cut short or a line it cannot read, on a layer estimate without met3, and on a cell LEF
-# without a banned family. The intact kit must pass.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 flow=${FLOW_HOME:?}/platforms/sky130hd
@@ -9,6 +6,7 @@ rules=${PDK_ROOT:?}/sky130A/libs.tech/openlane
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
+# DAMAGED INPUTS
 mkdir -p "$work/short_rules" "$work/bad_number"
 cp "$rules"/rules.openrcx.sky130A.*.calibre "$work/short_rules/"
 cp "$rules"/rules.openrcx.sky130A.*.calibre "$work/bad_number/"
@@ -20,6 +18,8 @@ awk '/^LAYER met2/ {inside = 1} inside && /EDGECAPACITANCE/ {next} /^END met2/ {
 grep -v "^set_layer_rc -layer met3 " "$flow/setRC.tcl" > "$work/no_met3.tcl"
 grep -v "^MACRO sky130_fd_sc_hd__mux4_1$" "$flow/lef/sky130_fd_sc_hd_merged.lef" > "$work/no_mux4.lef"
 
+# CASES
+# A damaged input must stop the kit update before it writes anything.
 status=0
 expect() {
     local name=$1 code=$2 pattern=$3

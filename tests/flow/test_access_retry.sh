@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# Bad-input test of flow/access_retry.sh: a round that fails without listing a net stops at once with its own
-# status, a round that lists a net once is run again and passes, and a round that lists a new net every time
-# stops after four attempts with a failure.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 work=$(mktemp -d)
@@ -25,6 +22,7 @@ expect() {
     fi
 }
 
+# CASES
 # Each fake round records its attempt number; the listed nets come from ACCESS_NETS_FILE as the rounds see it.
 expect "failure without a listed net" 3 1 \
     bash -c 'echo "$1" >> "$0"; exit 3' "$work/attempts" @ATTEMPT@

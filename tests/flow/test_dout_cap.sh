@@ -1,7 +1,4 @@
 #!/usr/bin/env bash
-# The data-output check must fail on a copy of a placed database in which one SRAM output drives a load 400 um
-# away and another is open, on a missing SPEF folder and on an unknown parasitics mode, and pass on the
-# database itself.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 [ $# -eq 1 ] || { echo "usage: tests/flow/test_dout_cap.sh PLACED_DB"; exit 1; }
@@ -9,9 +6,11 @@ placed=$1
 work=$(mktemp -d build/dout-cap-test.XXXXXX)
 trap 'rm -rf "$work"' EXIT
 
+# DAMAGED COPY
 DATABASE=$placed DAMAGED_DB=$work/damaged.odb openroad -no_init -no_splash -exit tests/flow/damage_dout_cap.tcl \
     > "$work/damage.log" 2>&1 || { cat "$work/damage.log"; echo "TEST FAIL: the damaged copy was not written"; exit 1; }
 
+# CASES
 status=0
 expect() {
     local name=$1 code=$2 pattern=$3

@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# The hold-area check must fail on a placed database, which has no clock tree, and on a copy of a database after
-# clock tree synthesis with 9,000 delay cells added as hold buffers.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 [ $# -eq 2 ] || { echo "usage: tests/flow/test_hold_area.sh PLACED_DB CTS_DB"; exit 1; }
@@ -9,9 +7,11 @@ cts=$2
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
+# DAMAGED COPY
 DATABASE=$cts DAMAGED_DB=$work/damaged.odb BUFFERS=9000 openroad -no_init -no_splash -exit tests/flow/damage_hold_area.tcl \
     > "$work/damage.log" 2>&1 || { cat "$work/damage.log"; echo "TEST FAIL: the damaged copy was not written"; exit 1; }
 
+# CASES
 status=0
 expect() {
     local name=$1 code=$2 pattern=$3

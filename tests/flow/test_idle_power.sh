@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# The idle-power check must stop when a SPEF is missing, and fail on a copy of the database with 2,000 flops
-# that toggle on the free core clock whatever the design does.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 [ $# -eq 1 ] || { echo "usage: tests/flow/test_idle_power.sh DATABASE"; exit 1; }
@@ -8,10 +6,12 @@ database=$1
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
+# DAMAGED COPY
 DATABASE=$database DAMAGED_DB=$work/free_toggle.odb FLOPS=2000 openroad -no_init -no_splash -exit \
     tests/flow/damage_idle_power.tcl > "$work/damage.log" 2>&1 \
     || { cat "$work/damage.log"; echo "TEST FAIL: the damaged copy was not written"; exit 1; }
 
+# CASES
 status=0
 expect() {
     local name=$1 code=$2 pattern=$3

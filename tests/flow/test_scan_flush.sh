@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# The scan flush must fail on a netlist with one chain cut and on one with a flop that leaves shift mode, naming the chain.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 input=$1
@@ -13,6 +12,8 @@ if [[ $input == *.odb ]]; then
         > "$work/netlist.log" 2>&1 || { cat "$work/netlist.log"; echo "TEST FAIL: no netlist written from $input"; exit 1; }
 fi
 
+# DAMAGED COPIES
+# One chain cut, and one flop that leaves shift mode. The flush must fail on each and name the chain.
 status=0
 for case in "cut_link --cut-link 2" "shift_off --shift-off 5"; do
     set -- $case

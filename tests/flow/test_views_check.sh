@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# The read-back must fail on a damaged copy of a view set and on a set with a view missing, and pass on the set
-# as written.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 [ $# -eq 1 ] || { echo "usage: tests/flow/test_views_check.sh VIEWS_FOLDER (from make views)"; exit 1; }

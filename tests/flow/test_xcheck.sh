@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# The four-state check must fail on a netlist in which the flops behind dac_valid and sts_data[3] lose their reset.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 input=$1
@@ -13,6 +12,8 @@ if [[ $input == *.odb ]]; then
         > "$work/netlist.log" 2>&1 || { cat "$work/netlist.log"; echo "TEST FAIL: no netlist written from $input"; exit 1; }
 fi
 
+# DAMAGED COPY
+# The flops behind dac_valid and sts_data[3] lose their reset.
 python3 tests/flow/damage_netlist.py "$netlist" "$work/dac_valid.v" --unknown-output dac_valid \
     && python3 tests/flow/damage_netlist.py "$work/dac_valid.v" "$work/unknown_outputs.v" --unknown-output "sts_data[3]" \
     || { echo "TEST FAIL: no damaged copy"; exit 1; }

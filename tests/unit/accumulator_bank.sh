@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the accumulator bank unit test for one to four lanes, then shows that the read hazard
-# assertion fires when the term spacing is cut to three steps and that a read a cycle early is reported.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

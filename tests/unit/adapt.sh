@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the adaptation engine unit test for one to four lanes, then checks its dump against the model.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

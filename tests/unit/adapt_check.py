@@ -1,4 +1,3 @@
-"""Checks the table and term words in an adaptation engine unit test log against the reference model."""
 import sys
 from pathlib import Path
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the converter crossing unit test at several clock phases and seeds.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the predistorter unit test against the reference model.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

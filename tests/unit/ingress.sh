@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the ingress unit test; fails unless the run ends with BENCH PASS.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs the wrapper unit test.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
