@@ -100,7 +100,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The builder's own latency balancing put chains of clkbuf_16 in front of the free registers and dummy loads on
 # 1,000 leaves, all of which toggle in idle. clock_branches.tcl balances the branches with clkbuf_2 chains in
 # front of their gates instead, and leaves are sized from the smaller buffers too.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -delay_buffer_derate 0 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -delay_buffer_derate 0 -no_insertion_delay \
                   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # GLOBAL ROUTE

@@ -43,6 +43,7 @@ proc box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set sram_leaf_distance [expr {150 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set hung 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -70,9 +71,31 @@ foreach inst [$block getInsts] {
     if {$best eq ""} {
         error "cts_post: no register leaf below [$branch getName] for [$inst getName]"
     }
+    # An SRAM far from its unit's registers (T0 lies about 500 um from the table gate's nearest leaf) gets a leaf
+    # driver of its own at its clock pin, on the same net as the nearest leaf's driver, so that it stays one leaf
+    # level below the gate.
+    if {$best_distance > $sram_leaf_distance} {
+        set parent [[[net_driver $best] getInst] findITerm A]
+        set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
+            clock_sram_leaf_$hung]
+        set leaf_net [odb::dbNet_create $block clock_sram_leaf_net_$hung]
+        $leaf_net setSigType CLOCK
+        [$leaf_buffer findITerm A] connect [$parent getNet]
+        [$leaf_buffer findITerm X] connect $leaf_net
+        set macro_box [$inst getBBox]
+        set margin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+        set edges [list [list [expr {abs($pin_y - [$macro_box yMax])}] $pin_x [expr {[$macro_box yMax] + $margin}]] \
+            [list [expr {abs($pin_y - [$macro_box yMin])}] $pin_x [expr {[$macro_box yMin] - $margin}]] \
+            [list [expr {abs($pin_x - [$macro_box xMax])}] [expr {[$macro_box xMax] + $margin}] $pin_y] \
+            [list [expr {abs($pin_x - [$macro_box xMin])}] [expr {[$macro_box xMin] - $margin}] $pin_y]]
+        lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance buffer_x buffer_y
+        $leaf_buffer setLocation $buffer_x $buffer_y
+        $leaf_buffer setPlacementStatus PLACED
+        set best $leaf_net
+    }
     [$inst findITerm clk0] connect $best
     [$inst findITerm clk1] connect $best
-    puts [format "cts_post: %s clk0 and clk1 on %s (below %s), driver %.0f um away" [$inst getName] \
+    puts [format "cts_post: %s clk0 and clk1 on %s (below %s), nearest leaf driver %.0f um away" [$inst getName] \
         [$best getName] [$branch getName] [expr {$best_distance / 1000.0}]]
     incr hung
 }
@@ -124,6 +147,35 @@ estimate_parasitics -placement
 # IDLE CLOCK BUFFERS
 source $project_dir/flow/idle_clock_sizes.tcl
 
+# LEAF SIZES
+# The builder drives every leaf with a clkbuf_16, whose internal power ran at 6.3 mW in release 1.1. Each leaf
+# driver larger than a clkbuf_8 starts as one, and the leaf slew repair below takes it up one size at a time
+# until its sinks meet the limit.
+set leaf_start_size sky130_fd_sc_hd__clkbuf_8
+if {[info exists ::env(CLOCK_LEAF_START_SIZE)]} {
+    set leaf_start_size $::env(CLOCK_LEAF_START_SIZE)
+}
+set leaf_sized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set drives_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getMTerm] getName] in {CLK clk0 clk1} && ![regexp {dlclkp_} [[[$iterm getInst] getMaster] getName]]} {
+            set drives_sinks 1
+        }
+    }
+    if {$driver eq "" || !$drives_sinks} continue
+    if {![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]] || [regexp {_port_buffer$|_free_root_\d+$} [$driver getName]]} continue
+    if {[[$driver getMaster] getArea] <= [[[ord::get_db] findMaster $leaf_start_size] getArea]} continue
+    replace_cell [get_cells [$driver getName]] $leaf_start_size
+    incr leaf_sized
+}
+puts "cts_post: $leaf_sized leaf drivers start as $leaf_start_size"
+estimate_parasitics -placement
+
 # LEAF SLEW
 # On run 11's final placement, placement parasitics read its clock leaves at the slow corner about 1.25 times
 # faster than sign-off's extracted nets. A limit of 0.17 ns here took in all 28 leaves that sign-off found over
@@ -136,6 +188,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # BRANCH BALANCE
+# The tree is balanced to 0.35 ns at ss on placement parasitics, under the frozen aim of 0.45 ns, because routing
+# spreads it further and no clock buffer is added after routing.
+namespace eval clock_branches {
+    variable target_skew 0.35
+}
+if {[info exists ::env(CLOCK_TARGET_SKEW)]} {
+    set clock_branches::target_skew $::env(CLOCK_TARGET_SKEW)
+}
 set ::env(CLOCK_BRANCH_REPORT) $::env(REPORTS_DIR)/4_clock_branches.rpt
 source $project_dir/scripts/clock_branches.tcl
 

@@ -1,25 +1,51 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-# TRUNK AND FREE BRANCH
-# The walk follows clock buffers only, so it covers the trunk above the unit gates and the free branch, which
-# keep toggling while the units are gated off. The tree builder makes each of them a clkbuf_16, and here each is
-# sized by its load: a delay buffer drives one light pin, and most free leaves a handful of registers within
-# 200 um.
+# FREE BRANCHES AND TRUNK LEAVES
+# The free registers, the trunk and the gates' clock pins keep toggling while the units are gated off. The tree
+# builder makes each buffer a clkbuf_16, and here the free branches' region roots and leaves and the trunk's
+# last buffers in front of the gates are sized by their load: most free leaves drive a handful of
+# registers within 200 um, and a trunk leaf a few gate clock pins. The trunk's other buffers keep the builder's
+# sizes, since their delay sets every branch's.
 set resized 0
 set queue {}
 foreach port {clk_core clk_conv} {
-    lappend queue [[$block findBTerm $port] getNet]
+    lappend queue [list [[$block findBTerm $port] getNet] 0]
 }
 while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue entry]
+    lassign $entry net free
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master_name [[$inst getMaster] getName]
         if {![regexp {__clkbuf_\d+$} $master_name]} continue
         set output [[$inst findITerm X] getNet]
-        lappend queue $output
-        if {[regexp {_port_buffer$|_free_root$} [$inst getName]]} continue
+        set below_free [expr {$free || [regexp {_free_root_\d+$} [$inst getName]]}]
+        lappend queue [list $output $below_free]
+        if {[regexp {_port_buffer$} [$inst getName]]} continue
+        # Inside a free branch only its root and its leaves change size. A leaf split later adds loads to the
+        # buffer above it, which therefore keeps its clkbuf_16.
+        if {$free} {
+            set drives_buffer 0
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && [regexp {__clkbuf_\d+$} [[[$load getInst] getMaster] getName]]} {
+                    set drives_buffer 1
+                }
+            }
+            if {$drives_buffer} continue
+        }
+        if {!$below_free} {
+            set trunk_leaf 1
+            foreach load [$output getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_name [[$load getInst] getName]
+                set load_master [[[$load getInst] getMaster] getName]
+                if {![regexp {dlclkp_} $load_master] && ![regexp {_free_root_\d+$} $load_name]} {
+                    set trunk_leaf 0
+                }
+            }
+            if {!$trunk_leaf} continue
+        }
         set loads 0
         set registers 0
         set x_values {}
@@ -36,7 +62,7 @@ while {[llength $queue] > 0} {
         }
         set span [expr {[tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values]
             + [tcl::mathfunc::max {*}$y_values] - [tcl::mathfunc::min {*}$y_values]}]
-        if {$span <= 150 * $dbu && $loads <= 2} {
+        if {($span <= 150 * $dbu && $loads <= 2) || (!$below_free && $span <= 200 * $dbu && $loads <= 8)} {
             set size sky130_fd_sc_hd__clkbuf_4
         } elseif {$registers == $loads && $span <= 200 * $dbu && $loads <= 16} {
             # A leaf of the free branch drives 2 to 12 registers within 200 um. As clkbuf_4 rather than clkbuf_8,
@@ -54,5 +80,5 @@ while {[llength $queue] > 0} {
         }
     }
 }
-puts "idle_clock_sizes: $resized trunk and free-branch buffers sized down"
+puts "idle_clock_sizes: $resized free-branch and trunk-leaf buffers sized down"
 estimate_parasitics -placement

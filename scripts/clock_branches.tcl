@@ -1,6 +1,9 @@
 namespace eval clock_branches {
 
-variable target_skew 0.45
+variable target_skew
+if {![info exists target_skew]} {
+    set target_skew 0.45
+}
 variable pad_cell sky130_fd_sc_hd__clkbuf_2
 variable pad_delay                              ;# slow corner, one link of a branch's chain
 if {![info exists pad_delay]} {
@@ -12,6 +15,13 @@ variable macro_pad_cell sky130_fd_sc_hd__clkbuf_8
 variable macro_pad_delay 0.50                   ;# slow corner, a pad on an SRAM clock pin (run 11, extracted)
 variable leaf_pad_delay 0.70                    ;# slow corner, driving a leaf of about 30 registers
 variable pad_rounds 8
+variable max_chain 2                            ;# pads in series at one point of the tree
+variable slow_pad_cell sky130_fd_sc_hd__clkbuf_1
+variable slow_pad_delay 0.40                    ;# slow corner, used where two clkbuf_2 links fall short
+variable chain_links
+if {![info exists chain_links]} {
+    array set chain_links {}
+}
 # On a routed database the nets keep their extracted parasitics, and only the nets that a pad changes are
 # estimated again.
 variable estimate_all_nets
@@ -75,7 +85,7 @@ proc walk_clock_trees {} {
                 set pin_name [[$iterm getMTerm] getName]
                 set full_name "[$inst getName]/$pin_name"
                 if {([regexp {dlclkp_} $master_name] && $pin_name eq "CLK")
-                    || [regexp {_free_root$|^clkbuf_regs_} [$inst getName]]} {
+                    || [regexp {_free_root_\d+$|^clkbuf_regs_} [$inst getName]]} {
                     set gate_branch [$inst getName]
                     set gate_of_branch($gate_branch) $inst
                     set input_of_branch($gate_branch) $full_name
@@ -212,6 +222,15 @@ proc write_branch_report {file title} {
 # padding, so that padded branches never chase each other upwards. Only the highest such branch is padded, with
 # a chain as long as its shortfall needs. An SRAM's clk0 gets a buffer of its own, and registers that stay short
 # after the rounds get one on their leaf net.
+proc room_in_chain {key} {
+    variable max_chain
+    variable chain_links
+    if {![info exists chain_links($key)]} {
+        set chain_links($key) 0
+    }
+    return [expr {$max_chain - $chain_links($key)}]
+}
+
 proc pad_pins {pins cell} {
     variable pad_count
     variable pad_added
@@ -300,10 +319,20 @@ proc subtree_sinks {} {
     return $found
 }
 
+# The reference is the clock's latest sink but for its last half percent, so that a few late sinks do not pull
+# every branch up to them. Those sinks stay where they are and count in the skew.
 proc take_reference {} {
     variable reference
+    variable slow_arrival
     foreach clock {clk_core clk_conv} {
-        lassign [spread [sinks_of_clock $clock] slow] low mean reference($clock)
+        set values {}
+        foreach name [sinks_of_clock $clock] {
+            if {[info exists slow_arrival($name)]} {
+                lappend values $slow_arrival($name)
+            }
+        }
+        set values [lsort -real $values]
+        set reference($clock) [lindex $values [expr {int(floor(0.995 * ([llength $values] - 1)))}]]
     }
 }
 
@@ -321,6 +350,10 @@ proc pad_round {} {
     variable macro_pad_cell
     variable macro_pad_delay
     variable gate_slack_margin
+    variable chain_links
+    variable max_chain
+    variable slow_pad_cell
+    variable slow_pad_delay
     set padded 0
     set subtrees [subtree_sinks]
     foreach clock {clk_core clk_conv} {
@@ -334,17 +367,24 @@ proc pad_round {} {
                 lappend short $branch
                 set needed [expr {int(ceil(($floor - $branch_low) / $pad_delay))}]
                 set room [expr {int(floor(($latest - $branch_high) / $pad_delay))}]
-                set chain($branch) [expr {max(1, min($needed, $room))}]
+                set chain($branch) [expr {min(max(1, min($needed, $room)), [room_in_chain $branch])}]
+                set shortfall($branch) [expr {$floor - $branch_low}]
+                set headroom($branch) [expr {$latest - $branch_high}]
             }
         }
         foreach branch $short {
-            if {[covered $branch $short]} continue
+            if {[covered $branch $short] || $chain($branch) < 1} continue
+            set cell $pad_cell
+            if {$shortfall($branch) > $max_chain * $pad_delay && $headroom($branch) > $chain($branch) * $slow_pad_delay} {
+                set cell $slow_pad_cell
+            }
             for {set link 0} {$link < $chain($branch)} {incr link} {
+                incr chain_links($branch)
                 set gate $gate_of_branch($branch)
                 if {[regexp {dlclkp_} [[$gate getMaster] getName]] && [enable_slack $gate] > $pad_delay + $gate_slack_margin} {
-                    pad_after_gate $gate $pad_cell
+                    pad_after_gate $gate $cell
                 } else {
-                    pad_pins [list $input_of_branch($branch)] $pad_cell
+                    pad_pins [list $input_of_branch($branch)] $cell
                 }
             }
             incr padded
@@ -352,7 +392,9 @@ proc pad_round {} {
         foreach name $macro_pins {
             if {$clock_of_branch($branch_of_pin($name)) ne $clock} continue
             if {[covered $branch_of_pin($name) $short] || $branch_of_pin($name) in $short} continue
-            if {$slow_arrival($name) < $floor && $slow_arrival($name) + $macro_pad_delay < $latest} {
+            if {$slow_arrival($name) < $floor && $slow_arrival($name) + $macro_pad_delay < $latest
+                && [room_in_chain $name] > 0} {
+                incr chain_links($name)
                 pad_pins [list $name] $macro_pad_cell
                 incr padded
             }
@@ -387,6 +429,7 @@ proc pad_leaves {} {
     variable leaf_pad_cell
     variable pad_count
     variable pad_added
+    variable chain_links
     set padded 0
     foreach clock {clk_core clk_conv} {
         set latest $reference($clock)
@@ -403,12 +446,16 @@ proc pad_leaves {} {
             if {$driver ne "" && $leaf_low < $floor} {
                 set needed [expr {int(ceil(($floor - $leaf_low) / $pad_delay))}]
                 set room [expr {int(floor(($latest - $leaf_high) / (1.5 * $pad_delay)))}]
+                set room [expr {min($room, [room_in_chain $driver/A])}]
                 if {$room < 1} continue
                 for {set link 0} {$link < min($needed, $room)} {incr link} {
+                    incr chain_links($driver/A)
                     pad_pins [list $driver/A] $pad_cell
                 }
                 incr padded
-            } elseif {$driver eq "" && $leaf_low < $floor && $leaf_high + $leaf_pad_delay < $latest} {
+            } elseif {$driver eq "" && $leaf_low < $floor && $leaf_high + $leaf_pad_delay < $latest
+                && [room_in_chain $leaf] > 0} {
+                incr chain_links($leaf)
                 incr pad_count
                 incr pad_added
                 insert_buffer -buffer_cell $leaf_pad_cell -net [sta::find_net $leaf] -buffer_name clock_pad_$pad_count \
