@@ -278,3 +278,32 @@ stop a correlation, so B3 covers both.
      - None yet
      - Placed read-path slack at the next placement; setup, hold and hold-buffer area on the next routed
        layout
+
+One gate level
+--------------
+
+The bank's word gates and the basis delay-line gate were moved from the adaptation engine's gated clock to the
+free core clock, each with the engine gate's enable ANDed into its own. The row below gives the case and the
+evidence that we have. The change has had no review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A bank word's clock passed two gates, with the adaptation gate's driver and a whole tree level between
+       them, and so did the basis delay line's. In run 21 these 169 branches were the latest of ``clk_core``
+       after the tree was built (8.489 to 8.823 ns at ss on placement parasitics), and every other branch was
+       padded toward them. The finished tree was 8.12 to 8.57 ns long at ss, and the clock network took
+       24.99 mW of 82.84 mW at tt.
+     - Minor
+     - Every gate takes the free clock of its domain. Both latches take their enables in the same low phase,
+       so ``clk & L(engine) & L(word)`` equals ``clk & L(engine & word)`` and no register gains or loses an
+       edge. The 213 gates stay ``clock_gate`` with ``sdlclkp`` and ``scan_en`` as test enable.
+     - Bench, all runs bit-exact against the model; bank and adaptation unit tests at one to four lanes;
+       insertion delay and power at the next layout (not run yet)

@@ -456,8 +456,15 @@ Every unit has coarse clock gates (``clock_gate``, ``sky130_fd_sc_hd__sdlclkp`` 
 ``scan_en``) on its datapath, and only small control stays on the free clock. In idle (no PPDU, no adaptation,
 both clocks running) only the trunk, the ingress parser and read engine, the crossing control, the unit
 controllers and the synchronizers toggle. The register file has its own gate, opened on a write. The
-accumulator bank has one gate per word below the adaptation gate. The converter domain has one gate for the
-DAC and feedback registers.
+accumulator bank has one gate per word, and the basis delay line has its own gate. The converter domain has one
+gate for the DAC and feedback registers.
+
+Every gate takes the free clock of its domain, so that no register's clock passes two gates. The bank's word
+gates and the delay-line gate therefore sit beside the adaptation gate, with its enable ANDed into their own.
+Both latches take their enables in the same low phase, so the registers see exactly the edges that they had
+below the adaptation gate. In run 21 the gates were nested, and the nested branches were the latest of
+``clk_core`` once the tree was built (up to 8.823 ns at ss on placement parasitics), so every other branch was
+padded toward them.
 
 The SRAM clock pins are disconnected before the tree is built and hung on their unit's register tree
 afterwards. A script then reports the insertion delay of every gated branch and pads the short ones. The

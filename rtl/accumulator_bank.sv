@@ -4,6 +4,8 @@ module accumulator_bank #(
   parameter int STEP_BITS = 6
 ) (
   input  logic                   clk,
+  input  logic                   gated_clk,      // the engine's clock, for the lane read
+  input  logic                   engine_enable,  // the engine gate's enable
   input  logic                   term_clk,
   input  logic                   scan_en,
   input  logic                   rst_n,          // read hazard check only
@@ -48,11 +50,14 @@ module accumulator_bank #(
   // WORDS
   logic [39:0]      real_word [TERMS];
   logic [39:0]      imag_word [TERMS];
+  logic             write_open;
   logic [STEPS-1:0] write_select;
+
+  assign write_open = write_valid && engine_enable;
 
   always_comb begin
     for (int s = 0; s < STEPS; s++) begin
-      write_select[s] = write_valid && write_step == STEP_BITS'(s);
+      write_select[s] = write_open && write_step == STEP_BITS'(s);
     end
   end
 
@@ -115,7 +120,7 @@ module accumulator_bank #(
     logic [COUNT-1:0] low_select;
     logic [COUNT-1:0] high_select;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       for (int k = 0; k < COUNT; k++) begin
         low_select[k] <= low_read_step == STEP_BITS'(FIRST + k);
         high_select[k] <= high_read_step == STEP_BITS'(FIRST + k);
@@ -144,7 +149,7 @@ module accumulator_bank #(
     end
 
     // group registers
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       low_real_part[g] <= low_real_sum;
       low_imag_part[g] <= low_imag_sum;
       high_real_part[g] <= high_real_sum;
@@ -183,12 +188,12 @@ module accumulator_bank #(
     assign high_selected[FIRST +: COUNT] = group[g].high_select;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     low_held <= low_selected;
     high_held <= high_selected;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge gated_clk) disable iff (!rst_n)
     (write_select & (low_selected | low_held | high_selected | high_held)) == '0);
 `endif
 

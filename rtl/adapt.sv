@@ -98,15 +98,19 @@ module adapt #(
   end
 
   // CLOCK GATES
-  // The tail keeps the clock one cycle past the last access, so the SRAMs see their last request.
+  // The tail keeps the clock one cycle past the last access, so the SRAMs see their last request. The bank's
+  // word gates and the basis delay-line gate take the free clock with engine_enable in their own enables, so
+  // that no register's clock passes two gates.
+  logic engine_enable;
   logic gated_clk;
   logic term_clk;
 
   assign activity = capture_running || capture_begin || corr_start || corr_busy || expand_start || expand_busy;
+  assign engine_enable = activity || activity_tail;
 
   clock_gate adapt_gate (
     .clk         (clk),
-    .enable      (activity || activity_tail),
+    .enable      (engine_enable),
     .test_enable (scan_en),
     .gclk        (gated_clk)
   );
@@ -260,15 +264,17 @@ module adapt #(
   basis #(
     .STEP_BITS (STEP_BITS)
   ) basis_unit (
-    .clk         (gated_clk),
-    .scan_en     (scan_en),
-    .step        (step),
-    .feedback    (feedback_word),
-    .basis_shift (basis_shift),
-    .shift       (basis_shift_now),
-    .load        (expand_start),
-    .coef        (coef),
-    .phi         (phi)
+    .clk           (clk),
+    .gated_clk     (gated_clk),
+    .engine_enable (engine_enable),
+    .scan_en       (scan_en),
+    .step          (step),
+    .feedback      (feedback_word),
+    .basis_shift   (basis_shift),
+    .shift         (basis_shift_now),
+    .load          (expand_start),
+    .coef          (coef),
+    .phi           (phi)
   );
 
   // EXPANSION
@@ -345,7 +351,9 @@ module adapt #(
     .LANES          (LANES),
     .STEP_BITS      (STEP_BITS)
   ) bank (
-    .clk            (gated_clk),
+    .clk            (clk),
+    .gated_clk      (gated_clk),
+    .engine_enable  (engine_enable),
     .term_clk       (term_clk),
     .scan_en        (scan_en),
     .rst_n          (rst_n),

@@ -3,6 +3,8 @@ module basis #(
   parameter int STEP_BITS = 6
 ) (
   input  logic                 clk,
+  input  logic                 gated_clk,
+  input  logic                 engine_enable,
   input  logic                 scan_en,
   input  logic [STEP_BITS-1:0] step,
   input  logic [31:0]          feedback,
@@ -57,7 +59,7 @@ module basis #(
   // MULTIPLIER
   // The multiplier maps a product at the width of its wider operand, so the partial products take 8x8
   // operands to keep a stage to one small tree.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     partial_products <= split_product(multiplicand, multiplier);
     product          <= sum_product(partial_products);
   end
@@ -76,7 +78,7 @@ module basis #(
   assign rounded = product[30:15] + {15'd0, product[14]};
 
   // SCHEDULE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     case (step)
       STEP_BITS'(SQUARE_REAL): begin
         multiplicand <= feedback[31:16];
@@ -124,7 +126,7 @@ module basis #(
 
   clock_gate phi_gate (
     .clk         (clk),
-    .enable      (shift | load),
+    .enable      ((shift | load) & engine_enable),
     .test_enable (scan_en),
     .gclk        (phi_clk)
   );

@@ -36,6 +36,8 @@ module accumulator_bank_tb;
     .STEP_BITS (STEP_BITS)
   ) dut (
     .clk            (clk),
+    .gated_clk      (clk),
+    .engine_enable  (1'b1),
     .term_clk       (1'b0),
     .scan_en        (1'b0),
     .rst_n          (rst_n),
