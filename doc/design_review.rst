@@ -266,9 +266,14 @@ stop a correlation, so B3 covers both.
        The typical Liberty gives about 40 fJ of clock-pin energy a cycle for each flop, about 2.9 mW for 900
        flops at 80 MHz before the tree (estimate).
      - Minor
-     - Proposed, not made: a clock gate of their own enabled while the correlation is busy. Gates per group
-       would also stop most of them during a correlation.
-     - Idle power script on the next layout; no check measures power during a capture
+     - A clock gate of their own on the free core clock (``lane_read_gate``), enabled while a term is in the
+       operand, product or join stage and the engine's gate is open. Every load that a term reads is kept, and
+       the registers hold through captures, expansions and the basis-only samples. Gates per group were not
+       made. The saving has not been measured.
+     - Read gate assertion in the bank: no term reads a select or group register that missed a change of
+       value. The bank unit test fires it with the gate closing a cycle early; a scratch copy of the engine
+       without the operand stage in the enable fails it in the adaptation unit test and in the bench. Power on
+       the next layout (not run yet)
    * - B13
      - Timing of the new paths was not checked. The step registers drive 180 decoders across the bank, and
        each group register reaches the lane's read register through the OR across the groups. Those are

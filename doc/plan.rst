@@ -339,6 +339,16 @@ data reach the lanes in the same cycles as before. The update time is unchanged.
 The registered read adds 900 flops at one lane: 180 one-hot select bits (2 x 90) and 720 group register bits
 (9 groups x 4 x 20). It adds 890, 780 and 1,006 flops at two, three and four lanes.
 
+These registers have a clock gate of their own on the free clock (``lane_read_gate``), open while a term is in
+the operand, product or join stage and the engine's gate is open. A select loads at the end of the stage that
+presents its step, and a group register one cycle later, so the gate gives every load that a term uses. Through
+captures, expansions and the four basis-only samples of a correlation the registers hold. A register held at
+an edge where it would have changed on the engine's clock is never read before it loads again: a term reads
+the low select in its product stage, the high select and the low group registers in its join stage and the high
+group registers in its sum stage, and each of these loads at the end of the stage before, where the gate is
+open. An assertion in the bank checks exactly this, and the bank's unit test makes it fire with the gate
+closing one cycle early.
+
 There is no bypass from the write to the read. A word is written four cycles after its low read was started,
 and its next read starts ceil(90 / ``LANES``) cycles after the last one, which is 90 cycles at one lane and 23
 at four. The next read's one-hot and group registers therefore take the word long after the write lands.
@@ -456,8 +466,8 @@ Every unit has coarse clock gates (``clock_gate``, ``sky130_fd_sc_hd__sdlclkp`` 
 ``scan_en``) on its datapath, and only small control stays on the free clock. In idle (no PPDU, no adaptation,
 both clocks running) only the trunk, the ingress parser and read engine, the crossing control, the unit
 controllers and the synchronizers toggle. The register file has its own gate, opened on a write. The
-accumulator bank has one gate per word, and the basis delay line has its own gate. The converter domain has one
-gate for the DAC and feedback registers.
+accumulator bank has one gate per word and one for its lane read registers, and the basis delay line has its own
+gate. The converter domain has one gate for the DAC and feedback registers.
 
 Every gate takes the free clock of its domain, so that no register's clock passes two gates. The bank's word
 gates and the delay-line gate therefore sit beside the adaptation gate, with its enable ANDed into their own.

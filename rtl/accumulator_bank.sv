@@ -4,17 +4,19 @@ module accumulator_bank #(
   parameter int STEP_BITS = 6
 ) (
   input  logic                   clk,
-  input  logic                   gated_clk,      // the engine's clock, for the lane read
   input  logic                   engine_enable,  // the engine gate's enable
   input  logic                   term_clk,
   input  logic                   scan_en,
-  input  logic                   rst_n,          // read hazard check only
+  input  logic                   rst_n,          // read checks only
 
   // lane write and read-ahead
   input  logic                   write_valid,
   input  logic [STEP_BITS-1:0]   write_step,
   input  logic [40*LANES-1:0]    write_real,
   input  logic [40*LANES-1:0]    write_imag,
+  input  logic                   read_enable,    // a term in the operand, product or join stage
+  input  logic                   low_read_valid, // read checks only
+  input  logic                   high_read_valid,
   input  logic [STEP_BITS-1:0]   low_read_step,  // two cycles ahead of the lane's read register
   input  logic [STEP_BITS-1:0]   high_read_step,
   output logic [20*LANES-1:0]    low_real,
@@ -107,6 +109,21 @@ module accumulator_bank #(
   localparam int GROUP_STEPS = 10;
   localparam int GROUPS = (STEPS + GROUP_STEPS - 1) / GROUP_STEPS;
 
+  // A select loads at the end of the operand or product stage that presents its step, and a group register at
+  // the end of the next stage, so their gate is open while a term is in the operand, product or join stage.
+  // Both hold through captures, expansions and the basis-only samples.
+  logic read_open;
+  logic read_clk;
+
+  assign read_open = read_enable && engine_enable;
+
+  clock_gate lane_read_gate (
+    .clk         (clk),
+    .enable      (read_open),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   logic [20*LANES-1:0] low_real_part [GROUPS];
   logic [20*LANES-1:0] low_imag_part [GROUPS];
   logic [20*LANES-1:0] high_real_part [GROUPS];
@@ -120,7 +137,7 @@ module accumulator_bank #(
     logic [COUNT-1:0] low_select;
     logic [COUNT-1:0] high_select;
 
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge read_clk) begin
       for (int k = 0; k < COUNT; k++) begin
         low_select[k] <= low_read_step == STEP_BITS'(FIRST + k);
         high_select[k] <= high_read_step == STEP_BITS'(FIRST + k);
@@ -149,7 +166,7 @@ module accumulator_bank #(
     end
 
     // group registers
-    always_ff @(posedge gated_clk) begin
+    always_ff @(posedge read_clk) begin
       low_real_part[g] <= low_real_sum;
       low_imag_part[g] <= low_imag_sum;
       high_real_part[g] <= high_real_sum;
@@ -172,13 +189,23 @@ module accumulator_bank #(
   end
 
 `ifndef SYNTHESIS
-  // READ HAZARD CHECK
-  // The read path has no bypass. A word written while its read sits in a one-hot or group register would reach
-  // the lane without that write, so the term spacing must keep every write out of those two cycles.
-  logic [STEPS-1:0] low_selected;
-  logic [STEPS-1:0] high_selected;
-  logic [STEPS-1:0] low_held;
-  logic [STEPS-1:0] high_held;
+  // READ CHECKS
+  // A read sits in the one-hot registers in the engine cycle after its step was presented, and in the group
+  // registers in the cycle after that.
+  logic [STEPS-1:0]           low_selected;
+  logic [STEPS-1:0]           high_selected;
+  logic [STEPS-1:0]           low_held;
+  logic [STEPS-1:0]           high_held;
+  logic [STEPS-1:0]           low_decoded;
+  logic [STEPS-1:0]           high_decoded;
+  logic [40*LANES*GROUPS-1:0] low_parts;
+  logic [40*LANES*GROUPS-1:0] high_parts;
+  logic [40*LANES*GROUPS-1:0] low_sums;
+  logic [40*LANES*GROUPS-1:0] high_sums;
+  logic                       low_select_live;
+  logic                       low_group_live;
+  logic                       high_select_live;
+  logic                       high_group_live;
 
   for (genvar g = 0; g < GROUPS; g++) begin : check_group
     localparam int FIRST = g * GROUP_STEPS;
@@ -186,15 +213,69 @@ module accumulator_bank #(
 
     assign low_selected[FIRST +: COUNT] = group[g].low_select;
     assign high_selected[FIRST +: COUNT] = group[g].high_select;
+    assign low_parts[40*LANES*g +: 40*LANES] = {low_real_part[g], low_imag_part[g]};
+    assign high_parts[40*LANES*g +: 40*LANES] = {high_real_part[g], high_imag_part[g]};
+    assign low_sums[40*LANES*g +: 40*LANES] = {group[g].low_real_sum, group[g].low_imag_sum};
+    assign high_sums[40*LANES*g +: 40*LANES] = {group[g].high_real_sum, group[g].high_imag_sum};
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_comb begin
+    for (int s = 0; s < STEPS; s++) begin
+      low_decoded[s] = low_read_step == STEP_BITS'(s);
+      high_decoded[s] = high_read_step == STEP_BITS'(s);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_select_live <= 1'b0;
+      low_group_live <= 1'b0;
+      high_select_live <= 1'b0;
+      high_group_live <= 1'b0;
+    end else if (engine_enable) begin
+      low_select_live <= low_read_valid;
+      low_group_live <= low_select_live;
+      high_select_live <= high_read_valid;
+      high_group_live <= high_select_live;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
     low_held <= low_selected;
     high_held <= high_selected;
   end
 
-  assert property (@(posedge gated_clk) disable iff (!rst_n)
-    (write_select & (low_selected | low_held | high_selected | high_held)) == '0);
+  // The read path has no bypass. A word written while its read sits in a one-hot or group register would reach
+  // the lane without that write, so the term spacing must keep every write out of those two cycles.
+  read_hazard: assert property (@(posedge clk) disable iff (!rst_n)
+    (write_select & (({STEPS{low_select_live}} & low_selected) | ({STEPS{low_group_live}} & low_held)
+                     | ({STEPS{high_select_live}} & high_selected) | ({STEPS{high_group_live}} & high_held))) == '0);
+
+  // The read gate drops edges of the engine's clock. A register that would have changed at a dropped edge is
+  // stale until it loads again, and a group register loaded from a stale select is stale as well. No read may
+  // find its register stale, so the lane takes exactly what it took with the registers on the engine's clock.
+  logic low_select_stale;
+  logic high_select_stale;
+  logic low_group_stale;
+  logic high_group_stale;
+
+  always_ff @(posedge clk) begin
+    if (read_open) begin
+      low_select_stale <= 1'b0;
+      high_select_stale <= 1'b0;
+      low_group_stale <= low_select_stale;
+      high_group_stale <= high_select_stale;
+    end else if (engine_enable) begin
+      low_select_stale <= low_select_stale || low_decoded != low_selected;
+      high_select_stale <= high_select_stale || high_decoded != high_selected;
+      low_group_stale <= low_group_stale || low_sums != low_parts;
+      high_group_stale <= high_group_stale || high_sums != high_parts;
+    end
+  end
+
+  read_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    engine_enable |-> !((low_select_live && low_select_stale) || (low_group_live && low_group_stale)
+                        || (high_select_live && high_select_stale) || (high_group_live && high_group_stale)));
 `endif
 
   // TERM READ

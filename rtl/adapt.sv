@@ -221,6 +221,11 @@ module adapt #(
     sum_first <= join_first;
   end
 
+  // The bank's lane read registers load while a term is in the operand, product or join stage.
+  logic bank_read;
+
+  assign bank_read = operand_valid || product_valid || join_valid;
+
   // The correlation ends in the cycle of the last bank write, so the terms are ready as that word lands.
   assign correlation_finish = corr_busy && !sequence_running
                            && !(issue_valid || operand_valid || product_valid || join_valid || sum_valid);
@@ -348,28 +353,30 @@ module adapt #(
 
   // ACCUMULATOR BANK
   accumulator_bank #(
-    .LANES          (LANES),
-    .STEP_BITS      (STEP_BITS)
+    .LANES           (LANES),
+    .STEP_BITS       (STEP_BITS)
   ) bank (
-    .clk            (clk),
-    .gated_clk      (gated_clk),
-    .engine_enable  (engine_enable),
-    .term_clk       (term_clk),
-    .scan_en        (scan_en),
-    .rst_n          (rst_n),
-    .write_valid    (low_valid),
-    .write_step     (low_step),
-    .write_real     (write_real),
-    .write_imag     (write_imag),
-    .low_read_step  (operand_step),
-    .high_read_step (product_step),
-    .low_real       (low_real),
-    .low_imag       (low_imag),
-    .high_real      (high_real),
-    .high_imag      (high_imag),
-    .terms_written  (terms_written),
-    .term_address   (term_address),
-    .term_data      (term_data)
+    .clk             (clk),
+    .engine_enable   (engine_enable),
+    .term_clk        (term_clk),
+    .scan_en         (scan_en),
+    .rst_n           (rst_n),
+    .write_valid     (low_valid),
+    .write_step      (low_step),
+    .write_real      (write_real),
+    .write_imag      (write_imag),
+    .read_enable     (bank_read),
+    .low_read_valid  (operand_valid),
+    .high_read_valid (product_valid),
+    .low_read_step   (operand_step),
+    .high_read_step  (product_step),
+    .low_real        (low_real),
+    .low_imag        (low_imag),
+    .high_real       (high_real),
+    .high_imag       (high_imag),
+    .terms_written   (terms_written),
+    .term_address    (term_address),
+    .term_data       (term_data)
   );
 
 endmodule

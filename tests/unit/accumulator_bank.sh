@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds and runs the accumulator bank unit test for one to four lanes, then shows that the read hazard
-# assertion fires when the term spacing is cut to three steps and that a read a cycle early is reported.
+# assertion fires when the term spacing is cut to three steps, that the read gate assertion fires when the
+# gate closes a cycle early, and that a read a cycle early is reported.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -20,8 +21,9 @@ run() {
   local count=$1
   local spacing=$2
   local ahead=${3:-0}
-  local log=build/unit/accumulator_bank/lanes$count/spacing$spacing-ahead$ahead.log
-  local args=(+verilator+rand+reset+2 "+verilator+seed+$((count * 5 + 3))" "+ahead=$ahead")
+  local narrow=${4:-0}
+  local log=build/unit/accumulator_bank/lanes$count/spacing$spacing-ahead$ahead-narrow$narrow.log
+  local args=(+verilator+rand+reset+2 "+verilator+seed+$((count * 5 + 3))" "+ahead=$ahead" "+narrow=$narrow")
   if [ "$spacing" != default ]; then
     args+=("+spacing=$spacing")
   fi
@@ -45,12 +47,23 @@ for count in $lanes; do
 
   # Three steps put each write into the next read of its word, which the bank's check must report.
   log=$(run "$count" 3)
-  if grep -q "^BENCH PASS" "$log" || ! grep -q "Assertion failed in .*accumulator_bank_tb.dut" "$log"; then
+  if grep -q "^BENCH PASS" "$log" || ! grep -q "Assertion failed in .*accumulator_bank_tb.dut.read_hazard" "$log"; then
     echo "LANES=$count: the read hazard check did not fire at a spacing of three steps" >&2
     tail -5 "$log" >&2
     exit 1
   fi
   echo "LANES=$count spacing 3: read hazard check fired as expected"
+  grep -m1 "Assertion failed" "$log"
+
+  # A gate that closes one cycle early leaves the last reads on stale group registers, which the read gate
+  # check must report.
+  log=$(run "$count" default 0 1)
+  if grep -q "^BENCH PASS" "$log" || ! grep -q "Assertion failed in .*accumulator_bank_tb.dut.read_gate" "$log"; then
+    echo "LANES=$count: the read gate check did not fire with the gate closing a cycle early" >&2
+    tail -5 "$log" >&2
+    exit 1
+  fi
+  echo "LANES=$count gate closing a cycle early: read gate check fired as expected"
   grep -m1 "Assertion failed" "$log"
 
   # Steps presented a cycle ahead of the schedule stand for a read that arrives a cycle early, which the

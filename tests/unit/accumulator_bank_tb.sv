@@ -23,6 +23,11 @@ module accumulator_bank_tb;
   logic [STEP_BITS-1:0]  write_step = '0;
   logic [40*LANES-1:0]   write_real = '0;
   logic [40*LANES-1:0]   write_imag = '0;
+  logic                  low_read_valid = 1'b0;
+  logic                  high_read_valid = 1'b0;
+  logic                  join_valid = 1'b0;
+  logic                  read_enable;
+  bit                    narrow = 1'b0;
   logic [STEP_BITS-1:0]  low_read_step = '0;
   logic [STEP_BITS-1:0]  high_read_step = '0;
   logic [20*LANES-1:0]   low_real;
@@ -35,26 +40,37 @@ module accumulator_bank_tb;
     .LANES     (LANES),
     .STEP_BITS (STEP_BITS)
   ) dut (
-    .clk            (clk),
-    .gated_clk      (clk),
-    .engine_enable  (1'b1),
-    .term_clk       (1'b0),
-    .scan_en        (1'b0),
-    .rst_n          (rst_n),
-    .write_valid    (write_valid),
-    .write_step     (write_step),
-    .write_real     (write_real),
-    .write_imag     (write_imag),
-    .low_read_step  (low_read_step),
-    .high_read_step (high_read_step),
-    .low_real       (low_real),
-    .low_imag       (low_imag),
-    .high_real      (high_real),
-    .high_imag      (high_imag),
-    .terms_written  (1'b0),
-    .term_address   ('0),
-    .term_data      (term_data)
+    .clk             (clk),
+    .engine_enable   (1'b1),
+    .term_clk        (1'b0),
+    .scan_en         (1'b0),
+    .rst_n           (rst_n),
+    .write_valid     (write_valid),
+    .write_step      (write_step),
+    .write_real      (write_real),
+    .write_imag      (write_imag),
+    .read_enable     (read_enable),
+    .low_read_valid  (low_read_valid),
+    .high_read_valid (high_read_valid),
+    .low_read_step   (low_read_step),
+    .high_read_step  (high_read_step),
+    .low_real        (low_real),
+    .low_imag        (low_imag),
+    .high_real       (high_real),
+    .high_imag       (high_imag),
+    .terms_written   (1'b0),
+    .term_address    ('0),
+    .term_data       (term_data)
   );
+
+  // READ GATE
+  // As in the engine, the gate is open while a read is presented and in the cycle after a high read, when its
+  // group register loads. +narrow=1 leaves that last cycle out, for the damage run.
+  always_ff @(posedge clk) begin
+    join_valid <= high_read_valid;
+  end
+
+  assign read_enable = low_read_valid || high_read_valid || (join_valid && !narrow);
 
   // CHECKING
   int errors = 0;
@@ -122,6 +138,7 @@ module accumulator_bank_tb;
     ahead = 0;
     void'($value$plusargs("spacing=%d", spacing));
     void'($value$plusargs("ahead=%d", ahead));
+    void'($value$plusargs("narrow=%d", narrow));
     last = ROUNDS * spacing + WRITE_DELAY;
     for (int s = 0; s < STEPS; s++) begin
       written[s] = 1'b0;
@@ -199,6 +216,8 @@ module accumulator_bank_tb;
       // reads (+ahead=1 moves them a cycle early, for the damage run)
       low_read_step = STEP_BITS'((k + ahead) % spacing);
       high_read_step = STEP_BITS'((k + spacing - 1 + ahead) % spacing);
+      low_read_valid = k < last;
+      high_read_valid = k >= 1 && k < last;
       expected_low_valid[k] = k < last && written[k % spacing];
       expected_high_valid[k] = k >= 1 && k < last && written[(k + spacing - 1) % spacing];
       for (int l = 0; l < LANES; l++) begin
@@ -209,6 +228,8 @@ module accumulator_bank_tb;
       end
     end
     write_valid = 1'b0;
+    low_read_valid = 1'b0;
+    high_read_valid = 1'b0;
 
     $display("LANES=%0d spacing %0d: %0d reads checked", LANES, spacing, checks);
     if (checks < 2 * (ROUNDS - 2) * spacing) begin

@@ -108,8 +108,9 @@ Known weaknesses:
   parasitics before the post-route balance (record 21).
 - The typical-only SRAM view stands in at every corner with a derate; SRAM timing, power and IR drop are
   estimates.
-- The registered read's 900 group and select registers run on the adaptation unit's clock during captures
-  and expansions as well (review item B12), an estimated 2.9 mW at tt that a gate of their own would save.
+- The registered read's 900 group and select registers have a gate of their own, which stops them through
+  captures and expansions (review item B12). The saving, estimated at 2.9 mW at tt, has not been measured on
+  a layout.
 - One mutant survives: `product_valid` stuck at 1 in the IFFT's product stage (`rtl/ifft.sv`). It only adds
   loads whose values are overwritten before any use, and no input found makes it visible; the tool's proof
   timed out, so it stays counted as a survivor.
