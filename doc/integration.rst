@@ -366,9 +366,10 @@ Known misses and estimates
   against full load from 12.64% to 13.18%, because the lifts on the free-running leaves toggle in idle too.
   Lifting whole gated branches first (run 22, record 21) saved 1.86 mW at full load and nothing in idle, and it
   missed hold at ff by 0.025 ns on 7 scan inputs, so it is not in the flow.
-- The 900 group and select registers of the registered lane read run on the adaptation engine's clock through
-  every capture and expansion as well, about 2.9 mW at tt (estimate, Design review, Registered lane read, B12).
-  A clock gate of their own would save it and has not been made.
+- In release 1.1 the 900 group and select registers of the registered lane read ran on the adaptation engine's
+  clock through every capture and expansion as well, about 2.9 mW at tt (estimate, Design review, Registered
+  lane read, B12). Release 1.2's RTL gives them a clock gate of their own, open only while a term is read; the
+  saving has not been measured on a layout yet.
 - One mutant survives: ``product_valid`` stuck at 1 in the IFFT's product stage. It only adds loads whose
   values are overwritten before any use, and no input was found that makes it visible. The tool's proof timed
   out, so it is counted as a survivor.
