@@ -13,6 +13,10 @@ fail() {
 skew_limit=0.6
 skew_aim=0.45
 slew_limit=1.0
+# Release 1.2 builds the tree to one latency target and bounds clk_core's insertion delay at ss. The padded tree
+# of release 1.1 read 8.571 ns on the frozen layout of run 21.
+insertion_limit=5.0
+insertion_corner=ss_100C_1v60
 corners="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95"
 modes="func shift"
 listed_pins=20
@@ -69,6 +73,7 @@ over() {
 report=$out/clock_skew.rpt
 printf "%-13s %-6s %-15s %7s %8s %8s %8s %9s %9s  %s\n" corner mode parasitics sinks min_ns max_ns skew_ns \
     conv_skew slew_ns "worst slew pin" > "$report"
+insertion=()
 faults=()
 misses=()
 aim_missed=()
@@ -87,6 +92,14 @@ for mode in $modes; do
         printf "%-13s %-6s %-15s %7s %8s %8s %8s %9s %9s  %s\n" "$corner" "$mode" "$(field parasitics "$line")" \
             "$(field clk_core_sinks "$line")" "$(field clk_core_min "$line")" "$(field clk_core_max "$line")" "$skew" \
             "$(field clk_conv_skew "$line")" "$slew" "$(field worst_slew_pin "$line")" >> "$report"
+        insertion_max=$(field clk_core_insertion_max "$line")
+        insertion+=("$(printf "%-13s %-6s %7s %9s %9s %7s %9s %9s  %s" "$corner" "$mode" \
+            "$(field clk_core_insertion_pins "$line")" "$(field clk_core_insertion_min "$line")" "$insertion_max" \
+            "$(field clk_conv_insertion_pins "$line")" "$(field clk_conv_insertion_min "$line")" \
+            "$(field clk_conv_insertion_max "$line")" "$(field clk_core_insertion_latest "$line")")")
+        if [ "$corner" = "$insertion_corner" ] && over "$insertion_max" "$insertion_limit"; then
+            misses+=("clk_core insertion delay $insertion_max ns over $insertion_limit ns at $corner $mode, latest $(field clk_core_insertion_latest "$line"), earliest $(field clk_core_insertion_min "$line") ns")
+        fi
         if over "$skew" "$skew_limit"; then
             misses+=("clk_core skew $skew ns over $skew_limit ns at $corner $mode, latest $(field clk_core_latest "$line"), earliest $(field clk_core_earliest "$line")")
         elif over "$skew" "$skew_aim"; then
@@ -103,6 +116,15 @@ for mode in $modes; do
             || misses+=("$(field untimed "$line") clock pins without an arrival or slew at $corner $mode (log $log)")
     done
 done
+
+# INSERTION DELAY
+{
+    echo
+    echo "Insertion delay (ns) over every register clock pin and both clock pins of each SRAM"
+    printf "%-13s %-6s %7s %9s %9s %7s %9s %9s  %s\n" corner mode pins core_min core_max pins conv_min conv_max \
+        "latest clk_core pin"
+    printf "%s\n" "${insertion[@]}"
+} >> "$report"
 
 # SLEW LIST
 {
@@ -121,6 +143,7 @@ echo
 grep -h "^parasitics:" "$out"/*_func.log 2> /dev/null | sort -u || true
 echo "clk_core skew is over its registers and SRAM clk0 pins, with late-derated arrivals at each corner."
 echo "clk_conv skew is printed for information only, since the specification's skew item is clk_core alone."
+echo "Insertion delay is the late-derated arrival from the clock port's edge; clk_core's is bounded at $insertion_corner alone."
 if [ ${#aim_missed[@]} -gt 0 ]; then
     echo "aim $skew_aim ns:     missed at $(printf "%s, " "${aim_missed[@]}" | sed 's/, $//')"
 fi
@@ -137,3 +160,4 @@ if [ ${#faults[@]} -gt 0 ]; then
 fi
 [ ${#misses[@]} -eq 0 ] || exit 1
 echo "CLOCK SKEW PASS: clk_core skew within $skew_limit ns and clock-path slew within $slew_limit ns at every corner and mode"
+echo "CLOCK SKEW PASS: clk_core insertion delay within $insertion_limit ns at $insertion_corner in every mode"

@@ -75,9 +75,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
 # TREE WALK
 # The walk follows every cell output from each clock port, so a tree built from unusual cells still reaches its
-# registers. An SRAM's clk1 serves the disabled port 1 and is neither a sink nor a tree pin here.
+# registers. An SRAM's clk1 serves the disabled port 1 and is neither a sink nor a tree pin for skew and slew,
+# but the tree still clocks it, so it counts for insertion delay.
 set block [ord::get_db_block]
 set sinks_of [dict create]
+set port1_pins_of [dict create]
 set clock_of_sink [dict create]
 set tree_pins [dict create]
 set clock_as_data {}
@@ -88,6 +90,7 @@ foreach port {clk_core clk_conv} {
         fail "the database has no clock port $port"
     }
     dict set sinks_of $port {}
+    dict set port1_pins_of $port {}
     set queue [list [$bterm getNet]]
     while {[llength $queue] > 0} {
         set queue [lassign $queue net]
@@ -104,6 +107,7 @@ foreach port {clk_core clk_conv} {
             set full_name "[$inst getName]/$pin_name"
             if {[dict exists $register_pins $full_name]} {
                 if {[[$inst getMaster] isBlock] && $pin_name ne "clk0"} {
+                    dict lappend port1_pins_of $port $full_name
                     continue
                 }
                 dict lappend sinks_of $port $full_name
@@ -171,6 +175,12 @@ foreach port {clk_core clk_conv} {
         [expr {[llength $names] - $macros}] $macros [lindex $low($port) 0] [lindex $high($port) 0] \
         [expr {[lindex $high($port) 0] - [lindex $low($port) 0]}]]
     puts "                 earliest [lindex $low($port) 1], latest [lindex $high($port) 1]"
+
+    set port1_pins [dict get $port1_pins_of $port]
+    lassign [arrival_spread [concat $names $port1_pins]] first($port) last($port) port_untimed
+    lappend untimed {*}[lsearch -all -inline -regexp $port_untimed {/clk1$}]
+    puts [format "%-16s %.3f to %.3f ns over those pins and %d SRAM clk1 pins, latest %s" "insertion delay:" \
+        [lindex $first($port) 0] [lindex $last($port) 0] [llength $port1_pins] [lindex $last($port) 1]]
 }
 
 # CLOCK-PATH SLEW
@@ -217,7 +227,11 @@ foreach port {clk_core clk_conv} {
     lappend fields ${port}_sinks [llength [dict get $sinks_of $port]] \
         ${port}_min [format %.3f [lindex $low($port) 0]] ${port}_max [format %.3f [lindex $high($port) 0]] \
         ${port}_skew [format %.3f [expr {[lindex $high($port) 0] - [lindex $low($port) 0]}]] \
-        ${port}_earliest [lindex $low($port) 1] ${port}_latest [lindex $high($port) 1]
+        ${port}_earliest [lindex $low($port) 1] ${port}_latest [lindex $high($port) 1] \
+        ${port}_insertion_min [format %.3f [lindex $first($port) 0]] \
+        ${port}_insertion_max [format %.3f [lindex $last($port) 0]] \
+        ${port}_insertion_pins [expr {[llength [dict get $sinks_of $port]] + [llength [dict get $port1_pins_of $port]]}] \
+        ${port}_insertion_latest [lindex $last($port) 1]
 }
 lappend fields tree_pins [dict size $tree_pins] worst_slew [format %.3f $worst_slew] worst_slew_pin $worst_pin \
     slew_over [llength $over] off_tree [llength $off_tree] clock_as_data [llength $clock_as_data] \

@@ -78,6 +78,7 @@ seen "$work/broken.log" "CLOCK SKEW FAIL: session ss_100C_1v60 func: openroad ex
 # The intact database may miss clock-path slew elsewhere, but never at the damaged items, and its skew must pass.
 exits intact "0|1"
 seen "$work/intact.log" "clk_core skew is over its registers and SRAM clk0 pins"
+seen "$work/intact.log" "Insertion delay (ns) over every register clock pin and both clock pins of each SRAM"
 unseen "$work/intact.log" "CLOCK SKEW FAIL: clk_core skew"
 unseen "$work/intact.log" "$register"
 unseen "$work/intact.log" "$driver"
@@ -88,6 +89,13 @@ for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
     seen "$work/damaged.log" "over 0.6 ns at $corner func, latest $register,"
 done
 seen "$work/damaged.log" "CLOCK SKEW FAIL: clock-path slew over 1.0 ns at"
+
+# The delayed register is the latest clk_core pin, and insertion delay is bounded at ss alone.
+for mode in func shift; do
+    seen "$work/damaged.log" "over 5.0 ns at ss_100C_1v60 $mode, latest $register,"
+done
+unseen "$work/damaged.log" "over 5.0 ns at tt_025C_1v80"
+unseen "$work/damaged.log" "over 5.0 ns at ff_n40C_1v95"
 if [ -f "$damaged_report" ]; then
     seen "$damaged_report" "ss_100C_1v60 func  over 1.00 ns:"
     seen "$damaged_report" "$driver (clk_core)"
