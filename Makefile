@@ -164,7 +164,8 @@ PROJECT_CHECKS = \
 	STAGE_DB=$(FROZEN_DB) SPEF_DIR=$(SIGNOFF_OUT)/parasitics scripts/clock_skew.sh || status=1; \
 	scripts/idle_power.sh $(FROZEN_DB) $(SIGNOFF_OUT)/parasitics || status=1; \
 	scripts/hold_area.sh --frozen $(FROZEN_DB) || status=1; \
-	scripts/dout_cap.sh $(FROZEN_DB) spef $(SIGNOFF_OUT)/parasitics || status=1;
+	scripts/dout_cap.sh $(FROZEN_DB) spef $(SIGNOFF_OUT)/parasitics || status=1; \
+	scripts/clock_cells_added.sh $(FLOW_RESULTS)/6_final.odb $(FROZEN_DB) || status=1;
 
 signoff-run:
 	status=0; \
@@ -256,7 +257,8 @@ ECO_CHECKS = \
 	scripts/hold_area.sh $(ECO_DB) || status=1; \
 	scripts/scan_flush.sh $(ECO_DB) || status=1; \
 	scripts/xcheck.sh $(ECO_DB) || status=1; \
-	scripts/dout_cap.sh $(ECO_DB) spef $(ECO_SIGNOFF_OUT)/parasitics || status=1;
+	scripts/dout_cap.sh $(ECO_DB) spef $(ECO_SIGNOFF_OUT)/parasitics || status=1; \
+	scripts/clock_cells_added.sh $(ECO_FROZEN_DB) $(ECO_DB) || status=1;
 
 eco-signoff:
 	status=0; \
