@@ -145,3 +145,12 @@ sources.VSS = [
     ["met5", 0.8, 1763.08], ["met5", 2760.58, 1763.08],
     ["met5", 0.8, 1863.08], ["met5", 2760.58, 1863.08],
 ]
+
+# POWER TARGETS
+[[goal]]
+figure = "power_mw"
+max = 74.0  # release 1.2 target for the block at full load (tt), frozen layout
+
+[[goal]]
+figure = "clock_power_mw"
+max = 16.0  # release 1.2 target for the clock network at full load (tt), frozen layout

@@ -176,3 +176,8 @@ sources.VSS = [
     ["met5", 0.8, 1763.08], ["met5", 2760.58, 1763.08],
     ["met5", 0.8, 1863.08], ["met5", 2760.58, 1863.08],
 ]
+
+# POWER TARGET
+[[goal]]
+figure = "power_mw"
+max = 76.0  # release 1.2 target for the block at full load (tt), kit-update ECO
