@@ -266,9 +266,14 @@ stop a correlation, so B3 covers both.
        The typical Liberty gives about 40 fJ of clock-pin energy a cycle for each flop, about 2.9 mW for 900
        flops at 80 MHz before the tree (estimate).
      - Minor
-     - Proposed, not made: a clock gate of their own enabled while the correlation is busy. Gates per group
-       would also stop most of them during a correlation.
-     - Idle power script on the next layout; no check measures power during a capture
+     - A clock gate of their own on the free core clock (``lane_read_gate``), enabled while a term is in the
+       operand, product or join stage and the engine's gate is open. Every load that a term reads is kept, and
+       the registers hold through captures, expansions and the basis-only samples. Gates per group were not
+       made. The saving has not been measured.
+     - Read gate assertion in the bank: no term reads a select or group register that missed a change of
+       value. The bank unit test fires it with the gate closing a cycle early; a scratch copy of the engine
+       without the operand stage in the enable fails it in the adaptation unit test and in the bench. Power on
+       the next layout (not run yet)
    * - B13
      - Timing of the new paths was not checked. The step registers drive 180 decoders across the bank, and
        each group register reaches the lane's read register through the OR across the groups. Those are
@@ -278,3 +283,32 @@ stop a correlation, so B3 covers both.
      - None yet
      - Placed read-path slack at the next placement; setup, hold and hold-buffer area on the next routed
        layout
+
+One gate level
+--------------
+
+The bank's word gates and the basis delay-line gate were moved from the adaptation engine's gated clock to the
+free core clock, each with the engine gate's enable ANDed into its own. The row below gives the case and the
+evidence that we have. The change has had no review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A bank word's clock passed two gates, with the adaptation gate's driver and a whole tree level between
+       them, and so did the basis delay line's. In run 21 these 169 branches were the latest of ``clk_core``
+       after the tree was built (8.489 to 8.823 ns at ss on placement parasitics), and every other branch was
+       padded toward them. The finished tree was 8.12 to 8.57 ns long at ss, and the clock network took
+       24.99 mW of 82.84 mW at tt.
+     - Minor
+     - Every gate takes the free clock of its domain. Both latches take their enables in the same low phase,
+       so ``clk & L(engine) & L(word)`` equals ``clk & L(engine & word)`` and no register gains or loses an
+       edge. The 213 gates stay ``clock_gate`` with ``sdlclkp`` and ``scan_en`` as test enable.
+     - Bench, all runs bit-exact against the model; bank and adaptation unit tests at one to four lanes;
+       insertion delay and power at the next layout (not run yet)

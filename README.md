@@ -81,7 +81,7 @@ the run record named.
 - The cause of DRT-1231 on untouched nets is unknown, and such a round is run again (records 15 and 17).
 - The clock-skew check's test on bad inputs is not in CI (record 21).
 - SRAM timing, power and IR drop rest on a typical-only view and are estimates.
-- The registered lane read's 900 registers are clocked through captures and expansions (2.9 mW, estimate).
+- The registered lane read's 900 registers have a gate of their own since the RTL of release 1.2 (review item B12); its saving, about 2.9 mW at tt by estimate, is not yet measured on a layout.
 - One mutant survives, `product_valid` stuck at 1 in the IFFT's product stage.
 - The cell count is 2.3 times the specification's estimate of 38,000.
 
