@@ -43,7 +43,6 @@ proc box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-set sram_leaf_distance [expr {150 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set hung 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -71,28 +70,26 @@ foreach inst [$block getInsts] {
     if {$best eq ""} {
         error "cts_post: no register leaf below [$branch getName] for [$inst getName]"
     }
-    # An SRAM far from its unit's registers (T0 lies about 500 um from the table gate's nearest leaf) gets a leaf
-    # driver of its own at its clock pin, on the same net as the nearest leaf's driver, so that it stays one leaf
-    # level below the gate.
-    if {$best_distance > $sram_leaf_distance} {
-        set parent [[[net_driver $best] getInst] findITerm A]
-        set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
-            clock_sram_leaf_$hung]
-        set leaf_net [odb::dbNet_create $block clock_sram_leaf_net_$hung]
-        $leaf_net setSigType CLOCK
-        [$leaf_buffer findITerm A] connect [$parent getNet]
-        [$leaf_buffer findITerm X] connect $leaf_net
-        set macro_box [$inst getBBox]
-        set margin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-        set edges [list [list [expr {abs($pin_y - [$macro_box yMax])}] $pin_x [expr {[$macro_box yMax] + $margin}]] \
-            [list [expr {abs($pin_y - [$macro_box yMin])}] $pin_x [expr {[$macro_box yMin] - $margin}]] \
-            [list [expr {abs($pin_x - [$macro_box xMax])}] [expr {[$macro_box xMax] + $margin}] $pin_y] \
-            [list [expr {abs($pin_x - [$macro_box xMin])}] [expr {[$macro_box xMin] - $margin}] $pin_y]]
-        lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance buffer_x buffer_y
-        $leaf_buffer setLocation $buffer_x $buffer_y
-        $leaf_buffer setPlacementStatus PLACED
-        set best $leaf_net
-    }
+    # Each SRAM gets a leaf driver of its own at its clock pins, on the same net as the nearest leaf's driver, so
+    # that it stays one leaf level below its gate. Hung on a register leaf, the capture memories' clock pins came
+    # 0.3 to 0.4 ns after the registers at ss in run 23, and T0 lies about 400 um from the table gate's nearest leaf.
+    set parent [[[net_driver $best] getInst] findITerm A]
+    set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
+        clock_sram_leaf_$hung]
+    set leaf_net [odb::dbNet_create $block clock_sram_leaf_net_$hung]
+    $leaf_net setSigType CLOCK
+    [$leaf_buffer findITerm A] connect [$parent getNet]
+    [$leaf_buffer findITerm X] connect $leaf_net
+    set macro_box [$inst getBBox]
+    set margin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set edges [list [list [expr {abs($pin_y - [$macro_box yMax])}] $pin_x [expr {[$macro_box yMax] + $margin}]] \
+        [list [expr {abs($pin_y - [$macro_box yMin])}] $pin_x [expr {[$macro_box yMin] - $margin}]] \
+        [list [expr {abs($pin_x - [$macro_box xMax])}] [expr {[$macro_box xMax] + $margin}] $pin_y] \
+        [list [expr {abs($pin_x - [$macro_box xMin])}] [expr {[$macro_box xMin] - $margin}] $pin_y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance buffer_x buffer_y
+    $leaf_buffer setLocation $buffer_x $buffer_y
+    $leaf_buffer setPlacementStatus PLACED
+    set best $leaf_net
     [$inst findITerm clk0] connect $best
     [$inst findITerm clk1] connect $best
     puts [format "cts_post: %s clk0 and clk1 on %s (below %s), nearest leaf driver %.0f um away" [$inst getName] \
@@ -144,9 +141,6 @@ foreach inst [$block getInsts] {
 puts "cts_post: $gate_buffers clock gates drive their trees through a clkbuf_16"
 estimate_parasitics -placement
 
-# IDLE CLOCK BUFFERS
-source $project_dir/flow/idle_clock_sizes.tcl
-
 # LEAF SIZES
 # The builder drives every leaf with a clkbuf_16, whose internal power ran at 6.3 mW in release 1.1. Each leaf
 # driver larger than a clkbuf_8 starts as one, and the leaf slew repair below takes it up one size at a time
@@ -183,6 +177,13 @@ estimate_parasitics -placement
 namespace eval clock_leaf_slew {
     variable limit 0.17
 }
+source $project_dir/flow/clock_leaf_slew.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# IDLE CLOCK BUFFERS
+source $project_dir/flow/idle_clock_sizes.tcl
+# The leaves that the sizing slowed past the limit go up a size again.
 source $project_dir/flow/clock_leaf_slew.tcl
 detailed_placement
 estimate_parasitics -placement

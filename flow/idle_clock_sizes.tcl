@@ -2,8 +2,8 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # FREE BRANCHES AND TRUNK LEAVES
 # The free registers, the trunk and the gates' clock pins keep toggling while the units are gated off. The tree
-# builder makes each buffer a clkbuf_16, and here the free branches' region roots and leaves and the trunk's
-# last buffers in front of the gates are sized by their load: most free leaves drive a handful of
+# builder makes each buffer a clkbuf_16, and here the free branches' buffers and the trunk's last buffers in
+# front of the gates are sized by their load, after the leaf slew repair has split its leaves: most free leaves drive a handful of
 # registers within 200 um, and a trunk leaf a few gate clock pins. The trunk's other buffers keep the builder's
 # sizes, since their delay sets every branch's.
 set resized 0
@@ -23,17 +23,6 @@ while {[llength $queue] > 0} {
         set below_free [expr {$free || [regexp {_free_root_\d+$} [$inst getName]]}]
         lappend queue [list $output $below_free]
         if {[regexp {_port_buffer$} [$inst getName]]} continue
-        # Inside a free branch only its root and its leaves change size. A leaf split later adds loads to the
-        # buffer above it, which therefore keeps its clkbuf_16.
-        if {$free} {
-            set drives_buffer 0
-            foreach load [$output getITerms] {
-                if {[$load isInputSignal] && [regexp {__clkbuf_\d+$} [[[$load getInst] getMaster] getName]]} {
-                    set drives_buffer 1
-                }
-            }
-            if {$drives_buffer} continue
-        }
         if {!$below_free} {
             set trunk_leaf 1
             foreach load [$output getITerms] {
