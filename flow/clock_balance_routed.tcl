@@ -5,6 +5,7 @@ variable guard 0.03              ;# ns kept under the latest arrival
 variable launch_margin 0.15      ;# ns of setup slack kept on the paths that a lifted leaf launches
 variable gate_pad_cell sky130_fd_sc_hd__clkbuf_8
 variable rounds 4
+variable max_added 20           ;# the tree must meet its skew without lifts; at most a few, the shortest first
 variable added 0
 variable serial 0
 
@@ -157,6 +158,7 @@ proc balance {} {
     variable launch_margin
     variable rounds
     variable added
+    variable max_added
     ::clock_branches::walk_clock_trees
     ::clock_branches::measure_arrivals
     set latest -1e9
@@ -175,10 +177,22 @@ proc balance {} {
         set kept_room 0
         set kept_launch 0
         set kept_driver 0
+        set kept_limit 0
         set lifts {}
+        set short_leaves {}
         dict for {leaf names} [leaves_of_core] {
             lassign [spread_slow $names] low high
-            if {$low >= $floor} continue
+            if {$low < $floor} {
+                lappend short_leaves [list $low $leaf $names]
+            }
+        }
+        foreach entry [lsort -real -index 0 $short_leaves] {
+            lassign $entry low leaf names
+            lassign [spread_slow $names] low high
+            if {$added >= $max_added} {
+                incr kept_limit
+                continue
+            }
             set driver [leaf_driver $leaf]
             if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
                 incr kept_driver
@@ -215,6 +229,7 @@ proc balance {} {
                 continue
             }
             lappend lifts [expr {$new_low - $low}]
+            puts [format "clock_balance_routed: %s on leaf %s, %.3f to %.3f ns" [$pad getName] $leaf $low $new_low]
             incr lifted
         }
         ::clock_branches::walk_clock_trees
@@ -228,8 +243,9 @@ proc balance {} {
         }
         set mean_lift [expr {[llength $lifts] ? [tcl::mathop::+ 0.0 {*}$lifts] / [llength $lifts] : 0}]
         puts [format "clock_balance_routed: round %d lifted %d leaves by %.3f ns on average (%d on a clkbuf_16);\
- short leaves kept: %d by the ceiling, %d by launch slack, %d without a driver to buffer;\
- clk_core %.3f to %.3f ns, skew %.3f" $round $lifted $mean_lift $swapped $kept_room $kept_launch $kept_driver \
+ short leaves kept: %d by the ceiling, %d by launch slack, %d without a driver to buffer, %d over the limit\
+ of lifts; clk_core %.3f to %.3f ns, skew %.3f" $round $lifted $mean_lift $swapped $kept_room $kept_launch $kept_driver \
+            $kept_limit \
             $low_now $high_now [expr {$high_now - $low_now}]]
         if {$lifted == 0} break
     }

@@ -70,15 +70,20 @@ foreach inst [$block getInsts] {
     if {$best eq ""} {
         error "cts_post: no register leaf below [$branch getName] for [$inst getName]"
     }
-    # Each SRAM gets a leaf driver of its own at its clock pins, on the same net as the nearest leaf's driver, so
-    # that it stays one leaf level below its gate. Hung on a register leaf, the capture memories' clock pins came
+    # Each SRAM gets a clkbuf_16 leaf driver of its own at its clock pins, on the net one level above the nearest
+    # leaf's driver where that net comes from a clock buffer, so that the SRAM's wide clock pins and their wire
+    # load no branch buffer of the registers. Hung on a register leaf, the capture memories' clock pins came
     # 0.3 to 0.4 ns after the registers at ss in run 23, and T0 lies about 400 um from the table gate's nearest leaf.
-    set parent [[[net_driver $best] getInst] findITerm A]
-    set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] \
+    set source_net [[[[net_driver $best] getInst] findITerm A] getNet]
+    set upper_driver [net_driver $source_net]
+    if {$upper_driver ne "" && [regexp {__clkbuf_\d+$} [[[$upper_driver getInst] getMaster] getName]]} {
+        set source_net [[[$upper_driver getInst] findITerm A] getNet]
+    }
+    set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] \
         clock_sram_leaf_$hung]
     set leaf_net [odb::dbNet_create $block clock_sram_leaf_net_$hung]
     $leaf_net setSigType CLOCK
-    [$leaf_buffer findITerm A] connect [$parent getNet]
+    [$leaf_buffer findITerm A] connect $source_net
     [$leaf_buffer findITerm X] connect $leaf_net
     set macro_box [$inst getBBox]
     set margin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
