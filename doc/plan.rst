@@ -472,23 +472,96 @@ gate. The converter domain has one gate for the DAC and feedback registers.
 Every gate takes the free clock of its domain, so that no register's clock passes two gates. The bank's word
 gates and the delay-line gate therefore sit beside the adaptation gate, with its enable ANDed into their own.
 Both latches take their enables in the same low phase, so the registers see exactly the edges that they had
-below the adaptation gate. In run 21 the gates were nested, and the nested branches were the latest of
-``clk_core`` once the tree was built (up to 8.823 ns at ss on placement parasitics), so every other branch was
-padded toward them.
+below the adaptation gate.
 
-The SRAM clock pins are disconnected before the tree is built and hung on their unit's register tree
-afterwards. A script then reports the insertion delay of every gated branch and pads the short ones. The
-frozen design aims at 0.45 ns of skew, under the specification's 0.6 ns, to leave room for the ECO's added
-capacitance.
+Clock tree
+~~~~~~~~~~
 
-The tree is balanced on placement parasitics, and routing spreads it further (0.689 ns after the tree, 0.820 ns
-on extracted nets in run 17). The post-route repair round therefore balances it once more on the routed
-layout's extracted arrivals: every leaf whose earliest register lies more than 0.45 ns under the latest one at
-ss gets a clock buffer between its driver and its registers, of the driver's own cell, as long as the leaf
-stays under the latest arrival and the paths that its registers launch keep 0.15 ns of setup slack. The
-latest arrival is not moved. Each such buffer adds about 0.21 ns at ss, one clock stage, to its leaf's insertion
-delay, so the insertion delay at ss lies between the latest arrival less 0.45 ns and the latest arrival
-(7.96 to 8.41 ns in run 19, 8.12 to 8.57 ns in release 1.1's run 21).
+Every ``clk_core`` register and SRAM clock pin is built to one insertion delay, at most 5.0 ns at ss on
+sign-off's extraction, with 0.6 ns of skew at every corner (aim 0.45 ns). The tree is built on placement
+parasitics to a latest sink of about 5.0 ns at ss and balanced there to 0.35 ns, because routing spreads it
+and no clock buffer is added after routing. ``clk_conv`` has its own, shorter tree (2.3 to 2.8 ns at ss).
+
+Release 1.1's tree was 8.1 to 8.6 ns long. Its report before padding (run 21) shows why: the nested
+adaptation branch (port, adaptation gate, a tree over its 2,173 registers and 169 word gates, a word gate and
+the word's own tree) was the deepest, and the tree builder balanced every other gate against it with chains of
+up to ten delay buffers on the trunk (2.5 ns in front of the mapper's gate). Padding then brought every branch
+to the latest sink. One gate level, and a builder that adds no delay buffers (``-no_insertion_delay``), take
+both away.
+
+Each branch is built as the same sequence of stages. The table gives the slow-corner arrival after each stage
+in the trial on run 21's placement (record 23), the latest branch first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Arrival at ss (ns)
+   * - Port buffer at the north pin
+     - ``clkbuf_16``
+     - 0.56
+   * - Trunk root at the centre of the sinks
+     - ``clkbuf_16``
+     - 1.16
+   * - Three trunk levels of the builder's H-tree
+     - ``clkbuf_16``
+     - 2.1 to 2.7
+   * - Trunk leaf, a few gates or region roots within 200 um
+     - ``clkbuf_4`` or ``clkbuf_8``
+     - 3.0 to 3.3
+   * - Clock gate at the centre of its registers, or a free region's root
+     - ``sdlclkp_2`` or ``sdlclkp_4``; ``clkbuf_4``
+     - 3.4 to 3.7
+   * - Branch root and one to three levels
+     - ``clkbuf_16``
+     - 3.9 to 4.6
+   * - Leaf, 5 to 20 registers within 50 um
+     - ``clkbuf_8``, ``clkbuf_16`` where the slew needs it
+     - 4.5 to 5.0
+
+The deepest branches are the largest regions: the adaptation engine's (up to 271 registers), the MAC, the IFFT
+datapath and the shaper datapath, which need three levels below their gate. The fast corner keeps the same
+order, at about 0.36 times the slow corner's delays (1.5 to 1.8 ns), and the typical corner about 0.55 times
+(2.5 to 2.8 ns, scaled from run 21's ratio of typical to slow insertion).
+
+Regions
+  The free registers (ingress, crossing control, synchronizers), and the registers of every gate with 60 sinks
+  or more, are cut into regions of at most 400 sinks within 800 um, by halves at the median of the longer side.
+  A group under 32 sinks is not cut further. Each free region gets a root buffer on the trunk. Each gate is
+  cloned once for each region, every clone on the gate's clock, enable and test enable, and each gate or clone
+  is placed at the centre of its registers, so that its output drives only the branch root beside it. A gate
+  with more than 100 registers is an ``sdlclkp_4``. In the trial the adaptation gate became 17 gates, the MAC
+  gate 5, the IFFT and table gates 4 each, and 906 free registers fell into 16 regions.
+
+Balance
+  Branches differ in depth by their size, so a short branch gets at most two pads in series after its gate (in
+  front of it where the gate's enable has less than 0.8 ns of slack), in front of its region root for a free
+  region, or in front of a short leaf's driver. A pad is a ``clkbuf_2`` (about 0.3 ns at ss), or a ``clkbuf_1``
+  where two ``clkbuf_2`` fall short. A branch is padded only if its earliest sink lies more than 0.35 ns under
+  the reference, the latest sink of the clock but for its last half percent, and only as far as its own latest
+  sink stays under the reference. A pad after a gate stops with the gate in idle.
+
+SRAM clock pins
+  Each SRAM's clock pins are taken off before the tree is built, counted as sinks of their gate when the gate is
+  cut into regions, and hung afterwards on the nearest leaf of their region. An SRAM whose nearest leaf driver
+  lies more than 150 um away gets a ``clkbuf_8`` leaf driver of its own beside its pin, on the net that drives
+  that leaf.
+
+Leaves
+  The builder drives every leaf with a ``clkbuf_16``. Each leaf driver starts as a ``clkbuf_8`` and goes up a
+  size only where its slowest sink is over 0.17 ns at ss on placement parasitics, the limit that took in every
+  leaf over 150 ps at tt on extraction in run 11. A ``clkbuf_16`` leaf still over it is split. The free
+  branches' leaves and the trunk leaves are sized by their load, as they toggle in idle.
+
+Clock-network power
+  On placement parasitics, with release 1.1's workload activity on the registers and each gate's own activity
+  on its branch, the estimate reads run 21's frozen layout at 25.73 mW at tt against sign-off's 24.99 mW. The
+  trial tree reads 15.3 to 15.7 mW at full load, without release 1.1's 874 lift buffers, 1,175 pads and 72
+  delay buffers. In idle the estimate is 5.66 mW for run 21 and must not rise, since full load falls by about
+  9 mW and idle may be at most 15% of it. The trunk leaves, the free regions' roots and leaves are therefore
+  sized by their load, and the 168 word gates of the bank, which now sit on the trunk, add 0.37 mW in idle.
+
 
 Cycle budgets
 -------------

@@ -1,0 +1,146 @@
+Clock tree built to one latency: trials and run 23
+==================================================
+
+Release 1.1's ``clk_core`` tree reached 8.1 to 8.6 ns at ss and its clock network took 24.99 mW of 82.84 mW at tt
+(run 21). These trials rebuilt the tree on run 21's placement, and run 23 built it on the placement of release
+1.2's RTL (one gate level, ``lane_read_gate``, 85f2c57).
+
+Method
+------
+
+Each trial ran in one OpenROAD session on three threads: the placed database and its SDC, the PRE hook, one
+``clock_tree_synthesis`` call, legalisation and the POST hook up to the timing repair, then the branch report of
+``scripts/clock_branches.tcl``. On run 21's netlist the one-level gating was stood in for by moving the clock pin
+of every gate that sat below another gate onto its parent's clock net, which is right for the tree and wrong
+for the logic. The figures are on placement parasitics, at ss with the late derate and at ff with the early
+derate. Clock-network power was estimated on placement parasitics at tt by ``scripts/clock_power_estimate.tcl``,
+with run 21's workload activity on the registers and each gate's activity on its whole branch (idle: every
+gate closed). It reads run 21's frozen layout at 25.73 mW against sign-off's 24.99 mW.
+
+Cause
+-----
+
+Run 21's branch report before padding has the nested adaptation branch as the deepest subtree. The builder
+balanced every gate against it by putting delay buffers on the trunk in front of the shorter gates, ten of them
+(2.5 ns) in front of the mapper's gate, and the branch padding then brought every branch to the latest sink,
+8.7 ns. Three more causes showed up on the trial trees:
+
+- A gate left beside its enable logic drove the wire to its tree's root: the adaptation gate took 0.93 ns at ss.
+- The adaptation engine's 2,173 registers and the 906 free registers each had one tree across half the die,
+  six levels deep below their gate.
+- SRAM clock pins hung on a register leaf slowed that leaf and its parent; T0 lay 400 to 500 um from the table
+  gate's nearest leaf.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - clk_core at ss before balance (ns)
+     - After balance (ns), skew ss / ff
+     - Pads
+   * - t0
+     - Release 1.1's scripts, the builder's own balancing, no padding
+     - 6.163 to 7.902
+     - -
+     - -
+   * - t1
+     - One gate level
+     - 5.397 to 7.134
+     - -
+     - -
+   * - t3
+     - No delay buffers from the builder (``-no_insertion_delay``)
+     - 3.578 to 6.940
+     - -
+     - -
+   * - t4, t6
+     - Gates at the centre of their registers; ``sdlclkp_4``
+     - 3.529 to 6.066
+     - -
+     - -
+   * - t10
+     - Free registers by region, gates over 150 sinks cloned per region (400 sinks, 800 um)
+     - 3.281 to 5.089
+     - -
+     - -
+   * - t15
+     - SRAM pins counted in the regions, leaves from ``clkbuf_8``, at most two pads in series
+     - 3.430 to 4.999
+     - 4.122 to 4.999, 0.876 / 0.307
+     - 513
+   * - t17
+     - Trunk leaves and free roots sized by load; groups under 60 sinks not cut
+     - 3.839 to 5.513
+     - 4.415 to 5.513, 1.097 / 0.426
+     - 2,016
+   * - t19
+     - Groups under 32 not cut, reference at the 99.5th percentile, balance to 0.35 ns
+     - 3.721 to 5.047
+     - 4.312 to 5.047, 0.735 / 0.274
+     - 526
+   * - t21
+     - Free branches sized after the leaf splits
+     - 3.845 to 5.047
+     - 4.266 to 5.047, 0.781 / 0.292
+     - 491
+
+In t17 a free region of 56 registers spread over the die, behind a root sized down to ``clkbuf_8``, reached
+5.51 ns and became the reference, so 2,016 pads went in. Cutting groups down to 32 sinks and taking the reference
+at the 99.5th percentile took it back.
+
+.. list-table:: Clock-network power estimate at tt (mW)
+   :header-rows: 1
+
+   * - Tree
+     - Full load
+     - Idle
+   * - Run 21, frozen layout
+     - 25.73
+     - 5.66
+   * - t15
+     - 16.18
+     - 6.74
+   * - t19
+     - 15.76
+     - 6.26
+   * - t21
+     - 15.43
+     - 5.91
+
+Idle rose against run 21 because the 168 word gates of the bank now sit on the trunk (0.37 mW), the trunk has
+more leaves in front of gates and region roots, and the free branches kept ``clkbuf_16`` nodes. With full load
+about 9 mW lower, run 21's idle figures would put idle at about 16% of full load, over the specification's 15%,
+so the free branches' buffers and the trunk leaves are now sized by their load, and the large groups of free
+registers in the ingress get gates of their own in the RTL.
+
+Run 23
+------
+
+Run 23 ran the flow's own tree stage (``do-4_1_cts``, 361 s on eight threads) on release 1.2's placement, with
+the scripts of d3d721a and then dd67a5c (SRAM leaf drivers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement parasitics)
+     - Run 21 (``4_clock_branches_final.rpt``)
+     - Run 23
+   * - clk_core at ss
+     - 7.994 to 8.728 ns
+     - 4.419 to 5.136 ns
+   * - Skew at ss / ff
+     - 0.734 / 0.232 ns
+     - 0.717 / 0.292 ns
+   * - Pads in the tree stage
+     - 1,015
+     - 326
+   * - Hold buffers from the tree stage's repair
+     - not recorded here
+     - 183
+
+The latest sinks are the capture registers next to the feedback memory (5.136 ns), on a branch node that also
+drove the SRAM's leaf driver; the next latest branch ends at 4.866 ns.
