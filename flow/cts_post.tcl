@@ -71,13 +71,17 @@ foreach inst [$block getInsts] {
         error "cts_post: no register leaf below [$branch getName] for [$inst getName]"
     }
     # Each SRAM gets a clkbuf_16 leaf driver of its own at its clock pins, on the net one level above the nearest
-    # leaf's driver where that net comes from a clock buffer, so that the SRAM's wide clock pins and their wire
-    # load no branch buffer of the registers. Hung on a register leaf, the capture memories' clock pins came
+    # leaf's driver where that net comes from a buffer below the branch root, never from the gate itself, so that
+    # the SRAM's wide clock pins and their wire load no register leaf. Hung on a register leaf, the capture memories' clock pins came
     # 0.3 to 0.4 ns after the registers at ss in run 23, and T0 lies about 400 um from the table gate's nearest leaf.
     set source_net [[[[net_driver $best] getInst] findITerm A] getNet]
     set upper_driver [net_driver $source_net]
     if {$upper_driver ne "" && [regexp {__clkbuf_\d+$} [[[$upper_driver getInst] getMaster] getName]]} {
-        set source_net [[[$upper_driver getInst] findITerm A] getNet]
+        set upper_net [[[$upper_driver getInst] findITerm A] getNet]
+        set top_driver [net_driver $upper_net]
+        if {$top_driver ne "" && [regexp {__clkbuf_\d+$} [[[$top_driver getInst] getMaster] getName]]} {
+            set source_net $upper_net
+        }
     }
     set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] \
         clock_sram_leaf_$hung]
@@ -167,7 +171,8 @@ foreach net [$block getNets] {
         }
     }
     if {$driver eq "" || !$drives_sinks} continue
-    if {![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]] || [regexp {_port_buffer$|_free_root_\d+$} [$driver getName]]} continue
+    if {![regexp {__clkbuf_\d+$} [[$driver getMaster] getName]]
+        || [regexp {_port_buffer$|_free_root_\d+$|^clock_sram_leaf_} [$driver getName]]} continue
     if {[[$driver getMaster] getArea] <= [[[ord::get_db] findMaster $leaf_start_size] getArea]} continue
     replace_cell [get_cells [$driver getName]] $leaf_start_size
     incr leaf_sized
