@@ -312,3 +312,202 @@ evidence that we have. The change has had no review of its own.
        edge. The 213 gates stay ``clock_gate`` with ``sdlclkp`` and ``scan_en`` as test enable.
      - Bench, all runs bit-exact against the model; bank and adaptation unit tests at one to four lanes;
        insertion delay and power at the next layout (not run yet)
+
+Clock tree built to one latency
+-------------------------------
+
+The clock tree was rebuilt to one insertion delay. Every gate takes the free clock of its domain, the bank's
+select and group registers have their own gate (``lane_read_gate``, B12), and the tree stage cuts the free
+registers and every gate with 60 sinks or more into regions, with a root buffer or a gate clone for each,
+placed at the centre of its registers. The builder adds no delay buffers, leaves start at ``clkbuf_8``, a short
+branch takes at most two pads in series, each SRAM gets a leaf driver of its own, and the post-route round adds
+at most 20 clock buffers. We reviewed the change from the requirements and from the specification's Clocks,
+resets and gating section with the Clock tree subsection drafted for it, then the RTL changes since release 1.1
+and the tree scripts (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``, ``flow/idle_clock_sizes.tcl``,
+``scripts/clock_branches.tcl``, ``flow/clock_balance_routed.tcl`` and the builder's arguments in
+``flow/config.mk``).
+
+The figures for the new tree come from the trials on run 21's placement and from run 23, as record 23 gives
+them. They are on placement parasitics or are estimates. Record 23, the Clock tree subsection and the power
+estimate script that the record names were not committed when this review was made. We ran sign-off's bench
+check on this tree (16 of 16 items), and the bank and adaptation unit tests at one lane on it and on the
+scratch copy of C9. No synthesis, tree, routing, timing or power run was made for this review. Unchecked marks
+a case that the records show neither way, and which needs the run in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Skew. The tree stage balances to 0.35 ns at ss on placement parasitics, but t19, t21 and run 23 read
+       0.735, 0.781 and 0.717 ns after the balance. The balance stops at two pads in series, pads no branch
+       past the reference, and takes the reference below the latest half percent of sinks, which still count in
+       the skew (run 23: the capture registers beside CY at 5.136 ns, 0.27 ns above the next branch). Routing
+       widened the skew by 0.13 ns in run 17 (0.689 to 0.820 ns), the ECO adds about 0.05 ns (run 21: 0.453 to
+       0.506 ns), and the post-route round may add 20 buffers where run 21 took 874 to reach 0.453 ns. The
+       frozen layout would then read about 0.85 ns at ss and the ECO about 0.9 ns, against 0.6 ns.
+     - Serious
+     - None yet. The tree stage must reach the 0.35 ns aim at ss on placement with every sink counted, or the
+       specification must give a post-route balance that fits in 20 buffers.
+     - Open. Branch report after the tree stage (``make report-cts``), then the clock-skew check
+       (``scripts/clock_skew.sh``) on the frozen and ECO layouts at every corner and mode
+   * - C2
+     - Insertion delay. The limit is 5.0 ns at ss on sign-off's extraction, for the frozen layout and the ECO
+       alike. The tree is built to a latest sink of about 5.0 ns on placement, and run 23 read 5.136 ns. The
+       ECO raised run 21's insertion delay by 0.187 ns (8.571 to 8.758 ns, 2.2%), which is about 0.11 ns at
+       5 ns, so the frozen layout must read 4.89 ns or less. Placement and extraction differed by up to 0.16 ns
+       in run 21 (7.994 to 8.728 ns against 8.12 to 8.57 ns).
+     - Serious
+     - None yet. The specification should budget the ECO's increase and the estimate's error, and give the
+       tree stage a target under 4.89 ns.
+     - Open. Insertion bound of the clock-skew check on both layouts (``clock_insertion_delay`` and
+       ``eco_clock_insertion_delay`` stand in the pending list)
+   * - C3
+     - Idle power. Run 21's frozen layout read 8.651 mW in idle against 65.630 mW at full load (standard cells,
+       tt, 13.18%). If full load falls by the 9 mW that the new tree saves, the limit becomes 15% of 56.63 mW,
+       8.49 mW, and run 21's idle alone gives 15.28%. Idle must therefore fall by at least 0.16 mW, while the
+       draft only requires that it not rise. The trial estimate rises instead (clock network 5.66 to 5.91 mW in
+       t21), to about 15.7%, because gates at the centres of their registers leave the trunk running to every
+       gate and clone, and the 168 word gates' clock pins add 0.37 mW. The requirements put the gates high in
+       the tree for this reason. The ECO's ratio would be 14.87% (8.803 mW against 59.19 mW), so the frozen
+       layout binds.
+     - Serious
+     - None yet. The specification must give the idle target as a figure (8.49 mW at a 9 mW saving) and show
+       how the tree meets it. The RTL gates for the ingress's free registers that record 23 names are not in
+       this change.
+     - Open. Idle power check (``scripts/idle_power.sh``) on both layouts
+   * - C4
+     - Hold across branches and in scan shift. Run 21 closed hold at ff with +0.005 ns, and before its round
+       all 17 endpoints under zero were scan inputs. Run 22 put clkbuf_2 links on the branches and failed at
+       -0.025 ns at ff on scan inputs launched from padded branches, because the pads' nets read slower on
+       placement parasitics than routed. The new tree puts 326 pads in the tree stage (run 23), with
+       ``clkbuf_1`` links, clones and region roots, so branches with the same arrival at ss differ in
+       structure, and the specification's fast corner at 0.36 times the slow one is a scaling, not a
+       measurement. The chains are stitched in placement strips across regions, without lockups, so each step
+       between two branches is such a path in shift.
+     - Serious
+     - None yet
+     - Open. Sign-off's hold at ff in both modes and the hold-area check (``scripts/hold_area.sh``) on both
+       layouts
+   * - C5
+     - Clock-gating setup. A gate's clock now arrives 0.8 to 1.6 ns before its registers at ss (3.4 to 3.7 ns
+       against 4.5 to 5.0 ns in the specification's table), and enables are launched from leaf registers, so
+       every enable path has that much less than a cycle. Gates also move away from their enable logic to the
+       centres of their registers. The adaptation enable, which now also reaches the 168 word gates through the
+       write decode, the lane read gate and the delay-line gate, runs to 17 clones across the engine in the
+       trial. A pad goes in front of a gate only on a short branch, so the deepest branches (adaptation, MAC,
+       IFFT and shaper datapaths) keep the whole difference. In run 11 the adaptation gate's enable missed by
+       0.63 ns with its gate early. No record gives a gate's enable slack on the new tree. G1's equivalence
+       rests on this check too, since a gate on the free clock must have its enable before that clock rises at
+       the gate. Hold at the gates is eased, because the enables are launched after the gates' clocks.
+     - Unchecked
+     - None yet. The tree stage should report the setup slack at the enable pin of every gate and clone at ss.
+     - Open. Enable slack after the tree stage (``make report-cts``), and sign-off's slack check, which
+       includes gating checks, on both layouts
+   * - C6
+     - Equivalence with cloned gates. The tree stage clones every gate with 60 sinks or more once for each
+       region (in the trial the adaptation gate became 17 gates, the MAC gate 5, the IFFT and table gates 4
+       each) and moves every gate. Registers in the final netlist then take their clocks from gate instances
+       that the synthesized netlist does not have. Sign-off's equivalence check proves each register's clock
+       against synthesis, and release 1.1 had no clones, so no sign-off run has seen this structure. The
+       structure, RTL comparison, crossing and gate-level simulation checks read the same netlist.
+     - Unchecked
+     - None yet
+     - Open. Sign-off's equiv, rtl, structure, crossings and gatesim checks on the first frozen layout built
+       with this tree
+   * - C7
+     - SRAM clock pins. The specification gives an SRAM a ``clkbuf_8`` leaf driver of its own only when its nearest
+       leaf driver is more than 150 um away, on the net that drives that leaf. The tree stage gives every SRAM a
+       ``clkbuf_16`` on the net one level above, and the leaf sizing after it turns that into a ``clkbuf_8`` unless
+       the slew repair takes it up again. The SRAM's clock thus skips one buffer stage of its registers' branch,
+       and a short one is padded with a ``clkbuf_8`` (about 0.5 ns at ss). No record gives the SRAM pins' arrivals
+       against their registers on the new tree. The setup and hold of the macro's inputs at ss and ff come from its
+       typical view, and the SDC's 10% SRAM derate applies to cell delays, not to the macro's setup and hold
+       requirements.
+     - Minor
+     - None yet. The specification should state the rule that the flow follows, and either derate the macro's
+       checks (``set_timing_derate -cell_check``) or state the margin that they carry.
+     - Open. SRAM clock pins in the branch report after the tree stage, sign-off's slack at ss and ff on the
+       SRAM pins of both layouts, and the clock-skew check, which counts each ``clk0``
+   * - C8
+     - Scan with cloned gates. CI's scan flush runs on the placed database, before the tree, so it never sees a
+       clone, and the flush of the final netlist runs only in ``make signoff``. Each clone takes its original's
+       enable net and its test enable net, a leaf of the scan-enable tree built at global placement for the
+       gate's old place, so both nets stretch to the clones, and their slew and capacitance are not repaired
+       before global routing. Hold
+       between chain neighbours in different branches is C4's case.
+     - Minor
+     - None yet
+     - Open. Scan flush (``scripts/scan_flush.sh``) on the frozen and ECO layouts, sign-off's electrical check
+       on both
+   * - C9
+     - The adaptation enable ANDed into the word gates' write decode, the lane read gate and the delay-line
+       gate decides no edge in any test. Every write valid, read valid and delay-line shift comes from
+       registers that reset and return to 0 before the engine gate closes, and the bank unit test ties the
+       bank's ``engine_enable`` high. A scratch copy with all three ANDs removed passed the adaptation unit test
+       (tables and terms against the model, 0 mismatches) and the bank unit test at one lane. The ANDs matter
+       only from a state that scan can load (a valid set while the engine gate is closed), which is where G1's
+       equivalence with the nested gates needs them.
+     - Minor
+     - None yet. A test that fails on that mutant: the bank unit test with ``engine_enable`` low while writes
+       and reads are presented, or a proof that each new gate enable equals the product of the nested ones.
+     - Open. The new test, and the mutant run once against it
+   * - C10
+     - What the specification states without the flow or a run behind it. The Clock tree subsection says that
+       no clock buffer is added after routing, but the post-route round still lifts up to 20 leaves. The
+       ``clk_conv`` tree's 2.3 to 2.8 ns and the typical and fast insertion delays (0.55 and 0.36 times the
+       slow corner's) are scaled, not measured. The clock-network power figures (25.73, 15.3 to 15.7, 5.66 and
+       0.37 mW) come from ``scripts/clock_power_estimate.tcl``, which is not in the repository. C1 and C7 give
+       two more such statements.
+     - Minor
+     - None yet. Restate the figures from the next layout, and commit the estimate with its script or drop its
+       figures.
+     - Open. The clock-skew check prints both clocks' insertion delay at every corner and mode, and the next
+       layout's run record
+   * - C11
+     - Register clock transition. Leaves start at ``clkbuf_8`` instead of the builder's ``clkbuf_16``, and free
+       and trunk leaves are sized down further for idle. Sign-off holds the transition at the register clock
+       pins to 150 ps at tt, which release 1.1 met at 131.89 ps with ``clkbuf_16`` leaves. The tree stage's
+       0.17 ns limit at ss on placement was set on run 11, and the post-route round resizes leaves over 0.225 ns
+       at ss on extraction. No run has measured the new leaves.
+     - Unchecked
+     - None yet
+     - Open. Sign-off's clocks check on both layouts
+   * - C12
+     - Electromigration on the trunk. The port buffer, the root and three H-tree levels of ``clkbuf_16`` toggle
+       at 80 MHz in every mode, idle included, and the port buffer drives about 1.9 mm of wire (0.4 pF) at
+       default width on met3 and met4. That is about 62 uA of average current at ff (0.4 pF x 1.95 V x 80 MHz),
+       with much higher peaks. The specification states no current-density limit, and neither sign-off nor a
+       project script checks one on signal or clock nets.
+     - Unchecked
+     - None yet. The specification should give the kit's limits for the trunk's layers or the reason that
+       none is needed.
+     - Open. A current-density check of the trunk nets on the routed layout
+   * - C13
+     - Converter clock. ``clk_conv`` gets the same regions, clones, pads and leaf sizes against its own
+       reference, and the post-route round leaves it alone. The crossings are bounded without clock latency,
+       and the converter ports are timed from each clock's mean arrival, so the shorter core tree changes no
+       crossing or port budget. ``clk_conv`` has no skew limit of its own, and its hold at ff carries the 50 ps
+       uncertainty.
+     - No finding (reading only)
+     - None
+     - Open for its figures. The clock-skew check prints ``clk_conv``'s insertion delay and skew at every corner
+       and mode, and sign-off's slack and port checks on both layouts
+   * - C14
+     - Functional equivalence and reset of the flat gating. Every ``clock_gate`` in the RTL takes its domain's
+       free clock. A gate's latch is transparent in the low phase only, where a word gate below a closed engine
+       gate was transparent through the whole cycle. Both give the same edges when the enable settles before
+       the rising edge at the gate (C5). ``engine_enable`` comes from registers with an asynchronous reset, so
+       in a core reset the word, read and delay-line gates close in the first low phase, as the engine gate
+       did, and the registers behind them keep their values (B4). Scan shift opens every gate and clone
+       through its test enable.
+     - No finding
+     - None
+     - Sign-off's bench check on this tree (16 of 16 items, ``reset_core`` and ``reset_sweep`` among them, every
+       run against the model); bank and adaptation unit tests at one lane, with the adaptation test's reads
+       after a cut correlation and a restart (B3)
