@@ -267,9 +267,10 @@ rename design_is_routed design_is_routed_check
 proc design_is_routed {args} {
     return 0
 }
+# The repair aims at 0.05 ns of setup, since release 1.1's ECO ended at +0.003 ns at ss.
 if {$repair_mode eq "full"} {
-    log_cmd repair_timing -setup -sequence "sizeup,swap" -skip_buffer_removal -skip_gate_cloning \
-        -repair_tns $::env(TNS_END_PERCENT) -verbose
+    log_cmd repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal \
+        -skip_gate_cloning -repair_tns $::env(TNS_END_PERCENT) -verbose
 }
 repair_timing_helper -hold
 rename design_is_routed {}
