@@ -478,9 +478,11 @@ Clock tree
 ~~~~~~~~~~
 
 Every ``clk_core`` register and SRAM clock pin is built to one insertion delay, at most 5.0 ns at ss on
-sign-off's extraction, with 0.6 ns of skew at every corner (aim 0.45 ns). The tree is built on placement
-parasitics to a latest sink of about 5.0 ns at ss and balanced there to 0.35 ns, because routing spreads it
-and no clock buffer is added after routing. ``clk_conv`` has its own, shorter tree (2.3 to 2.8 ns at ss).
+sign-off's extraction, with 0.6 ns of skew at every corner (aim 0.45 ns). The kit-update ECO raised release
+1.1's insertion delay by 2.2% and its skew by 0.05 ns, and routing widened run 17's skew by 0.13 ns, so the
+tree stage aims at a latest sink of 4.85 ns at ss on placement parasitics and balances there to 0.35 ns. The
+post-route round may lift at most 20 short leaves, the shortest first, each listed in its log. ``clk_conv``
+has its own, shorter tree (2.3 to 2.8 ns at ss in the trials).
 
 Release 1.1's tree was 8.1 to 8.6 ns long. Its report before padding (run 21) shows why: the nested
 adaptation branch (port, adaptation gate, a tree over its 2,173 registers and 169 word gates, a word gate and
@@ -543,24 +545,29 @@ Balance
   sink stays under the reference. A pad after a gate stops with the gate in idle.
 
 SRAM clock pins
-  Each SRAM's clock pins are taken off before the tree is built, counted as sinks of their gate when the gate is
-  cut into regions, and hung afterwards on the nearest leaf of their region. An SRAM whose nearest leaf driver
-  lies more than 150 um away gets a ``clkbuf_8`` leaf driver of its own beside its pin, on the net that drives
-  that leaf.
+  Each SRAM's clock pins are taken off before the tree is built and counted as sinks of their gate when the gate
+  is cut into regions. Afterwards each SRAM gets a ``clkbuf_16`` leaf driver of its own beside its pins, on the
+  net one level above its region's nearest register leaf, or on that leaf's own net where the level above is
+  the gate. On a register leaf the capture memories' pins came 0.3 to 0.4 ns after the registers (run 23), and
+  T0 lies about 400 um from the table gate's nearest leaf.
 
 Leaves
   The builder drives every leaf with a ``clkbuf_16``. Each leaf driver starts as a ``clkbuf_8`` and goes up a
   size only where its slowest sink is over 0.17 ns at ss on placement parasitics, the limit that took in every
-  leaf over 150 ps at tt on extraction in run 11. A ``clkbuf_16`` leaf still over it is split. The free
-  branches' leaves and the trunk leaves are sized by their load, as they toggle in idle.
+  leaf over 150 ps at tt on extraction in run 11. A ``clkbuf_16`` leaf still over it is split. After the splits,
+  the free branches' buffers and the trunk leaves are sized by their load, as they toggle in idle, and the
+  leaves that this slows past the limit go up a size again.
 
 Clock-network power
   On placement parasitics, with release 1.1's workload activity on the registers and each gate's own activity
   on its branch, the estimate reads run 21's frozen layout at 25.73 mW at tt against sign-off's 24.99 mW. The
-  trial tree reads 15.3 to 15.7 mW at full load, without release 1.1's 874 lift buffers, 1,175 pads and 72
-  delay buffers. In idle the estimate is 5.66 mW for run 21 and must not rise, since full load falls by about
-  9 mW and idle may be at most 15% of it. The trunk leaves, the free regions' roots and leaves are therefore
-  sized by their load, and the 168 word gates of the bank, which now sit on the trunk, add 0.37 mW in idle.
+  trial trees read 15.4 to 15.8 mW at full load (record 23), without release 1.1's 874 lift buffers, 1,175
+  pads and 72 delay buffers. Idle may be at most 15% of full load. With full load about 9 mW lower, release
+  1.1's idle figure (8.651 mW, standard cells) would already be 15.3% of it, so idle must fall by at least
+  0.16 mW, and by more as the lane read's gate lowers full load too. The estimate for the clock network in idle
+  is 5.66 mW for run 21 and 5.91 mW for trial t21, where the 168 word gates of the bank, now on the trunk, take
+  0.37 mW. The trunk leaves and the free branches are therefore sized by their load, and the large groups of
+  free registers in the ingress get gates of their own, so that they stop in idle.
 
 
 Cycle budgets
