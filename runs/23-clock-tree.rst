@@ -121,26 +121,43 @@ Run 23
 ------
 
 Run 23 ran the flow's own tree stage (``do-4_1_cts``, 361 s on eight threads) on release 1.2's placement, with
-the scripts of d3d721a and then dd67a5c (SRAM leaf drivers):
+the scripts of dd67a5c (each SRAM on a ``clkbuf_8`` leaf driver of its own on the nearest leaf's parent net),
+then the project's global route and the stock detailed route. Trials t22 and t23 then ran the next two forms of
+the SRAM leaf drivers on the same placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (placement parasitics)
-     - Run 21 (``4_clock_branches_final.rpt``)
-     - Run 23
+     - Run 21 (``4_clock_branches.rpt``)
+     - Run 23 (``4_clock_branches_final.rpt``)
+     - t23
    * - clk_core at ss
      - 7.994 to 8.728 ns
      - 4.419 to 5.136 ns
+     - 4.354 to 5.089 ns
    * - Skew at ss / ff
      - 0.734 / 0.232 ns
      - 0.717 / 0.292 ns
+     - 0.735 / 0.299 ns
    * - Pads in the tree stage
      - 1,015
      - 326
+     - 697
    * - Hold buffers from the tree stage's repair
-     - not recorded here
+     - -
      - 183
+     - not run
 
-The latest sinks are the capture registers next to the feedback memory (5.136 ns), on a branch node that also
-drove the SRAM's leaf driver; the next latest branch ends at 4.866 ns.
+In run 23 the latest sinks are the capture registers next to the feedback memory (5.136 ns), on the branch
+node that also drove that SRAM's leaf driver. In t22 the SRAM drivers moved one level up, with ``clkbuf_16``,
+and where the level above was the gate itself (the table's regions of 16 and 32 registers) the gate then drove
+them and its tree, and that region reached 6.21 ns. In t23 the drivers go one level up only below the branch
+root: the SRAM pins read 4.64 to 4.77 ns, and the latest sinks are the adaptation gate's own region (5.09 ns),
+over the 4.85 ns aim. The earliest are its region 7 (40 registers, 4.354 ns), a table region and the
+observation FIFO's core-side word gate, each at its two pads.
+
+Global route of run 23 (``5_1_grt.log``): 0 overflow on every layer, 6.75 m of wire (run 21: 6.74 m), four hold
+buffers from its repair. On the global-route estimate the tree reads 2.688 to 3.734 ns at ss
+(``scripts/report_clocked.tcl``), far under the placement estimate's 4.4 to 5.1 ns; record 21 found the same
+estimate reading clock nets wrongly, so the tree is judged on placement parasitics and on extraction.
