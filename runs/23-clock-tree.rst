@@ -161,3 +161,8 @@ Global route of run 23 (``5_1_grt.log``): 0 overflow on every layer, 6.75 m of w
 buffers from its repair. On the global-route estimate the tree reads 2.688 to 3.734 ns at ss
 (``scripts/report_clocked.tcl``), far under the placement estimate's 4.4 to 5.1 ns; record 21 found the same
 estimate reading clock nets wrongly, so the tree is judged on placement parasitics and on extraction.
+
+Clock-gate enables on run 23's tree database (``scripts/gate_enable_slack.tcl``, placement parasitics, both
+corners loaded): 253 gates and clones, worst enable setup slack +1.803 ns (a shaper window gate), worst hold
++0.766 ns (the predistorter's tap-line gate). A gate's clock pin arrives about 1.5 ns before its registers'
+clocks, which these slacks already include.
