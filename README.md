@@ -22,11 +22,21 @@ databases:
   passes, with no banned cell left.
 - The hand-off views of both databases were built and read back.
 
-Release 1.2 is under way. It keeps every target of release 1.1 and adds the clock-tree and power targets
-marked "release 1.2" below. It has not run yet, so it is not signed off. On release 1.1's layouts these
-targets stand open: the clk_core insertion delay, the clock-network and block power, the clock buffers added
-after routing, the skew aim and the ECO's setup aim. The list of open items is `tb/pending`, locked beside
-the testbench, and it is empty at this commit.
+Release 1.2 is under way and has not been signed off. It keeps every target of release 1.1 and adds the
+clock-tree and power targets marked "release 1.2" below. Done so far:
+
+- RTL: one gate level (the bank's word gates and the delay-line gate take the free clock with the engine
+  enable in their own) and a gate of its own for the lane read's 900 registers (review item B12); the locked
+  bench passes bit-exact.
+- The tree is built to one latency (specification, Clock tree; record 23): no delay buffers from the builder,
+  regions with a gate clone or root each, gates at their registers, leaves from `clkbuf_8`, at most two pads in
+  series, at most 20 clock buffers after routing. Run 23 read 4.42 to 5.14 ns at ss at the tree stage on
+  placement parasitics (release 1.1: 7.99 to 8.73 ns).
+- Project checks for the new targets: insertion delay in the clock-skew check, and clock cells added after
+  routing; power goals in the sign-off configurations.
+
+Each target that release 1.1's layouts miss stands in `tb/pending`, locked beside the testbench, with its
+figure and cause, until the release run.
 
 ## Targets and measured results
 
