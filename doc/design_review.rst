@@ -312,3 +312,36 @@ evidence that we have. The change has had no review of its own.
        edge. The 213 gates stay ``clock_gate`` with ``sdlclkp`` and ``scan_en`` as test enable.
      - Bench, all runs bit-exact against the model; bank and adaptation unit tests at one to four lanes;
        insertion delay and power at the next layout (not run yet)
+
+Gates on the free registers
+---------------------------
+
+Release 1.2 rebuilds the clock tree and cuts the block's full-load power by about 9 mW at tt, while the
+specification limits standard-cell idle power (no PPDU, no adaptation, both clocks running) to 15% of full
+load. Release 1.1's run 21 had 8.651 mW in idle against 65.63 mW at full load (13.18%). A trial of the rebuilt
+tree on run 21's placement estimated about 16.5%, mainly from the registers on no clock gate and their part of
+the tree, which keep toggling in idle. The synthesized netlist had 906 such ``clk_core`` registers. The rows
+below give each group that now has a gate of its own on the free clock. Every gate is a ``clock_gate`` with
+``scan_en`` as its test enable, and no gate sits below another. The change has had no review of its own, and no
+layout has been built from it, so the idle figure is not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The read engine's 392 queue, issue, read-stage and output registers took every edge of ``clk_core`` in
+       idle, with no read in progress.
+     - Serious
+     - ``u_engine_gate``, open while a request is presented, the reset marker is pending, the queue holds a
+       request, a word is in the issue or read stages, or the output buffer holds a word. The queue's valid
+       bits and pointers and the marker flag stay on the free clock.
+     - Assertion ``engine_gate``: at every edge where the gate is closed, no register behind it would have
+       changed. Ingress unit test and bench, every run. With the output buffer's count left out of the enable
+       (a scratch copy), it fires in the unit test and in the bench's workload, backpressure and idle runs.
+       Idle power at the next layout (not run yet)

@@ -391,6 +391,21 @@ makes ingress discard to the end of the PPDU's payload. It follows a converter r
 fault, a shaper underrun, or a payload whose ``enc_last`` is early or missing. A PPDU header accepted while
 the core sees the converter reset is aborted at once and its payload discarded.
 
+The read engine has a clock gate of its own on the free clock (``u_engine_gate``), so that its 392 queue,
+issue, read-stage and output registers stop while no read is in progress. Only the queue's valid bits and
+pointers and the marker flag stay on the free clock. The gate is open in any cycle in which one of these holds:
+
+- a read request is presented (``request_valid``), so that the queue entry loads in the same cycle,
+- the reset marker is still to be issued (``marker_pending``, which is set in reset, so the gate is also open
+  for the reset values to load),
+- the queue holds a request,
+- a word is in the issue stage or in either read stage,
+- the output buffer holds a word.
+
+Every register behind the gate loads only in such a cycle, and the assertion ``engine_gate`` in the read engine
+checks at every edge of the free clock that no register behind a closed gate would have taken a new value.
+The status stream's timing is unchanged.
+
 Unit boundaries
 ---------------
 

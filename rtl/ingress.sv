@@ -405,6 +405,7 @@ module ingress #(
   read_engine u_read_engine (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .request_valid      (read_request),
     .request_count      (header_count),
     .request_address    (header_address),

@@ -2,6 +2,7 @@
 module read_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        request_valid,
   input  logic [11:0] request_count,
@@ -38,6 +39,7 @@ module read_engine (
   logic        queue_pop;
   logic [16:0] request_end;
   logic        request_terms;
+  logic        engine_clk;
 
   assign queue_full   = queue_valid[queue_tail];
   assign queue_push   = request_valid && !queue_full;
@@ -67,7 +69,7 @@ module read_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (queue_push) begin
       queue_address[queue_tail] <= request_address;
       queue_count[queue_tail]   <= request_count;
@@ -106,6 +108,30 @@ module read_engine (
   logic        stage2_last;
   logic [31:0] stage2_data;
 
+  // CLOCK GATE
+  // The queue's valid bits and pointers and the marker flag stay on the free clock. Every other register loads
+  // only on a request, or while the marker, a queued request or a word is on its way out. The marker flag is set
+  // in reset and clears when the marker issues, so the gate is also open for the reset values to load.
+  logic queue_busy;
+  logic engine_open;
+
+  always_comb begin
+    queue_busy = 1'b0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_busy = queue_busy || queue_valid[e];
+    end
+  end
+
+  assign engine_open = request_valid || marker_pending || queue_busy || issue_valid || stage1_valid || stage2_valid
+                       || (output_count != 3'd0);
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_open),
+    .test_enable (scan_en),
+    .gclk        (engine_clk)
+  );
+
   // Every word issued holds an output slot until it leaves, so the pipeline never overruns the buffer.
   assign output_pop    = sts_valid && sts_ready;
   assign in_flight     = 3'(issue_valid) + 3'(stage1_valid) + 3'(stage2_valid);
@@ -120,13 +146,17 @@ module read_engine (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_pending <= 1'b1;
+    end else if (issue_marker_now) begin
+      marker_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_sent    <= 1'b0;
       send_address   <= '0;
       send_remaining <= '0;
     end else begin
-      if (issue_marker_now) begin
-        marker_pending <= 1'b0;
-      end
       if (issue_header_now) begin
         header_sent    <= 1'b1;
         send_address   <= queue_address[queue_head];
@@ -143,7 +173,7 @@ module read_engine (
   end
 
   // ISSUE STAGE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid      <= 1'b0;
       issue_marker     <= 1'b0;
@@ -187,7 +217,7 @@ module read_engine (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage1_term  <= 1'b0;
@@ -205,7 +235,7 @@ module read_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (issue_valid) begin
       stage1_data <= issue_data;
     end
@@ -225,7 +255,7 @@ module read_engine (
   assign output_in   = {stage2_last, stage2_term ? term_data : stage2_data};
   assign output_slot = output_count - 3'(output_pop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_count <= '0;
     end else begin
@@ -234,7 +264,7 @@ module read_engine (
   end
 
   // The entries are reset so that sts_data and sts_last are known while sts_valid is low.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int e = 0; e < OUTPUT_DEPTH; e++) begin
         output_word[e] <= '0;
@@ -261,5 +291,104 @@ module read_engine (
       term_reads_pending = term_reads_pending || (queue_valid[e] && queue_terms[e]);
     end
   end
+
+`ifndef SYNTHESIS
+  // ENGINE GATE CHECK
+  // Each register's next value on the free clock, as its own block above would load it. At an edge where the
+  // gate is closed, every register behind it must already hold that value.
+  logic        header_sent_next;
+  logic [15:0] send_address_next;
+  logic [11:0] send_remaining_next;
+  logic [11:0] issue_count_next;
+  logic [15:0] register_address_next;
+  logic [8:0]  term_address_next;
+  logic [31:0] stage1_data_next;
+  logic [31:0] stage2_data_next;
+  logic [2:0]  output_count_next;
+  logic [32:0] output_word_next [OUTPUT_DEPTH];
+  logic        queue_changes;
+  logic        send_changes;
+  logic        issue_changes;
+  logic        stage_changes;
+  logic        output_changes;
+
+  always_comb begin
+    queue_changes = 1'b0;
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_changes = queue_changes
+                      || (queue_push && (queue_tail == 2'(e))
+                          && ({queue_address[e], queue_count[e], queue_terms[e]}
+                              != {request_address, request_count, request_terms}));
+    end
+  end
+
+  always_comb begin
+    header_sent_next    = header_sent;
+    send_address_next   = send_address;
+    send_remaining_next = send_remaining;
+    if (issue_header_now) begin
+      header_sent_next    = 1'b1;
+      send_address_next   = queue_address[queue_head];
+      send_remaining_next = queue_count[queue_head];
+    end
+    if (issue_data_now) begin
+      send_address_next   = send_address + 16'd1;
+      send_remaining_next = send_remaining - 12'd1;
+      if (send_remaining == 12'd1) begin
+        header_sent_next = 1'b0;
+      end
+    end
+  end
+
+  assign send_changes = {header_sent_next, send_address_next, send_remaining_next}
+                        != {header_sent, send_address, send_remaining};
+
+  always_comb begin
+    issue_count_next      = issue_count;
+    register_address_next = register_address;
+    term_address_next     = term_address;
+    if (issue_header_now) begin
+      issue_count_next      = queue_count[queue_head];
+      register_address_next = queue_address[queue_head];
+    end
+    if (issue_data_now) begin
+      register_address_next = send_address;
+    end
+    if (issue_data_now && send_term) begin
+      term_address_next = 9'(send_address - TERM_FIRST);
+    end
+  end
+
+  assign issue_changes = {issue_marker_now || issue_header_now || issue_data_now, issue_marker_now,
+                          issue_header_now, issue_data_now && send_term,
+                          issue_marker_now || (issue_data_now && (send_remaining == 12'd1)),
+                          issue_count_next, register_address_next, term_address_next}
+                         != {issue_valid, issue_marker, issue_header, issue_term, issue_last, issue_count,
+                             register_address, term_address};
+
+  assign stage1_data_next = issue_valid ? issue_data : stage1_data;
+  assign stage2_data_next = stage1_valid ? stage1_data : stage2_data;
+  assign stage_changes    = {issue_valid, issue_valid && issue_term, issue_valid && issue_last, stage1_valid,
+                             stage1_term, stage1_last, stage1_data_next, stage2_data_next}
+                            != {stage1_valid, stage1_term, stage1_last, stage2_valid, stage2_term, stage2_last,
+                                stage1_data, stage2_data};
+
+  always_comb begin
+    output_count_next = output_count + 3'(output_push) - 3'(output_pop);
+    output_changes    = output_count_next != output_count;
+    for (int e = 0; e < OUTPUT_DEPTH; e++) begin
+      output_word_next[e] = output_word[e];
+      if (output_push && (output_slot == 3'(e))) begin
+        output_word_next[e] = output_in;
+      end else if (output_pop && (e < OUTPUT_DEPTH - 1)) begin
+        output_word_next[e] = output_word[(e + 1) % OUTPUT_DEPTH];
+      end
+      output_changes = output_changes || (output_word_next[e] != output_word[e]);
+    end
+  end
+
+  engine_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    !engine_open |-> !(queue_changes || send_changes || issue_changes || stage_changes || output_changes));
+`endif
 
 endmodule
