@@ -345,3 +345,15 @@ layout has been built from it, so the idle figure is not measured.
        changed. Ingress unit test and bench, every run. With the output buffer's count left out of the enable
        (a scratch copy), it fires in the unit test and in the bench's workload, backpressure and idle runs.
        Idle power at the next layout (not run yet)
+   * - F2
+     - The parser's 167 held registers (input buffer entries, payload length counters, PPDU fields, write
+       pointer, address and data) took every edge of ``clk_core`` in idle, with no word on the encoder stream.
+     - Serious
+     - ``u_parser_gate``, open while a word is pushed into the input buffer or the buffer holds one, and in
+       reset and for the first edge after it. The parser state, buffer count and pointers, strobes and flags
+       stay on the free clock.
+     - Assertion ``parser_gate`` in ingress. Ingress unit test and bench, every run. With the buffer's
+       occupancy left out of the enable (a scratch copy), it fires in the unit test and in the bench's workload
+       and errors runs. The reset term matters only where a simulation starts in reset without a reset edge,
+       and no test shows it yet: the unit test passes without it, also from random starts. Gate simulation from
+       random starts (not run yet)

@@ -406,6 +406,15 @@ Every register behind the gate loads only in such a cycle, and the assertion ``e
 checks at every edge of the free clock that no register behind a closed gate would have taken a new value.
 The status stream's timing is unchanged.
 
+The parser's held fields have a gate of their own as well (``u_parser_gate``): the two input buffer entries,
+the payload length counters, the PPDU fields sent to the mapper, and the write pointer, address and data, 167
+registers in all. Each of them loads only when a word is pushed into the input buffer or taken from it, so the
+gate is open while a word is pushed (``enc_valid`` and ``enc_ready``) or the buffer holds one, and in reset and
+for the first edge after it. The parser state, the buffer count and pointers, ``enc_ready``, the strobes, the
+PPDU window and abort flags and the event flags stay on the free clock. The assertion ``parser_gate`` in
+ingress checks these registers in the same way. The register file's gate takes the same reset flop as the
+parser's gate.
+
 Unit boundaries
 ---------------
 

@@ -97,8 +97,34 @@ module ingress #(
     end
   end
 
-  // The entries are reset so that coded_data is known while coded_valid is low.
+  // CLOCK GATE
+  // The buffer entries, the payload length, the PPDU fields and the write registers load only on a word pushed
+  // into the buffer or taken from it. The gate also opens in reset and on the first edge after it, so the reset
+  // values load even where a simulator sees no reset edge. A flop holds the reset state for the gate, because the
+  // reset net itself reaches the gate too late. The register file's gate takes the same flop.
+  logic reset_open;
+  logic parser_open;
+  logic parser_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  assign parser_open = buffer_push || head_valid || reset_open;
+
+  clock_gate u_parser_gate (
+    .clk         (clk),
+    .enable      (parser_open),
+    .test_enable (scan_en),
+    .gclk        (parser_clk)
+  );
+
+  // The entries are reset so that coded_data is known while coded_valid is low.
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_word[0] <= '0;
       buffer_word[1] <= '0;
@@ -266,7 +292,7 @@ module ingress #(
 
   // PAYLOAD LENGTH
   // The SIG words count as the first group, then each data symbol is one group.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_left <= '0;
       symbols_left <= '0;
@@ -286,23 +312,27 @@ module ingress #(
   end
 
   // PPDU CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge parser_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ppdu_start   <= 1'b0;
       ppdu_wide    <= 1'b0;
       ppdu_mcs     <= '0;
       ppdu_symbols <= '0;
+    end else if (ppdu_begin) begin
+      ppdu_wide    <= header_wide;
+      ppdu_mcs     <= header_mcs;
+      ppdu_symbols <= header_symbols;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ppdu_start   <= 1'b0;
       ppdu_window  <= 1'b0;
       ppdu_aborted <= 1'b1;
       abort        <= 1'b0;
     end else begin
       ppdu_start <= ppdu_begin;
       abort      <= abort_next;
-      if (ppdu_begin) begin
-        ppdu_wide    <= header_wide;
-        ppdu_mcs     <= header_mcs;
-        ppdu_symbols <= header_symbols;
-      end
       if (abort_next) begin
         ppdu_window <= 1'b0;
       end else if (ppdu_begin) begin
@@ -322,19 +352,23 @@ module ingress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      write_valid   <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
       write_valid <= write_take;
-      if (header_take && (header_type == TYPE_WRITE)) begin
-        write_pointer <= header_address;
-      end else if (write_take) begin
-        write_pointer <= write_pointer + 16'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge parser_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (header_take && (header_type == TYPE_WRITE)) begin
+      write_pointer <= header_address;
+    end else if (write_take) begin
+      write_pointer <= write_pointer + 16'd1;
+    end
+  end
+
+  always_ff @(posedge parser_clk) begin
     if (write_take) begin
       write_address <= write_pointer;
       write_data    <= head_data;
@@ -377,6 +411,7 @@ module ingress #(
     .clk                  (clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
+    .reset_open           (reset_open),
     .write_valid          (write_valid),
     .write_address        (write_address),
     .write_data           (write_data),
@@ -420,5 +455,65 @@ module ingress #(
     .sts_data           (sts_data),
     .sts_last           (sts_last)
   );
+
+`ifndef SYNTHESIS
+  // PARSER GATE CHECK
+  // Each gated register's next value on the free clock, as its own block above would load it. At an edge where
+  // the gate is closed, every register behind it must already hold that value.
+  logic [3:0]  segment_left_next;
+  logic [11:0] symbols_left_next;
+  logic [3:0]  words_minus1_next;
+  logic [15:0] write_pointer_next;
+  logic        buffer_changes;
+  logic        length_changes;
+  logic        ppdu_changes;
+  logic        write_changes;
+
+  always_comb begin
+    buffer_changes = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      buffer_changes = buffer_changes
+                       || (buffer_push && (buffer_write == 1'(e)) && (buffer_word[e] != {enc_last, enc_data}));
+    end
+  end
+
+  always_comb begin
+    segment_left_next = segment_left;
+    symbols_left_next = symbols_left;
+    words_minus1_next = words_minus1;
+    if (ppdu_begin) begin
+      segment_left_next = header_wide ? 4'd3 : 4'd5;
+      symbols_left_next = header_symbols;
+      words_minus1_next = header_words_minus1;
+    end else if (payload_take) begin
+      if (segment_left == 4'd0) begin
+        segment_left_next = words_minus1;
+        symbols_left_next = symbols_left - 12'd1;
+      end else begin
+        segment_left_next = segment_left - 4'd1;
+      end
+    end
+  end
+
+  assign length_changes = {segment_left_next, symbols_left_next, words_minus1_next}
+                          != {segment_left, symbols_left, words_minus1};
+  assign ppdu_changes   = ppdu_begin && ({header_wide, header_mcs, header_symbols}
+                                         != {ppdu_wide, ppdu_mcs, ppdu_symbols});
+
+  always_comb begin
+    write_pointer_next = write_pointer;
+    if (header_take && (header_type == TYPE_WRITE)) begin
+      write_pointer_next = header_address;
+    end else if (write_take) begin
+      write_pointer_next = write_pointer + 16'd1;
+    end
+  end
+
+  assign write_changes = (write_pointer_next != write_pointer)
+                         || (write_take && ({write_pointer, head_data} != {write_address, write_data}));
+
+  parser_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    !parser_open |-> !(buffer_changes || length_changes || ppdu_changes || write_changes));
+`endif
 
 endmodule

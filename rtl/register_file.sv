@@ -5,6 +5,7 @@ module register_file #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         reset_open,     // set in reset and for the first edge after it
 
   input  logic         write_valid,
   input  logic [15:0]  write_address,
@@ -78,18 +79,8 @@ module register_file #(
 
   // GATED CLOCK
   // The gate also opens in reset and on the first edge after it, so the reset values load even where a
-  // simulator sees no reset edge. A flop holds the reset state for the gate, because the reset net itself
-  // reaches the gate too late, and the extra edge loads nothing since no write is valid then.
+  // simulator sees no reset edge. The extra edge loads nothing, since no write is valid then.
   logic register_clk;
-  logic reset_open;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      reset_open <= 1'b1;
-    end else begin
-      reset_open <= 1'b0;
-    end
-  end
 
   clock_gate u_register_gate (
     .clk         (clk),
