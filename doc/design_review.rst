@@ -357,3 +357,11 @@ layout has been built from it, so the idle figure is not measured.
        and errors runs. The reset term matters only where a simulation starts in reset without a reset edge,
        and no test shows it yet: the unit test passes without it, also from random starts. Gate simulation from
        random starts (not run yet)
+   * - F3
+     - The mapper's 57 PPDU-state and bit-count registers took every edge of ``clk_core`` between PPDUs.
+     - Serious
+     - ``u_sequence_gate``, open while a PPDU is active, on ``ppdu_start`` and on an abort, and in reset and
+       for the first edge after it. ``m1_valid`` and ``tone_valid`` stay on the free clock.
+     - Assertion ``sequence_gate`` in the mapper. Chain unit test and bench, every run. With ``active`` left out
+       of the enable (a scratch copy), it fires in the unit test and in the bench's workload and mcs1 runs.
+       The abort term is redundant (an abort outside a PPDU changes nothing), so no test fails without it

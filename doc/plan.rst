@@ -210,6 +210,13 @@ tones -13..13.
 
 The mapper writes all N bins of a symbol to the IFFT in bin order 0..N-1.
 
+The mapper's PPDU state (symbol kind and index, bin, tone count, scrambler, the PPDU's parameters and the
+active flag) and its bit count, 57 registers, have a clock gate of their own (``u_sequence_gate``). They change
+only on an abort, on ``ppdu_start`` or while a PPDU is active, so the gate is open in those cycles and in reset
+and for the first edge after it. ``m1_valid`` and ``tone_valid`` stay on the free clock, because the output
+stage drains after the PPDU's last symbol and follows ``tone_ready``. The assertion ``sequence_gate`` in the
+mapper checks that no register behind the closed gate would have taken a new value.
+
 IFFT
 ~~~~
 

@@ -225,6 +225,9 @@ module mapper (
   // The output stage still moves tones after the last symbol has left the front.
   logic datapath_clk;
   logic store_clk;
+  logic sequence_clk;
+  logic sequence_open;
+  logic reset_open;
 
   clock_gate u_datapath_gate (
     .clk         (clk),
@@ -240,8 +243,28 @@ module mapper (
     .gclk        (store_clk)
   );
 
-  // SEQUENCE
+  // The PPDU state and the bit count change only on an abort, a PPDU start, or while a PPDU is active. Their gate
+  // is also open in reset and for the first edge after it, so the reset values load where a simulator sees no
+  // reset edge.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  assign sequence_open = active || ppdu_start || abort || reset_open;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_open),
+    .test_enable (scan_en),
+    .gclk        (sequence_clk)
+  );
+
+  // SEQUENCE
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       active          <= 1'b0;
       wide            <= 1'b0;
@@ -314,7 +337,7 @@ module mapper (
 
   // BIT RESERVOIR
   // Each symbol starts on a new word, so the unused bits of its last word are dropped at the symbol end.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_count <= '0;
     end else if (abort || ppdu_start || symbol_end) begin
@@ -469,5 +492,111 @@ module mapper (
       tone_wide        <= m1_wide;
     end
   end
+
+`ifndef SYNTHESIS
+  // SEQUENCE GATE CHECK
+  // Each gated register's next value on the free clock, as its own block above would load it. At an edge where
+  // the gate is closed, every register behind it must already hold that value.
+  logic        active_next;
+  logic        wide_next;
+  logic [2:0]  data_modulation_next;
+  logic        data_repeat_next;
+  logic [11:0] data_symbols_next;
+  logic [1:0]  kind_next;
+  logic [11:0] symbol_index_next;
+  logic        gathering_next;
+  logic [5:0]  bin_next;
+  logic [4:0]  tone_count_next;
+  logic [6:0]  scrambler_next;
+  logic [5:0]  bit_count_next;
+  logic        sequence_changes;
+
+  always_comb begin
+    active_next          = active;
+    wide_next            = wide;
+    data_modulation_next = data_modulation;
+    data_repeat_next     = data_repeat;
+    data_symbols_next    = data_symbols;
+    kind_next            = kind;
+    symbol_index_next    = symbol_index;
+    gathering_next       = gathering;
+    bin_next             = bin;
+    tone_count_next      = tone_count;
+    scrambler_next       = scrambler;
+    if (abort) begin
+      active_next    = 1'b0;
+      gathering_next = 1'b0;
+    end else if (ppdu_start) begin
+      active_next       = 1'b1;
+      wide_next         = ppdu_wide;
+      data_repeat_next  = ppdu_mcs == 4'd10;
+      data_symbols_next = ppdu_symbols;
+      kind_next         = KIND_STF;
+      symbol_index_next = '0;
+      gathering_next    = 1'b0;
+      bin_next          = '0;
+      tone_count_next   = '0;
+      scrambler_next    = '1;
+      case (ppdu_mcs)
+        4'd1, 4'd2:       data_modulation_next = MOD_QPSK;
+        4'd3, 4'd4:       data_modulation_next = MOD_QAM16;
+        4'd5, 4'd6, 4'd7: data_modulation_next = MOD_QAM64;
+        4'd8, 4'd9:       data_modulation_next = MOD_QAM256;
+        default:          data_modulation_next = MOD_BPSK;
+      endcase
+    end else begin
+      if (gather_take) begin
+        if (tone_count == half_tones - 5'd1) begin
+          gathering_next  = 1'b0;
+          tone_count_next = '0;
+        end else begin
+          tone_count_next = tone_count + 5'd1;
+        end
+      end
+      if (front_fire && bin_data && tone_positive && symbol_repeat) begin
+        tone_count_next = tone_count + 5'd1;
+      end
+      if (front_fire) begin
+        bin_next = bin_end ? 6'd0 : bin + 6'd1;
+      end
+      if (symbol_end) begin
+        tone_count_next = '0;
+        if (kind == KIND_SIG || kind == KIND_DATA) begin
+          scrambler_next = {scrambler[5:0], polarity};
+        end
+        if (last_symbol) begin
+          active_next = 1'b0;
+        end else if (kind_done) begin
+          kind_next         = kind + 2'd1;
+          symbol_index_next = '0;
+          gathering_next    = kind != KIND_STF;
+        end else begin
+          symbol_index_next = symbol_index + 12'd1;
+          gathering_next    = kind[1];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    bit_count_next = bit_count;
+    if (abort || ppdu_start || symbol_end) begin
+      bit_count_next = '0;
+    end else if (word_take) begin
+      bit_count_next = bit_count + 6'd32;
+    end else if (gather_take || (front_fire && from_reservoir)) begin
+      bit_count_next = bit_count - {2'b00, bits_per_tone};
+    end
+  end
+
+  assign sequence_changes = {active_next, wide_next, data_modulation_next, data_repeat_next, data_symbols_next,
+                             kind_next, symbol_index_next, gathering_next, bin_next, tone_count_next,
+                             scrambler_next, bit_count_next}
+                            != {active, wide, data_modulation, data_repeat, data_symbols, kind, symbol_index,
+                                gathering, bin, tone_count, scrambler, bit_count};
+
+  sequence_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    !sequence_open |-> !sequence_changes);
+`endif
 
 endmodule
