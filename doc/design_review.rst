@@ -365,3 +365,15 @@ layout has been built from it, so the idle figure is not measured.
      - Assertion ``sequence_gate`` in the mapper. Chain unit test and bench, every run. With ``active`` left out
        of the enable (a scratch copy), it fires in the unit test and in the bench's workload and mcs1 runs.
        The abort term is redundant (an abort outside a PPDU changes nothing), so no test fails without it
+   * - F4
+     - The shaper's 62 control registers (stage control, filter engine control, base position, PPDU state)
+       took every edge of ``clk_core`` between PPDUs.
+     - Serious
+     - ``u_control_gate``, open while a PPDU is active, at its start, on an abort, while a filter request, a
+       result or a non-zero stage tag remains, and in reset and for the first edge after it. The four output
+       strobes stay on the free clock.
+     - Assertion ``control_gate`` in the shaper. Chain unit test and bench, every run. With ``active`` left out
+       (a scratch copy) it fires in the unit test and in the bench's workload and mcs1 runs; with the tag term
+       left out, in the unit test's abort case and the bench's reset_sweep and errors runs. The terms for a
+       request or result still in the filter engine after the PPDU's end are not needed by any test: no test
+       ends a PPDU with the engine busy on a zero tag

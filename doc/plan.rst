@@ -256,6 +256,16 @@ until the PPDU's last sample. A base sample that the IFFT has not read out in ti
 aborts the PPDU. The shaper does not start a PPDU while an expansion is running. Its state is cleared at the
 start of every PPDU.
 
+The shaper's control, 62 registers, has a clock gate of its own (``u_control_gate``): the stage control of all
+four stages, the filter engine's valid bits and stage tags, the base sample position, and the PPDU's active
+flag, width, output slot and start flag. These change only at a PPDU's start, on an abort, while the PPDU is
+active, or while a filter request, result or stage tag is still moving after the PPDU has ended. An abort
+clears the engine's valid bits but not its tags, which shift out to 0 over the next three cycles, so the gate
+stays open while any tag is not 0. It is also open in reset and for the first edge after it. The four output
+strobes (``shaped_valid``, ``shaped_first``, ``shaped_last``, ``underrun``) stay on the free clock, because
+each falls in the cycle after it rises. The assertion ``control_gate`` in the shaper checks that no register
+behind the closed gate would have taken a new value.
+
 Predistorter
 ~~~~~~~~~~~~
 

@@ -230,7 +230,35 @@ module shaper (
     end
   end
 
+  // CONTROL GATE
+  // The stage control, the filter engine's control and the PPDU state change only at a PPDU's start, on an
+  // abort, while the PPDU is active, or while a filter request, a result or a stage tag is still moving after
+  // the PPDU has ended. An abort clears the valid bits but not the tags, which then shift out to 0. The gate is
+  // also open in reset and for the first edge after it, so the reset values load where a simulator sees no reset
+  // edge. The output strobes stay on the free clock, since each falls in the cycle after it rises.
+  logic control_clk;
+  logic control_open;
+  logic reset_open;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  assign control_open = active || start_ppdu || abort || e1_valid || e2_valid || e3_valid || (request != '0)
+                        || ({e1_stage, e2_stage, e3_stage} != '0) || reset_open;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_open),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       e1_valid <= 1'b0;
       e2_valid <= 1'b0;
@@ -253,7 +281,7 @@ module shaper (
   end
 
   // STAGE CONTROL
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       held       <= '0;
       even_taken <= '0;
@@ -313,7 +341,7 @@ module shaper (
   end
 
   // BASE INPUT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
     end else if (start_ppdu) begin
@@ -352,17 +380,11 @@ module shaper (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active       <= 1'b0;
-      wide         <= 1'b0;
-      started      <= 1'b0;
-      slot         <= '0;
       shaped_valid <= 1'b0;
       shaped_first <= 1'b0;
       shaped_last  <= 1'b0;
       underrun     <= 1'b0;
     end else if (abort) begin
-      active       <= 1'b0;
-      started      <= 1'b0;
       shaped_valid <= 1'b0;
       underrun     <= 1'b0;
     end else begin
@@ -370,6 +392,19 @@ module shaper (
       shaped_first <= launch;
       shaped_last  <= output_give && output_final[STAGES - 1];
       underrun     <= output_slot && !output_give;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active  <= 1'b0;
+      wide    <= 1'b0;
+      started <= 1'b0;
+      slot    <= '0;
+    end else if (abort) begin
+      active  <= 1'b0;
+      started <= 1'b0;
+    end else begin
       if (start_ppdu) begin
         active <= 1'b1;
         wide   <= sample_wide;
@@ -392,5 +427,159 @@ module shaper (
       shaped_data <= output_value[STAGES - 1];
     end
   end
+
+`ifndef SYNTHESIS
+  // CONTROL GATE CHECK
+  // Each gated register's next value on the free clock, as its own block above would load it. At an edge where
+  // the gate is closed, every register behind it must already hold that value.
+  logic              e1_valid_next;
+  logic              e2_valid_next;
+  logic              e3_valid_next;
+  logic [1:0]        e1_stage_next;
+  logic [1:0]        e2_stage_next;
+  logic [1:0]        e3_stage_next;
+  logic [STAGES-1:0] held_next;
+  logic [STAGES-1:0] even_taken_next;
+  logic [STAGES-1:0] odd_ready_next;
+  logic [STAGES-1:0] request_next;
+  logic [STAGES-1:0] ended_next;
+  logic [STAGES-1:0] final_pair_next;
+  logic [1:0]        primed_next [STAGES];
+  logic [1:0]        tail_next [STAGES];
+  logic [6:0]        position_next;
+  logic              active_next;
+  logic              wide_next;
+  logic              started_next;
+  logic [2:0]        slot_next;
+  logic              control_changes;
+
+  always_comb begin
+    e1_valid_next = e1_valid;
+    e2_valid_next = e2_valid;
+    e3_valid_next = e3_valid;
+    e1_stage_next = e1_stage;
+    e2_stage_next = e2_stage;
+    e3_stage_next = e3_stage;
+    if (abort || start_ppdu) begin
+      e1_valid_next = 1'b0;
+      e2_valid_next = 1'b0;
+      e3_valid_next = 1'b0;
+    end else begin
+      e1_valid_next = issue;
+      e2_valid_next = e1_valid;
+      e3_valid_next = e2_valid;
+      e1_stage_next = issue_stage;
+      e2_stage_next = e1_stage;
+      e3_stage_next = e2_stage;
+    end
+  end
+
+  always_comb begin
+    held_next       = held;
+    even_taken_next = even_taken;
+    odd_ready_next  = odd_ready;
+    request_next    = request;
+    ended_next      = ended;
+    final_pair_next = final_pair;
+    for (int k = 0; k < STAGES; k++) begin
+      primed_next[k] = primed[k];
+      tail_next[k]   = tail[k];
+    end
+    if (abort || start_ppdu) begin
+      held_next       = '0;
+      even_taken_next = '0;
+      odd_ready_next  = '0;
+      request_next    = '0;
+      ended_next      = '0;
+      final_pair_next = '0;
+      for (int k = 0; k < STAGES; k++) begin
+        primed_next[k] = '0;
+        tail_next[k]   = '0;
+      end
+    end else begin
+      for (int k = 0; k < STAGES; k++) begin
+        if (shift[k]) begin
+          if (ended[k]) begin
+            tail_next[k] = tail[k] + 2'd1;
+          end
+          if (take_input[k] && input_final[k]) begin
+            ended_next[k] = 1'b1;
+          end
+          if (primed[k] != 2'd3) begin
+            primed_next[k] = primed[k] + 2'd1;
+          end else begin
+            held_next[k]       = 1'b1;
+            even_taken_next[k] = 1'b0;
+            odd_ready_next[k]  = 1'b0;
+            request_next[k]    = 1'b1;
+            final_pair_next[k] = ended[k] && tail[k] == 2'd2;
+          end
+        end
+        if (consumed[k]) begin
+          if (even_taken[k]) begin
+            held_next[k] = 1'b0;
+          end else begin
+            even_taken_next[k] = 1'b1;
+          end
+        end
+        if (issue && issue_stage == 2'(k)) begin
+          request_next[k] = 1'b0;
+        end
+        if (e3_valid && e3_stage == 2'(k)) begin
+          odd_ready_next[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    position_next = position;
+    if (start_ppdu) begin
+      position_next = '0;
+    end else if (base_take) begin
+      position_next = sample_index + 7'd1;
+    end
+  end
+
+  always_comb begin
+    active_next  = active;
+    wide_next    = wide;
+    started_next = started;
+    slot_next    = slot;
+    if (abort) begin
+      active_next  = 1'b0;
+      started_next = 1'b0;
+    end else begin
+      if (start_ppdu) begin
+        active_next = 1'b1;
+        wide_next   = sample_wide;
+      end
+      if (launch) begin
+        started_next = 1'b1;
+        slot_next    = '0;
+      end else if (started) begin
+        slot_next = (slot == 3'd4) ? 3'd0 : slot + 3'd1;
+      end
+      if ((output_give && output_final[STAGES - 1]) || (output_slot && !output_give)) begin
+        active_next  = 1'b0;
+        started_next = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    control_changes = {e1_valid_next, e2_valid_next, e3_valid_next, e1_stage_next, e2_stage_next, e3_stage_next,
+                       held_next, even_taken_next, odd_ready_next, request_next, ended_next, final_pair_next,
+                       position_next, active_next, wide_next, started_next, slot_next}
+                      != {e1_valid, e2_valid, e3_valid, e1_stage, e2_stage, e3_stage, held, even_taken, odd_ready,
+                          request, ended, final_pair, position, active, wide, started, slot};
+    for (int k = 0; k < STAGES; k++) begin
+      control_changes = control_changes || ({primed_next[k], tail_next[k]} != {primed[k], tail[k]});
+    end
+  end
+
+  control_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    !control_open |-> !control_changes);
+`endif
 
 endmodule
