@@ -377,3 +377,13 @@ layout has been built from it, so the idle figure is not measured.
        left out, in the unit test's abort case and the bench's reset_sweep and errors runs. The terms for a
        request or result still in the filter engine after the PPDU's end are not needed by any test: no test
        ends a PPDU with the engine busy on a zero tag
+   * - F5
+     - The IFFT's 71 control registers (region, butterfly and readout sequence, read tags, port selects) took
+       every edge of ``clk_core`` between PPDUs.
+     - Serious
+     - ``u_control_gate``, open with the datapath gate's enable, on an abort, and in reset and for the first
+       edge after it. The sample output and the readout flags stay on the free clock.
+     - Assertion ``control_gate`` in the IFFT. Chain unit test and bench, every run. With the region count
+       left out of the enable (a scratch copy) it fires in the unit test and in the bench's workload run. The
+       abort term is needed only for an abort that finds the IFFT idle with its pointers or slots away from 0,
+       which no test makes

@@ -236,6 +236,17 @@ Macro F holds four 64-word regions used in rotation. Each butterfly takes two re
 so a 64-point symbol needs 64 fill, 768 compute and 80 readout accesses, and a 32-point symbol 32, 320 and
 40, within the 3,200 cycles of a symbol. Readout has priority at the port, then compute, then fill.
 
+The IFFT's control, 71 registers, has a clock gate of its own (``u_control_gate``): the region pointers, widths
+and final flags, the fill bin and readout position, the butterfly sequence with its slots and pipeline valid
+bits, the read tags and the port's chip and write selects. It is open whenever the datapath gate is (a tone
+is offered, a region is filled but not yet read out, a fill is under way, the port is selected or a read is
+arriving) and on an abort, which resets the pointers and slots, and in reset and for the first edge after
+it. The sample output stays on the free clock, because it follows ``sample_ready``, and so do the readout
+flags (``presented_flags``, ``arriving_flags``), which load in every cycle from the readout position that an
+abort moves. The
+assertion ``control_gate`` in the IFFT checks that no register behind the closed gate would have taken a new
+value.
+
 Shaper
 ~~~~~~
 

@@ -221,12 +221,37 @@ module ifft (
     .gclk        (datapath_clk)
   );
 
+  // The region, compute and port control moves only in the cycles that open the datapath gate, and on an abort.
+  // Its gate is also open in reset and for the first edge after it, so the reset values load where a simulator
+  // sees no reset edge. The sample output and the read flags stay on the free clock: the output follows
+  // sample_ready, and the flags load every cycle from the readout position, which an abort moves.
+  logic control_clk;
+  logic control_open;
+  logic reset_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  assign control_open = datapath_enable || abort || reset_open;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_open),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
   // MACRO F
   logic [7:0]  port_address;
   logic [31:0] port_din;
   logic [31:0] port_dout;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       port_csb <= 1'b1;
       port_web <= 1'b1;
@@ -254,12 +279,10 @@ module ifft (
   );
 
   // READ TAGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      presented_read  <= READ_NONE;
-      arriving_read   <= READ_NONE;
-      presented_flags <= '0;
-      arriving_flags  <= '0;
+      presented_read <= READ_NONE;
+      arriving_read  <= READ_NONE;
     end else if (abort) begin
       presented_read <= READ_NONE;
       arriving_read  <= READ_NONE;
@@ -271,7 +294,15 @@ module ifft (
       end else begin
         presented_read <= READ_NONE;
       end
-      arriving_read   <= presented_read;
+      arriving_read <= presented_read;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      presented_flags <= '0;
+      arriving_flags  <= '0;
+    end else if (!abort) begin
       presented_flags <= {read_position == 7'd0, readout_last && region_final[read_pointer[1:0]], readout_wide};
       arriving_flags  <= presented_flags;
     end
@@ -433,7 +464,7 @@ module ifft (
     return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage            <= '0;
       read_butterfly   <= '0;
@@ -521,7 +552,7 @@ module ifft (
   end
 
   // REGION SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_pointer    <= '0;
       compute_pointer <= '0;
@@ -562,5 +593,186 @@ module ifft (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // CONTROL GATE CHECK
+  // Each gated register's next value on the free clock, as its own block above would load it. At an edge where
+  // the gate is closed, every register behind it must already hold that value.
+  logic       port_csb_next;
+  logic       port_web_next;
+  logic [1:0] presented_read_next;
+  logic [1:0] arriving_read_next;
+  logic [2:0] stage_next;
+  logic [4:0] read_butterfly_next;
+  logic       read_lower_next;
+  logic       reads_done_next;
+  logic [4:0] write_butterfly_next;
+  logic       write_lower_next;
+  logic [1:0] outstanding_next;
+  logic [4:0] twiddle_index_next;
+  logic       operands_valid_next;
+  logic       difference_valid_next;
+  logic       product_valid_next;
+  logic       rotated_valid_next;
+  logic [1:0] upper_slot_next;
+  logic [1:0] lower_slot_next;
+  logic [1:0] head_slot_next;
+  logic [1:0] results_next;
+  logic [2:0] fill_pointer_next;
+  logic [2:0] compute_pointer_next;
+  logic [2:0] read_pointer_next;
+  logic [3:0] region_wide_next;
+  logic [3:0] region_final_next;
+  logic [5:0] fill_bin_next;
+  logic [6:0] read_position_next;
+  logic       control_changes;
+
+  always_comb begin
+    port_csb_next       = !(readout_issue || grant_compute || grant_fill);
+    port_web_next       = !(grant_fill || (grant_compute && !compute_read));
+    presented_read_next = READ_NONE;
+    arriving_read_next  = presented_read;
+    if (abort) begin
+      port_csb_next      = 1'b1;
+      port_web_next      = 1'b1;
+      arriving_read_next = READ_NONE;
+    end else if (readout_issue) begin
+      presented_read_next = READ_SAMPLE;
+    end else if (grant_compute && compute_read) begin
+      presented_read_next = read_lower ? READ_LOWER : READ_UPPER;
+    end
+  end
+
+  always_comb begin
+    stage_next            = stage;
+    read_butterfly_next   = read_butterfly;
+    read_lower_next       = read_lower;
+    reads_done_next       = reads_done;
+    write_butterfly_next  = write_butterfly;
+    write_lower_next      = write_lower;
+    outstanding_next      = outstanding;
+    twiddle_index_next    = twiddle_index;
+    operands_valid_next   = arriving_read == READ_LOWER;
+    difference_valid_next = operands_valid;
+    product_valid_next    = difference_valid;
+    rotated_valid_next    = product_valid;
+    upper_slot_next       = upper_slot;
+    lower_slot_next       = lower_slot;
+    head_slot_next        = head_slot;
+    results_next          = results;
+    if (abort) begin
+      stage_next            = '0;
+      read_butterfly_next   = '0;
+      read_lower_next       = 1'b0;
+      reads_done_next       = 1'b0;
+      write_butterfly_next  = '0;
+      write_lower_next      = 1'b0;
+      outstanding_next      = '0;
+      twiddle_index_next    = '0;
+      operands_valid_next   = 1'b0;
+      difference_valid_next = 1'b0;
+      product_valid_next    = 1'b0;
+      rotated_valid_next    = 1'b0;
+      upper_slot_next       = '0;
+      lower_slot_next       = '0;
+      head_slot_next        = '0;
+      results_next          = '0;
+    end else begin
+      if (grant_compute && compute_read) begin
+        read_lower_next = !read_lower;
+        if (read_lower) begin
+          read_butterfly_next = read_butterfly + 5'd1;
+          reads_done_next     = read_butterfly == last_butterfly;
+        end
+      end
+      if (write_issue) begin
+        write_lower_next = !write_lower;
+        if (write_lower) begin
+          write_butterfly_next = write_butterfly + 5'd1;
+          head_slot_next       = next_slot(head_slot);
+        end
+      end
+      case ({grant_compute && compute_read && !read_lower, lower_write_issue})
+        2'b10:   outstanding_next = outstanding + 2'd1;
+        2'b01:   outstanding_next = outstanding - 2'd1;
+        default: outstanding_next = outstanding;
+      endcase
+      case ({rotated_valid, lower_write_issue})
+        2'b10:   results_next = results + 2'd1;
+        2'b01:   results_next = results - 2'd1;
+        default: results_next = results;
+      endcase
+      if (operands_valid) begin
+        twiddle_index_next = twiddle_index + twiddle_stride;
+        upper_slot_next    = next_slot(upper_slot);
+      end
+      if (rotated_valid) begin
+        lower_slot_next = next_slot(lower_slot);
+      end
+      if (stage_end) begin
+        stage_next           = last_stage ? 3'd0 : stage + 3'd1;
+        read_butterfly_next  = '0;
+        reads_done_next      = 1'b0;
+        write_butterfly_next = '0;
+        twiddle_index_next   = '0;
+      end
+    end
+  end
+
+  always_comb begin
+    fill_pointer_next    = fill_pointer;
+    compute_pointer_next = compute_pointer;
+    read_pointer_next    = read_pointer;
+    region_wide_next     = region_wide;
+    region_final_next    = region_final;
+    fill_bin_next        = fill_bin;
+    read_position_next   = read_position;
+    if (abort) begin
+      fill_pointer_next    = '0;
+      compute_pointer_next = '0;
+      read_pointer_next    = '0;
+      fill_bin_next        = '0;
+      read_position_next   = '0;
+    end else begin
+      if (grant_fill) begin
+        if (tone_last) begin
+          fill_bin_next                        = '0;
+          fill_pointer_next                    = fill_pointer + 3'd1;
+          region_wide_next[fill_pointer[1:0]]  = tone_wide;
+          region_final_next[fill_pointer[1:0]] = tone_final;
+        end else begin
+          fill_bin_next = fill_bin + 6'd1;
+        end
+      end
+      if (stage_end && last_stage) begin
+        compute_pointer_next = compute_pointer + 3'd1;
+      end
+      if (readout_issue) begin
+        if (readout_last) begin
+          read_position_next = '0;
+          read_pointer_next  = read_pointer + 3'd1;
+        end else begin
+          read_position_next = read_position + 7'd1;
+        end
+      end
+    end
+  end
+
+  assign control_changes = {port_csb_next, port_web_next, presented_read_next, arriving_read_next, stage_next,
+                            read_butterfly_next, read_lower_next, reads_done_next, write_butterfly_next,
+                            write_lower_next, outstanding_next, twiddle_index_next, operands_valid_next,
+                            difference_valid_next, product_valid_next, rotated_valid_next, upper_slot_next,
+                            lower_slot_next, head_slot_next, results_next, fill_pointer_next, compute_pointer_next,
+                            read_pointer_next, region_wide_next, region_final_next, fill_bin_next,
+                            read_position_next}
+                           != {port_csb, port_web, presented_read, arriving_read, stage, read_butterfly, read_lower,
+                               reads_done, write_butterfly, write_lower, outstanding, twiddle_index, operands_valid,
+                               difference_valid, product_valid, rotated_valid, upper_slot, lower_slot, head_slot,
+                               results, fill_pointer, compute_pointer, read_pointer, region_wide, region_final,
+                               fill_bin, read_position};
+
+  control_gate: assert property (@(posedge clk) disable iff (!rst_n)
+    !control_open |-> !control_changes);
+`endif
 
 endmodule
