@@ -320,10 +320,10 @@ Release 1.2 rebuilds the clock tree and cuts the block's full-load power by abou
 specification limits standard-cell idle power (no PPDU, no adaptation, both clocks running) to 15% of full
 load. Release 1.1's run 21 had 8.651 mW in idle against 65.63 mW at full load (13.18%). A trial of the rebuilt
 tree on run 21's placement estimated about 16.5%, mainly from the registers on no clock gate and their part of
-the tree, which keep toggling in idle. The synthesized netlist had 906 such ``clk_core`` registers. The rows
-below give each group that now has a gate of its own on the free clock. Every gate is a ``clock_gate`` with
-``scan_en`` as its test enable, and no gate sits below another. The change has had no review of its own, and no
-layout has been built from it, so the idle figure is not measured.
+the tree, which keep toggling in idle. Synthesis of the RTL before this change left 906 such ``clk_core``
+registers. The rows below give each group that now has a gate of its own on the free clock. Every gate is a
+``clock_gate`` with ``scan_en`` as its test enable, and no gate sits below another. The change has had no
+review of its own, and no layout has been built from it, so the idle figure is not measured.
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +355,8 @@ layout has been built from it, so the idle figure is not measured.
      - Assertion ``parser_gate`` in ingress. Ingress unit test and bench, every run. With the buffer's
        occupancy left out of the enable (a scratch copy), it fires in the unit test and in the bench's workload
        and errors runs. The reset term matters only where a simulation starts in reset without a reset edge,
-       and no test shows it yet: the unit test passes without it, also from random starts. Gate simulation from
-       random starts (not run yet)
+       and no test shows it yet: the unit test passes without it, also from random starts. It is left to gate
+       simulation from random starts, which has not been run
    * - F3
      - The mapper's 57 PPDU-state and bit-count registers took every edge of ``clk_core`` between PPDUs.
      - Serious
@@ -387,3 +387,22 @@ layout has been built from it, so the idle figure is not measured.
        left out of the enable (a scratch copy) it fires in the unit test and in the bench's workload run. The
        abort term is needed only for an abort that finds the IFFT idle with its pointers or slots away from 0,
        which no test makes
+   * - F6
+     - Each new gate's clock pin is reached about 1.5 ns ahead of its registers' clocks in the rebuilt tree,
+       which takes that time from its enable path. The enables were timed only on the synthesized netlist,
+       at ss with ideal clocks and no wires: the parser's from the ``enc_valid`` port (5.0 ns input delay)
+       arrives at 5.27 ns, the IFFT's through the region count at 4.99 ns, the read engine's through the header
+       decode at 3.87 ns, the shaper's and the mapper's at 2.64 and 2.10 ns, against about 11.6 ns required
+       at the gate's clock pin.
+     - Open
+     - None yet. With the gate's clock 1.5 ns early, every enable keeps at least 4.8 ns before wires.
+     - Clock-gate setup slack at the next placement and on the next routed layout
+
+After these gates the synthesized netlist has 160 ``clk_core`` registers on no gate, against 906 before. They
+are the synchronizers and the reset release (24), the converter FIFO's write pointer, Gray code and event
+flags and the feedback FIFO's read pointer and output strobe (18), the parser's state, buffer pointers and
+strobes with the read queue's valid bits and pointers and the marker flag (27), the register file's event
+flags, counters and command strobes (40), the predistorter's stage, table selects and write flag (18), the
+adaptation engine's control flags (13), the output strobes and handshakes of the mapper, IFFT and shaper
+with the IFFT's readout flags (16), and the reset flag of ingress, the mapper, the shaper and the IFFT (4).
+Each of these must follow its inputs in idle, or is a group of fewer than 50 registers.
