@@ -511,3 +511,97 @@ a case that the records show neither way, and which needs the run in its last co
      - Sign-off's bench check on this tree (16 of 16 items, ``reset_core`` and ``reset_sweep`` among them, every
        run against the model); bank and adaptation unit tests at one lane, with the adaptation test's reads
        after a cut correlation and a restart (B3)
+
+Gates on the free registers
+---------------------------
+
+Release 1.2 rebuilds the clock tree and cuts the block's full-load power by about 9 mW at tt, while the
+specification limits standard-cell idle power (no PPDU, no adaptation, both clocks running) to 15% of full
+load. Release 1.1's run 21 had 8.651 mW in idle against 65.63 mW at full load (13.18%). A trial of the rebuilt
+tree on run 21's placement estimated about 16.5%, mainly from the registers on no clock gate and their part of
+the tree, which keep toggling in idle. Synthesis of the RTL before this change left 906 such ``clk_core``
+registers. The rows below give each group that now has a gate of its own on the free clock. Every gate is a
+``clock_gate`` with ``scan_en`` as its test enable, and no gate sits below another. The change has had no
+review of its own, and no layout has been built from it, so the idle figure is not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The read engine's 392 queue, issue, read-stage and output registers took every edge of ``clk_core`` in
+       idle, with no read in progress.
+     - Serious
+     - ``u_engine_gate``, open while a request is presented, the reset marker is pending, the queue holds a
+       request, a word is in the issue or read stages, or the output buffer holds a word. The queue's valid
+       bits and pointers and the marker flag stay on the free clock.
+     - Assertion ``engine_gate``: at every edge where the gate is closed, no register behind it would have
+       changed. Ingress unit test and bench, every run. With the output buffer's count left out of the enable
+       (a scratch copy), it fires in the unit test and in the bench's workload, backpressure and idle runs.
+       Idle power at the next layout (not run yet)
+   * - F2
+     - The parser's 167 held registers (input buffer entries, payload length counters, PPDU fields, write
+       pointer, address and data) took every edge of ``clk_core`` in idle, with no word on the encoder stream.
+     - Serious
+     - ``u_parser_gate``, open while a word is pushed into the input buffer or the buffer holds one, and in
+       reset and for the first edge after it. The parser state, buffer count and pointers, strobes and flags
+       stay on the free clock.
+     - Assertion ``parser_gate`` in ingress. Ingress unit test and bench, every run. With the buffer's
+       occupancy left out of the enable (a scratch copy), it fires in the unit test and in the bench's workload
+       and errors runs. The reset term matters only where a simulation starts in reset without a reset edge,
+       and no test shows it yet: the unit test passes without it, also from random starts. It is left to gate
+       simulation from random starts, which has not been run
+   * - F3
+     - The mapper's 57 PPDU-state and bit-count registers took every edge of ``clk_core`` between PPDUs.
+     - Serious
+     - ``u_sequence_gate``, open while a PPDU is active, on ``ppdu_start`` and on an abort, and in reset and
+       for the first edge after it. ``m1_valid`` and ``tone_valid`` stay on the free clock.
+     - Assertion ``sequence_gate`` in the mapper. Chain unit test and bench, every run. With ``active`` left out
+       of the enable (a scratch copy), it fires in the unit test and in the bench's workload and mcs1 runs.
+       The abort term is redundant (an abort outside a PPDU changes nothing), so no test fails without it
+   * - F4
+     - The shaper's 62 control registers (stage control, filter engine control, base position, PPDU state)
+       took every edge of ``clk_core`` between PPDUs.
+     - Serious
+     - ``u_control_gate``, open while a PPDU is active, at its start, on an abort, while a filter request, a
+       result or a non-zero stage tag remains, and in reset and for the first edge after it. The four output
+       strobes stay on the free clock.
+     - Assertion ``control_gate`` in the shaper. Chain unit test and bench, every run. With ``active`` left out
+       (a scratch copy) it fires in the unit test and in the bench's workload and mcs1 runs; with the tag term
+       left out, in the unit test's abort case and the bench's reset_sweep and errors runs. The terms for a
+       request or result still in the filter engine after the PPDU's end are not needed by any test: no test
+       ends a PPDU with the engine busy on a zero tag
+   * - F5
+     - The IFFT's 71 control registers (region, butterfly and readout sequence, read tags, port selects) took
+       every edge of ``clk_core`` between PPDUs.
+     - Serious
+     - ``u_control_gate``, open with the datapath gate's enable, on an abort, and in reset and for the first
+       edge after it. The sample output and the readout flags stay on the free clock.
+     - Assertion ``control_gate`` in the IFFT. Chain unit test and bench, every run. With the region count
+       left out of the enable (a scratch copy) it fires in the unit test and in the bench's workload run. The
+       abort term is needed only for an abort that finds the IFFT idle with its pointers or slots away from 0,
+       which no test makes
+   * - F6
+     - Each new gate's clock pin is reached about 1.5 ns ahead of its registers' clocks in the rebuilt tree,
+       which takes that time from its enable path. The enables were timed only on the synthesized netlist,
+       at ss with ideal clocks and no wires: the parser's from the ``enc_valid`` port (5.0 ns input delay)
+       arrives at 5.27 ns, the IFFT's through the region count at 4.99 ns, the read engine's through the header
+       decode at 3.87 ns, the shaper's and the mapper's at 2.64 and 2.10 ns, against about 11.6 ns required
+       at the gate's clock pin.
+     - Open
+     - None yet. With the gate's clock 1.5 ns early, every enable keeps at least 4.8 ns before wires.
+     - Clock-gate setup slack at the next placement and on the next routed layout
+
+After these gates the synthesized netlist has 160 ``clk_core`` registers on no gate, against 906 before. They
+are the synchronizers and the reset release (24), the converter FIFO's write pointer, Gray code and event
+flags and the feedback FIFO's read pointer and output strobe (18), the parser's state, buffer pointers and
+strobes with the read queue's valid bits and pointers and the marker flag (27), the register file's event
+flags, counters and command strobes (40), the predistorter's stage, table selects and write flag (18), the
+adaptation engine's control flags (13), the output strobes and handshakes of the mapper, IFFT and shaper
+with the IFFT's readout flags (16), and the reset flag of ingress, the mapper, the shaper and the IFFT (4).
+Each of these must follow its inputs in idle, or is a group of fewer than 50 registers.

@@ -210,6 +210,13 @@ tones -13..13.
 
 The mapper writes all N bins of a symbol to the IFFT in bin order 0..N-1.
 
+The mapper's PPDU state (symbol kind and index, bin, tone count, scrambler, the PPDU's parameters and the
+active flag) and its bit count, 57 registers, have a clock gate of their own (``u_sequence_gate``). They change
+only on an abort, on ``ppdu_start`` or while a PPDU is active, so the gate is open in those cycles and in reset
+and for the first edge after it. ``m1_valid`` and ``tone_valid`` stay on the free clock, because the output
+stage drains after the PPDU's last symbol and follows ``tone_ready``. The assertion ``sequence_gate`` in the
+mapper checks that no register behind the closed gate would have taken a new value.
+
 IFFT
 ~~~~
 
@@ -228,6 +235,17 @@ symbol carries the same quarter-length prefix.
 Macro F holds four 64-word regions used in rotation. Each butterfly takes two reads and two writes on port 0,
 so a 64-point symbol needs 64 fill, 768 compute and 80 readout accesses, and a 32-point symbol 32, 320 and
 40, within the 3,200 cycles of a symbol. Readout has priority at the port, then compute, then fill.
+
+The IFFT's control, 71 registers, has a clock gate of its own (``u_control_gate``): the region pointers, widths
+and final flags, the fill bin and readout position, the butterfly sequence with its slots and pipeline valid
+bits, the read tags and the port's chip and write selects. It is open whenever the datapath gate is (a tone
+is offered, a region is filled but not yet read out, a fill is under way, the port is selected or a read is
+arriving) and on an abort, which resets the pointers and slots, and in reset and for the first edge after
+it. The sample output stays on the free clock, because it follows ``sample_ready``, and so do the readout
+flags (``presented_flags``, ``arriving_flags``), which load in every cycle from the readout position that an
+abort moves. The
+assertion ``control_gate`` in the IFFT checks that no register behind the closed gate would have taken a new
+value.
 
 Shaper
 ~~~~~~
@@ -248,6 +266,16 @@ Once the first output sample is ready, the shaper gives one sample every five co
 until the PPDU's last sample. A base sample that the IFFT has not read out in time is an underrun, which
 aborts the PPDU. The shaper does not start a PPDU while an expansion is running. Its state is cleared at the
 start of every PPDU.
+
+The shaper's control, 62 registers, has a clock gate of its own (``u_control_gate``): the stage control of all
+four stages, the filter engine's valid bits and stage tags, the base sample position, and the PPDU's active
+flag, width, output slot and start flag. These change only at a PPDU's start, on an abort, while the PPDU is
+active, or while a filter request, result or stage tag is still moving after the PPDU has ended. An abort
+clears the engine's valid bits but not its tags, which shift out to 0 over the next three cycles, so the gate
+stays open while any tag is not 0. It is also open in reset and for the first edge after it. The four output
+strobes (``shaped_valid``, ``shaped_first``, ``shaped_last``, ``underrun``) stay on the free clock, because
+each falls in the cycle after it rises. The assertion ``control_gate`` in the shaper checks that no register
+behind the closed gate would have taken a new value.
 
 Predistorter
 ~~~~~~~~~~~~
@@ -390,6 +418,30 @@ An abort is a one-cycle pulse that clears the mapper, IFFT, shaper and predistor
 makes ingress discard to the end of the PPDU's payload. It follows a converter reset seen in the core, a FIFO
 fault, a shaper underrun, or a payload whose ``enc_last`` is early or missing. A PPDU header accepted while
 the core sees the converter reset is aborted at once and its payload discarded.
+
+The read engine has a clock gate of its own on the free clock (``u_engine_gate``), so that its 392 queue,
+issue, read-stage and output registers stop while no read is in progress. Only the queue's valid bits and
+pointers and the marker flag stay on the free clock. The gate is open in any cycle in which one of these holds:
+
+- a read request is presented (``request_valid``), so that the queue entry loads in the same cycle,
+- the reset marker is still to be issued (``marker_pending``, which is set in reset, so the gate is also open
+  for the reset values to load),
+- the queue holds a request,
+- a word is in the issue stage or in either read stage,
+- the output buffer holds a word.
+
+Every register behind the gate loads only in such a cycle, and the assertion ``engine_gate`` in the read engine
+checks at every edge of the free clock that no register behind a closed gate would have taken a new value.
+The status stream's timing is unchanged.
+
+The parser's held fields have a gate of their own as well (``u_parser_gate``): the two input buffer entries,
+the payload length counters, the PPDU fields sent to the mapper, and the write pointer, address and data, 167
+registers in all. Each of them loads only when a word is pushed into the input buffer or taken from it, so the
+gate is open while a word is pushed (``enc_valid`` and ``enc_ready``) or the buffer holds one, and in reset and
+for the first edge after it. The parser state, the buffer count and pointers, ``enc_ready``, the strobes, the
+PPDU window and abort flags and the event flags stay on the free clock. The assertion ``parser_gate`` in
+ingress checks these registers in the same way. The register file's gate takes the same reset flop as the
+parser's gate.
 
 Unit boundaries
 ---------------
