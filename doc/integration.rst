@@ -370,9 +370,9 @@ Known misses and estimates
   clock through every capture and expansion as well, about 2.9 mW at tt (estimate, Design review, Registered
   lane read, B12). Release 1.2's RTL gives them a clock gate of their own, open only while a term is read; the
   saving has not been measured on a layout yet.
-- One mutant survives: ``product_valid`` stuck at 1 in the IFFT's product stage. It only adds loads whose
-  values are overwritten before any use, and no input was found that makes it visible. The tool's proof timed
-  out, so it is counted as a survivor.
+- In release 1.1 one mutant survived: ``product_valid`` stuck at 1 in the IFFT's product stage. On release
+  1.2's RTL the same mutant is proved equivalent by the mutation check, and the draw leaves no survivor
+  (100% of all mutants and of the control set).
 - The block has 87,038 cells after synthesis, 2.3 times the specification's estimate of about 38,000, and the
   lock's planned size of 76,000 cells is twice that estimate. The plan gives the cause (Moire-DPD transmit
   baseband, Units and data flow).

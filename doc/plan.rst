@@ -516,8 +516,11 @@ In ``shift`` mode ``test_mode`` bypasses both reset synchronizers, so scan contr
 
 Every unit has coarse clock gates (``clock_gate``, ``sky130_fd_sc_hd__sdlclkp`` with its test enable on
 ``scan_en``) on its datapath, and only small control stays on the free clock. In idle (no PPDU, no adaptation,
-both clocks running) only the trunk, the ingress parser and read engine, the crossing control, the unit
-controllers and the synchronizers toggle. The register file has its own gate, opened on a write. The
+both clocks running) only the trunk, the gates' clock pins and 160 registers toggle: the synchronizers and
+reset release, the FIFO pointers, the parser's and read queue's control, the register file's event flags and
+strobes, and the units' small control. The read engine, the parser's held fields and the control of the
+mapper, shaper and IFFT have gates of their own that close in idle. The register file has its own gate, opened
+on a write. The
 accumulator bank has one gate per word and one for its lane read registers, and the basis delay line has its own
 gate. The converter domain has one gate for the DAC and feedback registers.
 

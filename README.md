@@ -92,7 +92,7 @@ the run record named.
 - The clock-skew check's test on bad inputs is not in CI (record 21).
 - SRAM timing, power and IR drop rest on a typical-only view and are estimates.
 - The registered lane read's 900 registers have a gate of their own since the RTL of release 1.2 (review item B12); its saving, about 2.9 mW at tt by estimate, is not yet measured on a layout.
-- One mutant survives, `product_valid` stuck at 1 in the IFFT's product stage.
+- In release 1.1 one mutant survived (`product_valid` stuck at 1 in the IFFT); on release 1.2's RTL it is proved equivalent.
 - The cell count is 2.3 times the specification's estimate of 38,000.
 
 ## Test command
@@ -142,8 +142,11 @@ scripts/clock_net_compare.py ESTIMATE_TABLE EXTRACTED_TABLE
 
 ## RTL freeze
 
-The RTL is frozen at commit 8a9c329, and record 15 gives the reasons for its last two changes. From here an
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL of release 1.2 is frozen at commit 0d1b023. Its changes since release 1.1 (8a9c329) are one gate level
+(run 21's clock report), a gate of its own for the lane read's registers (review item B12) and gates on the
+free registers of the read engine, the parser, the mapper, the shaper and the IFFT (the idle-power limit
+against release 1.2's lower full load). From here an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Tools
 
