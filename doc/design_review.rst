@@ -454,9 +454,19 @@ a case that the records show neither way, and which needs the run in its last co
        only from a state that scan can load (a valid set while the engine gate is closed), which is where G1's
        equivalence with the nested gates needs them.
      - Minor
-     - None yet. A test that fails on that mutant: the bank unit test with ``engine_enable`` low while writes
-       and reads are presented, or a proof that each new gate enable equals the product of the nested ones.
-     - Open. The new test, and the mutant run once against it
+     - The bank unit test ends every run with ``engine_enable`` low for the step count plus two cycles, while
+       a write is presented to every step and reads to every step but the one read last. The 168 words read
+       back through the term port, the group registers at the lane outputs, and the one-hot selects, seen at
+       the first read after the engine starts again, must be as they stood. A run with the engine left on must report all
+       three. The adaptation unit test ends by forcing the delay line's shift request with the engine idle,
+       and ``phi`` must hold for two cycles after one cycle with the engine enable forced on has shifted it.
+       No proof of the gate enables was made.
+     - Bank unit test (``tests/unit/accumulator_bank.sh``) and adaptation unit test (``tests/unit/adapt.sh``),
+       both passing at one to four lanes. Each AND was removed alone in a scratch copy, and the test ran at
+       one to four lanes. Without it in the write decode the bank test reported ``term 0 real word changed``
+       and 168 words changed, without it in ``lane_read_gate`` it reported the group registers changed in the
+       second cycle and the one-hot selects changed, and without it in the delay-line gate the adaptation test
+       reported ``delay line shifted with the engine off, cycle 1 of 2``
    * - C10
      - What the specification states without the flow or a run behind it. The Clock tree subsection says that
        no clock buffer is added after routing, but the post-route round still lifts up to 20 leaves. The

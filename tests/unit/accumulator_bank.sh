@@ -18,8 +18,9 @@ run() {
   local count=$1
   local spacing=$2
   local ahead=${3:-0}
-  local log=build/unit/accumulator_bank/lanes$count/spacing$spacing-ahead$ahead.log
-  local args=(+verilator+rand+reset+2 "+verilator+seed+$((count * 5 + 3))" "+ahead=$ahead")
+  local keep=${4:-0}
+  local log=build/unit/accumulator_bank/lanes$count/spacing$spacing-ahead$ahead-keep$keep.log
+  local args=(+verilator+rand+reset+2 "+verilator+seed+$((count * 5 + 3))" "+ahead=$ahead" "+keep_engine=$keep")
   if [ "$spacing" != default ]; then
     args+=("+spacing=$spacing")
   fi
@@ -34,7 +35,7 @@ for count in $lanes; do
   # The lanes' own spacing, and four steps, the shortest that needs no bypass.
   for spacing in default 4; do
     log=$(run "$count" "$spacing")
-    grep -E "reads checked|^BENCH" "$log"
+    grep -E "reads checked|engine off|^BENCH" "$log"
     if ! grep -q "^BENCH PASS" "$log" || grep -qE "BENCH FAIL|Assertion failed|%Error" "$log"; then
       grep -E "BENCH FAIL|Assertion|%Error" "$log" | head -20
       exit 1
@@ -61,4 +62,17 @@ for count in $lanes; do
   fi
   echo "LANES=$count read one cycle early: reported as expected"
   grep -m1 "^BENCH FAIL" "$log"
+
+  # With the engine left on, the writes and reads of the engine-off phase land, and the bench must report the
+  # words, group registers and selects that they moved.
+  log=$(run "$count" default 0 1)
+  for change in "group registers changed" "term [0-9]+ (real|imaginary) word changed" "one-hot selects changed"; do
+    if grep -q "^BENCH PASS" "$log" || ! grep -qE "^BENCH FAIL engine off: $change" "$log"; then
+      echo "LANES=$count: engine left on, no report of '$change'" >&2
+      tail -5 "$log" >&2
+      exit 1
+    fi
+  done
+  echo "LANES=$count engine left on: reported as expected"
+  grep -E "^BENCH FAIL engine off" "$log" | head -3
 done

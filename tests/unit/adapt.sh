@@ -21,7 +21,7 @@ for count in $lanes; do
   "$out/obj/adapt_tb" +dump +verilator+rand+reset+2 "+verilator+seed+$((count * 7 + 1))" | grep -v " Reading \| Writing " > "$out/run.log" || true
   echo "LANES=$count"
   grep -E "BENCH FAIL|Assertion|%Error" "$out/run.log" | head -20 || true
-  grep -E "busy for|^BENCH" "$out/run.log"
+  grep -E "busy for|delay line|^BENCH" "$out/run.log"
   if ! grep -q "^BENCH PASS" "$out/run.log" || grep -qE "BENCH FAIL|Assertion failed|%Error" "$out/run.log"; then
     exit 1
   fi

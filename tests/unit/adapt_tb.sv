@@ -465,6 +465,48 @@ module adapt_tb;
     $display("%s: expansion busy for %0d cycles", label, expand_cycles);
   endtask
 
+  // Scan can load a slot opening while the engine gate is closed, and the basis delay line must then hold, as it
+  // would behind the engine gate. Every register that opens a slot returns to 0 before the gate closes, so the
+  // bench forces the shift request itself. A first cycle with the engine enable forced on as well must shift the
+  // line, to show that the check can see a shift.
+  localparam int OFF_CYCLES = 2;
+
+  task automatic delay_line_engine_off();
+    logic [383:0] held;
+    int           moved;
+    wait_cycles(2);
+    held = dut.phi;
+    if (held[383:96] === held[287:0]) begin
+      fail("delay line holds one basis sample repeated, so a shift cannot be seen");
+    end
+    force dut.basis_shift_now = 1'b1;
+    force dut.engine_enable = 1'b1;
+    @(negedge clk);
+    release dut.engine_enable;
+    if (dut.phi[383:96] !== held[287:0]) begin
+      fail("delay line did not shift with the engine enable forced on");
+    end
+
+    held = dut.phi;
+    moved = 0;
+    for (int j = 0; j < OFF_CYCLES; j++) begin
+      if (dut.engine_enable !== 1'b0) begin
+        fail("engine enable high at the delay-line check");
+      end
+      @(negedge clk);
+      if (dut.phi !== held) begin
+        moved++;
+        if (moved == 1) begin
+          fail($sformatf("delay line shifted with the engine off, cycle %0d of %0d", j + 1, OFF_CYCLES));
+        end
+      end
+      held = dut.phi;
+    end
+    release dut.basis_shift_now;
+    $display("delay line: shifted with the engine on, moved in %0d of %0d cycles with the engine off", moved,
+             OFF_CYCLES);
+  endtask
+
   // SEQUENCE
   initial begin
     if ($test$plusargs("dump")) begin
@@ -697,6 +739,9 @@ module adapt_tb;
       fail($sformatf("correlation after the reset busy for %0d cycles", corr_cycles));
     end
     read_terms(1'b1, "restart");
+
+    // DELAY LINE WITH THE ENGINE OFF
+    delay_line_engine_off();
 
     if (errors == 0) begin
       $display("BENCH PASS");
