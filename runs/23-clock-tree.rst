@@ -166,3 +166,79 @@ Clock-gate enables on run 23's tree database (``scripts/gate_enable_slack.tcl``,
 corners loaded): 253 gates and clones, worst enable setup slack +1.803 ns (a shaper window gate), worst hold
 +0.766 ns (the predistorter's tap-line gate). A gate's clock pin arrives about 1.5 ns before its registers'
 clocks, which these slacks already include.
+
+Run 23 routed
+-------------
+
+The stock detailed route of run 23's base layout ended with no violation. On the kit's own extraction of that
+layout (``6_2_extract_slow.spef`` and ``_fast.spef``, the branch report of ``scripts/clock_branches.tcl``
+without padding), the tree reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (kit's extraction, base layout)
+     - Run 21 (sign-off, frozen layout)
+     - Run 23
+   * - clk_core at ss
+     - 8.12 to 8.57 ns
+     - 4.003 to 4.685 ns
+   * - Skew at ss / ff
+     - 0.453 / 0.205 ns (after 874 lifts)
+     - 0.683 / 0.238 ns (no lift)
+   * - SRAM clock pins at ss
+     - -
+     - 4.129 to 4.594 ns
+   * - clk_conv at ss
+     - -
+     - 2.129 to 2.478 ns
+
+Extraction reads the whole tree about 0.4 ns faster than the placement estimate, and the spread stays. The
+earliest branch is one region of the adaptation gate (``u_gate_region_9``, 159 registers, 4.003 to 4.050 ns),
+and the latest is the adaptation gate's own region (4.685 ns). The post-route round (``make repair``, with
+``flow/clock_balance_routed.tcl`` of cdc6bcf: at most 20 lifts, the shortest leaves first) lifted 16 leaves of
+that one region and four others by 0.201 ns on average, and left 178 short leaves over its limit: clk_core
+4.118 to 4.685 ns, 0.567 ns at ss on its estimate of the lifted nets. A lift at the region's gate would have
+done the first 16 lifts' work with one buffer.
+
+Run 24
+------
+
+Run 24 is release 1.2's RTL as frozen (0d1b023: one gate level, the lane read's gate, gates on the free
+registers) with the tree scripts of 4f00dce, at six threads. At the tree stage (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 23
+     - Run 24
+   * - Free clk_core registers (regions)
+     - 906 (16)
+     - 160 (6)
+   * - Gates and region clones
+     - 214 and 39
+     - 219 and 43
+   * - clk_core at ss before balance
+     - 3.671 to 5.136 ns
+     - 3.954 to 5.118 ns
+   * - clk_core at ss after the tree stage
+     - 4.419 to 5.136 ns
+     - 4.603 to 5.105 ns
+   * - Skew at ss / ff
+     - 0.717 / 0.292 ns
+     - 0.502 / 0.216 ns
+   * - Pads in the tree stage (first and second balance)
+     - 320 and 6
+     - 1,008 and 46
+   * - Hold buffers from the tree stage's repair
+     - 183
+     - 150
+   * - Clock-network power estimate, full load / idle
+     - -
+     - 16.98 / 4.58 mW
+
+Its global route has no overflow on any layer (6.73 m of wire). The power estimate counts the five new gates'
+branches at the full clock rate, since release 1.1's workload activity has no such gates, so 16.98 mW is an
+upper bound at full load; idle (every gate closed) falls from run 21's 5.66 mW to 4.58 mW. Detailed routing of
+run 24 was started at the end of this record and is not part of it.
