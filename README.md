@@ -30,8 +30,11 @@ clock-tree and power targets marked "release 1.2" below. Done so far:
   bench passes bit-exact.
 - The tree is built to one latency (specification, Clock tree; record 23): no delay buffers from the builder,
   regions with a gate clone or root each, gates at their registers, leaves from `clkbuf_8`, at most two pads in
-  series, at most 20 clock buffers after routing. Run 23 read 4.42 to 5.14 ns at ss at the tree stage on
-  placement parasitics (release 1.1: 7.99 to 8.73 ns).
+  series, at most 20 clock buffers after routing. At the tree stage on placement parasitics run 24 (the
+  frozen RTL) reads 4.60 to 5.11 ns at ss (release 1.1: 7.99 to 8.73 ns); run 23's routed base layout reads
+  4.00 to 4.69 ns on the kit's extraction.
+- RTL: gates of their own on the read engine, the parser's held fields and the control of the mapper, shaper
+  and IFFT, which stop in idle (906 free clk_core registers down to 160), for the idle-power limit.
 - Project checks for the new targets: insertion delay in the clock-skew check, and clock cells added after
   routing; power goals in the sign-off configurations.
 
@@ -81,17 +84,27 @@ estimate. A dash marks a target that is not measured on that database.
 ## Known misses
 
 Each is described in the integration notes (Moire-DPD integration notes, Known misses and estimates) or in
-the run record named.
+the run record named. Release 1.1's layouts:
 
 - The post-route clock balance adds 874 buffers, which raise clock power from 20.24 to 24.99 mW (record 21).
 - The clk_core insertion delay is 8.12 to 8.57 ns at ss, behind long chains of clock pads.
 - Hold at ff is closed by the post-route round on extraction, not at global route (record 21).
-- The post-route round does not split clock leaves, so a clkbuf_16 leaf over its aim has no remedy (records 17 and 19).
 - The ECO's setup margin at ss is +0.003 ns.
+
+Release 1.2, not yet signed off (record 23; design review, Clock tree built to one latency):
+
+- The tree stage leaves 0.50 ns of skew at ss on placement (run 24) against its 0.35 ns aim; on run 23's
+  extraction the routed tree read 0.683 ns before the post-route round's 20 lifts and 0.567 ns after them.
+- The tree stage puts about 1,000 pads in, which cost clock power; a short branch is lifted leaf by leaf
+  after routing, where one buffer at its gate would do.
+- Review items C1 to C13 and F6 stand open until the release run measures them.
+
+Both releases:
+
+- The post-route round does not split clock leaves, so a clkbuf_16 leaf over its aim has no remedy (records 17 and 19).
 - The cause of DRT-1231 on untouched nets is unknown, and such a round is run again (records 15 and 17).
 - The clock-skew check's test on bad inputs is not in CI (record 21).
 - SRAM timing, power and IR drop rest on a typical-only view and are estimates.
-- The registered lane read's 900 registers have a gate of their own since the RTL of release 1.2 (review item B12); its saving, about 2.9 mW at tt by estimate, is not yet measured on a layout.
 - In release 1.1 one mutant survived (`product_valid` stuck at 1 in the IFFT); on release 1.2's RTL it is proved equivalent.
 - The cell count is 2.3 times the specification's estimate of 38,000.
 
