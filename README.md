@@ -142,15 +142,17 @@ Every generated file goes to `build/`, which is never committed. The flow runs a
 Plain `make` writes only the run-time copies of the SRAM views in `build/kit`. `POST_ROUTE_REPAIR` (hold or
 full) chooses the post-route round's repairs, and `ECO_REPAIR` (full or hold) the ECO's.
 
-Two analyses of the global-route estimate against extraction (record 21) are run by hand. The first prints
-the worst fast-corner hold paths with their launch and capture times. The second writes one line for each net
-of the clk_core tree, and the Python script sets two such tables side by side.
+Analyses run by hand: the global-route estimate against extraction (record 21), the clock-network power
+estimate on placement parasitics with sign-off's workload activity (record 23), and the clock gates' enable
+slack after the tree.
 
 ```
 STAGE_DB=DB PARASITICS=global_routing|spef [SPEF_SLOW=FILE SPEF_FAST=FILE] [ENDPOINTS="PIN ..."] [COUNT=N] \
     openroad -no_init -exit scripts/hold_compare.tcl
 STAGE_DB=DB PARASITICS=global_routing|spef [SPEF=FILE] OUT=FILE openroad -no_init -exit scripts/clock_net_compare.tcl
 scripts/clock_net_compare.py ESTIMATE_TABLE EXTRACTED_TABLE
+STAGE_DB=DB [SIGNOFF_DIR=build/signoff/moire_tx] [IDLE=1] openroad -no_init -exit scripts/clock_power_estimate.tcl
+STAGE_DB=DB openroad -no_init -exit scripts/gate_enable_slack.tcl
 ```
 
 ## RTL freeze
