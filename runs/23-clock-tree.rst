@@ -242,3 +242,53 @@ Its global route has no overflow on any layer (6.73 m of wire). The power estima
 branches at the full clock rate, since release 1.1's workload activity has no such gates, so 16.98 mW is an
 upper bound at full load; idle (every gate closed) falls from run 21's 5.66 mW to 4.58 mW. Detailed routing of
 run 24 was started at the end of this record and is not part of it.
+
+Run 23 signed off as a trial
+----------------------------
+
+``make signoff-run`` on run 23's frozen layout (the round above; RTL of 85f2c57, so before the gates on the free
+registers; the lock compared) gave SIGNOFF FAIL with 27 checks passing. Three failed:
+
+- antenna: one net, ``u_dpd/u_t3/net18529`` on met3 at T3's ``addr0[4]`` (ratio 13,690 against 13,232.6).
+- goals: the two power goals pass, so their rows in the list of open items fail as rows under which nothing
+  fails.
+- record: ``power_mw`` and ``cell_area_um2`` differ from release 1.1's record, as a new release must.
+
+Among the passing checks are equiv (6 of 6) and structure with the cloned gates, crossings, gatesim (24 of 24),
+rtl (7 of 7), lvs, drc, slack (45 of 45), electrical, clocks (16 of 16) and ir.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Release 1.1 (run 21)
+     - Run 23 (trial)
+     - Release 1.2 target
+   * - ``power_mw`` at tt, full load
+     - 82.84 mW
+     - 71.58 mW
+     - at most 74.0
+   * - ``clock_power_mw``
+     - 24.99 mW
+     - 14.84 mW
+     - at most 16.0
+   * - Setup at ss / hold at ff
+     - +0.227 / +0.005 ns
+     - +0.372 / +0.014 ns
+     - at least 0
+   * - Sign-off's clock skew / mean clk_core latency at ss
+     - 0.431 / 7.88 ns
+     - 0.544 / 4.16 ns
+     - -
+   * - Worst clock transition at the registers (tt)
+     - 131.89 ps
+     - 128.28 ps
+     - at most 150
+   * - Cell area
+     - 0.990 mm2
+     - 0.940 mm2
+     - -
+   * - IR drop
+     - 5.49 mV
+     - 4.43 mV
+     - 2% of 1.8 V
