@@ -292,3 +292,35 @@ rtl (7 of 7), lvs, drc, slack (45 of 45), electrical, clocks (16 of 16) and ir.
      - 5.49 mV
      - 4.43 mV
      - 2% of 1.8 V
+
+The project's checks on the same layout (``make signoff-run``), on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 (run 21)
+     - Run 23 (trial)
+   * - clk_core insertion delay at ss (every register and SRAM clock pin)
+     - 8.12 to 8.57 ns
+     - 4.109 to 4.689 ns: within 5.0
+   * - clk_core skew at ss / tt / ff
+     - 0.453 / 0.298 / 0.205 ns
+     - 0.580 / 0.347 / 0.232 ns: within 0.6, over the 0.45 aim at ss
+   * - clk_conv insertion delay at ss
+     - -
+     - 2.130 to 2.480 ns
+   * - Standard-cell idle power against full load (tt)
+     - 13.18% (8.651 mW idle, 65.63 mW full)
+     - 18.02% (9.545 mW idle, about 53.0 mW full): over 15%
+   * - Hold-buffer area
+     - 2.03%
+     - 0.11%
+   * - Scan flush, four-state reset
+     - pass
+     - pass (9 chains, 1,922 shift cycles)
+
+Idle fails as the review (item C3) and the trial estimates foresaw: full load fell by 12.7 mW of standard-cell
+power while idle rose by 0.9 mW, since the bank's word gates and the trunk to 39 clones and 16 free regions run
+in idle. Run 23's RTL predates the gates on the free registers (0d1b023), which take 746 registers and most of
+the free branches' buffers out of idle; run 24 carries them, and its idle figure is not measured yet.

@@ -97,7 +97,10 @@ Release 1.2, not yet signed off (record 23; design review, Clock tree built to o
   extraction the routed tree read 0.683 ns before the post-route round's 20 lifts and 0.567 ns after them.
 - The tree stage puts about 1,000 pads in, which cost clock power; a short branch is lifted leaf by leaf
   after routing, where one buffer at its gate would do.
-- Review items C1 to C13 and F6 stand open until the release run measures them.
+- Run 23's frozen layout, signed off as a trial before the free-register gates: 71.58 mW (clock network
+  14.84 mW), insertion 4.11 to 4.69 ns and skew 0.580 ns at ss on extraction, setup +0.372 ns, hold +0.014 ns;
+  it failed idle power (18.02% of full load), one antenna net, and its record against release 1.1 (record 23).
+- Review items C1 to C4, C7, C8, C10, C12, C13 and F6 stand open until the release run measures them.
 
 Both releases:
 
