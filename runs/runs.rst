@@ -250,3 +250,19 @@ not reach.
      - 0 (run 17's base layout)
      - 0 (router)
      - 0.976 (sign-off's cell area)
+   * - 23 (release 1.2's RTL before the free-register gates, the tree built to one latency; a trial; record 23)
+     - frozen layout: SIGNOFF FAIL on antenna (one net), goals (rows that no longer fail) and record; 27 checks pass; insertion 4.109 to 4.689 ns and skew 0.580 ns at ss, 71.58 mW (clock 14.84); idle 18.02% of full load, over 15%
+     - +0.372 at sign-off
+     - 0 at sign-off
+     - +0.014 ff at sign-off
+     - 0, 6.75 m
+     - 0 (router), drc and lvs pass
+     - 0.940 (sign-off's cell area)
+   * - 24 (release 1.2's frozen RTL 0d1b023 with the tree of 4f00dce, six threads; record 23)
+     - tree stage: 4.603 to 5.105 ns at ss, skew 0.502 ns on placement; detailed routing not recorded
+     - -
+     - -
+     - -
+     - 0, 6.73 m
+     - -
+     - -
