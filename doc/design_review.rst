@@ -406,9 +406,10 @@ a case that the records show neither way, and which needs the run in its last co
        rests on this check too, since a gate on the free clock must have its enable before that clock rises at
        the gate. Hold at the gates is eased, because the enables are launched after the gates' clocks.
      - Unchecked
-     - None yet. The tree stage should report the setup slack at the enable pin of every gate and clone at ss.
-     - Open. Enable slack after the tree stage (``make report-cts``), and sign-off's slack check, which
-       includes gating checks, on both layouts
+     - ``scripts/gate_enable_slack.tcl`` reports the setup and hold slack at every gate's enable after the tree.
+     - Run 23: worst enable setup +1.803 ns and hold +0.766 ns at the tree stage, and sign-off's slack check
+       passes on its frozen layout (setup +0.372 ns at ss, record 23). Open for run 24's five new gates (F6)
+       and the ECO
    * - C6
      - Equivalence with cloned gates. The tree stage clones every gate with 60 sinks or more once for each
        region (in the trial the adaptation gate became 17 gates, the MAC gate 5, the IFFT and table gates 4
@@ -417,9 +418,9 @@ a case that the records show neither way, and which needs the run in its last co
        against synthesis, and release 1.1 had no clones, so no sign-off run has seen this structure. The
        structure, RTL comparison, crossing and gate-level simulation checks read the same netlist.
      - Unchecked
-     - None yet
-     - Open. Sign-off's equiv, rtl, structure, crossings and gatesim checks on the first frozen layout built
-       with this tree
+     - None needed so far
+     - Run 23's frozen layout (record 23), the first built with this tree, 39 clones: equiv 6 of 6, rtl 7 of 7,
+       structure, crossings and gatesim 24 of 24 pass. Open for the ECO of a layout with clones
    * - C7
      - SRAM clock pins. The specification gives an SRAM a ``clkbuf_8`` leaf driver of its own only when its nearest
        leaf driver is more than 150 um away, on the net that drives that leaf. The tree stage gives every SRAM a
@@ -486,8 +487,9 @@ a case that the records show neither way, and which needs the run in its last co
        0.17 ns limit at ss on placement was set on run 11, and the post-route round resizes leaves over 0.225 ns
        at ss on extraction. No run has measured the new leaves.
      - Unchecked
-     - None yet
-     - Open. Sign-off's clocks check on both layouts
+     - None needed so far
+     - Run 23's frozen layout: sign-off's clocks check passes, worst 128.28 ps at tt (record 23). Open for the
+       ECO
    * - C12
      - Electromigration on the trunk. The port buffer, the root and three H-tree levels of ``clkbuf_16`` toggle
        at 80 MHz in every mode, idle included, and the port buffer drives about 1.9 mm of wire (0.4 pF) at
