@@ -536,7 +536,13 @@ Every ``clk_core`` register and SRAM clock pin is built to one insertion delay, 
 sign-off's extraction, with 0.6 ns of skew at every corner (aim 0.45 ns). The kit-update ECO raised release
 1.1's insertion delay by 2.2% and its skew by 0.05 ns, and routing widened run 17's skew by 0.13 ns, so the
 tree stage aims at a latest sink of 4.85 ns at ss on placement parasitics and balances there to 0.35 ns. The
-post-route round may lift at most 20 short leaves, the shortest first, each listed in its log. ``clk_conv``
+post-route round first resizes the clkbuf_8 or smaller buffers over the latest sinks to clkbuf_16 where that
+brings the latest arrival down, and then lifts the short sinks, the shortest first, with at most 20 buffers,
+each listed in its log: each buffer goes on the highest net of the short sink's branch below which every sink
+stays 0.03 ns under the latest arrival, so that one buffer lifts a whole short subtree, and never beside a pad
+or another lift. It aims at 0.40 ns, the aim less the 0.05 ns that the kit-update ECO added in release 1.1.
+On run 23's base layout (record 23) that took the skew at ss from 0.683 ns to 0.428 ns with two resizes and
+20 buffers, where lifting leaf by leaf with the same 20 buffers reached 0.567 ns. ``clk_conv``
 has its own, shorter tree (2.3 to 2.8 ns at ss in the trials).
 
 Release 1.1's tree was 8.1 to 8.6 ns long. Its report before padding (run 21) shows why: the nested

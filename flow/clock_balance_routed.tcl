@@ -1,11 +1,13 @@
 namespace eval clock_balance_routed {
 
-variable target_skew 0.45        ;# ns at the slow corner, the tree's aim
+variable target_skew 0.40        ;# ns at the slow corner: the aim of 0.45 less the kit-update ECO's 0.05 (release 1.1)
 variable guard 0.03              ;# ns kept under the latest arrival
 variable launch_margin 0.15      ;# ns of setup slack kept on the paths that a lifted leaf launches
 variable gate_pad_cell sky130_fd_sc_hd__clkbuf_8
 variable rounds 4
 variable max_added 20           ;# the tree must meet its skew without lifts; at most a few, the shortest first
+variable trims 8                 ;# resizes tried over the latest sinks before lifting
+variable lift_guess 0.15         ;# ns at the slow corner, the least lift of one clock buffer, to choose where to lift
 variable added 0
 variable serial 0
 
@@ -54,8 +56,15 @@ proc launch_slack {names} {
     return $worst
 }
 
-proc leaf_driver {leaf} {
-    foreach iterm [[[ord::get_db_block] findNet $leaf] getITerms] {
+# A buffer or inverter of the tree drives a net inside one branch; a clock gate, a branch root or the port starts
+# a branch, and a lift never climbs past one, so that a gate's enable timing and the other branches stay as built.
+proc starts_branch {inst} {
+    return [expr {[regexp {dlclkp_} [[$inst getMaster] getName]]
+                  || [regexp {_free_root_\d+$|^clkbuf_regs_} [$inst getName]]}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             return $iterm
         }
@@ -63,49 +72,95 @@ proc leaf_driver {leaf} {
     return "NULL"
 }
 
-proc pad_leaf {leaf driver names} {
+# The net at the input of the tree buffer that drives this net, or NULL where the net starts a branch
+proc parent_net {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        return "NULL"
+    }
+    set inst [$driver getInst]
+    if {[starts_branch $inst] || ![regexp {__(clkbuf|clkinv|buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+        return "NULL"
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return "NULL"
+    }
+    return [$input getNet]
+}
+
+# The loads that a lift on this net moves behind its buffer: every input but a clock gate's or a branch root's
+proc lift_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [starts_branch [$iterm getInst]]} continue
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return $loads
+}
+
+# No lift joins a pad or another lift in series (the tree keeps at most two pads in a chain).
+proc next_to_pad {net} {
+    foreach iterm [$net getITerms] {
+        if {[regexp {^clock_(lift|pad)_} [[$iterm getInst] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# One buffer between the net's driver and its loads lifts every register and SRAM below the net.
+proc lift_net {net_name sink} {
     variable gate_pad_cell
     variable added
     variable serial
-    # The lift takes the driver's own cell, or a clkbuf_8 behind a clock gate, so that the pins keep their
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    set driver [driver_of $net]
+    # The lift takes the driver's own cell, or a clkbuf_8 behind a clock gate, so that the loads keep their
     # transition.
     set master [[$driver getInst] getMaster]
     set cell [expr {[regexp {__clkbuf_\d+$} [$master getName]] ? [$master getName] : $gate_pad_cell}]
     set box [$driver getBBox]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    set block [ord::get_db_block]
     incr added
     incr serial
     while {[$block findInst clock_lift_$serial] ne "NULL" || [$block findNet clock_lift_net_$serial] ne "NULL"} {
         incr serial
     }
-    # The buffer takes the leaf's registers and SRAMs only: a clock gate or buffer on the same net keeps its
-    # place, so that its subtree is not lifted with them.
     set loads {}
-    foreach name $names {
+    foreach name [lift_loads $net] {
         lappend loads [sta::find_pin $name]
     }
     insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
         -buffer_name clock_lift_$serial -net_name clock_lift_net_$serial
-    # The new buffer is the one that now drives the leaf's registers.
+    # insert_buffer appends a number to the names given, so the new buffer is found as the driver that the lifted
+    # sinks' path now passes: the net's only load.
     set inst "NULL"
-    set sink [lindex $names 0]
-    foreach iterm [[[$block findITerm $sink] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^clock_lift_} [[$iterm getInst] getName]]} {
             set inst [$iterm getInst]
         }
     }
     if {$inst eq "NULL" || [$inst getMaster] ne [[ord::get_db] findMaster $cell]} {
-        error "clock_balance_routed: no new $cell drives $sink after insert_buffer on $leaf"
+        error "clock_balance_routed: no new $cell on $net_name after insert_buffer (sink $sink)"
     }
     # The changed nets are estimated from placement until the round routes them, and every other net keeps its
     # extracted parasitics.
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
-        est::estimate_parasitic_net [sta::find_net [[$iterm getNet] getName]]
-    }
+    estimate_nets_of $inst
     return [$inst getName]
+}
+
+# The slow arrivals of the named sinks, read from the timer again after a lift
+proc update_arrivals {names} {
+    foreach name $names {
+        set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "clock_balance_routed: no slow arrival at $name"
+        }
+        set ::clock_branches::slow_arrival($name) $arrival
+    }
 }
 
 # The slow-corner arrival range over the named sinks, read from the timer now
@@ -152,6 +207,78 @@ proc unpad {inst} {
     incr added -1
 }
 
+# The latest sinks set the floor that every lift aims at. Where a clkbuf_8 or smaller drives them, or the tree
+# buffer above it, a clkbuf_16 in its place is tried, and kept only if it brings the latest arrival down; a resize
+# adds no cell. On run 23's base layout the latest 11 sinks (4.685 ns) sat behind a clkbuf_8 leaf of one
+# adaptation region, 0.087 ns after any other branch.
+proc trim_latest {} {
+    variable trims
+    set strongest [lindex [get_lib_cells */sky130_fd_sc_hd__clkbuf_16] 0]
+    set block [ord::get_db_block]
+    set tried [dict create]
+    set trimmed 0
+    for {set step 0} {$step < $trims} {incr step} {
+        set latest -1e9
+        set latest_leaf ""
+        dict for {leaf names} [leaves_of_core] {
+            lassign [spread_slow $names] low high
+            if {$high > $latest} {
+                set latest $high
+                set latest_leaf $leaf
+            }
+        }
+        set net [$block findNet $latest_leaf]
+        set candidate "NULL"
+        while {$net ne "NULL"} {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[regexp {__clkbuf_(1|2|4|8)$} [[$inst getMaster] getName]] && ![dict exists $tried [$inst getName]]
+                && ![starts_branch $inst]} {
+                set candidate $inst
+                break
+            }
+            set net [parent_net $net]
+        }
+        if {$candidate eq "NULL"} break
+        dict set tried [$candidate getName] 1
+        # The whole branch below the resized buffer's input is timed again: its siblings see a larger input load.
+        set top [[$candidate findITerm A] getNet]
+        set sinks {}
+        dict for {leaf names} [leaves_of_core] {
+            set net [$block findNet $leaf]
+            while {$net ne "NULL"} {
+                if {$net eq $top} {
+                    lappend sinks {*}$names
+                    break
+                }
+                set net [parent_net $net]
+            }
+        }
+        set old_master [[$candidate getMaster] getName]
+        replace_cell [sta::find_instance [$candidate getName]] $strongest
+        estimate_nets_of $candidate
+        update_arrivals $sinks
+        set new_latest -1e9
+        dict for {leaf names} [leaves_of_core] {
+            lassign [spread_slow $names] low high
+            set new_latest [expr {max($new_latest, $high)}]
+        }
+        if {$new_latest < $latest - 0.001} {
+            incr trimmed
+            puts [format "clock_balance_routed: %s %s to clkbuf_16, clk_core latest %.3f to %.3f ns" \
+                [$candidate getName] $old_master $latest $new_latest]
+        } else {
+            replace_cell [sta::find_instance [$candidate getName]] [lindex [get_lib_cells */$old_master] 0]
+            estimate_nets_of $candidate
+            update_arrivals $sinks
+            puts [format "clock_balance_routed: %s kept as %s (latest %.3f ns as clkbuf_16)" \
+                [$candidate getName] $old_master $new_latest]
+        }
+    }
+    return $trimmed
+}
+
 proc balance {} {
     variable target_skew
     variable guard
@@ -159,28 +286,42 @@ proc balance {} {
     variable rounds
     variable added
     variable max_added
+    variable lift_guess
     ::clock_branches::walk_clock_trees
     ::clock_branches::measure_arrivals
+    set trimmed [trim_latest]
     set latest -1e9
     dict for {leaf names} [leaves_of_core] {
         lassign [spread_slow $names] low high
         set latest [expr {max($latest, $high)}]
     }
+    puts "clock_balance_routed: $trimmed buffers over the latest sinks resized to clkbuf_16"
     set floor [expr {$latest - $target_skew}]
     set ceiling [expr {$latest - $guard}]
-    puts [format "clock_balance_routed: clk_core latest %.3f ns at the slow corner, lifting leaves under %.3f\
+    puts [format "clock_balance_routed: clk_core latest %.3f ns at the slow corner, lifting sinks under %.3f\
  and keeping them under %.3f" $latest $floor $ceiling]
     set strongest sky130_fd_sc_hd__clkbuf_16
+    set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
         set lifted 0
         set swapped 0
         set kept_room 0
         set kept_launch 0
-        set kept_driver 0
         set kept_limit 0
         set lifts {}
+        # Each leaf's path up its branch, and the sinks below each net of it
+        set under [dict create]
+        set path_of [dict create]
         set short_leaves {}
         dict for {leaf names} [leaves_of_core] {
+            set path {}
+            set net [$block findNet $leaf]
+            while {$net ne "NULL"} {
+                lappend path [$net getName]
+                dict lappend under [$net getName] {*}$names
+                set net [parent_net $net]
+            }
+            dict set path_of $leaf $path
             lassign [spread_slow $names] low high
             if {$low < $floor} {
                 lappend short_leaves [list $low $leaf $names]
@@ -188,49 +329,67 @@ proc balance {} {
         }
         foreach entry [lsort -real -index 0 $short_leaves] {
             lassign $entry low leaf names
+            # A lift higher up in this round may have raised the leaf already.
             lassign [spread_slow $names] low high
+            if {$low >= $floor} continue
             if {$added >= $max_added} {
                 incr kept_limit
                 continue
             }
-            set driver [leaf_driver $leaf]
-            if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-                incr kept_driver
-                continue
-            }
-            if {$high >= $ceiling} {
-                incr kept_room
-                continue
-            }
-            # The round repairs setup by resizing alone, so a leaf whose paths are short of setup is not lifted.
-            if {[launch_slack $names] < $launch_margin} {
-                incr kept_launch
-                continue
-            }
-            # The driver's cell first; if the leaf then ends over the ceiling or its paths lose too much setup,
-            # the strongest clock buffer, whose lift is smallest, and else none.
-            set pad [[ord::get_db_block] findInst [pad_leaf $leaf $driver $names]]
-            lassign [leaf_range $names] new_low new_high
-            set slack [launch_slack $names]
-            if {($new_high > $ceiling || $slack < $launch_margin) && [[$pad getMaster] getName] ne $strongest} {
-                replace_cell [sta::find_instance [$pad getName]] [lindex [get_lib_cells */$strongest] 0]
-                estimate_nets_of $pad
-                lassign [leaf_range $names] new_low new_high
-                set slack [launch_slack $names]
-                incr swapped
-            }
-            if {$new_high > $ceiling || $slack < $launch_margin} {
-                if {$new_high > $ceiling} {
-                    incr kept_room
-                } else {
-                    incr kept_launch
+            # The highest net of the leaf's path whose sinks all stay under the ceiling takes the lift, so that one
+            # buffer raises a whole short subtree; lower nets are tried when it overshoots or costs launch slack.
+            set done 0
+            set reason room
+            foreach net_name [lreverse [dict get $path_of $leaf]] {
+                set sinks [dict get $under $net_name]
+                lassign [spread_slow $sinks] sub_low sub_high
+                if {$sub_high + $lift_guess > $ceiling} {
+                    set reason room
+                    continue
                 }
-                unpad $pad
-                continue
+                set net [$block findNet $net_name]
+                set driver [driver_of $net]
+                if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [next_to_pad $net]
+                    || [llength [lift_loads $net]] == 0} continue
+                # The round repairs setup by resizing alone, so sinks whose paths are short of setup are not lifted.
+                if {[launch_slack $sinks] < $launch_margin} {
+                    set reason launch
+                    continue
+                }
+                # The driver's cell first; if the sinks then end over the ceiling or their paths lose too much
+                # setup, the strongest clock buffer, whose lift is smallest, and else a lower net.
+                set pad [$block findInst [lift_net $net_name [lindex $sinks 0]]]
+                lassign [leaf_range $sinks] new_low new_high
+                set slack [launch_slack $sinks]
+                if {($new_high > $ceiling || $slack < $launch_margin) && [[$pad getMaster] getName] ne $strongest} {
+                    replace_cell [sta::find_instance [$pad getName]] [lindex [get_lib_cells */$strongest] 0]
+                    estimate_nets_of $pad
+                    lassign [leaf_range $sinks] new_low new_high
+                    set slack [launch_slack $sinks]
+                    incr swapped
+                }
+                if {$new_high > $ceiling || $slack < $launch_margin} {
+                    set reason [expr {$new_high > $ceiling ? "room" : "launch"}]
+                    unpad $pad
+                    update_arrivals $sinks
+                    continue
+                }
+                update_arrivals $sinks
+                lappend lifts [expr {$new_low - $sub_low}]
+                puts [format "clock_balance_routed: %s on net %s (%d sinks), %.3f-%.3f to %.3f-%.3f ns"\
+                    [$pad getName] $net_name [llength $sinks] $sub_low $sub_high\
+                    $new_low $new_high]
+                incr lifted
+                set done 1
+                break
             }
-            lappend lifts [expr {$new_low - $low}]
-            puts [format "clock_balance_routed: %s on leaf %s, %.3f to %.3f ns" [$pad getName] $leaf $low $new_low]
-            incr lifted
+            if {!$done} {
+                if {$reason eq "launch"} {
+                    incr kept_launch
+                } else {
+                    incr kept_room
+                }
+            }
         }
         ::clock_branches::walk_clock_trees
         ::clock_branches::measure_arrivals
@@ -242,10 +401,9 @@ proc balance {} {
             set high_now [expr {max($high_now, $high)}]
         }
         set mean_lift [expr {[llength $lifts] ? [tcl::mathop::+ 0.0 {*}$lifts] / [llength $lifts] : 0}]
-        puts [format "clock_balance_routed: round %d lifted %d leaves by %.3f ns on average (%d on a clkbuf_16);\
- short leaves kept: %d by the ceiling, %d by launch slack, %d without a driver to buffer, %d over the limit\
- of lifts; clk_core %.3f to %.3f ns, skew %.3f" $round $lifted $mean_lift $swapped $kept_room $kept_launch $kept_driver \
-            $kept_limit \
+        puts [format "clock_balance_routed: round %d lifted %d subtrees by %.3f ns on average (%d on a clkbuf_16);\
+ short leaves kept: %d by the ceiling, %d by launch slack, %d over the limit of lifts; clk_core %.3f to %.3f ns,\
+ skew %.3f" $round $lifted $mean_lift $swapped $kept_room $kept_launch $kept_limit \
             $low_now $high_now [expr {$high_now - $low_now}]]
         if {$lifted == 0} break
     }

@@ -318,7 +318,10 @@ route_repair $route_args
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set antenna_rounds 0
     while {[check_antennas] > 0 && $antenna_rounds < min(2, $::env(MAX_REPAIR_ANTENNAS_ITER_DRT))} {
-        repair_antennas
+        # At no margin, run 23's round inserted 6 and then 12 diodes, and the detailed route left one T3 address
+        # net 3.5% over its side-area ratio (13,690 against 13,232.6 on met3); the global-route stage's margin
+        # of 30% is taken here too.
+        repair_antennas -ratio_margin 30
         route_repair $route_args
         incr antenna_rounds
     }

@@ -324,3 +324,55 @@ Idle fails as the review (item C3) and the trial estimates foresaw: full load fe
 power while idle rose by 0.9 mW, since the bank's word gates and the trunk to 39 clones and 16 free regions run
 in idle. Run 23's RTL predates the gates on the free registers (0d1b023), which take 746 registers and most of
 the free branches' buffers out of idle; run 24 carries them, and its idle figure is not measured yet.
+
+Post-route balance by subtree (trials b1 to b3)
+-----------------------------------------------
+
+The post-route round was run up to its balance, without its repairs and routing, on run 23's base layout and
+the flow's extraction of it (``make repair``'s first part, in a flow variant of its own, three threads). Each
+trial starts from the same 0.683 ns at ss. The round of run 23 lifted leaf by leaf (above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Form
+     - Resizes
+     - Buffers
+     - clk_core at ss
+     - Skew at ss
+   * - run 23's round
+     - a buffer on each short leaf, at most 20, aim 0.45 ns
+     - 0
+     - 20
+     - 4.118 to 4.685 ns
+     - 0.567 ns
+   * - b1
+     - a buffer on the highest net of the short leaf's branch below which every sink stays 0.03 ns under
+       the latest, at most 20, aim 0.45 ns
+     - 0
+     - 20
+     - 4.166 to 4.685 ns
+     - 0.520 ns
+   * - b2
+     - b1 after resizing the clkbuf_8 over the latest sinks to clkbuf_16 where that moves the latest down
+     - 2
+     - 12
+     - 4.147 to 4.594 ns
+     - 0.447 ns
+   * - b3
+     - b2 aiming at 0.40 ns
+     - 2
+     - 20
+     - 4.167 to 4.594 ns
+     - 0.428 ns
+
+In b1 the first buffer went on the output of the adaptation gate's region 9 and lifted its 159 registers by
+0.19 ns, the work of the 16 leaf lifts of run 23's round. The latest sinks (4.685 ns) were 11 registers of the
+adaptation gate's region 11 behind a clkbuf_8 leaf (``clkbuf_4_0__f``) that its region's tree reached
+through three clkbuf_16 levels, 0.087 ns after any other branch; as a clkbuf_16 it took them to 4.598 ns, and
+a second resize in free region 12 to 4.594 ns. The lifts of b2 and b3 went on gate outputs and the first
+buffers below them (the mapper's store gate, 208 registers; the predistorter's index gate, 192; the MAC,
+table and port gates' regions; FIFO words). b3's form is the round of release 1.2 (``flow/clock_balance_routed.tcl``).
+These figures read the lifted nets on placement estimates; the round's own detailed route and the sign-off
+extraction decide the final skew.
