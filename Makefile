@@ -1,6 +1,7 @@
 PYTHON ?= python3
-# Results repeat exactly only at a fixed thread count, so the flow's count is pinned.
-NUM_CORES := 8
+# Results repeat exactly only at a fixed thread count, so the flow's count is pinned: twelve of the machine's 15
+# cores, which leaves three for other work.
+NUM_CORES := 12
 
 # FLOW
 FLOW_WORK = $(CURDIR)/build/flow

@@ -38,8 +38,8 @@ clock-tree and power targets marked "release 1.2" below. Done so far:
 - Project checks for the new targets: insertion delay in the clock-skew check, and clock cells added after
   routing; power goals in the sign-off configurations.
 
-Each target that release 1.1's layouts miss stands in `tb/pending`, locked beside the testbench, with its
-figure and cause, until the release run.
+`tb/pending`, the list of open items locked beside the testbench, is empty for the release run of release
+1.2: every target there is expected to pass, run 23's trial sign-off having met the power goals.
 
 ## Targets and measured results
 
@@ -126,8 +126,8 @@ with its test on a bad input.
 
 ## Building
 
-Every generated file goes to `build/`, which is never committed. The flow runs at a pinned eight threads
-(`NUM_CORES`), since its results repeat exactly only at a fixed count.
+Every generated file goes to `build/`, which is never committed. The flow runs at a pinned twelve threads
+(`NUM_CORES`; eight up to release 1.1), since its results repeat exactly only at a fixed count.
 
 | Command | Result |
 |---|---|
