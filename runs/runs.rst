@@ -259,10 +259,18 @@ not reach.
      - 0 (router), drc and lvs pass
      - 0.940 (sign-off's cell area)
    * - 24 (release 1.2's frozen RTL 0d1b023 with the tree of 4f00dce, six threads; record 23)
-     - tree stage: 4.603 to 5.105 ns at ss, skew 0.502 ns on placement; detailed routing not recorded
+     - tree stage: 4.603 to 5.105 ns at ss, skew 0.502 ns on placement; stopped in detailed routing when run 25 started
      - -
      - -
      - -
      - 0, 6.73 m
      - -
      - -
+   * - 25 (release 1.2's release run of 69f1aa2, twelve threads; record 25)
+     - frozen layout: SIGNOFF PASS, 29 checks, every project check passing: insertion 4.289 to 4.844 ns and skew 0.490 ns at ss, 69.13 mW (clock 13.93), idle 9.96%, 20 clock buffers after routing; ECO: SIGNOFF PASS, 30 checks, every project check passing: setup +0.069 ns, insertion 4.451 to 4.998 ns, skew 0.527 ns, 70.67 mW
+     - +0.565 at sign-off
+     - 0 at sign-off
+     - +0.015 ff at sign-off
+     - 0, 6.73 m
+     - 0 (router), drc and lvs pass
+     - 0.943 (sign-off's cell area)
