@@ -334,6 +334,10 @@ check on this tree (16 of 16 items), and the bank and adaptation unit tests at o
 scratch copy of C9. No synthesis, tree, routing, timing or power run was made for this review. Unchecked marks
 a case that the records show neither way, and which needs the run in its last column.
 
+The last column now gives run 25's figures, the release run of release 1.2 (record 25), for both its frozen
+layout and its kit-update ECO. Open items after it: C1 for the 0.45 ns aim, C7 for the macro checks' margin,
+and C12.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 8 30 26
@@ -352,10 +356,15 @@ a case that the records show neither way, and which needs the run in its last co
        0.506 ns), and the post-route round may add 20 buffers where run 21 took 874 to reach 0.453 ns. The
        frozen layout would then read about 0.85 ns at ss and the ECO about 0.9 ns, against 0.6 ns.
      - Serious
-     - None yet. The tree stage must reach the 0.35 ns aim at ss on placement with every sink counted, or the
-       specification must give a post-route balance that fits in 20 buffers.
-     - Open. Branch report after the tree stage (``make report-cts``), then the clock-skew check
-       (``scripts/clock_skew.sh``) on the frozen and ECO layouts at every corner and mode
+     - The post-route round lifts whole short subtrees, one buffer on the highest net of a short branch whose
+       sinks all stay under the latest, and first resizes the leaf driver over the latest sinks (specification,
+       Clock tree; trials b1 to b3 in record 23: 0.683 to 0.428 ns on run 23's base layout with 20 buffers,
+       against 0.567 ns leaf by leaf).
+     - Run 25, the release run (record 25): 0.502 ns at ss after the tree stage on placement, 0.636 ns on the
+       kit's extraction of the routed base layout, 0.483 ns after the round's resize and 20 buffers on its
+       estimate. The clock-skew check on sign-off's extraction: frozen 0.490 / 0.265 / 0.184 ns at ss / tt / ff,
+       0.527 / 0.285 / 0.192 ns on the ECO. Within 0.6 ns on both; the 0.45 ns aim is missed at ss, so the item stays open for
+       the aim
    * - C2
      - Insertion delay. The limit is 5.0 ns at ss on sign-off's extraction, for the frozen layout and the ECO
        alike. The tree is built to a latest sink of about 5.0 ns on placement, and run 23 read 5.136 ns. The
@@ -363,10 +372,11 @@ a case that the records show neither way, and which needs the run in its last co
        5 ns, so the frozen layout must read 4.89 ns or less. Placement and extraction differed by up to 0.16 ns
        in run 21 (7.994 to 8.728 ns against 8.12 to 8.57 ns).
      - Serious
-     - None yet. The specification should budget the ECO's increase and the estimate's error, and give the
-       tree stage a target under 4.89 ns.
-     - Open. Insertion bound of the clock-skew check on both layouts (``clock_insertion_delay`` and
-       ``eco_clock_insertion_delay`` stand in the pending list)
+     - The specification budgets the ECO's 2.2% and routing's spread: the tree stage aims at a latest sink of 4.85
+       ns at ss on placement (Clock tree).
+     - Run 25 (record 25), the clock-skew check's insertion bound: 4.289 to 4.844 ns at ss on the frozen layout,
+       4.451 to 4.998 ns on the ECO, within 5.0 ns; the rows in the list of open items were removed for the release run.
+       Covered
    * - C3
      - Idle power. Run 21's frozen layout read 8.651 mW in idle against 65.630 mW at full load (standard cells,
        tt, 13.18%). If full load falls by the 9 mW that the new tree saves, the limit becomes 15% of 56.63 mW,
@@ -377,10 +387,10 @@ a case that the records show neither way, and which needs the run in its last co
        the tree for this reason. The ECO's ratio would be 14.87% (8.803 mW against 59.19 mW), so the frozen
        layout binds.
      - Serious
-     - None yet. The specification must give the idle target as a figure (8.49 mW at a 9 mW saving) and show
-       how the tree meets it. The RTL gates for the ingress's free registers that record 23 names are not in
-       this change.
-     - Open. Idle power check (``scripts/idle_power.sh``) on both layouts
+     - Gates of their own on the free registers of the read engine, the parser, the mapper, the shaper and the
+       IFFT (section Gates on the free registers, F1 to F5): 906 free clk_core registers down to 160.
+     - Run 25 (record 25), idle power check: 4.939 mW idle against 49.603 mW at full load, 9.96% on the frozen
+       layout; 9.76% on the ECO. Covered
    * - C4
      - Hold across branches and in scan shift. Run 21 closed hold at ff with +0.005 ns, and before its round
        all 17 endpoints under zero were scan inputs. Run 22 put clkbuf_2 links on the branches and failed at
@@ -392,8 +402,10 @@ a case that the records show neither way, and which needs the run in its last co
        between two branches is such a path in shift.
      - Serious
      - None yet
-     - Open. Sign-off's hold at ff in both modes and the hold-area check (``scripts/hold_area.sh``) on both
-       layouts
+     - Run 25 (record 25): the routed base layout met hold at ff on the kit's extraction before the post-route
+       round (+0.015 ns); the round's lifts left two endpoints under its 0.01 ns margin, and it inserted 2 hold
+       buffers. Sign-off's hold at ff +0.015 ns in func and shift on the frozen layout, +0.052 ns at ff on the ECO;
+       hold-buffer area 0.09% frozen, 0.11% ECO. Covered
    * - C5
      - Clock-gating setup. A gate's clock now arrives 0.8 to 1.6 ns before its registers at ss (3.4 to 3.7 ns
        against 4.5 to 5.0 ns in the specification's table), and enables are launched from leaf registers, so
@@ -407,9 +419,10 @@ a case that the records show neither way, and which needs the run in its last co
        the gate. Hold at the gates is eased, because the enables are launched after the gates' clocks.
      - Unchecked
      - ``scripts/gate_enable_slack.tcl`` reports the setup and hold slack at every gate's enable after the tree.
-     - Run 23: worst enable setup +1.803 ns and hold +0.766 ns at the tree stage, and sign-off's slack check
-       passes on its frozen layout (setup +0.372 ns at ss, record 23). Open for run 24's five new gates (F6)
-       and the ECO
+     - Run 24's tree stage (the same as run 25's): worst enable setup +0.380 ns at the read engine's gate, region
+       3, and hold +0.791 ns, on placement parasitics. Sign-off's slack check, which times each gate's enable
+       against its clock pin, passes on both layouts of run 25: setup +0.565 ns at ss frozen, +0.069 ns ECO
+       (record 25). Covered
    * - C6
      - Equivalence with cloned gates. The tree stage clones every gate with 60 sinks or more once for each
        region (in the trial the adaptation gate became 17 gates, the MAC gate 5, the IFFT and table gates 4
@@ -419,8 +432,8 @@ a case that the records show neither way, and which needs the run in its last co
        structure, RTL comparison, crossing and gate-level simulation checks read the same netlist.
      - Unchecked
      - None needed so far
-     - Run 23's frozen layout (record 23), the first built with this tree, 39 clones: equiv 6 of 6, rtl 7 of 7,
-       structure, crossings and gatesim 24 of 24 pass. Open for the ECO of a layout with clones
+     - Run 25's frozen layout (record 25), 43 clones: equiv 6 of 6, rtl 7 of 7, structure, crossings and gatesim
+       24 of 24 pass; the ECO of it: equiv 6 of 6, rtl 7 of 7, structure, crossings and gatesim 24 of 24 pass. Covered
    * - C7
      - SRAM clock pins. The specification gives an SRAM a ``clkbuf_8`` leaf driver of its own only when its nearest
        leaf driver is more than 150 um away, on the net that drives that leaf. The tree stage gives every SRAM a
@@ -433,8 +446,9 @@ a case that the records show neither way, and which needs the run in its last co
      - Minor
      - None yet. The specification should state the rule that the flow follows, and either derate the macro's
        checks (``set_timing_derate -cell_check``) or state the margin that they carry.
-     - Open. SRAM clock pins in the branch report after the tree stage, sign-off's slack at ss and ff on the
-       SRAM pins of both layouts, and the clock-skew check, which counts each ``clk0``
+     - Run 25 (record 25): the clock-skew check counts each clk0 pin, and the SRAM pins lie within clk_core's
+       4.289 to 4.844 ns at ss; sign-off's slack at ss and ff passes on both layouts. Open: the specification does
+       not yet state the macro checks' margin or derate them
    * - C8
      - Scan with cloned gates. CI's scan flush runs on the placed database, before the tree, so it never sees a
        clone, and the flush of the final netlist runs only in ``make signoff``. Each clone takes its original's
@@ -444,8 +458,8 @@ a case that the records show neither way, and which needs the run in its last co
        between chain neighbours in different branches is C4's case.
      - Minor
      - None yet
-     - Open. Scan flush (``scripts/scan_flush.sh``) on the frozen and ECO layouts, sign-off's electrical check
-       on both
+     - Run 25 (record 25): scan flush of the frozen layout (9 chains, 1,922 shift cycles) and of the ECO
+       (9 chains in 1,922 shift cycles); sign-off's electrical check passes on both. Covered
    * - C9
      - The adaptation enable ANDed into the word gates' write decode, the lane read gate and the delay-line
        gate decides no edge in any test. Every write valid, read valid and delay-line shift comes from
@@ -478,8 +492,9 @@ a case that the records show neither way, and which needs the run in its last co
      - Minor
      - None yet. Restate the figures from the next layout, and commit the estimate with its script or drop its
        figures.
-     - Open. The clock-skew check prints both clocks' insertion delay at every corner and mode, and the next
-       layout's run record
+     - The specification's Clock tree subsection takes run 25's measured figures (insertion at each corner, skew,
+       clock-network and idle power) and names the post-route round's buffers;
+       ``scripts/clock_power_estimate.tcl`` is in the repository. Covered
    * - C11
      - Register clock transition. Leaves start at ``clkbuf_8`` instead of the builder's ``clkbuf_16``, and free
        and trunk leaves are sized down further for idle. Sign-off holds the transition at the register clock
@@ -488,8 +503,8 @@ a case that the records show neither way, and which needs the run in its last co
        at ss on extraction. No run has measured the new leaves.
      - Unchecked
      - None needed so far
-     - Run 23's frozen layout: sign-off's clocks check passes, worst 128.28 ps at tt (record 23). Open for the
-       ECO
+     - Run 25 (record 25): sign-off's clocks check passes, worst 135.93 ps at tt on the frozen layout, 147.38 ps
+       on the ECO. Covered
    * - C12
      - Electromigration on the trunk. The port buffer, the root and three H-tree levels of ``clkbuf_16`` toggle
        at 80 MHz in every mode, idle included, and the port buffer drives about 1.9 mm of wire (0.4 pF) at
@@ -508,8 +523,9 @@ a case that the records show neither way, and which needs the run in its last co
        uncertainty.
      - No finding (reading only)
      - None
-     - Open for its figures. The clock-skew check prints ``clk_conv``'s insertion delay and skew at every corner
-       and mode, and sign-off's slack and port checks on both layouts
+     - Run 25 (record 25): clk_conv 2.300 to 2.480 ns at ss, skew 0.180 / 0.128 / 0.091 ns at ss / tt / ff on the
+       frozen layout; sign-off's slack and port-skew checks pass on both layouts (clk_conv port skew 0.098 ns at
+       ss frozen). Covered
    * - C14
      - Functional equivalence and reset of the flat gating. Every ``clock_gate`` in the RTL takes its domain's
        free clock. A gate's latch is transparent in the low phase only, where a word gate below a closed engine
@@ -534,7 +550,8 @@ tree on run 21's placement estimated about 16.5%, mainly from the registers on n
 the tree, which keep toggling in idle. Synthesis of the RTL before this change left 906 such ``clk_core``
 registers. The rows below give each group that now has a gate of its own on the free clock. Every gate is a
 ``clock_gate`` with ``scan_en`` as its test enable, and no gate sits below another. The change has had no
-review of its own, and no layout has been built from it, so the idle figure is not measured.
+review of its own. Run 25, the release run of release 1.2 built from it, measured idle at 9.96% of full load
+(record 25).
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +572,7 @@ review of its own, and no layout has been built from it, so the idle figure is n
      - Assertion ``engine_gate``: at every edge where the gate is closed, no register behind it would have
        changed. Ingress unit test and bench, every run. With the output buffer's count left out of the enable
        (a scratch copy), it fires in the unit test and in the bench's workload, backpressure and idle runs.
-       Idle power at the next layout (not run yet)
+       Idle power on run 25's frozen layout: 9.96% of full load (record 25)
    * - F2
      - The parser's 167 held registers (input buffer entries, payload length counters, PPDU fields, write
        pointer, address and data) took every edge of ``clk_core`` in idle, with no word on the encoder stream.
@@ -605,9 +622,13 @@ review of its own, and no layout has been built from it, so the idle figure is n
        arrives at 5.27 ns, the IFFT's through the region count at 4.99 ns, the read engine's through the header
        decode at 3.87 ns, the shaper's and the mapper's at 2.64 and 2.10 ns, against about 11.6 ns required
        at the gate's clock pin.
-     - Open
-     - None yet. With the gate's clock 1.5 ns early, every enable keeps at least 4.8 ns before wires.
-     - Clock-gate setup slack at the next placement and on the next routed layout
+     - Unchecked
+     - None needed so far. Against the estimate above, the read engine's enable reached its gate clones with only
+       +0.380 ns at the tree stage (run 24, placement parasitics), since the enable runs from the header decode to
+       four clones across the engine.
+     - ``scripts/gate_enable_slack.tcl`` on run 24's tree stage (the same as run 25's): worst setup +0.380 ns
+       (read engine, region 3), hold +0.791 ns. Sign-off's slack check passes on both layouts of run 25 (setup
+       +0.565 ns frozen, +0.069 ns ECO). Covered
 
 After these gates the synthesized netlist has 160 ``clk_core`` registers on no gate, against 906 before. They
 are the synchronizers and the reset release (24), the converter FIFO's write pointer, Gray code and event

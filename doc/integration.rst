@@ -43,8 +43,9 @@ synchronizer latency. Two free-running sources would slip it: 40 ppm between the
 over a long PPDU (Design review, R5). A FIFO underflow or overflow aborts the PPDU and sets ``FIFO_FAULT``
 (Moire-DPD interface, Registers). SoC jitter must fit within the uncertainties in the table.
 
-The clock trees inside the block are long. The timing models give the insertion delay from each clock pin to
-the registers as their clock tree path arcs (rising edge, run 21 frozen views, without the sign-off derate):
+The timing models give the insertion delay from each clock pin to the registers as their clock tree path arcs
+(rising edge, release 1.2's frozen views of run 25, without the sign-off derate; release 1.1's ``clk_core``
+arcs were 7.37 to 8.09 ns at ss):
 
 .. list-table::
    :header-rows: 1
@@ -55,20 +56,23 @@ the registers as their clock tree path arcs (rising edge, run 21 frozen views, w
      - ``clk_conv`` earliest
      - ``clk_conv`` latest
    * - ss_100C_1v60
-     - 7.37 ns
-     - 8.09 ns
-     - 2.16 ns
-     - 2.59 ns
+     - 4.01 ns
+     - 4.54 ns
+     - 2.11 ns
+     - 2.28 ns
    * - tt_025C_1v80
-     - 4.07 ns
-     - 4.46 ns
-     - 1.20 ns
-     - 1.42 ns
+     - 2.25 ns
+     - 2.53 ns
+     - 1.17 ns
+     - 1.29 ns
    * - ff_n40C_1v95
-     - 2.67 ns
-     - 2.94 ns
-     - 0.81 ns
-     - 0.94 ns
+     - 1.48 ns
+     - 1.67 ns
+     - 0.78 ns
+     - 0.87 ns
+
+With sign-off's derate and the SRAM clock pins counted, the project's clock-skew check reads ``clk_core`` at
+4.289 to 4.844 ns at ss on the frozen layout (record 25).
 
 The SoC registers on the encoder and status streams must therefore be clocked late by about this insertion
 delay, or the SoC must time the streams with the timing models, which include it. The port budgets below
@@ -185,6 +189,11 @@ reference pin), not from the clock pin.
 The budgets assume a ``sky130_fd_sc_hd__buf_4`` driving each input, 10 fF on each output and at most 1.0 ns
 of transition on any net.
 
+On release 1.2's frozen layout (run 25) the mean ``clk_core`` arrival at the registers is 4.365 ns at ss,
+2.434 ns at tt and 1.605 ns at ff, and ``clk_conv``'s 2.239, 1.242 and 0.830 ns. Every port register lies
+within 0.211 ns of its clock's mean at ss (``clk_core``; 0.098 ns for ``clk_conv``), against sign-off's 0.5 ns
+port-skew limit in the functional mode (record 25; release 1.1's mean was 7.88 ns at ss).
+
 Scan
 ----
 
@@ -300,14 +309,14 @@ Power
      - Value
      - Source
    * - Block in the workload, SRAMs included
-     - 82.84 mW (clock 24.99 mW, SRAMs 33.65 mW)
-     - run 21 frozen sign-off, power check, tt
+     - 69.13 mW (clock 13.93 mW, SRAMs 33.65 mW); release 1.1: 82.84 mW (clock 24.99 mW)
+     - run 25 frozen sign-off, power check, tt
    * - Standard cells in the workload
-     - 65.63 mW
-     - run 21 frozen, ``scripts/idle_power.sh``, tt with extracted parasitics
+     - 49.60 mW; release 1.1: 65.63 mW
+     - run 25 frozen, ``scripts/idle_power.sh``, tt with extracted parasitics
    * - Standard cells in idle (no PPDU, no adaptation, both clocks running)
-     - 8.65 mW, 13.18% of full load (limit 15%)
-     - run 21 frozen, ``scripts/idle_power.sh``
+     - 4.94 mW, 9.96% of full load (limit 15%); release 1.1: 8.65 mW, 13.18%
+     - run 25 frozen, ``scripts/idle_power.sh``
    * - Each SRAM
      - 3 mW (estimate)
      - specification, for IR drop
@@ -315,7 +324,9 @@ Power
 Delivered databases
 -------------------
 
-Both come from run 21, release 1.1's ``make signoff`` in a clean clone of abb9182 (record 21-release-1.1).
+Both come from run 25, release 1.2's ``make signoff`` in a clean clone of 69f1aa2 (record 25-release-1.2).
+Release 1.1's databases (run 21, abb9182) stay buildable from that commit; their figures are in record
+21-release-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -325,25 +336,28 @@ Both come from run 21, release 1.1's ``make signoff`` in a clean clone of abb918
      - ECO database (updated kit)
    * - Sign-off verdict
      - SIGNOFF PASS (29 checks)
-     - SIGNOFF PASS (30 checks)
+     - SIGNOFF PASS, 30 checks
    * - Setup WNS at ss, hold WNS at ff
-     - +0.227 ns, +0.005 ns
-     - +0.003 ns, +0.050 ns
+     - +0.565 ns, +0.015 ns
+     - +0.069 ns, +0.052 ns
    * - Slew pins over 1.0 ns at ss
      - 0
      - 0
+   * - ``clk_core`` insertion delay at ss (limit 5.0 ns)
+     - 4.289 to 4.844 ns
+     - 4.451 to 4.998 ns
    * - ``clk_core`` skew at ss (limit 0.6 ns)
-     - 0.453 ns
-     - 0.506 ns
+     - 0.490 ns
+     - 0.527 ns
    * - Idle power against full load
-     - 13.18%
-     - 12.91%
+     - 9.96%
+     - 9.76%
    * - Power at full load (tt)
-     - 82.84 mW
-     - 84.53 mW
+     - 69.13 mW
+     - 70.67 mW
    * - Static IR drop, worst
-     - 5.49 mV
-     - 5.54 mV
+     - 4.32 mV
+     - 4.36 mV
    * - Views built and read back
      - ``make views``: check passed on 144 port bits
      - ``make views-eco``: check passed on 144 port bits
@@ -351,29 +365,21 @@ Both come from run 21, release 1.1's ``make signoff`` in a clean clone of abb918
 Known misses and estimates
 --------------------------
 
-- The ECO database has a setup margin of 0.003 ns at ss on the updated kit (0.227 ns on the frozen database).
-  The ECO's repair stops at zero slack on its own estimate (release 1.0 left +0.006 ns).
-- The clock trees are long (the insertion delays above): 874 clock buffers lift the short leaves after routing
-  to hold ``clk_core`` skew at 0.453 ns at ss, and the port budgets count from the mean arrival at the
-  registers.
-- The tree is balanced on placement parasitics when it is built and again on the extracted arrivals after
-  routing. Long chains of pads in front of and behind the clock gates put ``clk_core`` at 8.12 to 8.57 ns at ss
-  over every register and SRAM clock pin (run 21 frozen, clock-skew check). A tree built to one latency with a
-  short trunk was tried once, as a trunk with tapped branches (run 14, 1.026 ns of skew after the tree), and
-  not adopted.
-- Each of the 874 lift buffers copies its leaf driver's cell, mostly clkbuf_16. From release 1.0 to 1.1 the
-  clock network's power at full load rose from 20.24 to 24.99 mW (the block's from 78.09 to 82.84 mW), and idle
-  against full load from 12.64% to 13.18%, because the lifts on the free-running leaves toggle in idle too.
-  Lifting whole gated branches first (run 22, record 21) saved 1.86 mW at full load and nothing in idle, and it
-  missed hold at ff by 0.025 ns on 7 scan inputs, so it is not in the flow.
-- In release 1.1 the 900 group and select registers of the registered lane read ran on the adaptation engine's
-  clock through every capture and expansion as well, about 2.9 mW at tt (estimate, Design review, Registered
-  lane read, B12). Release 1.2's RTL gives them a clock gate of their own, open only while a term is read; the
-  saving has not been measured on a layout yet.
+- On the ECO database the ``clk_core`` insertion delay reaches 4.998 ns at ss, 2 ps inside the 5.0 ns limit,
+  and the clock transition at the registers 147.38 ps at tt against 150 ps: the updated kit's 12% more
+  capacitance on met1 to met3 adds about 0.15 ns to the tree at ss (record 25).
+- ``clk_core`` skew at ss is 0.490 ns on the frozen database, over the 0.45 ns aim and within the 0.6 ns limit.
+  The tree is balanced on placement parasitics when it is built (0.502 ns after the tree stage, against a
+  0.35 ns aim), and after routing on the extracted arrivals by one resize and 20 buffers, which stopped with 104
+  short leaves left (record 25). The port budgets count from the mean arrival at the registers.
+- The tree stage puts 1,054 clock pads in (``clkbuf_2`` and ``clkbuf_1``, at most two in series), part of the
+  13.93 mW of the clock network at full load.
+- In release 1.1 the clock trees were 8.12 to 8.57 ns long at ss, and 874 lift buffers after routing raised
+  the clock network's power at full load to 24.99 mW (record 21); release 1.2 takes both away.
 - In release 1.1 one mutant survived: ``product_valid`` stuck at 1 in the IFFT's product stage. On release
   1.2's RTL the same mutant is proved equivalent by the mutation check, and the draw leaves no survivor
   (100% of all mutants and of the control set).
-- The block has 87,038 cells after synthesis, 2.3 times the specification's estimate of about 38,000, and the
+- The block has 87,310 cells after synthesis, 2.3 times the specification's estimate of about 38,000, and the
   lock's planned size of 76,000 cells is twice that estimate. The plan gives the cause (Moire-DPD transmit
   baseband, Units and data flow).
 - The SRAMs have only a typical view, which stands in at every corner with a 10% derate in sign-off. SRAM
@@ -381,5 +387,5 @@ Known misses and estimates
   an SRAM.
 - Each SRAM is counted at 3 mW for IR drop, an estimate of the specification.
 - Idle and workload power of the standard cells are measured at the typical corner from the bench's activity.
-- The views of both sets were written by ``make views`` and ``make views-eco`` from run 21's databases, inside
+- The views of both sets were written by ``make views`` and ``make views-eco`` from run 25's databases, inside
   ``make signoff``; they stay under ``build/`` and are not committed.

@@ -630,6 +630,14 @@ Clock-network power
   0.37 mW. The trunk leaves and the free branches are therefore sized by their load, and the large groups of
   free registers in the ingress get gates of their own, so that they stop in idle.
 
+Measured
+  Release 1.2's frozen layout (record 25, sign-off's extraction) reads ``clk_core`` at 4.289 to 4.844 ns at ss,
+  2.409 to 2.700 ns at tt and 1.585 to 1.780 ns at ff over every register and SRAM clock pin, so the typical
+  and fast corners run at 0.56 and 0.37 times the slow one; skew is 0.490, 0.265 and 0.184 ns. ``clk_conv``
+  reads 2.300 to 2.480 ns at ss. The clock network takes 13.93 mW of the block's 69.13 mW at tt at full load,
+  and the standard cells take 4.939 mW in idle against 49.603 mW at full load (9.96%). The post-route round
+  resized one leaf driver and added 20 buffers (record 25).
+
 
 Cycle budgets
 -------------
