@@ -52,7 +52,17 @@ dout-cap: place
 	scripts/dout_cap.sh $(FLOW_RESULTS)/3_place.odb placement
 	tests/flow/test_dout_cap.sh $(FLOW_RESULTS)/3_place.odb
 
-ci-flow: place check-floorplan test-flow early scan-checks dout-cap
+# CLOCK TREE CHECK
+# The clock-skew check's bad-input test needs a built tree, so CI carries the flow on through the tree stage.
+.PHONY: cts test-clock-skew
+
+cts: place
+	$(ORFS) cts
+
+test-clock-skew: cts
+	tests/flow/test_clock_skew.sh $(FLOW_RESULTS)/4_cts.odb
+
+ci-flow: place check-floorplan test-flow early scan-checks dout-cap test-clock-skew
 
 # STAGE REPORTS
 # Timing, clock branches and electrical figures after the tree and after global routing, in both modes.

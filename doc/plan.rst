@@ -688,6 +688,16 @@ about eight of them.
   one mux ahead of it, and addresses and controls come from registers near the macro. A ``dout0`` net has
   27.6 fF at most, about 120 um of met3, so macro outputs are closed with a 12% capacitance margin for the ECO
   (24.6 fF). These figures rest on a typical-only model and are estimates.
+- The SRAMs' setup and hold requirements (0.103 ns and -0.056 ns on every input) also come from the typical
+  view. At the first entry of their tables (0.01 ns on both pins) the kit's flops (``dfxtp``, ``dfrtp``,
+  ``sdfxtp``, ``sdfrtp``) need 1.88 to 2.52 times their typical setup at ss, and at ff their hold lies at 0.52
+  to 0.74 times the typical. The SDC therefore derates the macros' setup checks by 2.6 at every corner (0.268
+  ns). A negative hold requirement is made harder only by a factor under 1, which sign-off's constraint check
+  reads as an easier derate, so the hold margin is stated instead: scaled by 0.74 the requirement would rise by
+  0.015 ns, and even a hold requirement of zero would take 0.056 ns, while the worst hold slack at an SRAM input
+  at ff on sign-off's extraction was 0.145 ns on release 1.2's frozen layout and 0.136 ns on its ECO database
+  (``csb0`` of the IFFT memory, read on run 25's databases). With the setup derate the worst SRAM input setup slack at ss was
+  7.40 and 7.20 ns there.
 - The resizer does not buffer a net that a macro drives, so every ``dout0`` pin drives one ``buf_4`` placed in
   the first row beyond its pin edge, and the wire to the register starts there. The buffer is added after
   global placement, before repair, and is kept by dont_touch and a fixed place. It costs the read path about
@@ -765,3 +775,94 @@ The kit update bans the ``dlygate4sd`` and ``dlymetal6s`` delay families, the ``
 buffers and the drive-1 ``xor2``, ``xnor2``, ``xor3`` and ``mux4``, and raises met1 to met3 capacitance by 12%.
 The allowed ``buf_1`` gives less than half the hold delay per area of ``dlygate4sd3_1``, so the frozen
 hold-buffer area is held to 3.5% of cell area, which keeps it under the specification's 8% after the ECO.
+
+Spare cells
+-----------
+
+The block carries islands of unused cells so that a change found after tape-out can be made in metal alone. A
+typical late change is a flag or counter bit with its flop, its set and clear logic and its read path, a gate or
+two in a control path, or hold buffers, and each island holds one such change.
+
+Island mix
+  Every island has the 19 cells below. None of them is banned by the kit update, so the kit-update ECO leaves
+  every spare as it is.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Cell
+       - Count
+       - Use
+     * - ``inv_2``
+       - 2
+       - inversion, polarity of a new term
+     * - ``nand2_2``, ``nor2_2``
+       - 2 each
+       - set and clear terms, enables
+     * - ``a21oi_2``, ``o21ai_2``
+       - 1 each
+       - a set/clear term or a priority select in one gate
+     * - ``xor2_2``, ``xnor2_2``
+       - 1 each
+       - a counter bit, a compare
+     * - ``mux2_2``
+       - 1
+       - a read-path select
+     * - ``buf_1``
+       - 2
+       - hold buffers
+     * - ``buf_4``
+       - 1
+       - fan-out and a long wire
+     * - ``clkbuf_4``
+       - 1
+       - the clock branch of a used spare flop
+     * - ``dfrtp_2``
+       - 2
+       - a flag or counter bit with an asynchronous reset, as the register file's flags have
+     * - ``conb_1``
+       - 2
+       - the island's tie cells
+
+  The logic cells have drive 2 because a change runs to its island and back, up to twice the reach below. On
+  sign-off's extraction met2 and met3 carry about 0.16 fF/um, and at ss a ``nand2_2`` adds about 5.6 ps/fF
+  (74 ps at 5.4 fF, 367 ps at 57.8 fF) where a ``nand2_1`` adds 9.5 ps/fF, so 300 um of wire costs about
+  0.27 ns with drive 2 and 0.45 ns with drive 1. The drive-1 ``xor2``, ``xnor2`` and the ``mux4`` are banned,
+  and ``mux2_2`` stands in for a select. ``buf_1`` is the hold buffer that the kit-update ECO repairs with
+  after the delay families are banned. ``clkbuf_4`` is the smallest size in the tree's leaves. The flops are
+  ``dfrtp_2`` and not scan flops, so spares are off the scan chains.
+
+Reach and pitch
+  A late change may spend 0.3 ns of its path at ss on wire, which is about 330 um with drive 2. Every standard
+  cell therefore lies within 150 um (Manhattan, centre to centre) of an island. Islands sit on a checkerboard
+  lattice of pitch 150 um, the points (150 i, 150 j) with i + j even, whose Manhattan reach is exactly 150 um.
+  Over dense logic, where the 150 x 150 um tile round a point held 25% cell area or more in release 1.2's
+  placement, the other colour is added too, which doubles the islands there. A point is kept only where
+  release 1.2's placement had a standard cell within its reach, and no island lies in an SRAM channel: a box
+  within 30 um of a macro, or between two macros less than 150 um apart, is moved along its lattice row away
+  from the macro or dropped. The island list is generated once from release 1.2's placed database
+  (``scripts/spare_islands.py``) and committed, and the spare check measures the reach on every layout.
+
+Tie-off and clocks
+  Every logic input goes to the LO output of the island's first tie cell. The flops take D and CLK from the
+  second tie cell's LO and RESET_B from its HI, so their reset is held inactive. Outputs are left open. The
+  spare flops are not clocked: tied off, they load no tree and toggle nothing, and a change that uses one
+  runs a clock wire in metal from the nearest ``clk_core`` leaf net, within about 50 um of any register. Each
+  tie cell has one empty site on each side inside its island and island cells beyond, which keeps every
+  foreign cell from abutting it (the npc.2 hazard of ``conb_1``).
+
+Names and placement
+  Spares are named ``spare_iNNN_CELL_K`` (``spare_i017_nand2_0``, ``spare_i017_tie_1``), where NNN is the
+  island's index in the list, and their tie nets ``spare_iNNN_tie0_lo``, ``spare_iNNN_tie1_lo`` and
+  ``spare_iNNN_tie1_hi``. The flow adds them after the taps and the power grid and before global placement,
+  packed in two rows at their lattice point, FIXED, so that the placer, the tree and the repairs work round
+  them. Every spare but the flops, and every tie net, is dont_touch from the start (a dont_touch flop stops
+  the tree builder). The post-route round and the kit-update ECO make every spare dont_touch.
+
+Checks and hand-off
+  The spare check runs on the placed, frozen and ECO databases. It finds every island with exactly its mix and
+  names, no banned cell, every spare input on its own island's tie net and every output open, every standard
+  cell within the reach, and, on the ECO database, every spare unchanged from the frozen layout. Sign-off
+  judges the spares as they are, in equiv, rtl, structure, gatesim, lvs and the rest. The table of every spare
+  (name, cell, island, place and nearest units) is generated from the frozen database and forms part of the
+  integration notes.

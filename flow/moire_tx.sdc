@@ -46,6 +46,12 @@ set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# The SRAMs' setup requirement comes from the typical view too. At the first entry of their tables the kit's
+# flops need up to 2.52 times their typical setup at ss, so the macros' setup checks take 2.6 at every corner.
+# Their hold requirement is negative, where no early factor over 1 makes it harder, so its margin is stated in
+# the specification instead.
+set_timing_derate -late 2.6 -cell_check $sram_cells
+
 # PORT CLOCKS
 source /opt/signoff/sdc.tcl
 set core_ports [at_mean_arrival clk_core]
