@@ -34,6 +34,20 @@ check-floorplan: place
 test-flow: place
 	tests/flow/test_check_floorplan.sh $(FLOW_RESULTS)/3_place.odb
 
+# SPARE CELLS
+# The island list is generated once from release 1.2's placement (run 25) and committed. spare-islands writes it
+# again from ISLAND_SOURCE_DB.
+ISLAND_SOURCE_DB ?= $(FLOW_RESULTS)/3_place.odb
+ISLAND_SOURCE ?= run 25's placed database (release 1.2, base/3_place.odb)
+
+.PHONY: spare-islands
+
+spare-islands:
+	mkdir -p build/spares
+	DATABASE=$(ISLAND_SOURCE_DB) OUTPUT=build/spares/island_source.cells \
+	    openroad -no_init -no_splash -exit -threads 1 scripts/cell_dump.tcl
+	$(PYTHON) scripts/spare_islands.py build/spares/island_source.cells flow/spare_islands.txt --source "$(ISLAND_SOURCE)"
+
 # SCAN AND RESET SIMULATIONS
 # Flush of every chain and the four-state reset check on the placed netlist, each with its bad-input test.
 .PHONY: scan-checks

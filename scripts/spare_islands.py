@@ -1,0 +1,223 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+
+PITCH = 150.0
+REACH = 150.0
+DENSE_SHARE = 0.25
+MACRO_CLEARANCE = 30.0
+CHANNEL_WIDTH = 150.0
+ISLAND_WIDTH = 40.0  # two rows of 37 um of cells and gaps, with room for the taps that they step over
+ISLAND_HEIGHT = 5.44
+MOVE_STEP = 0.46
+MOVE_LIMIT = PITCH / 2
+
+
+class DumpError(Exception):
+    pass
+
+
+def read_dump(path):
+    core = None
+    macros = []
+    cells = []
+    ended = False
+    with open(path) as dump:
+        for number, line in enumerate(dump, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            try:
+                if fields[0] == "database":
+                    database = fields[1]
+                elif fields[0] == "core":
+                    core = tuple(float(value) for value in fields[1:5])
+                elif fields[0] == "macro":
+                    macros.append((fields[1],) + tuple(float(value) for value in fields[2:6]))
+                elif fields[0] == "cell":
+                    cells.append((fields[1], fields[2], float(fields[3]), float(fields[4]),
+                                  float(fields[5]) * float(fields[6])))
+                elif fields[0] == "end":
+                    if int(fields[1]) != len(cells):
+                        raise DumpError(f"{path}: {len(cells)} cells read, the dump says {fields[1]}")
+                    ended = True
+                else:
+                    raise DumpError(f"{path}:{number}: unexpected line '{line.strip()}'")
+            except (IndexError, ValueError):
+                raise DumpError(f"{path}:{number}: unparsed line '{line.strip()}'")
+    if core is None or not macros or not cells or not ended:
+        raise DumpError(f"{path} is incomplete (core, macros, cells and end line are all needed)")
+    return database, core, macros, cells
+
+
+# GEOMETRY
+def box_distance(a, b):
+    dx = max(a[0] - b[2], b[0] - a[2], 0.0)
+    dy = max(a[1] - b[3], b[1] - a[3], 0.0)
+    return math.hypot(dx, dy)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def channels(macros):
+    # The gap between two facing macro edges under 150 um apart, over the stretch where the macros face.
+    found = []
+    boxes = [macro[1:] for macro in macros]
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            a, b = boxes[first], boxes[second]
+            low_y, high_y = max(a[1], b[1]), min(a[3], b[3])
+            if low_y < high_y:
+                left, right = (a, b) if a[2] <= b[0] else (b, a)
+                gap = right[0] - left[2]
+                if 0 < gap < CHANNEL_WIDTH:
+                    found.append((left[2], low_y, right[0], high_y))
+            low_x, high_x = max(a[0], b[0]), min(a[2], b[2])
+            if low_x < high_x:
+                lower, upper = (a, b) if a[3] <= b[1] else (b, a)
+                gap = upper[1] - lower[3]
+                if 0 < gap < CHANNEL_WIDTH:
+                    found.append((low_x, lower[3], high_x, upper[1]))
+    return found
+
+
+def island_box(x, y):
+    return (x - ISLAND_WIDTH / 2, y - ISLAND_HEIGHT / 2, x + ISLAND_WIDTH / 2, y + ISLAND_HEIGHT / 2)
+
+
+def conflict(box, core, macros, channel_boxes):
+    """The nearest macro that the box must move away from, 'core' when it leaves the core, None when clear."""
+    if box[0] < core[0] or box[2] > core[2] or box[1] < core[1] or box[3] > core[3]:
+        return "core"
+    nearest = None
+    for macro in macros:
+        distance = box_distance(box, macro[1:])
+        if distance < MACRO_CLEARANCE and (nearest is None or distance < nearest[0]):
+            nearest = (distance, macro)
+    for channel in channel_boxes:
+        if overlaps(box, channel):
+            for macro in macros:
+                distance = box_distance(box, macro[1:])
+                if nearest is None or distance < nearest[0]:
+                    nearest = (distance, macro)
+    return None if nearest is None else nearest[1]
+
+
+# CELL BUCKETS
+class Cells:
+    def __init__(self, cells):
+        self.cells = cells
+        self.buckets = {}
+        for cell in cells:
+            key = (int(cell[2] // PITCH), int(cell[3] // PITCH))
+            self.buckets.setdefault(key, []).append(cell)
+
+    def near(self, x, y, radius):
+        reach = int(radius // PITCH) + 1
+        column, row = int(x // PITCH), int(y // PITCH)
+        for i in range(column - reach, column + reach + 1):
+            for j in range(row - reach, row + reach + 1):
+                yield from self.buckets.get((i, j), [])
+
+    def in_reach(self, x, y):
+        return sum(1 for cell in self.near(x, y, REACH) if abs(cell[2] - x) + abs(cell[3] - y) <= REACH)
+
+    def tile_share(self, x, y):
+        half = PITCH / 2
+        area = sum(cell[4] for cell in self.near(x, y, PITCH)
+                   if abs(cell[2] - x) < half and abs(cell[3] - y) < half)
+        return area / (PITCH * PITCH)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare-cell island list from a placed database's cell dump")
+    parser.add_argument("dump", help="cell dump written by scripts/cell_dump.tcl")
+    parser.add_argument("output")
+    parser.add_argument("--source", required=True, help="the run and stage whose placement the dump holds")
+    arguments = parser.parse_args()
+
+    try:
+        database, core, macros, cells = read_dump(arguments.dump)
+    except (DumpError, OSError) as error:
+        sys.exit(f"spare_islands: {error}")
+
+    placed = Cells(cells)
+    channel_boxes = channels(macros)
+    origin_x = (core[0] + core[2]) / 2
+    origin_y = (core[1] + core[3]) / 2
+    i_range = range(-int((origin_x - core[0]) // PITCH), int((core[2] - origin_x) // PITCH) + 1)
+    j_range = range(-int((origin_y - core[1]) // PITCH), int((core[3] - origin_y) // PITCH) + 1)
+
+    # LATTICE
+    islands = []
+    dropped = {"no cell in reach": 0, "sparse tile": 0, "SRAM clearance": 0}
+    for j in j_range:
+        for i in i_range:
+            x = origin_x + i * PITCH
+            y = origin_y + j * PITCH
+            colour = "even" if (i + j) % 2 == 0 else "odd"
+            share = placed.tile_share(x, y)
+            if colour == "odd" and share < DENSE_SHARE:
+                dropped["sparse tile"] += 1
+                continue
+            count = placed.in_reach(x, y)
+            if count == 0:
+                dropped["no cell in reach"] += 1
+                continue
+
+            # SRAM CLEARANCE
+            # A box too near a macro or in a narrow channel moves along its row away from the macro, by half a
+            # pitch at most, and is dropped if that does not clear it.
+            moved = 0.0
+            blocker = conflict(island_box(x, y), core, macros, channel_boxes)
+            if blocker is not None:
+                if blocker == "core":
+                    direction = 1.0 if x < origin_x else -1.0
+                else:
+                    direction = 1.0 if x >= (blocker[1] + blocker[3]) / 2 else -1.0
+                while blocker is not None and moved < MOVE_LIMIT:
+                    moved += MOVE_STEP
+                    blocker = conflict(island_box(x + direction * moved, y), core, macros, channel_boxes)
+                if blocker is not None:
+                    dropped["SRAM clearance"] += 1
+                    continue
+                moved *= direction
+            islands.append((i, j, colour, x + moved, y, moved, count, share))
+
+    # COVER OF THE SOURCE PLACEMENT
+    uncovered = []
+    for cell in cells:
+        if not any(abs(cell[2] - island[3]) + abs(cell[3] - island[4]) <= REACH for island in islands
+                   if abs(cell[3] - island[4]) <= REACH):
+            nearest = min(abs(cell[2] - island[3]) + abs(cell[3] - island[4]) for island in islands)
+            uncovered.append((nearest, cell[0]))
+    uncovered.sort(reverse=True)
+
+    with open(arguments.output, "w") as output:
+        output.write(f"# Generated by scripts/spare_islands.py from {arguments.source}; do not edit.\n")
+        output.write(f"# Source placement: {len(cells)} cells without taps, fill and decap, {len(macros)} macros.\n")
+        output.write(f"# Lattice pitch {PITCH:.0f} um, origin at the core centre ({origin_x:.3f}, {origin_y:.3f}), "
+                     f"island box {ISLAND_WIDTH:.2f} x {ISLAND_HEIGHT:.2f} um.\n")
+        output.write(f"# Points left out: {dropped['sparse tile']} odd points on sparse tiles, "
+                     f"{dropped['no cell in reach']} without a cell in reach, "
+                     f"{dropped['SRAM clearance']} in an SRAM clearance or channel.\n")
+        if uncovered:
+            output.write(f"# Cells of the source placement out of reach: {len(uncovered)}, worst "
+                         f"{uncovered[0][1]} at {uncovered[0][0]:.1f} um.\n")
+        else:
+            output.write("# Cells of the source placement out of reach: 0.\n")
+        output.write("# index i j colour x_um y_um moved_um cells_in_reach tile_share\n")
+        for index, (i, j, colour, x, y, moved, count, share) in enumerate(islands):
+            output.write(f"{index:03d} {i} {j} {colour} {x:.3f} {y:.3f} {moved:.2f} {count} {share:.3f}\n")
+    print(f"spare_islands: {len(islands)} islands ({sum(1 for island in islands if island[2] == 'odd')} odd), "
+          f"{sum(1 for island in islands if island[5] != 0)} moved; left out: "
+          + ", ".join(f"{count} {reason}" for reason, count in dropped.items())
+          + f"; {len(uncovered)} source cells out of reach"
+          + (f", worst {uncovered[0][1]} at {uncovered[0][0]:.1f} um" if uncovered else ""))
+
+
+if __name__ == "__main__":
+    main()
