@@ -77,6 +77,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # stopped at +147%, with 8.45 m and 1,406 global-route overflows. The loop ends below 1.30, which runs 10 and 12
 # reached in their fifth and sixth rounds.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 1.30
+# Spare-cell islands for metal-only changes are placed and fixed ahead of every other cell, after the taps.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/hold_flop_sizes.tcl
