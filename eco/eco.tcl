@@ -122,6 +122,21 @@ foreach name $banned_names {
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $banned_cells
 
+# SPARE CELLS
+# The spare islands and their tie nets stay exactly as frozen, for metal-only changes after tape-out.
+set spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    incr spares
+}
+foreach net [$block getNets] {
+    if {[string match spare_i*_tie* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+puts "eco: $spares spare cells and their tie nets held out of the repairs"
+
 # NOTHING LEFT TO REPAIR
 # The second round works on the routed ECO layout and its extracted parasitics. When that layout meets setup,
 # hold and the electrical limits, it stands as it is.
@@ -147,7 +162,8 @@ report_design_area
 # 400 fF. Every register and clock gate family in the design is set aside from the repairs, so they buffer a
 # register's output net instead, which changes that net alone. The registers are not marked dont_touch, because
 # the resizer then refuses to buffer any net that reaches one (RSZ-3006, RSZ-3009). Every clock net is marked
-# dont_touch, so that no repair changes it and it keeps its wires.
+# dont_touch, so that no repair changes it and it keeps its wires. A net that is dont_touch already keeps it after
+# the repairs: a spare flop's clock pin is on its island's tie net.
 set clock_pins [get_pins -hierarchical * -filter "is_clock==1"]
 set register_families [dict create]
 foreach register [concat [all_registers] [get_cells -of_objects $clock_pins]] {
@@ -163,10 +179,11 @@ puts "eco: register families set aside from the repairs: [lsort [dict keys $regi
 set protected_nets [dict create]
 foreach net [get_nets -of_objects $clock_pins] {
     set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch]} continue
     dict set protected_nets [$db_net getName] $db_net
 }
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
         dict set protected_nets [$net getName] $net
     }
 }

@@ -85,6 +85,22 @@ set banned_cells [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd* */sky130_fd_sc_h
     */sky130_fd_sc_hd__xor3_1 */sky130_fd_sc_hd__mux4_1}]
 set_dont_use $banned_cells
 
+# SPARE CELLS
+# The spare islands and their tie nets stay exactly as placed, for metal-only changes after tape-out. The spare
+# flops are dont_touch here too, since this round builds no tree.
+set spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    incr spares
+}
+foreach net [$block getNets] {
+    if {[string match spare_i*_tie* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+puts "repair: $spares spare cells and their tie nets held out of the repairs"
+
 # SCAN PORT NAMES
 # Scan stitching named the port buffers after their ports (scan_port_buffer_scan_out[8]). Sign-off's reading of
 # its own SPEF does not find such a name, so run 10's power and drop checks stopped and 36 port nets lost their

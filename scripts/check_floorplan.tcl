@@ -481,10 +481,19 @@ proc is_first_stage {inst} {
     return 0
 }
 
+# Spare flops are left out: they are non-scan by design, tied off and on no clock until a metal-only change uses
+# one.
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        if {[regexp {__s?e?df} $master_name]} {
+            incr spare_flops
+        }
+        continue
+    }
     if {[regexp {__sdf} $master_name]} {
         incr scan_flops
     } elseif {[regexp {__(e?df|dl[xr])} $master_name]} {
@@ -493,6 +502,7 @@ foreach inst [$block getInsts] {
 }
 check_item scan/all_flops_scan [expr {[llength $plain_flops] == 0}] \
     "[llength $plain_flops] flops without scan: [join [lrange $plain_flops 0 9] {, }]"
+puts "spare flops left out of the scan checks: $spare_flops"
 
 set chained {}
 for {set chain 0} {$chain <= 8} {incr chain} {
