@@ -40,13 +40,26 @@ test-flow: place
 ISLAND_SOURCE_DB ?= $(FLOW_RESULTS)/3_place.odb
 ISLAND_SOURCE ?= run 25's placed database (release 1.2, base/3_place.odb)
 
-.PHONY: spare-islands
+.PHONY: spare-islands spare-check spare-table
 
 spare-islands:
 	mkdir -p build/spares
 	DATABASE=$(ISLAND_SOURCE_DB) OUTPUT=build/spares/island_source.cells \
 	    openroad -no_init -no_splash -exit -threads 1 scripts/cell_dump.tcl
 	$(PYTHON) scripts/spare_islands.py build/spares/island_source.cells flow/spare_islands.txt --source "$(ISLAND_SOURCE)"
+
+# The spare check on the placed database, with its bad-input test. Both run even after a miss.
+spare-check: place
+	status=0; \
+	scripts/spare_check.sh $(FLOW_RESULTS)/3_place.odb || status=1; \
+	tests/flow/test_spare_check.sh $(FLOW_RESULTS)/3_place.odb || status=1; \
+	exit $$status
+
+# The spare table in the integration notes is generated from the database by query.
+DATABASE ?= $(FROZEN_DB)
+
+spare-table:
+	DATABASE=$(DATABASE) OUTPUT=doc/integration_spares.rst openroad -exit -no_init -no_splash -threads 1 scripts/spare_table.tcl
 
 # SCAN AND RESET SIMULATIONS
 # Flush of every chain and the four-state reset check on the placed netlist, each with its bad-input test.
@@ -66,7 +79,7 @@ dout-cap: place
 	scripts/dout_cap.sh $(FLOW_RESULTS)/3_place.odb placement
 	tests/flow/test_dout_cap.sh $(FLOW_RESULTS)/3_place.odb
 
-ci-flow: place check-floorplan test-flow early scan-checks dout-cap
+ci-flow: place check-floorplan test-flow early scan-checks dout-cap spare-check
 
 # STAGE REPORTS
 # Timing, clock branches and electrical figures after the tree and after global routing, in both modes.
@@ -180,7 +193,8 @@ PROJECT_CHECKS = \
 	scripts/idle_power.sh $(FROZEN_DB) $(SIGNOFF_OUT)/parasitics || status=1; \
 	scripts/hold_area.sh --frozen $(FROZEN_DB) || status=1; \
 	scripts/dout_cap.sh $(FROZEN_DB) spef $(SIGNOFF_OUT)/parasitics || status=1; \
-	scripts/clock_cells_added.sh $(FLOW_RESULTS)/6_final.odb $(FROZEN_DB) || status=1;
+	scripts/clock_cells_added.sh $(FLOW_RESULTS)/6_final.odb $(FROZEN_DB) || status=1; \
+	scripts/spare_check.sh $(FROZEN_DB) || status=1;
 
 signoff-run:
 	status=0; \
@@ -273,7 +287,8 @@ ECO_CHECKS = \
 	scripts/scan_flush.sh $(ECO_DB) || status=1; \
 	scripts/xcheck.sh $(ECO_DB) || status=1; \
 	scripts/dout_cap.sh $(ECO_DB) spef $(ECO_SIGNOFF_OUT)/parasitics || status=1; \
-	scripts/clock_cells_added.sh $(ECO_FROZEN_DB) $(ECO_DB) || status=1;
+	scripts/clock_cells_added.sh $(ECO_FROZEN_DB) $(ECO_DB) || status=1; \
+	scripts/spare_check.sh --against $(ECO_FROZEN_DB) $(ECO_DB) || status=1;
 
 eco-signoff:
 	status=0; \

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+placed=$1
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+
+PLACED_DB=$placed DAMAGED_DB=$work/damaged.odb openroad -no_init -no_splash -exit tests/flow/damage_spares.tcl \
+    > "$work/damage.log" 2>&1 || { cat "$work/damage.log"; echo "TEST FAIL: the damaged copy was not written"; exit 1; }
+field() {
+    sed -n "s/^$1: //p" "$work/damage.log"
+}
+island=$(field "removed island")
+uncovered=$(field "uncovered cell")
+swapped=$(field "banned spare")
+rewired=$(field "rewired pin")
+moved=$(field "moved spare")
+[ -n "$island" ] && [ -n "$uncovered" ] && [ -n "$swapped" ] && [ -n "$rewired" ] && [ -n "$moved" ] \
+    || { cat "$work/damage.log"; echo "TEST FAIL: the damage log does not name every damaged item"; exit 1; }
+
+status=0
+scripts/spare_check.sh --against "$placed" "$work/damaged.odb" > "$work/check.log" 2>&1 || status=$?
+if [ $status -ne 1 ]; then
+    cat "$work/check.log"
+    echo "TEST FAIL: the spare check gave exit code $status on the damaged design, not 1"
+    exit 1
+fi
+log=$(sed -n 's/^database: .*; log //p' "$work/check.log")
+reach_list=$(dirname "$log")/out_of_reach.txt
+
+result=0
+expect() {
+    if grep -qF -- "$1" "$2"; then
+        echo "seen: $1"
+    else
+        echo "missing: $1"
+        result=1
+    fi
+}
+expect "SPARE CHECK FAIL: islands: 19 spares missing: spare_i${island}_" "$work/check.log"
+expect "SPARE CHECK FAIL: reach: " "$work/check.log"
+expect "$uncovered " "$reach_list"
+expect "SPARE CHECK FAIL: banned: $swapped (sky130_fd_sc_hd__xor2_1)" "$work/check.log"
+expect "$rewired on spare_i" "$work/check.log"
+expect "moved or turned: $moved (" "$work/check.log"
+
+status=0
+scripts/spare_check.sh "$work/absent.odb" > "$work/absent.log" 2>&1 || status=$?
+if [ $status -eq 2 ] && grep -q "^SPARE CHECK FAIL: cannot run: no database" "$work/absent.log"; then
+    echo "seen: exit 2 without a database"
+else
+    cat "$work/absent.log"
+    echo "missing: exit 2 without a database (exit $status)"
+    result=1
+fi
+[ $result -eq 0 ] && echo "TEST PASS" || { echo "TEST FAIL"; exit 1; }
