@@ -92,6 +92,26 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# SPARE ISLANDS
+# Each island is outlined 20 um beyond its cells, which would otherwise be a pixel or two high.
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_i([0-9]{3})_} [$inst getName] -> index]} continue
+    set box [$inst getBBox]
+    if {[info exists island_box($index)]} {
+        lassign $island_box($index) xl yl xh yh
+        set island_box($index) [list [expr {min($xl, [$box xMin])}] [expr {min($yl, [$box yMin])}] \
+            [expr {max($xh, [$box xMax])}] [expr {max($yh, [$box yMax])}]]
+    } else {
+        set island_box($index) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set margin [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+foreach index [array names island_box] {
+    lassign $island_box($index) xl yl xh yh
+    paint $xl $yl $xh $yh {80 230 230}
+    paint [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}] {80 230 230} outline
+}
+
 # PNG
 set background {40 40 40}
 set raw ""

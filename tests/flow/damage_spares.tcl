@@ -89,34 +89,47 @@ if {$uncovered eq ""} {
 }
 
 # ISLAND REMOVED
+# The database refuses to change a dont_touch cell or net, so each damage lifts the flag first.
+set removed_nets {}
+foreach net [$block getNets] {
+    if {[string match spare_i${removed}_tie* [$net getName]]} {
+        $net setDoNotTouch 0
+        lappend removed_nets $net
+    }
+}
 foreach inst [$block getInsts] {
     if {[string match spare_i${removed}_* [$inst getName]]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
     }
 }
-foreach net [$block getNets] {
-    if {[string match spare_i${removed}_tie* [$net getName]]} {
-        odb::dbNet_destroy $net
-    }
+foreach net $removed_nets {
+    odb::dbNet_destroy $net
 }
 puts "removed island: $removed"
 puts "uncovered cell: $uncovered"
 
 # A SPARE SWAPPED TO A BANNED CELL
 set swapped spare_i[lindex $others 0]_xor2_0
+[$block findInst $swapped] setDoNotTouch 0
 [$block findInst $swapped] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__xor2_1]
 puts "banned spare: $swapped"
 
 # A SPARE INPUT ON ANOTHER ISLAND'S TIE NET
 set rewired spare_i[lindex $others 1]_nand2_0
+[$block findInst $rewired] setDoNotTouch 0
 set iterm [[$block findInst $rewired] findITerm A]
+[$iterm getNet] setDoNotTouch 0
 $iterm disconnect
-$iterm connect [$block findNet spare_i[lindex $others 2]_tie0_lo]
+set other_net [$block findNet spare_i[lindex $others 2]_tie0_lo]
+$other_net setDoNotTouch 0
+$iterm connect $other_net
 puts "rewired pin: $rewired/A"
 
 # A SPARE MOVED BY ONE SITE
 set moved spare_i[lindex $others 3]_inv_0
 set inst [$block findInst $moved]
+$inst setDoNotTouch 0
 lassign [$inst getLocation] x y
 $inst setPlacementStatus PLACED
 $inst setLocation [expr {$x + 460}] $y
