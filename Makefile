@@ -113,6 +113,9 @@ POST_ROUTE_REPAIR ?= hold
 # 97 shorts and spacing violations, incremental or from every wire off.
 POST_ROUTE_HOLD_MARGIN ?= 0.01
 
+# The current-density check reads each layer's limits from the technology LEF that the layout was made with.
+FROZEN_TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
 # SIGNOFF_ARGS goes to both sign-off runs: the release run gives --record, which writes runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -166,7 +169,9 @@ PROJECT_CHECKS = \
 	scripts/idle_power.sh $(FROZEN_DB) $(SIGNOFF_OUT)/parasitics || status=1; \
 	scripts/hold_area.sh --frozen $(FROZEN_DB) || status=1; \
 	scripts/dout_cap.sh $(FROZEN_DB) spef $(SIGNOFF_OUT)/parasitics || status=1; \
-	scripts/clock_cells_added.sh $(FLOW_RESULTS)/6_final.odb $(FROZEN_DB) || status=1;
+	scripts/clock_cells_added.sh $(FLOW_RESULTS)/6_final.odb $(FROZEN_DB) || status=1; \
+	tests/flow/test_current_density.sh $(FROZEN_DB) $(SIGNOFF_OUT) $(FROZEN_TECH_LEF) || status=1; \
+	scripts/current_density.sh $(FROZEN_DB) $(SIGNOFF_OUT) $(FROZEN_TECH_LEF) || status=1;
 
 signoff-run:
 	status=0; \
@@ -259,7 +264,8 @@ ECO_CHECKS = \
 	scripts/scan_flush.sh $(ECO_DB) || status=1; \
 	scripts/xcheck.sh $(ECO_DB) || status=1; \
 	scripts/dout_cap.sh $(ECO_DB) spef $(ECO_SIGNOFF_OUT)/parasitics || status=1; \
-	scripts/clock_cells_added.sh $(ECO_FROZEN_DB) $(ECO_DB) || status=1;
+	scripts/clock_cells_added.sh $(ECO_FROZEN_DB) $(ECO_DB) || status=1; \
+	scripts/current_density.sh $(ECO_DB) $(ECO_SIGNOFF_OUT) $(ECO_KIT)/sky130_fd_sc_hd.tlef || status=1;
 
 eco-signoff:
 	status=0; \
