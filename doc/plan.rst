@@ -751,6 +751,35 @@ at 1.8 V. Each of about 18 strap pairs carries 1.3 mA over 2,500 um of met5 (abo
 the middle), which drops about 4 mV at the middle. The rest of the 2% limit (36 mV) is left for met4, the vias
 and the rails.
 
+Current density
+~~~~~~~~~~~~~~~
+
+Every wire is held to its layer's average (DC) current limit in the technology LEF that the layout was made
+with, the platform's for the frozen layout and the updated kit's for the ECO. Clock and signal wires are also
+held to the RMS (AC) limit. Routing layers are limited per micron of width and cut layers per cut, as the
+kit's LEF states them. li1 has no limit in the kit, so its worst figure is reported without a ratio.
+
+- Supply nets take their currents from sign-off's IR analysis. A segment has the width of the special wire or
+  SRAM ring pin under it. Each via row of the solver is one via array of the database, so a stacked via is
+  checked once per cut layer, and an array's current is shared evenly by its cuts.
+- Clock nets are every net from a clock port to the register and SRAM clock pins, gated or not, each with two
+  transitions per period of its clock. Signal nets are the 200 that switch the most charge at the workload's
+  activity. Each segment carries the charge of the capacitance beyond it, which is the Liberty pin capacitance
+  plus the wire capacitance, scaled to the net's largest extracted total, at 1.95 V. The average current is
+  that charge times the toggle rate. For the RMS current, each transition is a triangle of that charge lasting
+  the driver's transition at ff over 0.6, because the Liberty measures transitions from 20% to 80% of the swing.
+  Vias are held to the average limit per cut.
+
+On release 1.2's layouts and sign-off output (run 25) the frozen layout passes, with its worst via4 array at
+0.893 of the limit. The ECO fails on two via4 arrays (1.145 and 1.084). Both are the two-cut via from the
+met5 strap at y = 713.08 to the ring of CX (east) or CY (west), beside the node at the macro's centre height
+where the solver draws the whole macro current (7.4 mW in that analysis). The grid is the same in both
+layouts, but the ECO's IR analysis has via4 cuts 65 times less resistive than the frozen one (0.0058 against
+0.38 ohm), so more of the strap current turns into the ring there. Its configuration reads the updated kit's
+technology LEF, which gives no cut resistance, so the database's figures from the flow's layer RC stand in for
+the kit's. The ring's 1.74 um width leaves room for one column of cuts under the 3.2 um strap, so the array
+cannot grow.
+
 Test
 ----
 
