@@ -7,6 +7,7 @@ from pathlib import Path
 
 SCALE = 1.12
 LAYERS = ["met1", "met2", "met3"]
+CUT_LAYERS = ["mcon", "via", "via2", "via3", "via4"]
 # OpenRCX numbers the routing layers from li1, so met1 to met3 are its metals 2 to 4.
 RCX_METALS = {2: "met1", 3: "met2", 4: "met3"}
 RCX_LAYER_COUNT = 6
@@ -54,6 +55,30 @@ def update_lef(path, changes):
             body = re.sub(pattern, lambda match: match.group(1) + new + match.group(3), body, flags=re.M)
             changes.append((path.name, layer, entry, found[0][1], new))
         text = text[:block.start(1)] + body + text[block.end(1):]
+    return text
+
+
+# CUT RESISTANCE
+# The flow's technology LEF gives no resistance for its cut layers. Sign-off's IR analysis then takes the
+# database's layer estimate (0.0058 ohm for a via4 cut against the kit's 0.38), so the updated LEF carries the
+# kit's own figures, which the update leaves unchanged.
+def add_cut_resistance(text, kit_path, changes):
+    kit = kit_path.read_text()
+    for layer in CUT_LAYERS:
+        block = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", text, flags=re.M | re.S)
+        kit_block = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", kit, flags=re.M | re.S)
+        if not block or not kit_block:
+            raise KitError(f"no LAYER {layer} block in {kit_path.name} or the flow's LEF")
+        if not re.search(r"^\s*TYPE CUT\s*;", block.group(1), flags=re.M):
+            raise KitError(f"LAYER {layer} is not a cut layer")
+        if re.search(r"^\s*RESISTANCE\b", block.group(1), flags=re.M):
+            raise KitError(f"LAYER {layer} already has a resistance in the flow's LEF")
+        found = re.findall(rf"^\s*RESISTANCE\s+({NUMBER})\s*;", kit_block.group(1), flags=re.M)
+        if len(found) != 1:
+            raise KitError(f"{kit_path.name}: LAYER {layer} has {len(found)} RESISTANCE entries, not one")
+        body = block.group(1).rstrip("\n") + f"\n  RESISTANCE {found[0]} ;\n"
+        text = text[:block.start(1)] + body + text[block.end(1):]
+        changes.append((kit_path.name, layer, "RESISTANCE (added)", "-", found[0]))
     return text
 
 
@@ -144,6 +169,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=Path)
     parser.add_argument("--tech-lef", type=Path, default=flow / "lef/sky130_fd_sc_hd.tlef")
+    parser.add_argument("--kit-lef", type=Path,
+                        default=Path(os.environ.get("PDK_ROOT", "")) / "sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef")
     parser.add_argument("--cell-lef", type=Path, default=flow / "lef/sky130_fd_sc_hd_merged.lef")
     parser.add_argument("--set-rc", type=Path, default=flow / "setRC.tcl")
     parser.add_argument("--flow-rules", type=Path, default=flow / "rcx_patterns.rules")
@@ -151,7 +178,7 @@ def main():
     args = parser.parse_args()
 
     rules = [args.rules_dir / f"rules.openrcx.sky130A.{corner}.calibre" for corner in CORNERS]
-    sources = [args.tech_lef, args.cell_lef, args.set_rc, args.flow_rules] + rules
+    sources = [args.tech_lef, args.kit_lef, args.cell_lef, args.set_rc, args.flow_rules] + rules
     missing = [str(path) for path in sources if not path.is_file()]
     if missing:
         sys.exit("kit update: missing " + ", ".join(missing) + " (check FLOW_HOME and PDK_ROOT)")
@@ -159,7 +186,7 @@ def main():
     changes = []
     outputs = {}
     try:
-        outputs[args.tech_lef.name] = update_lef(args.tech_lef, changes)
+        outputs[args.tech_lef.name] = add_cut_resistance(update_lef(args.tech_lef, changes), args.kit_lef, changes)
         for path in rules + [args.flow_rules]:
             outputs[path.name] = update_rules(path, changes)
         outputs[args.set_rc.name] = update_set_rc(args.set_rc, changes)
