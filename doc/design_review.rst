@@ -638,3 +638,87 @@ flags, counters and command strobes (40), the predistorter's stage, table select
 adaptation engine's control flags (13), the output strobes and handshakes of the mapper, IFFT and shaper
 with the IFFT's readout flags (16), and the reset flag of ingress, the mapper, the shaper and the IFFT (4).
 Each of these must follow its inputs in idle, or is a group of fewer than 50 registers.
+
+Spare cells
+-----------
+
+Release 1.3 adds spare-cell islands for metal-only changes after tape-out. The specification's Spare cells
+section was read once more, on its own, against the Floorplan, the Clock tree subsection and the kit-update
+ECO's scripts, with release 1.2's placed and frozen databases (run 25) for figures. The first version of the
+section is the one reviewed. The rows give what that reading found and what the section and the flow now do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``bank_array.tcl`` puts the bank's 6,720 registers FIRM on every other row over about x 1333 to
+       2458 um after the islands are placed, whatever stands there. With the lattice doubled over dense logic,
+       47 of about 153 islands land in the bank's outline, so either an island or a word row is displaced.
+     - Serious
+     - ``spare_cells.tcl`` marks the sites of the bank's word rows, chosen by the same rule, as taken, so an
+       island in the bank takes only the rows between them.
+     - Trial placement: ``check_placement`` and the bank's registers against their columns
+   * - P2
+     - Keeping islands 30 um from every macro left about 470 cells of release 1.2's placement beyond the
+       150 um reach (the worst a T0 tie cell at 919 um), in the strips between the tables and the capture
+       memories, above CX and CY and round F.
+     - Serious
+     - Channels (facing macro edges under 150 um apart) take no island and their cells get an 800 um reach
+       from the mouths; elsewhere islands may stand 10 um from a macro, and a greedy cover adds islands where
+       a release 1.2 cell was still out of reach.
+     - Spare check, both reaches, on the trial placement and every later layout
+   * - P3
+     - A used spare flop has no clock. 1,520 of the 1,540 ``clk_core`` leaves are gated, so a flag hung on the
+       nearest leaf misses events while that gate is closed, 27 islands have no register within 50 um, and a
+       clock wire of 100 um adds about 37 ps to every sink of a ``clkbuf_8`` leaf, against about 0.06 ns left
+       under the skew limit after the kit update. The flop's CLK and D gates pass met2's antenna ratio only up
+       to about 70 to 90 um of wire.
+     - Serious
+     - The section names the clock source (the branch of the registers the change works with, one level
+       above its leaves, through the island's ``clkbuf_4``) and the window the flop must land in, and each
+       island keeps two ``diode_2``.
+     - Open: no metal-only change has been rehearsed on a frozen database
+   * - P4
+     - The non-scan, unclocked spare flops fail the floorplan check's every-flop-is-scan item and the
+       clock-skew check's register list. OpenSTA's check_setup calls a flop with a tied clock unclocked.
+     - Serious
+     - The floorplan, scan and clock-skew checks leave ``spare_*`` flops out. Sign-off's early run on a placed
+       database with the islands read 0 unclocked register pins and 0 unconstrained endpoints, and its
+       structure and equiv checks passed with the spares in the netlist.
+     - Trial placement: ``signoff run --early``, structure and equiv; the floorplan check and its test
+   * - P5
+     - The reach was derived from the frozen kit's 0.16 fF/um with no detour. On the updated kit (about
+       0.18 fF/um) a route 1.25 times the Manhattan distance costs about 0.38 ns over 300 um.
+     - Moderate
+     - The derivation uses the updated kit, the detour and a 0.4 ns wire budget; the reach stays 150 um.
+     - Specification, Spare cells
+   * - P6
+     - The mix was not worked from a change: a status bit with clear-on-read needs select, strobe and an
+       address match, and two-input gates alone need three cells for it. The section also called
+       ``clkbuf_4`` the smallest leaf size, while leaves are ``clkbuf_8`` and ``clkbuf_16``.
+     - Moderate
+     - ``nand3_2`` and ``nor3_2`` join the mix (23 cells), worked against that status bit, and the wrong
+       statement is gone.
+     - Spare check, mix item
+   * - P7
+     - Nothing yet holds a later change to metal, and the spare check's tie-off item fails by design once a
+       spare is used. The ECO did not yet mark spares dont_touch.
+     - Moderate
+     - The post-route round and the ECO mark every spare and tie net dont_touch; the ECO's spare check
+       compares each spare with the frozen layout. A list of used spares for the tie-off item, and sign-off's
+       frozen check on base layers, are left to the first metal-only change.
+     - Spare check ``--against`` on the ECO database; open for the used-spare list
+   * - P8
+     - Spare flops with RESET_B held inactive and CLK tied keep Q unknown in gate simulation and the
+       four-state reset check. Taps every 27.6 um, staggered by 13.8 um, cut each island row. Fill may abut a
+       tie cell.
+     - Minor
+     - Q stays open, so no output sees it, and the four-state check leaves the spares out. The packer steps
+       over taps. Fill has no npc layer, and the section no longer says no cell can abut a tie cell.
+     - Four-state reset check and spare check on the trial placement

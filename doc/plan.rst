@@ -810,10 +810,12 @@ Spare cells
 
 The block carries islands of unused cells so that a change found after tape-out can be made in metal alone. A
 typical late change is a flag or counter bit with its flop, its set and clear logic and its read path, a gate or
-two in a control path, or hold buffers, and each island holds one such change.
+two in a control path, or hold buffers, and each island holds one such change. A new status bit with
+clear-on-read, for example, takes a flop, a ``nand3`` for select, strobe and address match, a ``nor2`` and an
+``a21oi`` for set and clear, and a ``mux2`` into the read path.
 
 Island mix
-  Every island has the 19 cells below. None of them is banned by the kit update, so the kit-update ECO leaves
+  Every island has the 23 cells below. None of them is banned by the kit update, so the kit-update ECO leaves
   every spare as it is.
 
   .. list-table::
@@ -828,6 +830,9 @@ Island mix
      * - ``nand2_2``, ``nor2_2``
        - 2 each
        - set and clear terms, enables
+     * - ``nand3_2``, ``nor3_2``
+       - 1 each
+       - a select, a strobe and an address match in one gate
      * - ``a21oi_2``, ``o21ai_2``
        - 1 each
        - a set/clear term or a priority select in one gate
@@ -849,49 +854,70 @@ Island mix
      * - ``dfrtp_2``
        - 2
        - a flag or counter bit with an asynchronous reset, as the register file's flags have
+     * - ``diode_2``
+       - 2
+       - antenna repair of the new wire to a spare input
      * - ``conb_1``
        - 2
        - the island's tie cells
 
-  The logic cells have drive 2 because a change runs to its island and back, up to twice the reach below. On
-  sign-off's extraction met2 and met3 carry about 0.16 fF/um, and at ss a ``nand2_2`` adds about 5.6 ps/fF
-  (74 ps at 5.4 fF, 367 ps at 57.8 fF) where a ``nand2_1`` adds 9.5 ps/fF, so 300 um of wire costs about
-  0.27 ns with drive 2 and 0.45 ns with drive 1. The drive-1 ``xor2``, ``xnor2`` and the ``mux4`` are banned,
-  and ``mux2_2`` stands in for a select. ``buf_1`` is the hold buffer that the kit-update ECO repairs with
-  after the delay families are banned. ``clkbuf_4`` is the smallest size in the tree's leaves. The flops are
-  ``dfrtp_2`` and not scan flops, so spares are off the scan chains.
+  The logic cells have drive 2 because a change runs to its island and back. On the updated kit met2 and met3
+  carry about 0.18 fF/um, and routes run about 1.25 times the Manhattan distance. At ss a ``nand2_2`` adds
+  about 5.6 ps/fF (74 ps at 5.4 fF, 367 ps at 57.8 fF) where a ``nand2_1`` adds 9.5 ps/fF. The drive-1
+  ``xor2``, ``xnor2`` and the ``mux4`` are banned, and ``mux2_2`` stands in for a select. ``buf_1`` is the hold
+  buffer that the kit-update ECO repairs with after the delay families are banned. The flops are ``dfrtp_2``
+  and not scan flops, so spares are off the scan chains. No diode can be added after tape-out, so each island
+  keeps two for the new wires.
 
 Reach and pitch
-  A late change may spend 0.3 ns of its path at ss on wire, which is about 330 um with drive 2. Every standard
-  cell therefore lies within 150 um (Manhattan, centre to centre) of an island. Islands sit on a checkerboard
-  lattice of pitch 150 um, the points (150 i, 150 j) with i + j even, whose Manhattan reach is exactly 150 um.
-  Over dense logic, where the 150 x 150 um tile round a point held 25% cell area or more in release 1.2's
-  placement, the other colour is added too, which doubles the islands there. A point is kept only where
-  release 1.2's placement had a standard cell within its reach, and no island lies in an SRAM channel: a box
-  within 30 um of a macro, or between two macros less than 150 um apart, is moved along its lattice row away
-  from the macro or dropped. The island list is generated once from release 1.2's placed database
-  (``scripts/spare_islands.py``) and committed, and the spare check measures the reach on every layout.
+  A late change may spend 0.4 ns of its path at ss on wire. Out to a spare and back over a reach of 150 um is
+  300 um, or about 68 fF routed, which costs about 0.38 ns with drive 2 and 0.64 ns with drive 1. Every
+  standard cell outside the SRAM channels therefore lies within 150 um (Manhattan, centre to centre) of an
+  island. Islands sit on a checkerboard lattice of pitch 150 um, the points (150 i, 150 j) with i + j even,
+  whose Manhattan reach is exactly 150 um. Over dense logic, where the 150 x 150 um tile round a point held 25%
+  cell area or more in release 1.2's placement, the other colour is added too, which doubles the islands
+  there. A point is kept only where release 1.2's placement had a standard cell within its reach. Where a
+  release 1.2 cell outside the channels was still beyond the reach, islands are added by a greedy cover.
+  The island list is generated once from release 1.2's placed database (``scripts/spare_islands.py``) and
+  committed, and the spare check measures the reach on every layout.
+
+SRAM channels
+  A channel is the region between the facing edges of two macros less than 150 um apart: the 66 um strips
+  between the tables and the capture memories, and the 100 um gaps between T0 and T1 and between T2 and T3. The
+  channels carry the macros' pin traffic and take no island, and no island box lies within 10 um of a macro
+  edge, which also keeps islands off the rows cut at the pin edges. Cells in a channel, mostly the tables'
+  read registers, are reached from the islands at its mouths, within 800 um. A change there costs up to about
+  2 ns of wire at ss with drive 2 (1,600 um out and back), or a ``buf_4`` on the way, and must take that from
+  the path's slack.
 
 Tie-off and clocks
-  Every logic input goes to the LO output of the island's first tie cell. The flops take D and CLK from the
-  second tie cell's LO and RESET_B from its HI, so their reset is held inactive. Outputs are left open. The
-  spare flops are not clocked: tied off, they load no tree and toggle nothing, and a change that uses one
-  runs a clock wire in metal from the nearest ``clk_core`` leaf net, within about 50 um of any register. Each
-  tie cell has one empty site on each side inside its island and island cells beyond, which keeps every
-  foreign cell from abutting it (the npc.2 hazard of ``conb_1``).
+  Every logic input and each diode goes to the LO output of the island's first tie cell. The flops take D and
+  CLK from the second tie cell's LO and RESET_B from its HI, so their reset is held inactive. Outputs are left
+  open. Each tie cell has one empty site on each side inside its island and island cells beyond, so no logic
+  cell abuts it (fill may, which has no npc layer). The spare flops are not clocked: tied off, they load no
+  tree and toggle nothing. A change that uses one takes the clock of the registers it works with, which for
+  the register file's flags is the free clock and otherwise the unit's gated branch, so that the new bit sees
+  the same edges. The wire starts on that branch one level above its leaves (3.9 to 4.6 ns at ss) and ends at
+  the island's ``clkbuf_4``, which drives the flop, so that the flop lands inside the tree's window (4.29 to
+  4.84 ns at ss in release 1.2) and the 0.6 ns skew limit holds. The change is timed and checked for skew,
+  insertion delay and antennas like any other.
 
 Names and placement
-  Spares are named ``spare_iNNN_CELL_K`` (``spare_i017_nand2_0``, ``spare_i017_tie_1``), where NNN is the
-  island's index in the list, and their tie nets ``spare_iNNN_tie0_lo``, ``spare_iNNN_tie1_lo`` and
-  ``spare_iNNN_tie1_hi``. The flow adds them after the taps and the power grid and before global placement,
-  packed in two rows at their lattice point, FIXED, so that the placer, the tree and the repairs work round
-  them. Every spare but the flops, and every tie net, is dont_touch from the start (a dont_touch flop stops
-  the tree builder). The post-route round and the kit-update ECO make every spare dont_touch.
+  Spares are named ``spare_iNNN_CELL_K`` (``spare_i017_nand2_0``, ``spare_i017_tie_1``; the ``buf_1`` pair is
+  ``holdbuf_0`` and ``holdbuf_1``), where NNN is the island's index in the list, and their tie nets
+  ``spare_iNNN_tie0_lo``, ``spare_iNNN_tie1_lo`` and ``spare_iNNN_tie1_hi``. The flow adds them after the taps
+  and the power grid and before global placement, packed in two rows at their lattice point, LOCKED, so that
+  the placer, the tree and the repairs work round them. Islands in the accumulator bank's outline take only
+  the rows between the bank's word rows, which ``bank_array.tcl`` fills afterwards. Every spare but the
+  flops, and every tie net, is dont_touch from the start (a dont_touch flop stops the tree builder). The
+  post-route round and the kit-update ECO make every spare dont_touch.
 
 Checks and hand-off
-  The spare check runs on the placed, frozen and ECO databases. It finds every island with exactly its mix and
-  names, no banned cell, every spare input on its own island's tie net and every output open, every standard
-  cell within the reach, and, on the ECO database, every spare unchanged from the frozen layout. Sign-off
-  judges the spares as they are, in equiv, rtl, structure, gatesim, lvs and the rest. The table of every spare
-  (name, cell, island, place and nearest units) is generated from the frozen database and forms part of the
-  integration notes.
+  The spare check runs on the placed, frozen and ECO databases. It finds every island with exactly its mix
+  and names, no banned cell, every spare input on its own island's tie net and every output open, both reaches,
+  and, on the ECO database, every spare unchanged from the frozen layout. Sign-off judges the spares as they
+  are, in equiv, rtl, structure, gatesim, lvs and the rest. The project's floorplan, scan and clock-skew checks
+  leave the spare flops out of their register lists, since they are non-scan and unclocked by design. A later
+  metal-only change needs the spare check to leave the spares it uses out of its tie-off item, which the check
+  cannot do yet, and sign-off's frozen check to hold the change to its base layers. The table of every spare (name, cell, island,
+  place and nearest units) is generated from the database and forms part of the integration notes.
