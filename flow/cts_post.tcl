@@ -181,11 +181,12 @@ puts "cts_post: $leaf_sized leaf drivers start as $leaf_start_size"
 estimate_parasitics -placement
 
 # LEAF SLEW
-# On run 11's final placement, placement parasitics read its clock leaves at the slow corner about 1.25 times
-# faster than sign-off's extracted nets. A limit of 0.17 ns here took in all 28 leaves that sign-off found over
-# 150 ps at the typical corner (0.235 ns at the slow one), among 171 of the 1,455 leaves.
+# Sign-off's extraction of run 25's frozen layout read a leaf's slowest register at tt at up to 0.81 times its
+# slew at ss on placement parasitics here, worst on bank word leaves of 8 or 9 registers over 460 um. A limit of
+# 0.16 ns keeps the frozen layout under 130 ps at tt, so that the 11.45 ps that the kit-update ECO added in run
+# 25 stays under 145 ps.
 namespace eval clock_leaf_slew {
-    variable limit 0.17
+    variable limit 0.16
 }
 source $project_dir/flow/clock_leaf_slew.tcl
 detailed_placement
@@ -201,8 +202,16 @@ estimate_parasitics -placement
 # BRANCH BALANCE
 # The tree is balanced to 0.35 ns at ss on placement parasitics, under the frozen aim of 0.45 ns, because routing
 # spreads it further and no clock buffer is added after routing.
+# The bank's word branches balance between 4.45 and 4.80 ns at ss, under the clock's own reference. Sign-off's
+# extraction of run 25 read the padded words 0.02 to 0.10 ns under this estimate and the latest sinks of the
+# other branches 0.26 ns or more under it, because pad chains and a word's short nets are not overestimated
+# here as the trunk's and the large regions' long nets are. Padded to the reference, the words were the latest
+# sinks (4.844 ns against 4.942 here). Under 4.80 they come out at 4.78 ns or less, and the 0.154 ns that the
+# kit-update ECO added in run 25 then stays under 4.95 ns.
 namespace eval clock_branches {
     variable target_skew 0.35
+    variable aimed_branches {^u_adapt/bank/term}
+    variable aimed_latest 4.80
 }
 if {[info exists ::env(CLOCK_TARGET_SKEW)]} {
     set clock_branches::target_skew $::env(CLOCK_TARGET_SKEW)

@@ -4,6 +4,14 @@ variable target_skew
 if {![info exists target_skew]} {
     set target_skew 0.45
 }
+# Branches whose gate name matches aimed_branches balance under their own latest-sink aim (slow corner), with
+# their floor the target skew below it, where the caller sets one.
+variable aimed_branches
+variable aimed_latest
+if {![info exists aimed_branches]} {
+    set aimed_branches {^$}
+    set aimed_latest 1e9
+}
 variable pad_cell sky130_fd_sc_hd__clkbuf_2
 variable pad_delay                              ;# slow corner, one link of a branch's chain
 if {![info exists pad_delay]} {
@@ -217,11 +225,11 @@ proc write_branch_report {file title} {
 
 # PADDING
 # A branch whose earliest sink, its sub-branches included, lies more than the target below the clock's latest
-# sink gets a chain of clock buffers at its clock gate's output (or in front of its free-root or register
-# buffer), as long as its latest sink stays below the clock's. The latest sink is taken once, before any
-# padding, so that padded branches never chase each other upwards. Only the highest such branch is padded, with
-# a chain as long as its shortfall needs. An SRAM's clk0 gets a buffer of its own, and registers that stay short
-# after the rounds get one on their leaf net.
+# sink, or below its own aim, gets a chain of clock buffers at its clock gate's output (or in front of its
+# free-root or register buffer), as long as its latest sink stays below that latest sink. The latest sink is
+# taken once, before any padding, so that padded branches never chase each other upwards. Only the highest such
+# branch is padded, with a chain as long as its shortfall needs. An SRAM's clk0 gets a buffer of its own, and
+# registers that stay short after the rounds get one on their leaf net.
 proc room_in_chain {key} {
     variable max_chain
     variable chain_links
@@ -336,6 +344,19 @@ proc take_reference {} {
     }
 }
 
+# Floor and latest arrival of a branch
+proc branch_limits {branch clock} {
+    variable reference
+    variable target_skew
+    variable aimed_branches
+    variable aimed_latest
+    set latest $reference($clock)
+    if {[regexp $aimed_branches $branch]} {
+        set latest [expr {min($latest, $aimed_latest)}]
+    }
+    return [list [expr {$latest - $target_skew}] $latest]
+}
+
 proc pad_round {} {
     variable reference
     variable gate_of_branch
@@ -357,11 +378,10 @@ proc pad_round {} {
     set padded 0
     set subtrees [subtree_sinks]
     foreach clock {clk_core clk_conv} {
-        set latest $reference($clock)
-        set floor [expr {$latest - $target_skew}]
         set short {}
         dict for {branch names} $subtrees {
             if {$clock_of_branch($branch) ne $clock || ![info exists gate_of_branch($branch)]} continue
+            lassign [branch_limits $branch $clock] floor latest
             lassign [spread $names slow] branch_low branch_mean branch_high
             if {$branch_low < $floor && $branch_high + $pad_delay < $latest} {
                 lappend short $branch
@@ -391,6 +411,7 @@ proc pad_round {} {
         }
         foreach name $macro_pins {
             if {$clock_of_branch($branch_of_pin($name)) ne $clock} continue
+            lassign [branch_limits $branch_of_pin($name) $clock] floor latest
             if {[covered $branch_of_pin($name) $short] || $branch_of_pin($name) in $short} continue
             if {$slow_arrival($name) < $floor && $slow_arrival($name) + $macro_pad_delay < $latest
                 && [room_in_chain $name] > 0} {
@@ -432,8 +453,6 @@ proc pad_leaves {} {
     variable chain_links
     set padded 0
     foreach clock {clk_core clk_conv} {
-        set latest $reference($clock)
-        set floor [expr {$latest - $target_skew}]
         set by_leaf {}
         foreach name [concat $register_pins $macro_pins] {
             if {$clock_of_branch($branch_of_pin($name)) eq $clock} {
@@ -441,6 +460,7 @@ proc pad_leaves {} {
             }
         }
         dict for {leaf names} $by_leaf {
+            lassign [branch_limits $branch_of_pin([lindex $names 0]) $clock] floor latest
             lassign [spread $names slow] leaf_low leaf_mean leaf_high
             set driver [leaf_driver $leaf]
             if {$driver ne "" && $leaf_low < $floor} {
