@@ -533,10 +533,21 @@ Clock tree
 ~~~~~~~~~~
 
 Every ``clk_core`` register and SRAM clock pin is built to one insertion delay, at most 5.0 ns at ss on
-sign-off's extraction, with 0.6 ns of skew at every corner (aim 0.45 ns). The kit-update ECO raised release
-1.1's insertion delay by 2.2% and its skew by 0.05 ns, and routing widened run 17's skew by 0.13 ns, so the
-tree stage aims at a latest sink of 4.85 ns at ss on placement parasitics and balances there to 0.35 ns. The
-post-route round first resizes the clkbuf_8 or smaller buffers over the latest sinks to clkbuf_16 where that
+sign-off's extraction, with 0.6 ns of skew at every corner (aim 0.45 ns) and at most 150 ps of clock transition
+at the registers at tt. Release 1.3 keeps 0.05 ns and 5 ps of these limits in hand on the ECO database (4.95 ns
+and 145 ps). In release 1.2 the kit-update ECO added 0.154 ns to the latest sink and 11.45 ps to the worst
+register clock transition (run 25), so the frozen layout aims at 4.78 ns and 132 ps on sign-off's extraction.
+
+The tree stage works on placement parasitics, which read most branches 0.25 to 0.35 ns later than sign-off's
+extraction, because the estimate takes every clock wire at met3's capacitance. The padded bank words read only
+0.02 to 0.10 ns later, since their delay lies in pads and short nets (record 26), and padded up to the clock's
+reference they were release 1.2's latest sinks. The tree stage therefore balances the word branches between
+4.45 and 4.80 ns at ss, and every other branch to 0.35 ns under the clock's reference. The ECO's added
+capacitance costs long nets more, up to 0.20 ns on the ingress register file, the IFFT and the predistorter in
+run 25. These are then the latest sinks, forecast at about 4.75 ns on the frozen layout and 4.94 ns after the
+ECO (record 26).
+
+The post-route round first resizes the clkbuf_8 or smaller buffers over the latest sinks to clkbuf_16 where that
 brings the latest arrival down, and then lifts the short sinks, the shortest first, with at most 20 buffers,
 each listed in its log: each buffer goes on the highest net of the short sink's branch below which every sink
 stays 0.03 ns under the latest arrival, so that one buffer lifts a whole short subtree, and never beside a pad
@@ -603,7 +614,8 @@ Balance
   region, or in front of a short leaf's driver. A pad is a ``clkbuf_2`` (about 0.3 ns at ss), or a ``clkbuf_1``
   where two ``clkbuf_2`` fall short. A branch is padded only if its earliest sink lies more than 0.35 ns under
   the reference, the latest sink of the clock but for its last half percent, and only as far as its own latest
-  sink stays under the reference. A pad after a gate stops with the gate in idle.
+  sink stays under the reference. The bank's word branches take 4.80 ns as their reference where the clock's is
+  later. A pad after a gate stops with the gate in idle.
 
 SRAM clock pins
   Each SRAM's clock pins are taken off before the tree is built and counted as sinks of their gate when the gate
@@ -614,8 +626,9 @@ SRAM clock pins
 
 Leaves
   The builder drives every leaf with a ``clkbuf_16``. Each leaf driver starts as a ``clkbuf_8`` and goes up a
-  size only where its slowest sink is over 0.17 ns at ss on placement parasitics, the limit that took in every
-  leaf over 150 ps at tt on extraction in run 11. A ``clkbuf_16`` leaf still over it is split. After the splits,
+  size only where its slowest sink is over 0.16 ns at ss on placement parasitics. Sign-off's extraction read a
+  leaf at tt at up to 0.81 times that figure in run 25, worst on bank word leaves of 8 or 9 registers over
+  460 um, so the limit keeps the registers under 130 ps at tt. A ``clkbuf_16`` leaf still over it is split. After the splits,
   the free branches' buffers and the trunk leaves are sized by their load, as they toggle in idle, and the
   leaves that this slows past the limit go up a size again.
 
