@@ -373,7 +373,9 @@ and C12.
        in run 21 (7.994 to 8.728 ns against 8.12 to 8.57 ns).
      - Serious
      - The specification budgets the ECO's 2.2% and routing's spread: the tree stage aims at a latest sink of 4.85
-       ns at ss on placement (Clock tree).
+       ns at ss on placement (Clock tree). For release 1.3 the budget is run 25's measured 0.154 ns: the frozen
+       layout aims at 4.78 ns on extraction, and the tree stage balances the bank's word branches under 4.80 ns
+       (Clock tree; record 26).
      - Run 25 (record 25), the clock-skew check's insertion bound: 4.289 to 4.844 ns at ss on the frozen layout,
        4.451 to 4.998 ns on the ECO, within 5.0 ns; the rows in the list of open items were removed for the release run.
        Covered
@@ -504,7 +506,8 @@ and C12.
      - Unchecked
      - None needed so far
      - Run 25 (record 25): sign-off's clocks check passes, worst 135.93 ps at tt on the frozen layout, 147.38 ps
-       on the ECO. Covered
+       on the ECO. Covered. For release 1.3's 145 ps on the ECO the tree stage's limit is 0.16 ns, from run 25's
+       ratio of extraction to the estimate (record 26, a forecast until a layout is measured)
    * - C12
      - Electromigration on the trunk. The port buffer, the root and three H-tree levels of ``clkbuf_16`` toggle
        at 80 MHz in every mode, idle included, and the port buffer drives about 1.9 mm of wire (0.4 pF) at
