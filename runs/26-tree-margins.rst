@@ -14,7 +14,8 @@ Calibration
 We read every clk_core register and SRAM clock pin, with its leaf net and the arrival at each buffer above it,
 on run 25's tree database (``4_cts.odb``, placement parasitics, ss) and on its frozen layout with sign-off's
 SPEF (ss and tt), and joined them by pin. The kit's extraction of the base layout (before the post-route round)
-and the ECO database with its sign-off SPEF were read the same way.
+and the ECO database with its sign-off SPEF were read the same way. The reading was a short OpenROAD script in
+the build folder and is not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -40,8 +41,9 @@ mean offset is -0.144 ns in the bank's words, -0.168 ns in the mapper, -0.24 ns 
 adaptation engine, -0.27 ns in the ingress and -0.34 ns in the predistorter. Stage by stage, each of the five
 ``clkbuf_16`` trunk stages reads 0.02 to 0.09 ns faster on extraction, while the ``clkbuf_2`` pads, the
 ``sdlclkp_2`` word gates and the three ``clkbuf_16`` levels of a word's own tree read within 0.01 ns of the
-estimate. The estimate takes clock wires at met3's capacitance, so it overstates the long nets of the trunk and
-the large regions, and a branch whose delay lies in pads and short nets loses little.
+estimate. The estimate takes every clock wire at met3's capacitance while the router puts clock nets on met3
+and met4, which is the likely reason that it overstates the long nets of the trunk and the large regions. A
+branch whose delay lies in pads and short nets therefore loses little on extraction.
 
 The latest sinks on extraction were all padded bank words (113 registers over 4.78 ns, none from another unit):
 
@@ -135,6 +137,11 @@ figure below is an estimate. Run 25's own tree database was read the same way.
 - t2: the aim for the bank's word branches only, with the floor under the aim, and the 0.16 ns leaf limit. This
   is fa8b8a3.
 - t3: fa8b8a3 again. Its branch reports are identical to t2's, so the commit repeats at four threads.
+- t4: t2 with the pads of every other branch held 0.10 ns under the clock's reference, since padded branches
+  outside the bank also read closer to the estimate (at most 0.16 to 0.19 ns under it among run 25's latest
+  sinks, against 0.31 to 0.32 ns for unpadded ones). It added 448 and 18 pads. The latest sink stayed the
+  ingress register file's region, which no pad reaches (forecast 4.765 ns), and the branches that the guard left
+  under their floor took the earliest forecast to 4.057 ns (skew 0.708 ns). Rejected and not committed.
 
 The forecast applies each register's own offset from run 25 (kit's extraction of the base layout less the tree
 stage, and for the ECO the ECO's sign-off SPEF less the frozen one) to the trial's placement arrival, and each
@@ -190,7 +197,8 @@ latest sinks are now the ingress register file's region and the IFFT datapath (f
 which the ECO is forecast to take to 4.934 and 4.939 ns, because its added capacitance costs their long nets
 more than it cost the padded word. That meets 4.95 ns by about 0.01 ns only. The earliest registers are the
 words whose own spread (up to 0.23 ns) left no room for a pad under the aim, such as ``term[56].complex.imag``
-(4.354 ns, forecast 4.19 ns). The post-route round lifts such a word with one buffer at its gate's output.
+(4.354 ns, forecast 4.19 ns). The post-route round can lift such a word with one buffer at its gate's output,
+as it took run 25's skew from 0.636 to 0.490 ns.
 
 Not checked
 -----------
@@ -204,4 +212,6 @@ Not checked
 - The trials used release 1.2's placement. A placement with the spare-cell islands moves the trunk and the
   regions, and the offsets with them.
 - The idle power against full load was not measured; the clock-network estimate fell in both states.
+- Skew at tt and ff was not forecast. At the tree stage the fast corner reads 0.266 ns against run 25's
+  0.209 ns, because the bank words sit lower.
 - The leaf beside T2 that extraction read at 0.93 times its estimate is not covered by the limit's derivation.
