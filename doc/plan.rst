@@ -794,14 +794,15 @@ kit's LEF states them. li1 has no limit in the kit, so its worst figure is repor
   Vias are held to the average limit per cut.
 
 On release 1.2's layouts and sign-off output (run 25) the frozen layout passes, with its worst via4 array at
-0.893 of the limit. The ECO fails on two via4 arrays (1.145 and 1.084). Both are the two-cut via from the
-met5 strap at y = 713.08 to the ring of CX (east) or CY (west), beside the node at the macro's centre height
-where the solver draws the whole macro current (7.4 mW in that analysis). The grid is the same in both
-layouts, but the ECO's IR analysis has via4 cuts 65 times less resistive than the frozen one (0.0058 against
-0.38 ohm), so more of the strap current turns into the ring there. Its configuration reads the updated kit's
-technology LEF, which gives no cut resistance, so the database's figures from the flow's layer RC stand in for
-the kit's. The ring's 1.74 um width leaves room for one column of cuts under the 3.2 um strap, so the array
-cannot grow.
+0.893 of the limit, the two-cut via from the met5 strap at y = 713.08 to the ring of CX beside the node at the
+macro's centre height where the solver draws the whole macro current (7.4 mW in that analysis). The worst
+clock wire is a met2 segment of the adaptation gate's root net at 0.710 of the RMS limit, and the worst signal
+wire 0.228. Run 25's ECO read 1.145 at the same via, because its IR analysis took via4 cuts 65 times less
+resistive than the frozen one (0.0058 against 0.38 ohm): the updated kit's technology LEF, which the ECO's
+configuration reads, gave no cut resistance, so the database's layer estimate stood in. The kit update now
+copies the kit's cut resistances into that LEF. Sign-off's power and IR analysis of run 25's ECO database
+repeated with it reads the same via at 0.908, and clock and signal wires at 0.734 and 0.241. The ring's
+1.74 um width leaves room for one column of cuts under the 3.2 um strap, so that array cannot grow.
 
 Test
 ----
