@@ -1,88 +1,51 @@
+source [file join [file dirname [info script]] bank_rows.tcl]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set bank [bank_layout $block]
 
-# WORDS
-# Real and imaginary words of one term share their read selects, so they take neighbouring rows.
-set words {}
-for {set term 0} {$term < 90} {incr term} {
-    lappend words "term\\\[$term\\\].real_value"
-    if {[$block findInst "u_adapt/bank/term\\\[$term\\\].complex.imag_gate/u_gate"] ne "NULL"} {
-        lappend words "term\\\[$term\\\].complex.imag_value"
+# SITES ALREADY TAKEN
+# Spare islands are fixed before this step and must have kept off every word row over the array. A fixed cell
+# on a register or gate site means that spare_cells.tcl and this script no longer share the array's rule.
+set fixed_by_row [dict create]
+foreach inst [$block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__tapvpwrvgnd_1"} continue
+    set box [$inst getBBox]
+    dict lappend fixed_by_row [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set clashes {}
+foreach item [concat [dict get $bank registers] [dict get $bank gates]] {
+    lassign $item inst x y
+    if {![dict exists $fixed_by_row $y]} continue
+    set right [expr {$x + [[$inst getMaster] getWidth]}]
+    foreach span [dict get $fixed_by_row $y] {
+        if {[lindex $span 0] < $right && $x < [lindex $span 1]} {
+            lappend clashes "[lindex $span 2] on the site of [$inst getName]"
+        }
     }
 }
-if {[llength $words] != 168} {
-    error "bank_array: expected 168 words, found [llength $words]"
-}
-
-# ARRAY OUTLINE
-# Columns follow the tap pitch of 27.6 um, so that every register sits just right of a tap. Words take every
-# other row, which leaves the rows between for the read trees.
-set column_count 40
-set center_x 1890.0
-set top_y 1900.0
-set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
-
-set taps_by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__tapvpwrvgnd_1"} continue
-    lassign [$inst getLocation] x y
-    dict lappend taps_by_row $y $x
-}
-
-set word_rows {}
-foreach row [$block getRows] {
-    lassign [$row getOrigin] row_x row_y
-    set bbox [$row getBBox]
-    if {$row_y / double($dbu) > $top_y - $row_height} continue
-    if {[$bbox xMin] > ($center_x - 600.0) * $dbu || [$bbox xMax] < ($center_x + 600.0) * $dbu} continue
-    lappend word_rows [list $row_y $row]
-}
-set word_rows [lsort -integer -decreasing -index 0 $word_rows]
-set chosen {}
-for {set index 0} {$index < 2 * [llength $words]} {incr index 2} {
-    lappend chosen [lindex $word_rows $index]
-}
-if {[llength $chosen] != [llength $words] || [lindex $chosen end] eq ""} {
-    error "bank_array: found [llength $word_rows] rows below $top_y um, need [expr {2 * [llength $words]}]"
+if {[llength $clashes] > 0} {
+    error "bank_array: [llength $clashes] fixed cells stand on the array's sites, first [lindex $clashes 0]"
 }
 
 # PLACEMENT
 # One word to a row and one bit to a column, FIRM through global placement until global_place_post.tcl releases
 # them. Left to the placer, the registers gathered by bit, so every word's clock and select nets spanned the
-# bank and global routing overflowed there.
-set tap_width [[[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1] getWidth]
-set flop_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set placed 0
-foreach word $words entry $chosen {
-    lassign $entry row_y row
-    set taps [lsort -integer [dict get $taps_by_row $row_y]]
-    set first [lsearch -bisect -integer $taps [expr {int(($center_x - 0.5 * $column_count * 27.6) * $dbu)}]]
-    incr first
-    for {set bit 0} {$bit < $column_count} {incr bit} {
-        set inst [$block findInst "u_adapt/bank/$word\\\[$bit\\\]\$_DFF_P_"]
-        if {$inst eq "NULL"} {
-            error "bank_array: no register u_adapt/bank/$word\[$bit\]"
-        }
-        set tap_x [lindex $taps [expr {$first + $bit}]]
-        $inst setOrient [$row getOrient]
-        $inst setLocation [expr {$tap_x + $tap_width}] $row_y
-        $inst setPlacementStatus FIRM
-        incr placed
-    }
-
-    # A word's gate sits in its row between the two middle columns. Placed freely, all 168 gates gathered at the
-    # east edge of the array, and every word clock entered its row from there.
-    regsub {_value$} $word {_gate/u_gate} gate_name
-    set gate [$block findInst "u_adapt/bank/$gate_name"]
-    if {$gate eq "NULL"} {
-        error "bank_array: no clock gate u_adapt/bank/$gate_name"
-    }
-    set gap_x [expr {[lindex $taps [expr {$first + $column_count / 2 - 1}]] + $tap_width + [$flop_master getWidth]}]
-    $gate setOrient [$row getOrient]
-    $gate setLocation [expr {$gap_x + 3 * $site_width}] $row_y
-    $gate setPlacementStatus FIRM
+# bank and global routing overflowed there. Placed freely, all 168 word gates gathered at the east edge of the
+# array, and every word clock entered its row from there.
+set rows [dict create]
+foreach entry [dict get $bank rows] {
+    dict set rows [lindex $entry 0] [lindex $entry 1]
 }
-set bottom_y [expr {[lindex [lindex $chosen end] 0] / double($dbu)}]
-puts [format "bank_array: %d registers and their word gates in %d rows from y %.2f to %.2f um, %d columns" \
-    $placed [llength $chosen] $bottom_y $top_y $column_count]
+set placed 0
+foreach item [concat [dict get $bank registers] [dict get $bank gates]] {
+    lassign $item inst x y
+    $inst setOrient [[dict get $rows $y] getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr placed
+}
+set bottom_y [expr {[lindex [dict get $bank rows] end 0] / double($dbu)}]
+puts [format "bank_array: %d registers and their word gates in %d rows from y %.2f to %.2f um, %d columns, x %.2f to %.2f um" \
+    [llength [dict get $bank registers]] [llength [dict get $bank rows]] $bottom_y [dict get $bank top_y] \
+    [dict get $bank column_count] [expr {[dict get $bank x_min] / double($dbu)}] [expr {[dict get $bank x_max] / double($dbu)}]]

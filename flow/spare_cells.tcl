@@ -63,6 +63,18 @@ namespace eval spare_cells {
         take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
 
+    # BANK WORD ROWS
+    # bank_array.tcl later sets the accumulator bank's registers FIRM on every other row over the array, whatever
+    # stands there, so those rows are taken over the array and two sites beyond. It fails if a spare stands on
+    # one of its sites. Islands over the bank take the rows between.
+    source [file join [file dirname [info script]] bank_rows.tcl]
+    set bank [bank_layout $block]
+    set bank_xl [expr {[dict get $bank x_min] - 2 * $site_width}]
+    set bank_xh [expr {[dict get $bank x_max] + 2 * $site_width}]
+    foreach entry [dict get $bank rows] {
+        dict lappend taken [lindex $entry 0] [list $bank_xl $bank_xh]
+    }
+
     proc is_free {level xl xh} {
         variable taken
         if {![dict exists $taken $level]} {
@@ -230,19 +242,24 @@ namespace eval spare_cells {
                 set home $level_index
             }
         }
+        # Over the bank every other row is a word row, so two neighbouring rows are tried first and then two with
+        # one row between.
         set placed {}
-        foreach offset {0 -1 1 -2 2 -3 3} {
-            set lower [expr {$home + $offset}]
-            if {$lower < 0 || $lower + 1 >= [llength $row_levels]} continue
-            set lower_level [lindex $row_levels $lower]
-            set upper_level [lindex $row_levels [expr {$lower + 1}]]
-            if {$upper_level - $lower_level != $row_height} continue
-            set logic [fit_row $lower_level $x $logic_row]
-            set flops [fit_row $upper_level $x $flop_row]
-            if {[llength $logic] > 0 && [llength $flops] > 0} {
-                set placed [list $lower_level $logic $upper_level $flops]
-                break
+        foreach spacing {1 2} {
+            foreach offset {0 -1 1 -2 2 -3 3} {
+                set lower [expr {$home + $offset}]
+                if {$lower < 0 || $lower + $spacing >= [llength $row_levels]} continue
+                set lower_level [lindex $row_levels $lower]
+                set upper_level [lindex $row_levels [expr {$lower + $spacing}]]
+                if {$upper_level - $lower_level != $spacing * $row_height} continue
+                set logic [fit_row $lower_level $x $logic_row]
+                set flops [fit_row $upper_level $x $flop_row]
+                if {[llength $logic] > 0 && [llength $flops] > 0} {
+                    set placed [list $lower_level $logic $upper_level $flops]
+                    break
+                }
             }
+            if {[llength $placed] > 0} break
         }
         if {[llength $placed] == 0} {
             error [format "spare_cells: island %s at (%.2f, %.2f) um finds no two free rows within three rows of its centre" \
@@ -268,7 +285,7 @@ namespace eval spare_cells {
                 $inst setOrient $orient
                 $inst setLocation $x_cell $level
                 # LOCKED, which DEF writes as FIXED, as the taps have it. global_place_post.tcl releases FIRM cells.
-            $inst setPlacementStatus LOCKED
+                $inst setPlacementStatus LOCKED
                 set box [$inst getBBox]
                 dict lappend taken $level [list [$box xMin] [$box xMax]]
 
