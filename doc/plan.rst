@@ -813,7 +813,7 @@ typical late change is a flag or counter bit with its flop, its set and clear lo
 two in a control path, or hold buffers, and each island holds one such change.
 
 Island mix
-  Every island has the 19 cells below. None of them is banned by the kit update, so the kit-update ECO leaves
+  Every island has the 23 cells below. None of them is banned by the kit update, so the kit-update ECO leaves
   every spare as it is.
 
   .. list-table::
@@ -831,6 +831,9 @@ Island mix
      * - ``a21oi_2``, ``o21ai_2``
        - 1 each
        - a set/clear term or a priority select in one gate
+     * - ``nand3_2``, ``nor3_2``
+       - 1 each
+       - a select-and-strobe term, such as the set term of a new status bit
      * - ``xor2_2``, ``xnor2_2``
        - 1 each
        - a counter bit, a compare
@@ -849,6 +852,9 @@ Island mix
      * - ``dfrtp_2``
        - 2
        - a flag or counter bit with an asynchronous reset, as the register file's flags have
+     * - ``diode_2``
+       - 2
+       - antenna repair of a long wire that a change runs to a spare input
      * - ``conb_1``
        - 2
        - the island's tie cells
@@ -859,7 +865,8 @@ Island mix
   0.27 ns with drive 2 and 0.45 ns with drive 1. The drive-1 ``xor2``, ``xnor2`` and the ``mux4`` are banned,
   and ``mux2_2`` stands in for a select. ``buf_1`` is the hold buffer that the kit-update ECO repairs with
   after the delay families are banned. ``clkbuf_4`` is the smallest size in the tree's leaves. The flops are
-  ``dfrtp_2`` and not scan flops, so spares are off the scan chains.
+  ``dfrtp_2`` and not scan flops, so spares are off the scan chains. No diode can be added after tape-out, so
+  each island carries two for the antenna repair of a change's wire.
 
 Reach and pitch
   A late change may spend 0.3 ns of its path at ss on wire, which is about 330 um with drive 2. Every standard
@@ -873,7 +880,7 @@ Reach and pitch
   (``scripts/spare_islands.py``) and committed, and the spare check measures the reach on every layout.
 
 Tie-off and clocks
-  Every logic input goes to the LO output of the island's first tie cell. The flops take D and CLK from the
+  Every logic input and every diode's DIODE pin goes to the LO output of the island's first tie cell. The flops take D and CLK from the
   second tie cell's LO and RESET_B from its HI, so their reset is held inactive. Outputs are left open. The
   spare flops are not clocked: tied off, they load no tree and toggle nothing, and a change that uses one
   runs a clock wire in metal from the nearest ``clk_core`` leaf net, within about 50 um of any register. Each

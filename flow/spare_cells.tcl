@@ -11,11 +11,12 @@ namespace eval spare_cells {
         inv_2 inv_0     nand2_2 nand2_0  nor2_2 nor2_0   a21oi_2 a21oi_0  xor2_2 xor2_0
         gap {} conb_1 tie_0 gap {}
         xnor2_2 xnor2_0 o21ai_2 o21ai_0  nor2_2 nor2_1   nand2_2 nand2_1  inv_2 inv_1  mux2_2 mux2_0
+        diode_2 diode_0  diode_2 diode_1
     }
     set flop_row {
-        buf_1 holdbuf_0  buf_4 buf_0  dfrtp_2 dfrtp_0
+        buf_1 holdbuf_0  buf_4 buf_0  nand3_2 nand3_0  dfrtp_2 dfrtp_0
         gap {} conb_1 tie_1 gap {}
-        dfrtp_2 dfrtp_1  clkbuf_4 clkbuf_0  buf_1 holdbuf_1
+        dfrtp_2 dfrtp_1  nor3_2 nor3_0  clkbuf_4 clkbuf_0  buf_1 holdbuf_1
     }
     set site_width 460
     foreach {master_name suffix} [concat $logic_row $flop_row] {

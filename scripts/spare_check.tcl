@@ -85,7 +85,8 @@ proc first {items} {
 # ISLAND MIX AND NAMES
 set mix {
     inv_0 inv_2  inv_1 inv_2  nand2_0 nand2_2  nand2_1 nand2_2  nor2_0 nor2_2  nor2_1 nor2_2
-    a21oi_0 a21oi_2  o21ai_0 o21ai_2  xor2_0 xor2_2  xnor2_0 xnor2_2  mux2_0 mux2_2
+    a21oi_0 a21oi_2  o21ai_0 o21ai_2  nand3_0 nand3_2  nor3_0 nor3_2  xor2_0 xor2_2  xnor2_0 xnor2_2  mux2_0 mux2_2
+    diode_0 diode_2  diode_1 diode_2
     holdbuf_0 buf_1  holdbuf_1 buf_1  buf_0 buf_4  clkbuf_0 clkbuf_4  dfrtp_0 dfrtp_2  dfrtp_1 dfrtp_2
     tie_0 conb_1  tie_1 conb_1
 }

@@ -37,7 +37,7 @@ expect() {
         result=1
     fi
 }
-expect "SPARE CHECK FAIL: islands: 19 spares missing: spare_i${island}_" "$work/check.log"
+expect "SPARE CHECK FAIL: islands: 23 spares missing: spare_i${island}_" "$work/check.log"
 expect "SPARE CHECK FAIL: reach: " "$work/check.log"
 expect "$uncovered " "$reach_list"
 expect "SPARE CHECK FAIL: banned: $swapped (sky130_fd_sc_hd__xor2_1)" "$work/check.log"
