@@ -870,14 +870,22 @@ Island mix
 
 Reach and pitch
   A late change may spend 0.3 ns of its path at ss on wire, which is about 330 um with drive 2. Every standard
-  cell therefore lies within 150 um (Manhattan, centre to centre) of an island. Islands sit on a checkerboard
+  cell outside the SRAM channels therefore lies within 150 um (Manhattan, centre to centre) of an island. Islands sit on a checkerboard
   lattice of pitch 150 um, the points (150 i, 150 j) with i + j even, whose Manhattan reach is exactly 150 um.
   Over dense logic, where the 150 x 150 um tile round a point held 25% cell area or more in release 1.2's
   placement, the other colour is added too, which doubles the islands there. A point is kept only where
-  release 1.2's placement had a standard cell within its reach, and no island lies in an SRAM channel: a box
-  within 30 um of a macro, or between two macros less than 150 um apart, is moved along its lattice row away
-  from the macro or dropped. The island list is generated once from release 1.2's placed database
-  (``scripts/spare_islands.py``) and committed, and the spare check measures the reach on every layout.
+  release 1.2's placement had a standard cell within its reach.
+
+  An SRAM channel is the region between the facing edges of two macros less than 150 um apart, over the
+  stretch where the edges face each other. On this floorplan these are the 66 um strips between the tables
+  and the capture memories and the 100 um gaps between T0 and T1 and between T2 and T3. No island box lies in
+  a channel or within 10 um of a macro, which also keeps islands off the rows cut over the SRAM pin edges
+  (6.9 um deep at most). A lattice point that breaks this rule is moved along its row away from the macro, by
+  half a pitch at most, or dropped. Islands are then added one at a time, each where it reaches the most
+  cells of release 1.2's placement outside the channels that are still beyond the reach, until none is.
+  Cells inside a channel are reached from the islands at its mouths instead, within 800 um. The island list is
+  generated once from release 1.2's placed database (``scripts/spare_islands.py``) and committed, and the
+  spare check measures both reaches on every layout.
 
 Tie-off and clocks
   Every logic input and every diode's DIODE pin goes to the LO output of the island's first tie cell. The flops take D and CLK from the
