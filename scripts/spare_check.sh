@@ -41,7 +41,7 @@ fi
 env DATABASE="$database" ISLANDS=$islands REACH_LIST=$out/out_of_reach.txt "${frozen_env[@]}" \
     openroad -no_init -no_splash -exit -threads 1 scripts/spare_check.tcl > "$out/check.log" 2>&1
 status=$?
-grep -E "^(islands|banned|ties|placement|reach|against|SPARE CHECK)" "$out/check.log"
+grep -E "^(islands|banned|ties|placement|channels|clearance|reach|against|SPARE CHECK)" "$out/check.log"
 echo "database: $database${frozen:+, against $frozen}; log $out/check.log"
 
 # A verdict must match the exit code, so that a crash or a cut log is never read as a pass.

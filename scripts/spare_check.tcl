@@ -190,10 +190,57 @@ if {[llength $placement_problems] > 0} {
     miss placement "[first $placement_problems]"
 }
 
-# REACH
-# Every cell that is not a spare, tap, fill or decap lies within 150 um Manhattan of an island centre, the
-# centre of the box round the island's cells. Cells are sorted into 50 um squares, each with the islands that
-# can reach some point of it.
+# SRAM CHANNELS
+# A channel is the region between the facing edges of two macros under 150 um apart, over the stretch where the
+# edges face each other, as scripts/spare_islands.py finds it. Islands stay out of channels and 10 um clear of
+# every macro, and channel cells are reached from the islands at the mouths.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set channel_width [expr {150 * $dbu}]
+set channels {}
+for {set first 0} {$first < [llength $macros]} {incr first} {
+    for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+        lassign [lindex $macros $first] axl ayl axh ayh
+        lassign [lindex $macros $second] bxl byl bxh byh
+        set low [expr {max($ayl, $byl)}]
+        set high [expr {min($ayh, $byh)}]
+        if {$low < $high} {
+            set gap_xl [expr {$axh <= $bxl ? $axh : $bxh}]
+            set gap_xh [expr {$axh <= $bxl ? $bxl : $axl}]
+            if {$gap_xh > $gap_xl && $gap_xh - $gap_xl < $channel_width} {
+                lappend channels [list $gap_xl $low $gap_xh $high]
+            }
+        }
+        set low [expr {max($axl, $bxl)}]
+        set high [expr {min($axh, $bxh)}]
+        if {$low < $high} {
+            set gap_yl [expr {$ayh <= $byl ? $ayh : $byh}]
+            set gap_yh [expr {$ayh <= $byl ? $byl : $ayl}]
+            if {$gap_yh > $gap_yl && $gap_yh - $gap_yl < $channel_width} {
+                lappend channels [list $low $gap_yl $high $gap_yh]
+            }
+        }
+    }
+}
+proc in_channel {x y} {
+    global channels
+    foreach channel $channels {
+        lassign $channel xl yl xh yh
+        if {$x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+            return 1
+        }
+    }
+    return 0
+}
+puts "channels: [llength $channels] SRAM channels between macros under 150 um apart"
+
+# ISLAND BOXES
+# The box round each island's cells, and its centre.
 set island_boxes [dict create]
 dict for {name inst} $spares {
     if {![regexp {^spare_i([0-9]{3})_} $name -> index]} continue
@@ -211,6 +258,37 @@ dict for {index box} $island_boxes {
     lassign $box xl yl xh yh
     lappend centres [list $index [expr {($xl + $xh) / 2}] [expr {($yl + $yh) / 2}]]
 }
+
+# CLEARANCE
+set clearance [expr {10 * $dbu}]
+set crowded {}
+dict for {index box} $island_boxes {
+    lassign $box xl yl xh yh
+    foreach macro $macros {
+        lassign $macro mxl myl mxh myh
+        set dx [expr {max($mxl - $xh, $xl - $mxh, 0)}]
+        set dy [expr {max($myl - $yh, $yl - $myh, 0)}]
+        if {hypot($dx, $dy) < $clearance} {
+            lappend crowded [format "island %s %.1f um from a macro" $index [expr {hypot($dx, $dy) / $dbu}]]
+        }
+    }
+    foreach channel $channels {
+        lassign $channel cxl cyl cxh cyh
+        if {$xl < $cxh && $cxl < $xh && $yl < $cyh && $cyl < $yh} {
+            lappend crowded "island $index in a channel"
+        }
+    }
+}
+puts "clearance: [llength $crowded] islands in an SRAM channel or within 10 um of a macro"
+if {[llength $crowded] > 0} {
+    miss clearance "[first $crowded]"
+}
+
+# REACH
+# Every cell that is not a spare, tap, fill or decap lies within 150 um Manhattan of an island centre, or
+# within 800 um if it is in a channel. Cells are sorted into 50 um squares, each with the islands that can reach
+# some point of it, so that the nearest of those is the nearest island whenever it is within 150 um.
+set channel_reach [expr {800 * $dbu}]
 set square [expr {50 * $dbu}]
 set candidates [dict create]
 proc square_islands {column row} {
@@ -233,8 +311,27 @@ proc square_islands {column row} {
     return [dict get $candidates $key]
 }
 
+proc nearest_island {x y centres} {
+    set nearest ""
+    foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    return $nearest
+}
+
+if {[llength $centres] == 0} {
+    miss reach "no island in the database to measure the reach from"
+    set centres [list [list none -1000000000 -1000000000]]
+}
 set checked 0
+set channel_checked 0
 set out_of_reach {}
+set channel_far {}
+set worst [list "" -1]
+set channel_worst [list "" -1]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
@@ -245,41 +342,57 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[in_channel $x $y]} {
+        incr channel_checked
+        set nearest [nearest_island $x $y $centres]
+        if {$nearest > [lindex $channel_worst 1]} {
+            set channel_worst [list [$inst getName] $nearest]
+        }
+        if {$nearest > $channel_reach} {
+            lappend channel_far [list [$inst getName] $nearest]
+        }
+        continue
+    }
     incr checked
-    set nearest ""
-    foreach centre [square_islands [expr {$x / $square}] [expr {$y / $square}]] {
-        set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
-        if {$distance <= $reach} {
-            set nearest $distance
-            break
-        }
+    set nearest [nearest_island $x $y [square_islands [expr {$x / $square}] [expr {$y / $square}]]]
+    if {$nearest eq "" || $nearest > $reach} {
+        set nearest [nearest_island $x $y $centres]
+        lappend out_of_reach [list [$inst getName] $nearest]
     }
-    if {$nearest ne ""} continue
-    set nearest ""
-    foreach centre $centres {
-        set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-        }
+    if {$nearest > [lindex $worst 1]} {
+        set worst [list [$inst getName] $nearest]
     }
-    lappend out_of_reach [list [$inst getName] $nearest]
 }
-set out_of_reach [lsort -integer -decreasing -index 1 $out_of_reach]
-if {[llength $out_of_reach] > 0} {
-    lassign [lindex $out_of_reach 0] worst_name worst_distance
-    puts [format "reach: %d of %d cells beyond 150 um of an island centre, worst %s at %.1f um" \
-        [llength $out_of_reach] $checked $worst_name [expr {$worst_distance / double($dbu)}]]
-    if {[info exists ::env(REACH_LIST)]} {
-        set output [open $::env(REACH_LIST) w]
-        foreach item $out_of_reach {
-            puts $output [format "%s %.1f" [lindex $item 0] [expr {[lindex $item 1] / double($dbu)}]]
-        }
-        close $output
+if {$checked == 0} {
+    cannot_run "no placed cells to measure the reach of"
+}
+
+proc reach_line {label far count limit worst} {
+    global dbu
+    lassign $worst worst_name worst_distance
+    set worst_text [expr {$worst_name eq "" ? "" : [format ", worst %s at %.1f um" $worst_name \
+        [expr {$worst_distance / double($dbu)}]]}]
+    if {[llength $far] > 0} {
+        return [format "%d of %d cells %s beyond %d um of an island centre%s" [llength $far] $count $label $limit $worst_text]
     }
-    miss reach [format "%d cells beyond 150 um of an island centre, worst %s at %.1f um" \
-        [llength $out_of_reach] $worst_name [expr {$worst_distance / double($dbu)}]]
-} else {
-    puts "reach: all $checked cells within 150 um of an island centre"
+    return [format "all %d cells %s within %d um of an island centre%s" $count $label $limit $worst_text]
+}
+set line [reach_line "outside the channels" $out_of_reach $checked 150 $worst]
+puts "reach: $line"
+if {[llength $out_of_reach] > 0} {
+    miss reach $line
+}
+set line [reach_line "in the channels" $channel_far $channel_checked 800 $channel_worst]
+puts "reach in channels: $line"
+if {[llength $channel_far] > 0} {
+    miss "reach in channels" $line
+}
+if {[info exists ::env(REACH_LIST)]} {
+    set output [open $::env(REACH_LIST) w]
+    foreach item [lsort -integer -decreasing -index 1 [concat $out_of_reach $channel_far]] {
+        puts $output [format "%s %.1f" [lindex $item 0] [expr {[lindex $item 1] / double($dbu)}]]
+    }
+    close $output
 }
 
 # AGAINST THE FROZEN DATABASE
