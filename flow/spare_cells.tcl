@@ -236,10 +236,10 @@ namespace eval spare_cells {
         set x [expr {round($x_um * $dbu)}]
         set y [expr {round($y_um * $dbu)}]
 
-        # Row pairs from the one at the island centre outward, the nearer first.
+        # Row pairs from the one whose middle is nearest the island centre outward, the nearer first.
         set home -1
         for {set level_index 0} {$level_index < [llength $row_levels]} {incr level_index} {
-            if {[lindex $row_levels $level_index] <= $y} {
+            if {[lindex $row_levels $level_index] <= $y - $row_height / 2} {
                 set home $level_index
             }
         }

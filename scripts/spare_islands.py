@@ -10,8 +10,8 @@ DENSE_SHARE = 0.25
 # The floorplan cuts the rows over each SRAM pin edge 6.9 um deep at most, so 10 um keeps islands off them.
 MACRO_CLEARANCE = 10.0
 CHANNEL_WIDTH = 150.0
-# Added islands are chosen for a reach 10 um short of the rule's, because spare_cells.tcl may set an island a few
-# rows and sites off its listed centre.
+# An added island is placed for the cells within 140 um of it, because spare_cells.tcl sets an island's box a
+# few um off its listed point.
 COVER_REACH = 140.0
 COVER_OFFSETS = [(sign * step, 0.0) for step in (0.0, 50.0, 100.0, 140.0) for sign in (1, -1)] \
     + [(0.0, sign * step) for step in (50.0, 100.0, 140.0) for sign in (1, -1)]
