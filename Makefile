@@ -55,11 +55,13 @@ spare-check: place
 	tests/flow/test_spare_check.sh $(FLOW_RESULTS)/3_place.odb || status=1; \
 	exit $$status
 
-# The spare table in the integration notes is generated from the database by query.
+# The spare table in the integration notes is generated from the database by query. SOURCE names the run or
+# trial that made the database, for the table's header.
 DATABASE ?= $(FROZEN_DB)
+SOURCE ?=
 
 spare-table:
-	DATABASE=$(DATABASE) OUTPUT=doc/integration_spares.rst openroad -exit -no_init -no_splash -threads 1 scripts/spare_table.tcl
+	SOURCE="$(SOURCE)" DATABASE=$(DATABASE) OUTPUT=doc/integration_spares.rst openroad -exit -no_init -no_splash -threads 1 scripts/spare_table.tcl
 
 # SCAN AND RESET SIMULATIONS
 # Flush of every chain and the four-state reset check on the placed netlist, each with its bad-input test.

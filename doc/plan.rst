@@ -870,8 +870,9 @@ Island mix
 
 Reach and pitch
   A late change may spend 0.3 ns of its path at ss on wire, which is about 330 um with drive 2. Every standard
-  cell outside the SRAM channels therefore lies within 150 um (Manhattan, centre to centre) of an island. Islands sit on a checkerboard
-  lattice of pitch 150 um, the points (150 i, 150 j) with i + j even, whose Manhattan reach is exactly 150 um.
+  cell outside the SRAM channels therefore lies within 150 um (Manhattan, centre to centre) of an island.
+  Islands sit on a checkerboard lattice of pitch 150 um, the points (150 i, 150 j) with i + j even, whose
+  Manhattan reach is exactly 150 um.
   Over dense logic, where the 150 x 150 um tile round a point held 25% cell area or more in release 1.2's
   placement, the other colour is added too, which doubles the islands there. A point is kept only where
   release 1.2's placement had a standard cell within its reach.
@@ -900,7 +901,8 @@ Names and placement
   island's index in the list, and their tie nets ``spare_iNNN_tie0_lo``, ``spare_iNNN_tie1_lo`` and
   ``spare_iNNN_tie1_hi``. The flow adds them after the taps and the power grid and before global placement,
   packed in two rows at their lattice point, FIXED, so that the placer, the tree and the repairs work round
-  them. Every spare but the flops, and every tie net, is dont_touch from the start (a dont_touch flop stops
+  them. Over the accumulator bank every other row is a word row, which the bank's placement takes whatever
+  stands there, so an island there takes two rows with a word row between. Every spare but the flops, and every tie net, is dont_touch from the start (a dont_touch flop stops
   the tree builder). The post-route round and the kit-update ECO make every spare dont_touch.
 
 Checks and hand-off
