@@ -13,6 +13,9 @@ CHANNEL_WIDTH = 150.0
 # An added island is placed for the cells within 140 um of it, because spare_cells.tcl sets an island's box a
 # few um off its listed point.
 COVER_REACH = 140.0
+# Placed islands stand up to about 10 um off their listed points and a new placement moves the cells, so the
+# cover leaves 5 um of the reach in hand on the source placement.
+COVER_TARGET = 145.0
 COVER_OFFSETS = [(sign * step, 0.0) for step in (0.0, 50.0, 100.0, 140.0) for sign in (1, -1)] \
     + [(0.0, sign * step) for step in (50.0, 100.0, 140.0) for sign in (1, -1)]
 FINE_OFFSETS = [(dx * 10.0, dy * 10.0) for dx in range(-14, 15) for dy in range(-14, 15) if abs(dx) + abs(dy) <= 14]
@@ -224,7 +227,7 @@ def main():
     open_cells = [cell for cell in cells if not in_channel(cell[2], cell[3], channel_boxes)]
     added = 0
     while True:
-        uncovered = [cell for cell in open_cells if nearest_island(cell[2], cell[3]) > REACH]
+        uncovered = [cell for cell in open_cells if nearest_island(cell[2], cell[3]) > COVER_TARGET]
         if not uncovered:
             break
         best = best_candidate(uncovered, COVER_OFFSETS)
