@@ -850,6 +850,9 @@ Island mix
      * - ``a21oi_2``, ``o21ai_2``
        - 1 each
        - a set/clear term or a priority select in one gate
+     * - ``nand3_2``, ``nor3_2``
+       - 1 each
+       - a select-and-strobe term, such as the set term of a new status bit
      * - ``xor2_2``, ``xnor2_2``
        - 1 each
        - a counter bit, a compare
@@ -891,7 +894,9 @@ Reach and pitch
   whose Manhattan reach is exactly 150 um. Over dense logic, where the 150 x 150 um tile round a point held 25%
   cell area or more in release 1.2's placement, the other colour is added too, which doubles the islands
   there. A point is kept only where release 1.2's placement had a standard cell within its reach. Where a
-  release 1.2 cell outside the channels was still beyond the reach, islands are added by a greedy cover.
+  release 1.2 cell outside the channels was still beyond 145 um, islands are added by a greedy cover, which
+  leaves 5 um in hand for a placed island's offset from its point (up to 10 um in a trial) and for a new
+  placement. The list holds 187 islands, 65 of them from the cover.
   The island list is generated once from release 1.2's placed database (``scripts/spare_islands.py``) and
   committed, and the spare check measures the reach on every layout.
 

@@ -11,11 +11,12 @@ namespace eval spare_cells {
         inv_2 inv_0     nand2_2 nand2_0  nor2_2 nor2_0   a21oi_2 a21oi_0  xor2_2 xor2_0
         gap {} conb_1 tie_0 gap {}
         xnor2_2 xnor2_0 o21ai_2 o21ai_0  nor2_2 nor2_1   nand2_2 nand2_1  inv_2 inv_1  mux2_2 mux2_0
+        diode_2 diode_0  diode_2 diode_1
     }
     set flop_row {
-        buf_1 holdbuf_0  buf_4 buf_0  dfrtp_2 dfrtp_0
+        buf_1 holdbuf_0  buf_4 buf_0  nand3_2 nand3_0  dfrtp_2 dfrtp_0
         gap {} conb_1 tie_1 gap {}
-        dfrtp_2 dfrtp_1  clkbuf_4 clkbuf_0  buf_1 holdbuf_1
+        dfrtp_2 dfrtp_1  nor3_2 nor3_0  clkbuf_4 clkbuf_0  buf_1 holdbuf_1
     }
     set site_width 460
     foreach {master_name suffix} [concat $logic_row $flop_row] {
@@ -61,6 +62,18 @@ namespace eval spare_cells {
     foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
         take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+
+    # BANK WORD ROWS
+    # bank_array.tcl later sets the accumulator bank's registers FIRM on every other row over the array, whatever
+    # stands there, so those rows are taken over the array and two sites beyond. It fails if a spare stands on
+    # one of its sites. Islands over the bank take the rows between.
+    source [file join [file dirname [info script]] bank_rows.tcl]
+    set bank [bank_layout $block]
+    set bank_xl [expr {[dict get $bank x_min] - 2 * $site_width}]
+    set bank_xh [expr {[dict get $bank x_max] + 2 * $site_width}]
+    foreach entry [dict get $bank rows] {
+        dict lappend taken [lindex $entry 0] [list $bank_xl $bank_xh]
     }
 
     proc is_free {level xl xh} {
@@ -223,26 +236,31 @@ namespace eval spare_cells {
         set x [expr {round($x_um * $dbu)}]
         set y [expr {round($y_um * $dbu)}]
 
-        # Row pairs from the one at the island centre outward, the nearer first.
+        # Row pairs from the one whose middle is nearest the island centre outward, the nearer first.
         set home -1
         for {set level_index 0} {$level_index < [llength $row_levels]} {incr level_index} {
-            if {[lindex $row_levels $level_index] <= $y} {
+            if {[lindex $row_levels $level_index] <= $y - $row_height / 2} {
                 set home $level_index
             }
         }
+        # Over the bank every other row is a word row, so two neighbouring rows are tried first and then two with
+        # one row between.
         set placed {}
-        foreach offset {0 -1 1 -2 2 -3 3} {
-            set lower [expr {$home + $offset}]
-            if {$lower < 0 || $lower + 1 >= [llength $row_levels]} continue
-            set lower_level [lindex $row_levels $lower]
-            set upper_level [lindex $row_levels [expr {$lower + 1}]]
-            if {$upper_level - $lower_level != $row_height} continue
-            set logic [fit_row $lower_level $x $logic_row]
-            set flops [fit_row $upper_level $x $flop_row]
-            if {[llength $logic] > 0 && [llength $flops] > 0} {
-                set placed [list $lower_level $logic $upper_level $flops]
-                break
+        foreach spacing {1 2} {
+            foreach offset {0 -1 1 -2 2 -3 3} {
+                set lower [expr {$home + $offset}]
+                if {$lower < 0 || $lower + $spacing >= [llength $row_levels]} continue
+                set lower_level [lindex $row_levels $lower]
+                set upper_level [lindex $row_levels [expr {$lower + $spacing}]]
+                if {$upper_level - $lower_level != $spacing * $row_height} continue
+                set logic [fit_row $lower_level $x $logic_row]
+                set flops [fit_row $upper_level $x $flop_row]
+                if {[llength $logic] > 0 && [llength $flops] > 0} {
+                    set placed [list $lower_level $logic $upper_level $flops]
+                    break
+                }
             }
+            if {[llength $placed] > 0} break
         }
         if {[llength $placed] == 0} {
             error [format "spare_cells: island %s at (%.2f, %.2f) um finds no two free rows within three rows of its centre" \
@@ -268,7 +286,7 @@ namespace eval spare_cells {
                 $inst setOrient $orient
                 $inst setLocation $x_cell $level
                 # LOCKED, which DEF writes as FIXED, as the taps have it. global_place_post.tcl releases FIRM cells.
-            $inst setPlacementStatus LOCKED
+                $inst setPlacementStatus LOCKED
                 set box [$inst getBBox]
                 dict lappend taken $level [list [$box xMin] [$box xMax]]
 
