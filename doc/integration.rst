@@ -129,6 +129,13 @@ IR drop). At integration we give three quarters of it to the SoC, which the meas
 The block draws about 46 mA (82.84 mW in the workload at tt, run 21 frozen sign-off), spread over 19 strap
 pairs.
 
+Every supply wire and via is held to the technology LEF's DC current limit with the currents of sign-off's IR
+analysis (Moire-DPD transmit baseband, Current density), and the clock nets and the 200 signal nets that
+switch the most charge to the DC and RMS limits. On run 25's layouts the worst supply figure is 0.893 of the
+limit on the frozen layout and 0.908 on the ECO, both on the two-cut via4 array from the met5 strap at
+y = 713.08 um to CX's supply ring. The figures hold for the feed at the strap ends
+that is required above.
+
 Pins
 ----
 
@@ -368,8 +375,8 @@ Power
      - 4.94 mW, 9.96% of full load (limit 15%); release 1.1: 8.65 mW, 13.18%
      - run 25 frozen, ``scripts/idle_power.sh``
    * - Each SRAM
-     - 3 mW (estimate)
-     - specification, for IR drop
+     - its typical view's power plus 3 mW (estimate), 3.6 to 7.4 mW each in run 25's IR analysis
+     - sign-off's power check, with the specification's 3 mW added to each macro
 
 Delivered databases
 -------------------
@@ -435,7 +442,12 @@ Known misses and estimates
 - The SRAMs have only a typical view, which stands in at every corner with a 10% derate in sign-off. SRAM
   read timing, and every figure that rests on it, is an estimate. The models' port arcs do not pass through
   an SRAM.
-- Each SRAM is counted at 3 mW for IR drop, an estimate of the specification.
+- Each SRAM is counted at its typical view's power plus the specification's estimate of 3 mW, for power and IR
+  drop alike.
+- The SRAMs' setup requirement is derated by 2.6 at every corner, the kit's flops' largest ratio of ss to
+  typical setup. Their hold requirement (-0.056 ns) is not derated: the worst hold slack at an SRAM input at ff
+  was 0.145 ns on run 25's frozen layout and 0.136 ns on its ECO, against the 0.056 ns that a hold requirement
+  of zero would take.
 - Idle and workload power of the standard cells are measured at the typical corner from the bench's activity.
 - The views of both sets were written by ``make views`` and ``make views-eco`` from run 25's databases, inside
   ``make signoff``; they stay under ``build/`` and are not committed.
