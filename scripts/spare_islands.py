@@ -14,8 +14,8 @@ CHANNEL_WIDTH = 150.0
 # few um off its listed point.
 COVER_REACH = 140.0
 # Placed islands stand up to about 10 um off their listed points and a new placement moves the cells, so the
-# cover leaves 5 um of the reach in hand on the source placement.
-COVER_TARGET = 145.0
+# cover leaves 10 um of the reach in hand on the source placement.
+COVER_TARGET = 140.0
 COVER_OFFSETS = [(sign * step, 0.0) for step in (0.0, 50.0, 100.0, 140.0) for sign in (1, -1)] \
     + [(0.0, sign * step) for step in (50.0, 100.0, 140.0) for sign in (1, -1)]
 FINE_OFFSETS = [(dx * 10.0, dy * 10.0) for dx in range(-14, 15) for dy in range(-14, 15) if abs(dx) + abs(dy) <= 14]
