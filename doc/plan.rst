@@ -894,9 +894,9 @@ Reach and pitch
   whose Manhattan reach is exactly 150 um. Over dense logic, where the 150 x 150 um tile round a point held 25%
   cell area or more in release 1.2's placement, the other colour is added too, which doubles the islands
   there. A point is kept only where release 1.2's placement had a standard cell within its reach. Where a
-  release 1.2 cell outside the channels was still beyond 145 um, islands are added by a greedy cover, which
-  leaves 5 um in hand for a placed island's offset from its point (up to 10 um in a trial) and for a new
-  placement. The list holds 187 islands, 65 of them from the cover.
+  release 1.2 cell outside the channels was still beyond 140 um, islands are added by a greedy cover, which
+  leaves 10 um in hand for a placed island's offset from its point (up to 10 um in a trial) and for a new
+  placement. The list holds 192 islands, 70 of them from the cover.
   The island list is generated once from release 1.2's placed database (``scripts/spare_islands.py``) and
   committed, and the spare check measures the reach on every layout.
 
