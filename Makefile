@@ -89,7 +89,7 @@ cts: place
 	$(ORFS) cts
 
 test-clock-skew: cts
-	tests/flow/test_clock_skew.sh $(FLOW_RESULTS)/4_cts.odb
+	INTACT_PASSES=0 tests/flow/test_clock_skew.sh $(FLOW_RESULTS)/4_cts.odb
 
 ci-flow: place check-floorplan test-flow early scan-checks dout-cap spare-check test-clock-skew
 

@@ -3,9 +3,10 @@ set block [ord::get_db_block]
 set stages $::env(STAGES)
 
 # LEAF DRIVERS
-# A leaf is a clkbuf_16 on clk_core's tree whose net reaches only flop clock pins, 12 of them at least.
+# A leaf is a clkbuf_8 or clkbuf_16 on clk_core's tree whose net reaches only flop clock pins, 12 of them at
+# least. After the tree stage most leaves are still clkbuf_8.
 proc flop_leaf {inst} {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} {
+    if {![regexp {__clkbuf_(8|16)$} [[$inst getMaster] getName]]} {
         return {}
     }
     set net [[$inst findITerm X] getNet]
@@ -87,7 +88,7 @@ $register connect $source
 puts "delayed register: [[$register getInst] getName]/CLK"
 
 # WEAK LEAF DRIVER
-# The second leaf's clkbuf_16 becomes a clkbuf_1, and four clkinv_16 inputs (38 fF each) load its net.
+# The second leaf's driver becomes a clkbuf_1, and four clkinv_16 inputs (38 fF each) load its net.
 set weak_driver [lindex $leaves 2]
 $weak_driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
 set leaf_net [[$weak_driver findITerm X] getNet]
