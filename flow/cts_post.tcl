@@ -43,6 +43,44 @@ proc box_centre {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A clock buffer at a point, on a new net of its own, for the SRAM leaves
+proc clock_buffer {master name input_net x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $output_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output_net
+}
+
+# The point 10 um out from the macro edge nearest a pin, inside the core. The clk1 pins lie on the core edge, at
+# the macros' outer corners, so their nearest edge is often the wrong one.
+proc beside_macro {inst iterm} {
+    lassign [box_centre [$iterm getBBox]] pin_x pin_y
+    set macro_box [$inst getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set margin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set edges [list [list [expr {abs($pin_y - [$macro_box yMax])}] $pin_x [expr {[$macro_box yMax] + $margin}]] \
+        [list [expr {abs($pin_y - [$macro_box yMin])}] $pin_x [expr {[$macro_box yMin] - $margin}]] \
+        [list [expr {abs($pin_x - [$macro_box xMax])}] [expr {[$macro_box xMax] + $margin}] $pin_y] \
+        [list [expr {abs($pin_x - [$macro_box xMin])}] [expr {[$macro_box xMin] - $margin}] $pin_y]]
+    set inside {}
+    foreach edge $edges {
+        lassign $edge distance x y
+        if {$x >= [$core xMin] + $margin && $x <= [$core xMax] - $margin
+            && $y >= [$core yMin] + $margin && $y <= [$core yMax] - $margin} {
+            lappend inside $edge
+        }
+    }
+    if {[llength $inside] == 0} {
+        error "cts_post: no point inside the core beside [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lrange [lindex [lsort -integer -index 0 $inside] 0] 1 2]
+}
+
 set hung 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -83,26 +121,22 @@ foreach inst [$block getInsts] {
             set source_net $upper_net
         }
     }
-    set leaf_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] \
-        clock_sram_leaf_$hung]
-    set leaf_net [odb::dbNet_create $block clock_sram_leaf_net_$hung]
-    $leaf_net setSigType CLOCK
-    [$leaf_buffer findITerm A] connect $source_net
-    [$leaf_buffer findITerm X] connect $leaf_net
-    set macro_box [$inst getBBox]
-    set margin [expr {10 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-    set edges [list [list [expr {abs($pin_y - [$macro_box yMax])}] $pin_x [expr {[$macro_box yMax] + $margin}]] \
-        [list [expr {abs($pin_y - [$macro_box yMin])}] $pin_x [expr {[$macro_box yMin] - $margin}]] \
-        [list [expr {abs($pin_x - [$macro_box xMax])}] [expr {[$macro_box xMax] + $margin}] $pin_y] \
-        [list [expr {abs($pin_x - [$macro_box xMin])}] [expr {[$macro_box xMin] - $margin}] $pin_y]]
-    lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance buffer_x buffer_y
-    $leaf_buffer setLocation $buffer_x $buffer_y
-    $leaf_buffer setPlacementStatus PLACED
-    set best $leaf_net
-    [$inst findITerm clk0] connect $best
-    [$inst findITerm clk1] connect $best
-    puts [format "cts_post: %s clk0 and clk1 on %s (below %s), nearest leaf driver %.0f um away" [$inst getName] \
-        [$best getName] [$branch getName] [expr {$best_distance / 1000.0}]]
+    set leaf_net [clock_buffer sky130_fd_sc_hd__clkbuf_16 clock_sram_leaf_$hung $source_net \
+        {*}[beside_macro $inst [$inst findITerm clk0]]]
+    [$inst findITerm clk0] connect $leaf_net
+
+    # Port 1 is disabled, but its clk1 pin sits at the far corner of the macro, 1,050 um from clk0 on a capture
+    # memory. On one leaf with clk0 it took the leaf over the slew limit, and the split then hung that wire on the
+    # branch root (0.40 pF, 0.69 ns at ss, the latest sinks of run 28). clk1 therefore gets a leaf driver of its
+    # own beside it, fed by a clkbuf_16 beside the gate, so that the wire loads neither the root nor a leaf. The
+    # insertion-delay limit counts clk1 too, so its path starts at the gate rather than below the SRAM leaf.
+    set gate_driver [[net_driver $branch] getInst]
+    set feed_net [clock_buffer sky130_fd_sc_hd__clkbuf_16 clock_sram_feed_$hung $branch {*}[$gate_driver getLocation]]
+    set port1_net [clock_buffer sky130_fd_sc_hd__clkbuf_16 clock_sram_leaf_port1_$hung $feed_net \
+        {*}[beside_macro $inst [$inst findITerm clk1]]]
+    [$inst findITerm clk1] connect $port1_net
+    puts [format "cts_post: %s clk0 on %s and clk1 on %s (below %s), nearest leaf driver %.0f um away" \
+        [$inst getName] [$leaf_net getName] [$port1_net getName] [$branch getName] [expr {$best_distance / 1000.0}]]
     incr hung
 }
 if {$hung != 7} {
@@ -208,10 +242,13 @@ estimate_parasitics -placement
 # here as the trunk's and the large regions' long nets are. Padded to the reference, the words were the latest
 # sinks (4.844 ns against 4.942 here). Under 4.80 they come out at 4.78 ns or less, and the 0.154 ns that the
 # kit-update ECO added in run 25 then stays under 4.95 ns.
+# Every other branch balances under 5.00 ns. Extraction read run 25's unpadded branches 0.25 to 0.35 ns under
+# this estimate and the ECO added up to 0.20 ns to them, so 5.00 here keeps the ECO's latest sink at 4.95 ns.
 namespace eval clock_branches {
     variable target_skew 0.35
     variable aimed_branches {^u_adapt/bank/term}
     variable aimed_latest 4.80
+    variable latest_aim 5.00
 }
 if {[info exists ::env(CLOCK_TARGET_SKEW)]} {
     set clock_branches::target_skew $::env(CLOCK_TARGET_SKEW)

@@ -12,6 +12,11 @@ if {![info exists aimed_branches]} {
     set aimed_branches {^$}
     set aimed_latest 1e9
 }
+# Every branch balances under latest_aim (slow corner) where the clock's own latest sink lies above it.
+variable latest_aim
+if {![info exists latest_aim]} {
+    set latest_aim 1e9
+}
 variable pad_cell sky130_fd_sc_hd__clkbuf_2
 variable pad_delay                              ;# slow corner, one link of a branch's chain
 if {![info exists pad_delay]} {
@@ -328,10 +333,11 @@ proc subtree_sinks {} {
 }
 
 # The reference is the clock's latest sink but for its last half percent, so that a few late sinks do not pull
-# every branch up to them. Those sinks stay where they are and count in the skew.
+# every branch up to them. Those sinks stay where they are and count in the skew. It is never above the aim.
 proc take_reference {} {
     variable reference
     variable slow_arrival
+    variable latest_aim
     foreach clock {clk_core clk_conv} {
         set values {}
         foreach name [sinks_of_clock $clock] {
@@ -340,7 +346,15 @@ proc take_reference {} {
             }
         }
         set values [lsort -real $values]
-        set reference($clock) [lindex $values [expr {int(floor(0.995 * ([llength $values] - 1)))}]]
+        set reference($clock) [expr {min($latest_aim, [lindex $values [expr {int(floor(0.995 * ([llength $values] - 1)))}]])}]
+    }
+    # No pad can bring a branch down, so a branch over the aim before padding is listed in the log.
+    dict for {branch names} [sinks_by_branch] {
+        lassign [spread $names slow] low mean high
+        if {$high ne "" && $high > $latest_aim} {
+            puts [format "clock_branches: %s over the %.2f ns aim before padding, latest sink %.3f ns" $branch \
+                $latest_aim $high]
+        }
     }
 }
 
