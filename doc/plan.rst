@@ -547,6 +547,13 @@ capacitance costs long nets more, up to 0.20 ns on the ingress register file, th
 run 25. These are then the latest sinks, forecast at about 4.75 ns on the frozen layout and 4.94 ns after the
 ECO (record 26).
 
+The reference is never taken above 5.00 ns at ss, so that an unpadded branch, which extraction reads 0.25 to
+0.35 ns earlier, stays at about 4.95 ns after the ECO. A branch that is over 5.00 ns before padding cannot be
+brought down by a pad and is named in the tree stage's log. On run 28's placement every branch was under it
+(4.365 to 4.966 ns, record 26), but on run 25's the ingress register file's region and the MAC stay at 5.118 and
+5.039 ns, where a clkbuf_16 level drives 12 to 16 leaf drivers over up to 480 um. A control for such branches is
+still open.
+
 The post-route round first resizes the clkbuf_8 or smaller buffers over the latest sinks to clkbuf_16 where that
 brings the latest arrival down, and then lifts the short sinks, the shortest first, with at most 20 buffers,
 each listed in its log: each buffer goes on the highest net of the short sink's branch below which every sink
@@ -622,7 +629,11 @@ SRAM clock pins
   is cut into regions. Afterwards each SRAM gets a ``clkbuf_16`` leaf driver of its own beside its pins, on the
   net one level above its region's nearest register leaf, or on that leaf's own net where the level above is
   the gate. On a register leaf the capture memories' pins came 0.3 to 0.4 ns after the registers (run 23), and
-  T0 lies about 400 um from the table gate's nearest leaf.
+  T0 lies about 400 um from the table gate's nearest leaf. Port 1 is disabled, but its ``clk1`` pin lies at the macro's far corner (about
+  1,050 um from ``clk0`` on a capture memory), and the insertion-delay limit counts it. It gets a ``clkbuf_16``
+  leaf driver of its own beside it, fed by a ``clkbuf_16`` beside the gate, so that its wire loads no branch root.
+  Split off the ``clk0`` leaf onto the adaptation gate's branch root instead, that wire took the branch to
+  5.200 ns in run 28.
 
 Leaves
   The builder drives every leaf with a ``clkbuf_16``. Each leaf driver starts as a ``clkbuf_8`` and goes up a

@@ -215,3 +215,178 @@ Not checked
 - Skew at tt and ff was not forecast. At the tree stage the fast corner reads 0.266 ns against run 25's
   0.209 ns, because the bank words sit lower.
 - The leaf beside T2 that extraction read at 0.93 times its estimate is not covered by the limit's derivation.
+
+Run 28's tree stage
+-------------------
+
+Run 28 is the full run of 95492ec (six threads), the first with the fixed spare-cell islands (187 islands placed
+before global placement) and with the aims above. Its tree stage read clk_core at 4.372 to 5.200 ns at ss
+(skew 0.828 ns) on placement parasitics, about 0.1 ns later than run 25's tree stage:
+
+::
+
+   clk_core: 14739 sinks, slow 4.372 to 5.200 ns (skew 0.828), fast 1.529 to 1.854 ns (skew 0.325)
+   u_adapt/adapt_gate/u_gate                              158   5.122   5.173   5.200
+   u_ingress/u_register_file/u_register_gate/u_gate       211   4.834   5.006   5.124
+   u_shaper/u_datapath_gate/u_gate_region_1               203   4.977   5.047   5.082
+   u_dpd/u_mac_gate/u_gate                                366   4.880   4.999   5.050
+
+We read the clock path of each branch's latest register on run 28's tree database (``4_cts.odb`` with its SDC,
+placement parasitics, ss) and on run 25's, with the arrival, slew and net load at every stage. The arrivals below
+are at the output of each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch, run
+     - Gate clock pin
+     - Gate output
+     - Pads, branch root
+     - Level
+     - Leaf, register
+   * - Adaptation gate, 28
+     - 3.249 (behind a trunk leaf)
+     - 3.706
+     - root 4.399 (0.40 pF, 1,310 um)
+     - 4.880
+     - 5.200
+   * - Adaptation gate, 25
+     - 3.097 (one pad, on a trunk level)
+     - 3.504
+     - root 4.198 (0.40 pF, 1,306 um)
+     - 4.670
+     - 4.996
+   * - Ingress register file, 28
+     - 3.221
+     - 3.574
+     - pad 3.872, root 4.278, leaf pad 4.557
+     - 4.833
+     - 5.124
+   * - Shaper datapath region 1, 28
+     - 3.217
+     - 3.567
+     - pad 3.851, root 4.182
+     - 4.659
+     - 5.082
+   * - MAC, 28
+     - 3.169
+     - 3.506
+     - pad 3.782, root 4.190
+     - 4.666
+     - 5.050
+
+In run 28 the trunk and the gates are alike in every branch, 3.17 to 3.25 ns at the gate and 0.33 to 0.46 ns
+through it.
+The adaptation gate's branch root is the exception: its clkbuf_16 drove 0.40 pF and took 0.69 ns with a 0.6 ns
+edge, where the other roots took 0.31 to 0.41 ns. Two of its ten loads were the leaf driver of the feedback
+capture memory (CY) and a split copy of it for the memory's ``clk1``. Port 1 is disabled, but its ``clk1`` pin lies
+at the macro's far corner, about 1,050 um from ``clk0``. On one leaf the pair was over the slew limit, and the
+slew repair's split put the copy beside ``clk1`` and its input on the branch root. Run 25 had the same wire, but
+there the builder hung the adaptation gate directly on a trunk level, 0.4 ns earlier than a trunk leaf, so the
+branch was 4.785 ns before padding and hid behind the ingress region. With the islands the builder put the gate
+behind a trunk leaf like the others. The branch then held 158 registers, more than the last half percent, so it
+set the clock's reference (inside that branch, 5.12 to 5.20 ns) and the balance padded the ingress, shaper, MAC, line and table
+branches up to 5.04 to 5.12 ns. Moving the copy's input onto a buffer of its own on run 28's database read the
+branch at 4.800 to 4.881 ns.
+
+Change
+~~~~~~
+
+- ``flow/cts_post.tcl`` gives every SRAM's ``clk1`` a clkbuf_16 leaf driver beside the pin, fed by a clkbuf_16
+  beside the gate, and the ``clk0`` leaf drives ``clk0`` alone. The wire then loads neither the branch root nor a
+  leaf, and ``clk1``'s path still starts at the gate, since the insertion-delay limit counts it. A buffer point
+  beside a macro is now taken on the nearest edge whose point lies inside the core, because the ``clk1`` pins sit
+  on the core edge (the first attempt failed legalisation beside F).
+- ``scripts/clock_branches.tcl`` never takes the reference above an aim, 5.00 ns for every branch in
+  ``flow/cts_post.tcl`` (4.80 ns stays for the bank's words). Extraction read run 25's unpadded branches 0.25 to
+  0.35 ns under the estimate and the ECO added up to 0.20 ns, so 5.00 ns keeps the ECO's latest sink at about
+  4.95 ns. A branch that is over the aim before padding is named in the log, since no pad can bring it down.
+
+Trials
+~~~~~~
+
+Both trials ran the flow's tree stage (``do-cts``) at commit c2afbb9 on four threads: t5 on run 28's
+placement, t6 on run 25's. Each took 5.5 to 6.5 minutes. The figures come from the branch reports, from
+``scripts/report_clocked.tcl`` in func mode and from ``scripts/clock_power_estimate.tcl`` with run 25's workload
+activity, all on placement parasitics. The forecasts use run 25's per-register offsets as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement parasitics unless named)
+     - Run 28's tree stage
+     - t5 (run 28's placement)
+     - t6 (run 25's placement)
+   * - clk_core at ss, skew
+     - 4.372 to 5.200 ns, 0.828 ns
+     - 4.365 to 4.966 ns, 0.602 ns
+     - 4.354 to 5.118 ns, 0.764 ns
+   * - Latest branches
+     - adaptation gate 5.200, ingress register file 5.124, shaper region 1 5.082
+     - MAC region 4 4.966, shaper 4.960, adaptation gate 4.915
+     - ingress register file region 1 5.118, MAC 5.039, both unpadded
+   * - Before the first balance
+     - 3.727 to 5.200 ns
+     - 3.727 to 4.960 ns
+     - 3.953 to 5.118 ns
+   * - Pads, first and second balance
+     - 504 and 127
+     - 295 and 24
+     - 489 and 27
+   * - Leaf nets over 0.16 ns at ss
+     - 3, all ``clk1`` (0.200 to 0.203 ns)
+     - 5, all ``clk1`` (0.197 to 0.200 ns); registers and ``clk0`` at most 0.160 ns
+     - 5, all ``clk1`` (0.197 to 0.200 ns)
+   * - ``clk1`` arrivals at ss
+     - 4.571 to 4.990 ns
+     - 4.316 to 4.913 ns
+     - 4.495 to 4.808 ns
+   * - Hold buffers from the tree stage's repair (in the database)
+     - 405 (471 inserted)
+     - 117
+     - 172
+   * - Setup WNS at ss / hold WNS at ff
+     - +0.094 / -0.044 ns
+     - +0.281 / +0.001 ns
+     - +0.163 / -0.037 ns
+   * - Clock-network power estimate at tt, full load / idle
+     - 14.51 / 4.19 mW
+     - 14.11 / 4.10 mW
+     - 14.26 / 4.22 mW
+   * - Forecast, frozen layout before the round: clk_core at ss
+     - 4.193 to 4.851 ns
+     - 4.021 to 4.681 ns
+     - 4.057 to 4.765 ns
+   * - Forecast, ECO before the round: clk_core at ss
+     - 4.325 to 4.975 ns
+     - 4.164 to 4.822 ns
+     - 4.208 to 4.947 ns
+
+On run 28's placement the change took the latest sink down by 0.234 ns and the skew by 0.226 ns, with half the
+pads and a quarter of the hold buffers, and every branch is under the 5.00 ns aim. On run 25's placement it
+changed little against t2 (4.354 to 5.105 ns): the padded branches stayed under 5.00 ns, but two unpadded
+branches are over the aim, the ingress register file's region that record 26 found there and the MAC. Their paths have the same shape: a
+clkbuf_16 level drives 12 to 16 leaf drivers over 250 to 480 um (0.16 to 0.26 pF, 0.46 to 0.53 ns), and the
+clkbuf_8 leaves take another 0.38 to 0.45 ns from its slow edge.
+
+Two controls for such branches were read on the trial databases and not adopted:
+
+- Sizing every buffer between a late leaf and its gate up, and the gate to sdlclkp_4, three rounds on run 28's
+  padded tree database: the adaptation branch went from 5.200 to only 5.183 ns, since its root and level were already
+  clkbuf_16 and the gate an sdlclkp_4, and the table region 2 went from 5.049 to 5.124 ns.
+- Splitting the slowest multi-load stage of each late leaf's path, as a leaf is split for slew, on t6's tree
+  database: one round took the ingress region from 5.118 to 5.022 ns but the MAC from 5.039 to 5.076 ns, because
+  each copy adds its input and wire to the root's net, and three rounds took the MAC to 5.298 ns.
+
+Not checked, run 28's placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An unpadded branch over 5.00 ns is only named in the log. On run 25's placement two of them remain (5.118 and
+  5.039 ns, forecast 4.947 ns after the ECO), so the aim is not yet held on every placement.
+- The skew at the tree stage is 0.602 ns on t5, above the 0.35 ns target: the early side (the ingress read
+  engine's region 3 at 4.365 ns, the bank's words from 4.452 ns) is left to the post-route round's lifts.
+- The five ``clk1`` pins at 0.197 to 0.200 ns are over the leaf limit, which the leaf repair cannot split (one
+  pin). The project's skew and slew check leaves ``clk1`` out of the slew reading, and the SDC's 1.0 ns limit
+  holds. Three of them were already at 0.200 to 0.203 ns in run 28.
+- The forecasts apply run 25's per-register offsets to another placement and to a tree whose adaptation branch has
+  a new root load. Nothing here was routed or extracted.
