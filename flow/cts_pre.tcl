@@ -56,10 +56,13 @@ foreach port {clk_core clk_conv} {
 
 # REGIONS
 # A tree built over registers spread across the die is deep and uneven, so large groups of sinks are cut into
-# regions first: halves at the median of the longer side, until a region holds at most 400 sinks within 800 um
+# regions first: halves at the median of the longer side, until a region holds at most 200 sinks within 800 um
 # (half the perimeter of its bounding box). A group of fewer than 32 sinks is not cut further, so that a few
 # outlying registers join their neighbours' region rather than forming one of their own.
-set region_sinks 400
+# At 400 sinks the latest branches that no pad had reached were the regions of 203 to 366 sinks (the MAC, the
+# ingress register file, the shaper datapath), where one clkbuf_16 level drove 12 to 16 leaf drivers over up to
+# 500 um (0.46 to 0.53 ns at ss, runs 25 and 28).
+set region_sinks 200
 set region_span [expr {800 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 
 proc sink_centre {iterm} {
