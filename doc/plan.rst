@@ -549,10 +549,10 @@ ECO (record 26).
 
 The reference is never taken above 5.00 ns at ss, so that an unpadded branch, which extraction reads 0.25 to
 0.35 ns earlier, stays at about 4.95 ns after the ECO. A branch that is over 5.00 ns before padding cannot be
-brought down by a pad and is named in the tree stage's log. On run 28's placement every branch was under it
-(4.365 to 4.966 ns, record 26), but on run 25's the ingress register file's region and the MAC stay at 5.118 and
-5.039 ns, where a clkbuf_16 level drives 12 to 16 leaf drivers over up to 480 um. A control for such branches is
-still open.
+brought down by a pad and is named in the tree stage's log. With regions of at most 200 sinks the tree stage
+read 4.357 to 4.961 ns on run 28's placement and 4.354 to 5.079 ns on run 25's (record 26). On run 25's the
+adaptation gate's branch stays over the aim, because the builder put its gate behind a trunk leaf on a trunk
+net of 0.41 pF, and the tree stage has no control yet for a branch that the trunk makes late.
 
 The post-route round first resizes the clkbuf_8 or smaller buffers over the latest sinks to clkbuf_16 where that
 brings the latest arrival down, and then lifts the short sinks, the shortest first, with at most 20 buffers,
@@ -608,12 +608,16 @@ order, at about 0.36 times the slow corner's delays (1.5 to 1.8 ns), and the typ
 
 Regions
   The free registers (ingress, crossing control, synchronizers), and the registers of every gate with 60 sinks
-  or more, are cut into regions of at most 400 sinks within 800 um, by halves at the median of the longer side.
+  or more, are cut into regions of at most 200 sinks within 800 um, by halves at the median of the longer side.
   A group under 32 sinks is not cut further. Each free region gets a root buffer on the trunk. Each gate is
   cloned once for each region, every clone on the gate's clock, enable and test enable, and each gate or clone
   is placed at the centre of its registers, so that its output drives only the branch root beside it. A gate
-  with more than 100 registers is an ``sdlclkp_4``. In the trial the adaptation gate became 17 gates, the MAC
-  gate 5, the IFFT and table gates 4 each, and 906 free registers fell into 16 regions.
+  with more than 100 registers is an ``sdlclkp_4``. In the trial, with regions of up to 400 sinks, the
+  adaptation gate became 17 gates, the MAC gate 5, the IFFT and table gates 4 each, and 906 free registers fell
+  into 16 regions. At 400 sinks the MAC (366 sinks) and the ingress register file's regions (211) were the latest
+  branches that no pad reached on release 1.2's placement, 5.039 and 5.118 ns at ss, because the builder drove
+  12 to 16 leaf drivers over up to 500 um from one ``clkbuf_16``. At 200 sinks they read 4.807 and 4.795 ns, with
+  5 to 6 more clones (record 26).
 
 Balance
   Branches differ in depth by their size, so a short branch gets at most two pads in series after its gate (in

@@ -276,17 +276,16 @@ are at the output of each stage.
      - 5.050
 
 In run 28 the trunk and the gates are alike in every branch, 3.17 to 3.25 ns at the gate and 0.33 to 0.46 ns
-through it.
-The adaptation gate's branch root is the exception: its clkbuf_16 drove 0.40 pF and took 0.69 ns with a 0.6 ns
+through it. The adaptation gate's branch root is the exception: its clkbuf_16 drove 0.40 pF and took 0.69 ns with a 0.6 ns
 edge, where the other roots took 0.31 to 0.41 ns. Two of its ten loads were the leaf driver of the feedback
 capture memory (CY) and a split copy of it for the memory's ``clk1``. Port 1 is disabled, but its ``clk1`` pin lies
 at the macro's far corner, about 1,050 um from ``clk0``. On one leaf the pair was over the slew limit, and the
 slew repair's split put the copy beside ``clk1`` and its input on the branch root. Run 25 had the same wire, but
 there the builder hung the adaptation gate directly on a trunk level, 0.4 ns earlier than a trunk leaf, so the
-branch was 4.785 ns before padding and hid behind the ingress region. With the islands the builder put the gate
-behind a trunk leaf like the others. The branch then held 158 registers, more than the last half percent, so it
-set the clock's reference (inside that branch, 5.12 to 5.20 ns) and the balance padded the ingress, shaper, MAC, line and table
-branches up to 5.04 to 5.12 ns. Moving the copy's input onto a buffer of its own on run 28's database read the
+branch was 4.785 ns before padding and hid behind the ingress region. On run 28's placement the builder put the
+gate behind a trunk leaf like the others. The branch then held 158 registers, more than the last half percent,
+so it set the clock's reference (inside that branch, 5.12 to 5.20 ns), and the balance padded the ingress,
+shaper, MAC, line and table branches up to 5.04 to 5.12 ns. Moving the copy's input onto a buffer of its own on run 28's database read the
 branch at 4.800 to 4.881 ns.
 
 Change
@@ -301,6 +300,7 @@ Change
   ``flow/cts_post.tcl`` (4.80 ns stays for the bank's words). Extraction read run 25's unpadded branches 0.25 to
   0.35 ns under the estimate and the ECO added up to 0.20 ns, so 5.00 ns keeps the ECO's latest sink at about
   4.95 ns. A branch that is over the aim before padding is named in the log, since no pad can bring it down.
+- ``flow/cts_pre.tcl`` cuts regions at 200 sinks in place of 400, after the first two trials (below).
 
 Trials
 ~~~~~~
@@ -369,7 +369,7 @@ branches are over the aim, the ingress register file's region that record 26 fou
 clkbuf_16 level drives 12 to 16 leaf drivers over 250 to 480 um (0.16 to 0.26 pF, 0.46 to 0.53 ns), and the
 clkbuf_8 leaves take another 0.38 to 0.45 ns from its slow edge.
 
-Two controls for such branches were read on the trial databases and not adopted:
+Three controls for such branches were tried. Two were read on the trial databases and not adopted:
 
 - Sizing every buffer between a late leaf and its gate up, and the gate to sdlclkp_4, three rounds on run 28's
   padded tree database: the adaptation branch went from 5.200 to only 5.183 ns, since its root and level were already
@@ -378,12 +378,60 @@ Two controls for such branches were read on the trial databases and not adopted:
   database: one round took the ingress region from 5.118 to 5.022 ns but the MAC from 5.039 to 5.076 ns, because
   each copy adds its input and wire to the root's net, and three rounds took the MAC to 5.298 ns.
 
+The third cuts the regions at 200 sinks in place of 400, since the late branches were the regions of 203 to
+366 sinks, and the builder's tree over such a region had the wide level above. It is 3a9b64b, tried as t7 on
+run 28's placement and t8 on run 25's, again on four threads (5 to 5.5 minutes). The MAC gate became two
+regions of 183 sinks, the ingress register file four of 105 or 106, and the shaper datapath and the mapper's
+store gate two each (47 and 48 clones in place of 41 and 43).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement parasitics unless named)
+     - t7 (run 28's placement)
+     - t8 (run 25's placement)
+   * - clk_core at ss, skew
+     - 4.357 to 4.961 ns, 0.604 ns
+     - 4.354 to 5.079 ns, 0.725 ns
+   * - Latest branches
+     - adaptation gate 4.961, lane read region 4 4.827, ``term[69].complex.imag`` 4.822
+     - adaptation gate 5.079 (unpadded), ``term[79].real`` 4.907, port region 1 4.905
+   * - MAC and ingress register file region 1
+     - 4.671 and 4.507 ns
+     - 4.807 and 4.795 ns (t6: 5.039 and 5.118 ns)
+   * - Pads, first and second balance
+     - 375 and 17
+     - 504 and 19
+   * - Leaf nets over 0.16 ns at ss
+     - 5, all ``clk1``; registers and ``clk0`` at most 0.160 ns
+     - 5, all ``clk1``; one register leaf at 0.161 ns
+   * - Hold buffers (in the database, of 155 inserted)
+     - 141
+     - 153
+   * - Setup WNS at ss / hold WNS at ff
+     - +0.281 / +0.048 ns
+     - +0.285 / -0.045 ns
+   * - Clock-network power estimate at tt, full load / idle
+     - 14.08 / 4.21 mW
+     - 14.17 / 4.24 mW
+   * - Forecast, ECO before the round: clk_core at ss
+     - 4.138 to 4.833 ns
+     - 4.208 to 4.846 ns
+
+The two regions that no pad reached on run 25's placement came down by 0.23 and 0.32 ns, and the latest sink
+fell from 5.118 to 5.079 ns there, with the skew from 0.764 to 0.725 ns. On run 28's placement the figures are
+those of t5 within 0.005 ns. The latest branch is now the adaptation gate's in both, which sets the reference on
+its own with 158 sinks. On run 25's placement the builder put that gate behind a clkbuf_4 trunk leaf on a trunk
+net of 8 loads over 1,331 um (0.41 pF, 0.61 ns edge), so its clock pin is at 3.426 ns against 3.249 ns in t5, and
+the branch stays 0.079 ns over the aim. The change is kept. Idle rose by 0.02 to 0.11 mW with the extra clones.
+
 Not checked, run 28's placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- An unpadded branch over 5.00 ns is only named in the log. On run 25's placement two of them remain (5.118 and
-  5.039 ns, forecast 4.947 ns after the ECO), so the aim is not yet held on every placement.
-- The skew at the tree stage is 0.602 ns on t5, above the 0.35 ns target: the early side (the ingress read
+- An unpadded branch over 5.00 ns is only named in the log. On run 25's placement the adaptation gate's branch
+  remains at 5.079 ns (t8), set by the trunk's position of its gate rather than by its own tree, so the aim is
+  not yet held on every placement. No trial changed the trunk.
+- The skew at the tree stage is 0.602 ns on t5 and 0.604 ns on t7, above the 0.35 ns target: the early side (the ingress read
   engine's region 3 at 4.365 ns, the bank's words from 4.452 ns) is left to the post-route round's lifts.
 - The five ``clk1`` pins at 0.197 to 0.200 ns are over the leaf limit, which the leaf repair cannot split (one
   pin). The project's skew and slew check leaves ``clk1`` out of the slew reading, and the SDC's 1.0 ns limit

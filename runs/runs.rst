@@ -274,8 +274,8 @@ not reach.
      - 0, 6.73 m
      - 0 (router), drc and lvs pass
      - 0.943 (sign-off's cell area)
-   * - 26 (tree-stage trials t1 to t4 and t6 on release 1.2's placement, t5 on run 28's, four threads; record 26)
-     - tree stage: fa8b8a3 (t2, t3) 4.354 to 5.105 ns at ss on placement, forecast on extraction 4.188 to 4.752 ns and 120 ps at tt, 4.939 ns after the ECO; t1 and t4 rejected; c2afbb9 4.365 to 4.966 ns on run 28's placement (t5, against 4.372 to 5.200 ns) and 4.354 to 5.118 ns on release 1.2's (t6)
+   * - 26 (tree-stage trials t1 to t4, t6 and t8 on release 1.2's placement, t5 and t7 on run 28's, four threads; record 26)
+     - tree stage: fa8b8a3 (t2, t3) 4.354 to 5.105 ns at ss on placement, forecast on extraction 4.188 to 4.752 ns and 120 ps at tt, 4.939 ns after the ECO; t1 and t4 rejected; c2afbb9 4.365 to 4.966 ns on run 28's placement (t5, against 4.372 to 5.200 ns) and 4.354 to 5.118 ns on release 1.2's (t6); 3a9b64b 4.357 to 4.961 ns (t7) and 4.354 to 5.079 ns (t8)
      - -
      - -
      - -
