@@ -547,6 +547,13 @@ capacitance costs long nets more, up to 0.20 ns on the ingress register file, th
 run 25. These are then the latest sinks, forecast at about 4.75 ns on the frozen layout and 4.94 ns after the
 ECO (record 26).
 
+The reference is never taken above 5.00 ns at ss, so that an unpadded branch, which extraction reads 0.25 to
+0.35 ns earlier, stays at about 4.95 ns after the ECO. A branch that is over 5.00 ns before padding cannot be
+brought down by a pad and is named in the tree stage's log. With regions of at most 200 sinks the tree stage
+read 4.357 to 4.961 ns on run 28's placement and 4.354 to 5.079 ns on run 25's (record 26). On run 25's the
+adaptation gate's branch stays over the aim, because the builder put its gate behind a trunk leaf on a trunk
+net of 0.41 pF, and the tree stage has no control yet for a branch that the trunk makes late.
+
 The post-route round first resizes the clkbuf_8 or smaller buffers over the latest sinks to clkbuf_16 where that
 brings the latest arrival down, and then lifts the short sinks, the shortest first, with at most 20 buffers,
 each listed in its log: each buffer goes on the highest net of the short sink's branch below which every sink
@@ -601,12 +608,16 @@ order, at about 0.36 times the slow corner's delays (1.5 to 1.8 ns), and the typ
 
 Regions
   The free registers (ingress, crossing control, synchronizers), and the registers of every gate with 60 sinks
-  or more, are cut into regions of at most 400 sinks within 800 um, by halves at the median of the longer side.
+  or more, are cut into regions of at most 200 sinks within 800 um, by halves at the median of the longer side.
   A group under 32 sinks is not cut further. Each free region gets a root buffer on the trunk. Each gate is
   cloned once for each region, every clone on the gate's clock, enable and test enable, and each gate or clone
   is placed at the centre of its registers, so that its output drives only the branch root beside it. A gate
-  with more than 100 registers is an ``sdlclkp_4``. In the trial the adaptation gate became 17 gates, the MAC
-  gate 5, the IFFT and table gates 4 each, and 906 free registers fell into 16 regions.
+  with more than 100 registers is an ``sdlclkp_4``. In the trial, with regions of up to 400 sinks, the
+  adaptation gate became 17 gates, the MAC gate 5, the IFFT and table gates 4 each, and 906 free registers fell
+  into 16 regions. At 400 sinks the MAC (366 sinks) and the ingress register file's regions (211) were the latest
+  branches that no pad reached on release 1.2's placement, 5.039 and 5.118 ns at ss, because the builder drove
+  12 to 16 leaf drivers over up to 500 um from one ``clkbuf_16``. At 200 sinks they read 4.807 and 4.795 ns, with
+  5 to 6 more clones (record 26).
 
 Balance
   Branches differ in depth by their size, so a short branch gets at most two pads in series after its gate (in
@@ -622,7 +633,11 @@ SRAM clock pins
   is cut into regions. Afterwards each SRAM gets a ``clkbuf_16`` leaf driver of its own beside its pins, on the
   net one level above its region's nearest register leaf, or on that leaf's own net where the level above is
   the gate. On a register leaf the capture memories' pins came 0.3 to 0.4 ns after the registers (run 23), and
-  T0 lies about 400 um from the table gate's nearest leaf.
+  T0 lies about 400 um from the table gate's nearest leaf. Port 1 is disabled, but its ``clk1`` pin lies at the macro's far corner (about
+  1,050 um from ``clk0`` on a capture memory), and the insertion-delay limit counts it. It gets a ``clkbuf_16``
+  leaf driver of its own beside it, fed by a ``clkbuf_16`` beside the gate, so that its wire loads no branch root.
+  Split off the ``clk0`` leaf onto the adaptation gate's branch root instead, that wire took the branch to
+  5.200 ns in run 28.
 
 Leaves
   The builder drives every leaf with a ``clkbuf_16``. Each leaf driver starts as a ``clkbuf_8`` and goes up a
