@@ -50,11 +50,8 @@ proc clock_port {inst} {
 
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_leaf_} [$inst getName]] || [clock_port $inst] ne "clk_core"} {
-        continue
-    }
     set flops [flop_leaf $inst]
-    if {[llength $flops] >= 12} {
+    if {[llength $flops] >= 12 && [clock_port $inst] eq "clk_core"} {
         lappend leaves $inst $flops
     }
     if {[llength $leaves] >= 4} {
