@@ -282,3 +282,19 @@ not reach.
      - -
      - -
      - -
+   * - 27 (first island list, 30e1ff6, eight threads; record 27)
+     - frozen layout: sign-off passes every design check with the spares, SIGNOFF FAIL on record alone (figures moved from release 1.2's); spare check fails on reach (920 cells beside the SRAMs); insertion 4.307 to 4.832 ns, skew 0.525 ns at ss, 69.09 mW
+     - +0.343 at sign-off
+     - 0 at sign-off
+     - +0.013 ff at sign-off
+     - 0, 6.77 m
+     - 0 (router), drc and lvs pass
+     - 0.966 (sign-off's cell area)
+   * - 28 (187 islands and the first tree aims, 95492ec, six threads; record 28)
+     - stopped in detailed routing; tree stage 4.372 to 5.200 ns at ss on placement, spare check passes on the placement (worst 149.8 um)
+     - 0 at global route
+     - 0 at global route
+     - -
+     - 0, 6.75 m
+     - -
+     - -
