@@ -3,7 +3,9 @@ import argparse
 import math
 import sys
 
-PITCH = 150.0
+# A checkerboard lattice reaches exactly its pitch (Manhattan), and a new placement fills the lattice's holes
+# up to that distance, so the pitch stays 10 um under the reach.
+PITCH = 140.0
 REACH = 150.0
 CHANNEL_REACH = 800.0
 DENSE_SHARE = 0.25
