@@ -905,13 +905,14 @@ Reach and pitch
   A late change may spend 0.4 ns of its path at ss on wire. Out to a spare and back over a reach of 150 um is
   300 um, or about 68 fF routed, which costs about 0.38 ns with drive 2 and 0.64 ns with drive 1. Every
   standard cell outside the SRAM channels therefore lies within 150 um (Manhattan, centre to centre) of an
-  island. Islands sit on a checkerboard lattice of pitch 150 um, the points (150 i, 150 j) with i + j even,
-  whose Manhattan reach is exactly 150 um. Over dense logic, where the 150 x 150 um tile round a point held 25%
-  cell area or more in release 1.2's placement, the other colour is added too, which doubles the islands
-  there. A point is kept only where release 1.2's placement had a standard cell within its reach. Where a
-  release 1.2 cell outside the channels was still beyond 140 um, islands are added by a greedy cover, which
-  leaves 10 um in hand for a placed island's offset from its point (up to 10 um in a trial) and for a new
-  placement. The list holds 192 islands, 70 of them from the cover.
+  island. Islands sit on a checkerboard lattice of pitch 140 um, the points (140 i, 140 j) with i + j even,
+  whose Manhattan reach is exactly 140 um. The 10 um left of the reach takes a placed island's offset from its
+  point (up to 10 um in a trial) and a new placement, which fills the lattice's holes: with a pitch of 150 um
+  a cell of run 29's placement stood 149.7 um from its island. Over dense logic, where the 140 x 140 um tile
+  round a point held 25% cell area or more in release 1.2's placement, the other colour is added too, which
+  doubles the islands there. A point is kept only where release 1.2's placement had a standard cell within its
+  reach. Where a release 1.2 cell outside the channels was still beyond 140 um, islands are added by a greedy
+  cover. The list holds 161 islands, 56 of them on the second colour and 22 from the cover.
   The island list is generated once from release 1.2's placed database (``scripts/spare_islands.py``) and
   committed, and the spare check measures the reach on every layout.
 
