@@ -666,7 +666,8 @@ section is the one reviewed. The rows give what that reading found and what the 
      - Serious
      - ``spare_cells.tcl`` marks the sites of the bank's word rows, chosen by the same rule, as taken, so an
        island in the bank takes only the rows between them.
-     - Trial placement: ``check_placement`` and the bank's registers against their columns
+     - Run 28 and run 29: ``bank_array.tcl`` placed all 6,720 word registers with no spare on their sites,
+       and now stops if a fixed cell stands on one. Covered
    * - P2
      - Keeping islands 30 um from every macro left about 470 cells of release 1.2's placement beyond the
        150 um reach (the worst a T0 tie cell at 919 um), in the strips between the tables and the capture
@@ -674,8 +675,11 @@ section is the one reviewed. The rows give what that reading found and what the 
      - Serious
      - Channels (facing macro edges under 150 um apart) take no island and their cells get an 800 um reach
        from the mouths; elsewhere islands may stand 10 um from a macro, and a greedy cover adds islands where
-       a release 1.2 cell was still out of reach.
-     - Spare check, both reaches, on the trial placement and every later layout
+       a release 1.2 cell was still out of reach. The lattice's pitch is 140 um, 10 um under the reach, since
+       a 150 um lattice left a cell of run 29's placement 149.7 um from its island.
+     - Spare check, both reaches, on every layout: run 27's frozen layout (first list) failed with 920 cells
+       out of reach; the 161-island list's placement trial reads 145.8 um worst outside the channels and
+       536.8 um inside. Open until a frozen layout with that list passes
    * - P3
      - A used spare flop has no clock. 1,520 of the 1,540 ``clk_core`` leaves are gated, so a flag hung on the
        nearest leaf misses events while that gate is closed, 27 islands have no register within 50 um, and a
@@ -694,7 +698,8 @@ section is the one reviewed. The rows give what that reading found and what the 
      - The floorplan, scan and clock-skew checks leave ``spare_*`` flops out. Sign-off's early run on a placed
        database with the islands read 0 unclocked register pins and 0 unconstrained endpoints, and its
        structure and equiv checks passed with the spares in the netlist.
-     - Trial placement: ``signoff run --early``, structure and equiv; the floorplan check and its test
+     - Run 27's frozen layout with 2,318 spares: structure, equiv, rtl, gatesim, lvs, drc, constrained
+       (19 of 19) and clocks pass with no entry; the floorplan, scan-flush and clock-skew checks pass. Covered
    * - P5
      - The reach was derived from the frozen kit's 0.16 fF/um with no detour. On the updated kit (about
        0.18 fF/um) a route 1.25 times the Manhattan distance costs about 0.38 ns over 300 um.
@@ -724,4 +729,5 @@ section is the one reviewed. The rows give what that reading found and what the 
      - Minor
      - Q stays open, so no output sees it, and the four-state check leaves the spares out. The packer steps
        over taps. Fill has no npc layer, and the section no longer says no cell can abut a tie cell.
-     - Four-state reset check and spare check on the trial placement
+     - Four-state reset check on run 27's frozen layout (0 of 5 control outputs unknown) and the spare check's
+       tie-off item. Covered
