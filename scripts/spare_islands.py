@@ -18,6 +18,10 @@ COVER_REACH = 140.0
 # Placed islands stand up to about 10 um off their listed points and a new placement moves the cells, so the
 # cover leaves 10 um of the reach in hand on the source placement.
 COVER_TARGET = 140.0
+# The islands cover the whole standard-cell area, not only release 1.2's cells: repair buffers and antenna diodes
+# land where that placement had none (run 29: a buf_16 beside T1 at 335.7 um). Points on a 10 um grid over the
+# core outside the macros stand for it, so that any cell lies within 10 um of a covered point.
+AREA_STEP = 10.0
 COVER_OFFSETS = [(sign * step, 0.0) for step in (0.0, 50.0, 100.0, 140.0) for sign in (1, -1)] \
     + [(0.0, sign * step) for step in (50.0, 100.0, 140.0) for sign in (1, -1)]
 FINE_OFFSETS = [(dx * 10.0, dy * 10.0) for dx in range(-14, 15) for dy in range(-14, 15) if abs(dx) + abs(dy) <= 14]
@@ -161,8 +165,21 @@ def main():
     except (DumpError, OSError) as error:
         sys.exit(f"spare_islands: {error}")
 
-    placed = Cells(cells)
     channel_boxes = channels(macros)
+    area_points = []
+    columns = int((core[2] - core[0]) // AREA_STEP) + 1
+    rows = int((core[3] - core[1]) // AREA_STEP) + 1
+    for column in range(columns):
+        for row in range(rows):
+            x = core[0] + AREA_STEP / 2 + column * AREA_STEP
+            y = core[1] + AREA_STEP / 2 + row * AREA_STEP
+            if x > core[2] or y > core[3]:
+                continue
+            if any(macro[1] <= x <= macro[3] and macro[2] <= y <= macro[4] for macro in macros):
+                continue
+            area_points.append(("area", "-", x, y, 0.0))
+    placed = Cells(cells)
+    area = Cells(area_points)
     origin_x = (core[0] + core[2]) / 2
     origin_y = (core[1] + core[3]) / 2
     i_range = range(-int((origin_x - core[0]) // PITCH), int((core[2] - origin_x) // PITCH) + 1)
@@ -181,7 +198,7 @@ def main():
                 dropped["sparse tile"] += 1
                 continue
             count = placed.in_reach(x, y)
-            if count == 0:
+            if area.in_reach(x, y) == 0:
                 dropped["no cell in reach"] += 1
                 continue
 
@@ -226,7 +243,7 @@ def main():
                     best = (count, x, y)
         return best
 
-    open_cells = [cell for cell in cells if not in_channel(cell[2], cell[3], channel_boxes)]
+    open_cells = [cell for cell in cells + area_points if not in_channel(cell[2], cell[3], channel_boxes)]
     added = 0
     while True:
         uncovered = [cell for cell in open_cells if nearest_island(cell[2], cell[3]) > COVER_TARGET]
