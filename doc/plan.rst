@@ -910,9 +910,12 @@ Reach and pitch
   point (up to 10 um in a trial) and a new placement, which fills the lattice's holes: with a pitch of 150 um
   a cell of run 29's placement stood 149.7 um from its island. Over dense logic, where the 140 x 140 um tile
   round a point held 25% cell area or more in release 1.2's placement, the other colour is added too, which
-  doubles the islands there. A point is kept only where release 1.2's placement had a standard cell within its
-  reach. Where a release 1.2 cell outside the channels was still beyond 140 um, islands are added by a greedy
-  cover. The list holds 161 islands, 56 of them on the second colour and 22 from the cover.
+  doubles the islands there. The islands cover the whole standard-cell area, since repair buffers and antenna
+  diodes land where release 1.2's placement had no cell (run 29 put a buffer beside T1 335.7 um from an
+  island). A point is kept where any of the core outside the macros lies within its reach, and where a point
+  of that area outside the channels (on a 10 um grid) or a release 1.2 cell was still beyond 140 um, islands
+  are added by a greedy cover. The list holds 179 islands, 56 of them on the second colour and 36 from the
+  cover.
   The island list is generated once from release 1.2's placed database (``scripts/spare_islands.py``) and
   committed, and the spare check measures the reach on every layout.
 
