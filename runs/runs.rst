@@ -298,3 +298,11 @@ not reach.
      - 0, 6.75 m
      - -
      - -
+   * - 29 (192 islands, clk1 leaves, 200-sink regions, 0b6aebf, eight threads; record 29)
+     - frozen layout: sign-off passes every design check, SIGNOFF FAIL on record alone (cell area and setup moved from release 1.2's); spare check fails on five cells (a repair buffer beside T1 at 335.7 um); insertion 4.084 to 4.603 ns, skew 0.452 ns at ss, clock transition 122.54 ps, 68.69 mW
+     - +0.291 at sign-off
+     - 0 at sign-off
+     - +0.025 ff at sign-off
+     - 0, 6.70 m
+     - 0 (router), drc and lvs pass
+     - 0.979 (sign-off's cell area)
