@@ -9,97 +9,83 @@ one flat level on sky130hd with seven SRAM macros, `clk_core` at 80 MHz and `clk
 specification (Moire-DPD transmit baseband), the interface, the design review and the integration notes are
 in `doc/`.
 
-![Routed frozen layout of run 25, release 1.2: SRAMs pink, the accumulator bank in the upper right](runs/25-routed-layout.png)
+![Frozen layout of trial run 29 with the spare islands outlined: SRAMs blue, core scan flops yellow, converter flops pink](runs/29-frozen-layout.png)
 
 ## Status
 
-Release 1.2 (69f1aa2) is the delivered release. Its release run (run 25, record 25-release-1.2) was one
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout at twelve threads, alone on the machine but for a CI
-run beside its last steps (the ECO's project checks and views). It closed both databases:
+Release 1.2 (69f1aa2) is the delivered release: its release run (run 25, record 25-release-1.2) gave SIGNOFF
+PASS for the frozen layout (moire_tx, 29 checks) and for the kit-update ECO (moire_tx_eco, 30 checks), with
+every project check passing and both sets of hand-off views read back. It stays buildable from that commit.
 
-- Frozen layout: SIGNOFF PASS moire_tx (29 checks, locked limits compared), and every project check passes.
-- Kit-update ECO: SIGNOFF PASS moire_tx_eco (30 checks, locked limits compared), and every project check
-  passes, with no banned cell left.
-- The hand-off views of both databases were built and read back.
+Release 1.3 is under way and has had no release run. It keeps the function, the RTL (frozen at 0d1b023) and
+the locked bench, and adds:
 
-Release 1.1 (abb9182) stays buildable from that commit. Release 1.2 keeps every target of release 1.1 and adds
-the clock-tree and power targets marked "release 1.2" below:
+- Spare cells for metal-only changes (specification, Spare cells): 179 islands of 23 cells each (logic gates of
+  drive 2, hold buffers, a clock buffer, two reset flops, two diodes, two tie cells) on a 140 um lattice over
+  the whole standard-cell area, placed and fixed before global placement, tied off and off the scan chains, so
+  that every standard cell outside the SRAM channels lies within 150 um of an island. The spare check (`scripts/spare_check.sh`) holds every layout to the list, and the ECO
+  to the frozen layout's spares. The table of every spare is in the integration notes.
+- A current-density check (`scripts/current_density.sh`) on both databases: supply wires and vias with
+  sign-off's IR currents, and clock nets and the 200 busiest signal nets with their switched charge, against
+  the technology LEF's DC and RMS limits. The kit update's LEF now carries the kit's cut resistances.
+- The SRAMs' setup checks derated by 2.6 at every corner; their hold margin is stated in the specification.
+- A tree stage that aims at the ECO's margins (latest sink at most 4.95 ns at ss, clock transition at most
+  145 ps at tt), with the kit update's cost taken from run 25 (record 26).
+- The clock-skew check's test on bad inputs runs in CI, on the tree stage's database.
 
-- RTL (frozen at 0d1b023): one gate level (the bank's word gates and the delay-line gate take the free clock
-  with the engine enable in their own), a gate of its own for the lane read's 900 registers (review item
-  B12), and gates on the read engine, the parser's held fields and the control of the mapper, shaper and IFFT
-  (906 free clk_core registers down to 160); the locked bench passes bit-exact.
-- The tree is built to one latency (specification, Clock tree; records 23 and 25): no delay buffers from the
-  builder, regions with a gate clone or root each, gates at their registers, leaves from `clkbuf_8`, at most
-  two pads in series, and after routing one resize and 20 buffers on whole short subtrees. clk_core reaches
-  every register and SRAM clock pin 4.29 to 4.84 ns after the port at ss (release 1.1: 8.12 to 8.57 ns).
-- Clock-network power at full load fell from 24.99 to 13.93 mW and the block's from 82.84 to 69.13 mW; idle is
-  9.96% of full load.
-- Project checks for the new targets: insertion delay in the clock-skew check, and clock cells added after
-  routing; power goals in the sign-off configurations. `tb/pending`, the list of open items locked beside the
-  testbench, is empty.
+What is open is listed in `tb/pending` with its figure and cause (the locked list lets any item stand open
+while a release after 1.2 is under way), and under Known misses below.
 
 ## Targets and measured results
 
-Figures are at ss on sign-off's extraction unless the row says otherwise. Both release 1.2 columns come from
-run 25 on 69f1aa2 (record 25-release-1.2), both release 1.1 columns from run 21 on abb9182 (record
-21-release-1.1). The ECO runs on the frozen layout with the updated kit (met1 to
-met3 capacitance raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and is an
-estimate. A dash marks a target that is not measured on that database.
+Figures are at ss on sign-off's extraction unless the row says otherwise. Release 1.2's columns come from run 25
+on 69f1aa2 (record 25-release-1.2). Release 1.3 has had no release run; its columns give the trial run named in
+each cell, or "not run". The ECO runs on the frozen layout with the updated kit (met1 to met3 capacitance
+raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and is an estimate.
 
-| Target (the specification's limit) | Release 1.2 frozen | Release 1.2 ECO | Release 1.1 frozen (run 21) | Release 1.1 ECO (run 21) |
+| Target (the specification's limit) | Release 1.3 frozen | Release 1.3 ECO | Release 1.2 frozen | Release 1.2 ECO |
 |---|---|---|---|---|
-| Sign-off verdict: SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Setup, func and shift: WNS >= 0, ECO aim +0.05 ns | +0.565 ns | +0.069 ns | +0.227 ns | +0.003 ns, under the aim |
-| Hold, every corner and mode: >= 0 | +0.015 ns at ff | +0.052 ns at ff | +0.005 ns at ff | +0.050 ns at ff |
-| Slew and capacitance: the SDC's 1.0 ns and Liberty's limits | 0 pins over | 0 pins over | 0 pins over | 0 pins over |
-| SRAM data-output load: 27.56 fF less 12% | 5.71 fF | 5.92 fF | 5.25 fF | 5.40 fF |
-| Clock transition at the registers: <= 150 ps at tt | 135.93 ps | 147.38 ps | 131.89 ps | 143.94 ps |
-| clk_core insertion delay over every register and SRAM clock pin: <= 5.0 ns (release 1.2) | 4.289 to 4.844 ns | 4.451 to 4.998 ns | 8.12 to 8.57 ns: missed | 8.25 to 8.76 ns: missed |
-| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | 0.490 ns, over the aim | 0.527 ns | 0.453 ns | 0.506 ns |
-| Port clock skew, func: <= 0.5 ns | 0.211 ns | 0.236 ns | 0.178 ns | 0.195 ns |
-| Clock-network power, tt, full load: <= 16.0 mW frozen (release 1.2) | 13.93 mW | - | 24.99 mW: missed | 25.64 mW |
-| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO (release 1.2) | 69.13 mW | 70.67 mW | 82.84 mW: missed | 84.53 mW: missed |
-| Standard-cell idle power against full load, tt: <= 15% | 9.96% | 9.76% | 13.18% | 12.91% |
-| Hold-buffer area: < 8% of cell area, frozen aim 3.5% | 0.09% | 0.11% | 2.03% | 2.03% |
-| Clock buffers added after routing: <= 20, each listed (release 1.2) | 20, one leaf resized | 0 added to the frozen layout | 874: missed | 874 from the frozen layout, none added |
-| Banned cells: none in the ECO layout | - | 0 (3,439 replaced) | 3,384 (allowed before the update) | 0 |
+| Sign-off verdict and every project check | run 29 (trial): every design check passes, SIGNOFF FAIL on record alone (figures moved from release 1.2's); spare check fails on 5 cells | not run | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | run 29: 192 islands, 4,416 cells, none banned; 5 cells beyond 150 um (worst 335.7 um); the 179-island list (ed223d2): placement trial only | not run | none | none |
+| Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | run 29: 0.888 / 0.722 / 0.236 | not run | 0.893 / 0.710 / 0.228 (run 25, checked later) | 0.908 / 0.734 / 0.241 (run 25, IR repeated with the kit's cut resistances) |
+| SRAM setup and hold: derated or margin stated, slack >= 0 | setup derated by 2.6, hold margin stated; run 29 passes slack at every corner | not run | typical view, 0.145 ns hold slack at ff | 0.136 ns hold slack at ff |
+| clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | run 29: 4.084 to 4.603 ns | not run | 4.289 to 4.844 ns | 4.451 to 4.998 ns |
+| Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | run 29: 122.54 ps | not run | 135.93 ps | 147.38 ps |
+| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | run 29: 0.452 ns (sign-off 0.430) | not run | 0.490 ns | 0.527 ns |
+| Clock-network power, tt, full load: <= 16.0 mW | run 29: 13.56 mW | - | 13.93 mW | - |
+| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO | run 29: 68.69 mW | not run | 69.13 mW | 70.67 mW |
+| Standard-cell idle power against full load: <= 15% | run 29: 9.29% | not run | 9.96% | 9.76% |
+| Hold-buffer area: < 8% of cell area | run 29: 0.02% | not run | 0.09% | 0.11% |
+| Clock buffers added after routing: <= 20, each listed | run 29: 20 | not run | 20, one leaf resized | 0 |
+| Setup, func and shift: >= 0, ECO toward +0.05 ns | run 29: +0.291 ns | not run | +0.565 ns | +0.069 ns |
+| Hold, every corner: >= 0 | run 29: +0.025 ns at ff | not run | +0.015 ns at ff | +0.052 ns at ff |
+| Global routing: no overflow; detailed routing, DRC and LVS clean | run 29: 0 overflow (6.70 m), clean | not run | 0 overflow, clean | clean |
+| Static IR drop: <= 2% per rail | run 29: 4.41 mV | not run | 4.32 mV | 4.36 mV |
 | Die area (locked goal): <= 5,373,100 um2 | 5,372,983 um2 | as frozen | 5,372,983 um2 | as frozen |
-| Global routing: no overflow | 0 (6.73 m) | - | 0 | - |
-| Detailed routing, DRC and LVS: clean | clean | clean | clean | clean |
-| Antennas: none | 0 nets | 0 nets | 0 nets | 0 nets |
-| Static IR drop: <= 2% per rail | 4.32 mV (0.24%) | 4.36 mV (0.24%) | 5.49 mV (0.31%) | 5.54 mV (0.31%) |
-| Comparison with the RTL: every register | 7 of 7 | 7 of 7 | 7 of 7 | 7 of 7 |
-| Gate-level bench: every test passes | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 |
-| Converter sample rate: <= 5.05 core cycles | 5.000 | - | 5.000 | - |
-| Update time: 46,080 / LANES + 800 cycles | 45,894 (one lane) | - | 45,894 (one lane) | - |
-| Predistorter latency: fixed, <= 16 core cycles | 13 (bench assertion) | - | 13 (bench assertion) | - |
-| Size: about 38,000 cells (estimate), size check 1.5 x 76,000 | 87,310 cells, 15,021 registers | - | 87,038 cells, 15,018 flops and latches | - |
-| Coverage: 90% of lines and branches | 99.56%, 99.04% | - | 99.45%, 98.83% | - |
-| Mutants: 85% of 30, 70% of 20 in control | 100%, 100% | - | 100%, 95% (one survivor) | - |
-| Scan: nine chains, every chain flushed | 9 chains in 1,922 shift cycles | 9 chains in 1,922 shift cycles | 9 chains in 1,922 shift cycles | as frozen |
-| Four-state reset: no control output unknown | all known | all known | all known | all known |
+| Bench, coverage and mutants (locked bench) | pass (CI) | - | pass | - |
 
 ## Known misses
 
-Each is described in the integration notes (Moire-DPD integration notes, Known misses and estimates), the
-design review or the run record named. Release 1.2:
-
-- clk_core skew at ss is 0.490 ns on the frozen layout and 0.527 ns on the ECO: within the 0.6 ns limit, over
-  the 0.45 ns aim. The post-route round stopped at its 20 buffers with 104 short leaves left (record 25).
-- The tree stage puts 1,054 pads in, and its skew on placement is 0.502 ns against its 0.35 ns aim (record 23).
-- Review items still open: C1 (the skew aim), C7 (the SRAM checks' margin is not stated) and C12 (no
-  current-density check on the clock trunk).
-- On the ECO, clk_core's latest sink is 4.998 ns after the port at ss, 2 ps inside the 5.0 ns limit, and
-  the clock transition at the registers 147.38 ps at tt against 150 ps (record 25).
-Release 1.1's misses (874 lift buffers, 8.1 to 8.6 ns of insertion delay, hold at ff closed only after
-routing, the ECO's +0.003 ns of setup) are closed in release 1.2 (record 25). Both releases:
-
-- The post-route round does not split clock leaves, so a clkbuf_16 leaf over its aim has no remedy (records 17 and 19).
-- The cause of DRT-1231 on untouched nets is unknown, and such a round is run again (records 15 and 17).
-- The clock-skew check's test on bad inputs is not in CI (record 21).
-- SRAM timing, power and IR drop rest on a typical-only view and are estimates.
-- The cell count is 2.3 times the specification's estimate of 38,000.
+- Release 1.3 has no release run yet; every release 1.3 figure above is a trial's.
+- No ECO has been run with release 1.3's tree. Run 29's latest sink (4.603 ns at ss) and clock transition
+  (122.54 ps) leave room for the kit update's 0.154 to 0.20 ns and 11.45 ps seen in run 25, which is a forecast
+  (record 29).
+- The spare list now in the flow (179 islands on a 140 um lattice over the whole standard-cell area, ed223d2)
+  has been through a placement trial only. Run 29, with the earlier 192-island list, failed the reach on five
+  cells placed after placement where release 1.2 had none (record 29).
+- No metal-only change has been rehearsed: the clock wire of a used spare flop and a list of used spares for
+  the spare check stay open (design review P3 and P7).
+- Setup at ss fell from +0.565 ns (release 1.2) to +0.291 ns in run 29, now in a correlation lane's multiplier,
+  which leaves less for the ECO's repair.
+- clk_core skew at ss is 0.452 ns in run 29 (sign-off's own figure 0.430 ns), at the 0.45 ns aim; the
+  post-route round stopped at its 20 lifts with 16 short leaves left.
+- The clock-skew check's test on bad inputs runs in CI on the tree stage's database, whose intact tree reads
+  over the limits on placement parasitics, so there it shows only that the damaged items are caught.
+- The current-density check takes each SRAM's current at one node of its ring, as sign-off's IR analysis
+  does, and checks only the 200 signal nets that switch the most charge.
+- Both releases: the post-route round does not split clock leaves (records 17 and 19); the cause of DRT-1231 on
+  untouched nets is unknown, and such a round is run again (records 15, 17 and 27's ECO); SRAM timing, power
+  and IR drop rest on a typical-only view; the cell count is 2.3 times the specification's estimate of 38,000.
 
 ## Test command
 
@@ -111,8 +97,10 @@ CI (`.ci/run`) installs make, Python and pytest where they are missing, checks t
 command. It runs the model self-test, the kit update's and the routing retry's tests on bad inputs, and
 `signoff run signoff/moire_tx.toml --only lock,design,bench,coverage,mutants`. Beside them it runs the flow
 through detailed placement, `signoff run --early` on the placed database, the floorplan and scan check, the
-scan flush of every chain, the four-state reset simulation and the SRAM data-output loads, the last four each
-with its test on a bad input.
+scan flush of every chain, the four-state reset simulation, the SRAM data-output loads and the spare check,
+the last five each with its test on a bad input, and then the tree stage with the clock-skew check's test on
+a bad input. The current-density check's test on bad inputs needs a routed database and runs in `make
+signoff`.
 
 ## Building
 
@@ -131,6 +119,9 @@ Every generated file goes to `build/`, which is never committed. The flow runs a
 | `make place`, `make early` | the flow through detailed placement, and `signoff run --early` on it |
 | `make report-cts`, `make report-grt` | timing and clock-branch reports after the tree and after global routing |
 | `make pin-table` | the integration notes' pin table, from the database |
+| `make spare-table`, `make spare-check` | the integration notes' spare table from a database, and the spare check on the placed database |
+| `make spare-islands` | the island list `flow/spare_islands.txt` again, from `ISLAND_SOURCE_DB` (release 1.2's placement made the committed list) |
+| `make cts`, `make test-clock-skew` | the flow through the tree stage, and the clock-skew check's test on bad inputs on it |
 
 Plain `make` writes only the run-time copies of the SRAM views in `build/kit`. `POST_ROUTE_REPAIR` (hold or
 full) chooses the post-route round's repairs, and `ECO_REPAIR` (full or hold) the ECO's.
