@@ -88,7 +88,58 @@ The cells out of reach lie beside the SRAMs, where the first list kept every isl
 reworked list (SRAM channels with their own reach, 10 um clearance, a greedy cover) is record 28's and run
 29's.
 
+Kit-update ECO
+--------------
+
+``make eco`` and ``make eco-signoff`` then ran on this frozen layout at six threads (18:12 to about 19:55). The
+ECO held the 2,318 spares out of its repairs, replaced 3,426 banned cells (2,915 ``xor2_1`` and 511
+``xnor2_1``) and added 40 cells in its first round, which stopped once on DRT-1231 and routed clean in its
+second session. Its second round changed 9 cells.
+
+::
+
+   FAIL  slack        44 of 45 items passed, 439 s
+           fail setup/func/ss_100C_1v60: -0.1105 ns (at least 0), u_adapt/lane[0].correlation/b_imag[3]$_DFF_P_/Q to u_adapt/lane[0].correlation/ri[14]$_DFF_P_/D; 1 of 30585 endpoints miss, by 0.1105 ns in all
+   FAIL  record       19 of 21 items passed, 0 s
+   SIGNOFF FAIL moire_tx_eco (not signed off): 29 passed; failed: slack, record; not applicable: rebuilt, levels, faults
+
+The ECO misses setup by 0.110 ns on one endpoint in the first correlation lane's multiplier. On the frozen
+layout the same path had +0.343 ns: the update moved its launch clock 0.184 ns later (the adaptation gate's
+region 9 root drives 475 fF), its capture clock 0.135 ns later, and its data path, a ``sdfxtp_1`` driving
+58 fF and a chain of ``fa_1`` and ``ha_1`` sums, 0.416 ns later. The ECO's own timing on its extraction read
+setup at +0.058 ns after its second round, so it saw nothing to repair; in run 25 the two agreed within 9 ps.
+The kit update's LEF, which the ECO flow reads, carries the kit's cut resistances since 31c2cde, and that is
+the first difference to look at. The ECO does not resize registers, so the ``sdfxtp_1`` stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ECO database, sign-off's extraction)
+     - Run 27's ECO
+     - Release 1.2's ECO (run 25)
+   * - clk_core insertion delay at ss
+     - 4.434 to 4.986 ns (frozen 4.307 to 4.832)
+     - 4.451 to 4.998 ns (frozen 4.289 to 4.844)
+   * - clk_core skew at ss (project check)
+     - 0.552 ns
+     - 0.527 ns
+   * - Clock transition at the registers, tt
+     - 141.24 ps (frozen 129.57)
+     - 147.38 ps (frozen 135.93)
+   * - Setup at ss, hold at ff
+     - -0.110 ns, +0.051 ns
+     - +0.069 ns, +0.052 ns
+   * - Block power, tt
+     - 70.63 mW
+     - 70.67 mW
+
+The update added 0.154 ns to the latest sink and 11.7 ps to the clock transition, as in run 25. The banned-cell,
+frozen-layout, clock-skew, idle-power (9.86%), hold-area (0.12%), scan-flush, four-state reset, SRAM
+data-output load and clock-cell (0 added) checks passed on the ECO database, and so did current density
+(supply 0.907, clock 0.893 on the region 9 root's met1, signal 0.244; run 29's tree, with regions of 200 sinks, read 0.722 on its frozen layout). The spare check found all 2,318 spares unchanged from the frozen layout (``against: 2318 frozen
+spares, 0 changed``) and failed on the first list's reach, as on the frozen layout (957 cells).
+
 Not run
 -------
 
-The hand-off views, the kit-update ECO and its sign-off were not run on this layout.
+The hand-off views were not written for either database.

@@ -45,20 +45,20 @@ raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and 
 
 | Target (the specification's limit) | Release 1.3 frozen | Release 1.3 ECO | Release 1.2 frozen | Release 1.2 ECO |
 |---|---|---|---|---|
-| Sign-off verdict and every project check | run 29 (trial): every design check passes, SIGNOFF FAIL on record alone (figures moved from release 1.2's); spare check fails on 5 cells | not run | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Sign-off verdict and every project check | run 29 (trial): every design check passes, SIGNOFF FAIL on record alone (figures moved from release 1.2's); spare check fails on 5 cells | run 27's ECO (trial, first island list, release 1.2's tree): SIGNOFF FAIL on slack (one endpoint, -0.110 ns) and record | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | run 29: 192 islands, 4,416 cells, none banned; 5 cells beyond 150 um (worst 335.7 um); the 179-island list (ed223d2): placement trial only | not run | none | none |
 | Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | run 29: 0.888 / 0.722 / 0.236 | not run | 0.893 / 0.710 / 0.228 (run 25, checked later) | 0.908 / 0.734 / 0.241 (run 25, IR repeated with the kit's cut resistances) |
 | SRAM setup and hold: derated or margin stated, slack >= 0 | setup derated by 2.6, hold margin stated; run 29 passes slack at every corner | not run | typical view, 0.145 ns hold slack at ff | 0.136 ns hold slack at ff |
-| clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | run 29: 4.084 to 4.603 ns | not run | 4.289 to 4.844 ns | 4.451 to 4.998 ns |
-| Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | run 29: 122.54 ps | not run | 135.93 ps | 147.38 ps |
-| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | run 29: 0.452 ns (sign-off 0.430) | not run | 0.490 ns | 0.527 ns |
+| clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | run 29: 4.084 to 4.603 ns | run 27's ECO: 4.434 to 4.986 ns (frozen 4.832) | 4.289 to 4.844 ns | 4.451 to 4.998 ns |
+| Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | run 29: 122.54 ps | run 27's ECO: 141.24 ps | 135.93 ps | 147.38 ps |
+| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | run 29: 0.452 ns (sign-off 0.430) | run 27's ECO: 0.552 ns | 0.490 ns | 0.527 ns |
 | Clock-network power, tt, full load: <= 16.0 mW | run 29: 13.56 mW | - | 13.93 mW | - |
-| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO | run 29: 68.69 mW | not run | 69.13 mW | 70.67 mW |
+| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO | run 29: 68.69 mW | run 27's ECO: 70.63 mW | 69.13 mW | 70.67 mW |
 | Standard-cell idle power against full load: <= 15% | run 29: 9.29% | not run | 9.96% | 9.76% |
 | Hold-buffer area: < 8% of cell area | run 29: 0.02% | not run | 0.09% | 0.11% |
 | Clock buffers added after routing: <= 20, each listed | run 29: 20 | not run | 20, one leaf resized | 0 |
-| Setup, func and shift: >= 0, ECO toward +0.05 ns | run 29: +0.291 ns | not run | +0.565 ns | +0.069 ns |
-| Hold, every corner: >= 0 | run 29: +0.025 ns at ff | not run | +0.015 ns at ff | +0.052 ns at ff |
+| Setup, func and shift: >= 0, ECO toward +0.05 ns | run 29: +0.291 ns | run 27's ECO: -0.110 ns, missed | +0.565 ns | +0.069 ns |
+| Hold, every corner: >= 0 | run 29: +0.025 ns at ff | run 27's ECO: +0.051 ns at ff | +0.015 ns at ff | +0.052 ns at ff |
 | Global routing: no overflow; detailed routing, DRC and LVS clean | run 29: 0 overflow (6.70 m), clean | not run | 0 overflow, clean | clean |
 | Static IR drop: <= 2% per rail | run 29: 4.41 mV | not run | 4.32 mV | 4.36 mV |
 | Die area (locked goal): <= 5,373,100 um2 | 5,372,983 um2 | as frozen | 5,372,983 um2 | as frozen |
@@ -67,6 +67,10 @@ raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and 
 ## Known misses
 
 - Release 1.3 has no release run yet; every release 1.3 figure above is a trial's.
+- The kit-update ECO of run 27 (first island list, release 1.2's tree) missed setup by 0.110 ns on one
+  endpoint of the first correlation lane's multiplier, where its frozen layout had +0.343 ns; the ECO's own
+  timing read +0.058 ns and repaired nothing there (record 27). Run 29's frozen layout has its worst path in
+  the same lane at +0.291 ns.
 - No ECO has been run with release 1.3's tree. Run 29's latest sink (4.603 ns at ss) and clock transition
   (122.54 ps) leave room for the kit update's 0.154 to 0.20 ns and 11.45 ps seen in run 25, which is a forecast
   (record 29).
