@@ -46,8 +46,8 @@ raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and 
 | Target (the specification's limit) | Release 1.3 frozen | Release 1.3 ECO | Release 1.2 frozen | Release 1.2 ECO |
 |---|---|---|---|---|
 | Sign-off verdict and every project check | run 29 (trial): every design check passes, SIGNOFF FAIL on record alone (figures moved from release 1.2's); spare check fails on 5 cells | run 27's ECO (trial, first island list, release 1.2's tree): SIGNOFF FAIL on slack (one endpoint, -0.110 ns) and record | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | run 29: 192 islands, 4,416 cells, none banned; 5 cells beyond 150 um (worst 335.7 um); the 179-island list (ed223d2): placement trial only | not run | none | none |
-| Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | run 29: 0.888 / 0.722 / 0.236 | not run | 0.893 / 0.710 / 0.228 (run 25, checked later) | 0.908 / 0.734 / 0.241 (run 25, IR repeated with the kit's cut resistances) |
+| Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | run 29: 192 islands, 4,416 cells, none banned; 5 cells beyond 150 um (worst 335.7 um); the 179-island list (ed223d2): placement trial only | run 27's ECO: all 2,318 spares unchanged from its frozen layout | none | none |
+| Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | run 29: 0.888 / 0.722 / 0.236 | run 27's ECO: 0.907 / 0.893 / 0.244 | 0.893 / 0.710 / 0.228 (run 25, checked later) | 0.908 / 0.734 / 0.241 (run 25, IR repeated with the kit's cut resistances) |
 | SRAM setup and hold: derated or margin stated, slack >= 0 | setup derated by 2.6, hold margin stated; run 29 passes slack at every corner | not run | typical view, 0.145 ns hold slack at ff | 0.136 ns hold slack at ff |
 | clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | run 29: 4.084 to 4.603 ns | run 27's ECO: 4.434 to 4.986 ns (frozen 4.832) | 4.289 to 4.844 ns | 4.451 to 4.998 ns |
 | Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | run 29: 122.54 ps | run 27's ECO: 141.24 ps | 135.93 ps | 147.38 ps |
