@@ -430,6 +430,10 @@ Release 1.1's databases (run 21, abb9182) stay buildable from that commit; their
 Known misses and estimates
 --------------------------
 
+- Release 1.3 is under way and has had no release run. Its trial ECO (run 27, on release 1.2's tree with the
+  first island list) missed setup by 0.110 ns on one endpoint of the first correlation lane's multiplier,
+  which the ECO's own timing read at +0.058 ns (record 27). The spare table above comes from a placement
+  trial, not from a frozen layout.
 - On the ECO database the ``clk_core`` insertion delay reaches 4.998 ns at ss, 2 ps inside the 5.0 ns limit,
   and the clock transition at the registers 147.38 ps at tt against 150 ps: the updated kit's 12% more
   capacitance on met1 to met3 adds about 0.15 ns to the tree at ss (record 25).
