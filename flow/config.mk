@@ -110,3 +110,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_loa
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
+
+# DETAILED ROUTE
+# The router's antenna loop legalises its diodes in a session of its own, so the tie cells' padding is set again
+# there. Without it, run 30 put a diode against a conb_1 and the post-route round's placement check stopped.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route_pre.tcl
