@@ -272,12 +272,18 @@ dict for {swap count} $replaced {
 puts "eco: [tcl::mathop::+ 0 {*}[dict values $replaced]] banned instances replaced"
 
 # REPAIR
-# Nets that the repairs touch are estimated from placement with the updated layer capacitance, and every other net
-# keeps the parasitics extracted with the updated rules. A routed design makes the resizer build buffer trees on a
-# global route that the database holds only as guides, which stopped it with RSZ-0074 in the post-route repair
-# round, so it runs with the routing check answering no. Setup repair only resizes: new buffers in the
-# accumulator bank stalled detailed routing in run 11, and removing a buffer merges two global routes (GRT-0703).
-est::set_parasitics_src placement
+# A routed design makes the resizer build buffer trees on a global route that the database holds only as guides,
+# which stopped it with RSZ-0074 in the post-route repair round, so it runs with the routing check answering no.
+# Setup repair only resizes: new buffers in the accumulator bank stalled detailed routing in run 11, and removing a
+# buffer merges two global routes (GRT-0703).
+# Setup repair runs on the parasitics extracted with the updated rules, with no estimate source set, so that a
+# resized cell is timed on the wires that its nets keep. With the placement estimate set, each net that a resize
+# touched was timed on its estimate instead: in run 27's second round a buffer before the first correlation lane's
+# multiplier went from buf_6 to clkbuf_8 on an estimate of its fanout net, the round read +0.058 ns, and the same
+# cells read -0.117 ns on the extracted wires and -0.110 ns at sign-off. Hold repair and the slew repair below add
+# buffers, whose new nets have no extracted wires, so the placement estimate is set after setup repair: nets that
+# those repairs touch are estimated from placement with the updated layer capacitance, and every other net keeps
+# its extracted parasitics.
 report_eco_figures replaced
 
 rename design_is_routed design_is_routed_check
@@ -288,7 +294,9 @@ proc design_is_routed {args} {
 if {$repair_mode eq "full"} {
     log_cmd repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal \
         -skip_gate_cloning -repair_tns $::env(TNS_END_PERCENT) -verbose
+    report_eco_figures sized
 }
+est::set_parasitics_src placement
 repair_timing_helper -hold
 rename design_is_routed {}
 rename design_is_routed_check design_is_routed
