@@ -306,3 +306,11 @@ not reach.
      - 0, 6.70 m
      - 0 (router), drc and lvs pass
      - 0.979 (sign-off's cell area)
+   * - 31 (ECO of run 27's frozen layout with setup repair on the extracted parasitics, 8496383, three threads; record 31)
+     - kit-update ECO and sign-off's slack check alone: setup +0.060 ns where run 27's ECO read -0.110 ns
+     - +0.060 at sign-off
+     - 0 at sign-off
+     - +0.050 ff at sign-off
+     - -
+     - 0 (router)
+     - -

@@ -57,7 +57,7 @@ raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and 
 | Standard-cell idle power against full load: <= 15% | run 29: 9.29% | not run | 9.96% | 9.76% |
 | Hold-buffer area: < 8% of cell area | run 29: 0.02% | not run | 0.09% | 0.11% |
 | Clock buffers added after routing: <= 20, each listed | run 29: 20 | not run | 20, one leaf resized | 0 |
-| Setup, func and shift: >= 0, ECO toward +0.05 ns | run 29: +0.291 ns | run 27's ECO: -0.110 ns, missed | +0.565 ns | +0.069 ns |
+| Setup, func and shift: >= 0, ECO toward +0.05 ns | run 29: +0.291 ns | run 27's ECO: -0.110 ns, missed; run 31 (the same frozen layout, 8496383): +0.060 ns | +0.565 ns | +0.069 ns |
 | Hold, every corner: >= 0 | run 29: +0.025 ns at ff | run 27's ECO: +0.051 ns at ff | +0.015 ns at ff | +0.052 ns at ff |
 | Global routing: no overflow; detailed routing, DRC and LVS clean | run 29: 0 overflow (6.70 m), clean | not run | 0 overflow, clean | clean |
 | Static IR drop: <= 2% per rail | run 29: 4.41 mV | not run | 4.32 mV | 4.36 mV |
@@ -67,10 +67,9 @@ raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and 
 ## Known misses
 
 - Release 1.3 has no release run yet; every release 1.3 figure above is a trial's.
-- The kit-update ECO of run 27 (first island list, release 1.2's tree) missed setup by 0.110 ns on one
-  endpoint of the first correlation lane's multiplier, where its frozen layout had +0.343 ns; the ECO's own
-  timing read +0.058 ns and repaired nothing there (record 27). Run 29's frozen layout has its worst path in
-  the same lane at +0.291 ns.
+- The kit-update ECO of run 27 missed setup by 0.110 ns because its setup repair timed each resized cell's
+  nets on placement estimates (record 31). Setup repair now keeps the extracted parasitics (8496383), and the
+  same frozen layout's ECO reads +0.060 ns at sign-off (run 31); no ECO of release 1.3's layout has run yet.
 - No ECO has been run with release 1.3's tree. Run 29's latest sink (4.603 ns at ss) and clock transition
   (122.54 ps) leave room for the kit update's 0.154 to 0.20 ns and 11.45 ps seen in run 25, which is a forecast
   (record 29).
