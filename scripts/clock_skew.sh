@@ -43,7 +43,10 @@ mkdir -p "$out"
 rm -f "$out"/*.log "$out"/*.status "$out/clock_skew.rpt"
 
 # SESSIONS
-# One corner a session, as sign-off times them. Three sessions run at a time on one thread each.
+# One corner a session, as sign-off times them. Three sessions run at a time on one thread each, or
+# CLOCK_SKEW_JOBS where fewer cores are free.
+jobs=${CLOCK_SKEW_JOBS:-3}
+[[ "$jobs" =~ ^[1-9][0-9]*$ ]] || fail "CLOCK_SKEW_JOBS is $jobs, not a count of sessions"
 session() {
     local corner=$1 mode=$2
     local status=0
@@ -56,10 +59,13 @@ session() {
 start=$SECONDS
 for mode in $modes; do
     for corner in $corners; do
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+            wait -n || true
+        done
         session "$corner" "$mode" &
     done
-    wait
 done
+wait
 
 # FIGURES
 field() {

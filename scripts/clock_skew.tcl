@@ -66,12 +66,14 @@ puts "parasitics:      $parasitics_note"
 # REGISTERS
 # The timer's edge-triggered clock pins give every flop and both clock pins of each SRAM. The clock gates are
 # latches in Liberty, so they stay out and count as branch points. Pins are keyed by their database names, which
-# keep the escaped brackets that the timer's names drop. Spare flops are left out, since their clock pins stay
-# tied low until a metal-only change uses one.
+# keep the escaped brackets that the timer's names drop. Spare flops are left out while their clock pins stay
+# on their islands' tie nets. A spare flop that a metal-only change has clocked counts like any register.
 set register_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[string match spare_* [[$iterm getInst] getName]]} continue
+    set net [$iterm getNet]
+    if {[string match spare_* [[$iterm getInst] getName]]
+            && ($net eq "NULL" || [string match spare_i*_tie* [$net getName]])} continue
     dict set register_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
 }
 
