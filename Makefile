@@ -323,3 +323,45 @@ eco-checks:
 test-eco: eco-kit
 	tests/eco/test_kit_update.sh
 	tests/eco/test_eco_checks.sh $(ECO_FROZEN_DB) $(ECO_DB)
+
+# SPARE-CELL REHEARSAL
+# A late metal-only change made with one island's spares on a routed frozen layout: a sticky flag beside the
+# register file, clocked from its branch through the island's clkbuf_4. The change and its incremental route run
+# in a flow variant of their own under build/spare-rehearsal, which also takes the list of used spares. Both
+# layouts are then extracted with the flow's extraction, and the figures, the skew check and the spare check with
+# that list are read on them. REHEARSAL_ISLAND_COMMIT names the commit whose island list made the layout
+# (0b6aebf for run 29's frozen layout). One thread by default, since the rehearsal shares the machine.
+REHEARSAL_DB ?= $(FROZEN_DB)
+REHEARSAL_ISLAND_COMMIT ?= HEAD
+REHEARSAL_CORES ?= 1
+REHEARSAL_WORK = $(CURDIR)/build/spare-rehearsal
+REHEARSAL_RESULTS = $(REHEARSAL_WORK)/flow/results/sky130hd/moire_tx/rehearsal
+REHEARSAL_INPUT_RESULTS = $(REHEARSAL_WORK)/flow/results/sky130hd/moire_tx/rehearsal_input
+REHEARSAL_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(REHEARSAL_WORK)/flow \
+    NUM_CORES=$(REHEARSAL_CORES)
+
+.PHONY: spare-rehearsal spare-rehearsal-route spare-rehearsal-measure
+
+spare-rehearsal-route: $(KIT)
+	test -s $(REHEARSAL_DB)
+	rm -f $(REHEARSAL_RESULTS)/6_* $(REHEARSAL_WORK)/used_spares.txt
+	flow/access_retry.sh $(REHEARSAL_RESULTS)/6_rehearsal_access_nets.txt \
+	    $(REHEARSAL_ORFS) FLOW_VARIANT=rehearsal run RUN_SCRIPT=$(CURDIR)/eco/spare_rehearsal.tcl \
+	    RUN_LOG_NAME_STEM=6_1_rehearsal_@ATTEMPT@ \
+	    REHEARSAL_SOURCE=$(abspath $(REHEARSAL_DB)) USED_SPARES=$(REHEARSAL_WORK)/used_spares.txt
+
+spare-rehearsal-measure: $(KIT)
+	test -s $(REHEARSAL_RESULTS)/6_final.odb
+	git show $(REHEARSAL_ISLAND_COMMIT):flow/spare_islands.txt > $(REHEARSAL_WORK)/spare_islands.txt
+	$(REHEARSAL_ORFS) FLOW_VARIANT=rehearsal run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl RUN_LOG_NAME_STEM=6_2_extract
+	mkdir -p $(REHEARSAL_INPUT_RESULTS)
+	ln -sfn $(abspath $(REHEARSAL_DB)) $(REHEARSAL_INPUT_RESULTS)/6_final.odb
+	test $(REHEARSAL_INPUT_RESULTS)/6_2_extract_fast.spef -nt $(REHEARSAL_DB) || \
+	    $(REHEARSAL_ORFS) FLOW_VARIANT=rehearsal_input run RUN_SCRIPT=$(CURDIR)/flow/extract_corners.tcl \
+	    RUN_LOG_NAME_STEM=6_2_extract
+	CLOCK_SKEW_JOBS=$(REHEARSAL_CORES) eco/spare_rehearsal_measure.sh $(REHEARSAL_WORK) $(REHEARSAL_DB) \
+	    $(REHEARSAL_WORK)/spare_islands.txt
+
+spare-rehearsal:
+	$(MAKE) spare-rehearsal-route
+	$(MAKE) spare-rehearsal-measure
