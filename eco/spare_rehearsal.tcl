@@ -327,33 +327,64 @@ lappend route_args -verbose 1 -drc_report_iter_step 5 \
 access_nets_route rehearsal $route_args
 
 # ANTENNAS
-# A changed net over met2's ratio takes one of the island's diodes and is routed again. New cells cannot be
-# added after tape-out, so two diodes are all there is.
+# A changed net over a ratio takes one of the island's diodes, since no cell can be added after tape-out. The
+# detailed router also moves nets near the change while it clears its violations (8 in run 30's first attempt),
+# and such a net over a ratio loses its wires and is routed again. Two rounds at most, each a detailed route.
+proc antenna_nets {report} {
+    global block
+    set count [check_antennas -report_file $report]
+    if {$count == 0} {
+        return {}
+    }
+    set file [open $report]
+    set names [regexp -all -inline -line {^Net: *(\S+)} [read $file]]
+    close $file
+    if {[llength $names] / 2 != $count} {
+        error "rehearsal: check_antennas found $count nets and $report names [expr {[llength $names] / 2}]"
+    }
+    set nets {}
+    foreach {match name} $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "rehearsal: antenna report names net $name, which is not in the database"
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
 set diodes [list [spare diode_0] [spare diode_1]]
-set antenna_nets {}
-dict for {name net} $changed_nets {
-    if {[$net getWire] ne "NULL" && [check_antennas -net $name] > 0} {
-        lappend antenna_nets $net
+set tie_net [$block findNet spare_i${island}_tie0_lo]
+for {set round 1} {$round <= 2} {incr round} {
+    set violating [antenna_nets $::env(REPORTS_DIR)/6_rehearsal_antennas_$round.log]
+    set own {}
+    foreach net $violating {
+        if {[dict exists $changed_nets [$net getName]]} {
+            lappend own $net
+        }
     }
-}
-puts "rehearsal: [llength $antenna_nets] changed nets over an antenna ratio"
-if {[llength $antenna_nets] > [llength $diodes]} {
-    error "rehearsal: [llength $antenna_nets] nets break an antenna rule and the island has [llength $diodes] diodes"
-}
-if {[llength $antenna_nets] > 0} {
+    puts "rehearsal: round $round: [llength $violating] nets over an antenna ratio, [llength $own] of them changed\
+        nets: [lmap net $violating {$net getName}]"
+    if {[llength $violating] == 0} break
+    if {[llength $own] > [llength $diodes]} {
+        error "rehearsal: [llength $own] changed nets break an antenna rule and the island has [llength $diodes] diodes left"
+    }
     log_cmd global_route -start_incremental
-    set tie_net [$block findNet spare_i${island}_tie0_lo]
-    set repaired [dict create [$tie_net getName] $tie_net]
-    foreach net $antenna_nets diode [lrange $diodes 0 [expr {[llength $antenna_nets] - 1}]] {
-        rewire $diode DIODE $net
-        dict set repaired [$net getName] $net
+    set reroute [dict create]
+    foreach net $violating {
+        if {$net in $own} {
+            set diodes [lassign $diodes diode]
+            rewire $diode DIODE $net
+            dict set reroute [$tie_net getName] $tie_net
+        }
+        dict set reroute [$net getName] $net
     }
-    unroute $repaired
+    unroute $reroute
     log_cmd global_route -end_incremental -allow_congestion \
-        -congestion_report_file $::env(REPORTS_DIR)/congestion_rehearsal_diodes.rpt
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_rehearsal_antennas_$round.rpt
     access_nets_route rehearsal $route_args
 }
-set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/6_rehearsal_antennas.log]
+set antenna_violations [llength [antenna_nets $::env(REPORTS_DIR)/6_rehearsal_antennas.log]]
 puts "rehearsal: $antenna_violations nets with antenna violations after routing"
 
 set violations [drt::detailed_route_num_drvs]

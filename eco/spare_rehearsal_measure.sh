@@ -96,11 +96,11 @@ done
 
 skew_row() {
     awk -v corner="$2" '$1 == corner && $2 == "func" && NF >= 8 && $4 ~ /^[0-9]+$/ { print $4, $5, $6, $7; exit }' \
-        "build/clock-skew/spare-rehearsal-$1/clock_skew.rpt"
+        "build/clock-skew/$(basename "$work")-$1/clock_skew.rpt"
 }
 insertion_row() {
     awk -v corner="$2" '/^Insertion delay/ { on = 1 } on && $1 == corner && $2 == "func" { print $4, $5; exit }' \
-        "build/clock-skew/spare-rehearsal-$1/clock_skew.rpt"
+        "build/clock-skew/$(basename "$work")-$1/clock_skew.rpt"
 }
 
 # SPARE CHECK
@@ -110,7 +110,8 @@ spare_status=$?
 # ROUTE
 violations=$(sed -n 's/^rehearsal: \([0-9]*\) routing violations.*/\1/p' "$route_log" | tail -1)
 antenna_nets=$(sed -n 's/^rehearsal: \([0-9]*\) nets with antenna violations.*/\1/p' "$route_log" | tail -1)
-antenna_changed=$(sed -n 's/^rehearsal: \([0-9]*\) changed nets over an antenna ratio.*/\1/p' "$route_log" | head -1)
+antenna_first=$(sed -n 's/^rehearsal: round 1: \([0-9]*\) nets over an antenna ratio, \([0-9]*\) of them.*/\1 (\2 changed)/p' \
+    "$route_log")
 antenna_report=$(dirname "$route_log" | sed 's#/logs/#/reports/#')/6_rehearsal_antennas.log
 [ -f "$antenna_report" ] || fail "no antenna report at $antenna_report"
 antenna_list=$(sed -n 's/^Net: *//p' "$antenna_report" | tr '\n' ' ')
@@ -129,7 +130,7 @@ misses=()
     echo "routing:           ${violations:-none read} violations after detailed routing"
     echo "rerouted nets:     $rerouted, of which $rerouted_other not connected to the change:" \
         "$(head -20 "$work/figures/rerouted_other.txt" | tr '\n' ' ')"
-    echo "antennas:          ${antenna_changed:-none read} changed nets over a ratio before diodes, ${antenna_nets:-none read} nets after: $antenna_list"
+    echo "antennas:          ${antenna_first:-none read} nets over a ratio after the first route, ${antenna_nets:-none read} at the end: $antenna_list"
     echo
     printf "%-48s %12s %12s\n" figure before after
     for corner in ss ff; do
