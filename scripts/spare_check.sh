@@ -7,17 +7,26 @@ cannot_run() {
     exit 2
 }
 
+# A layout made from an earlier island list is checked against that list with --islands. A metal-only change
+# names the spares that it uses with --used, one instance a line.
 frozen=""
-if [ $# -eq 3 ] && [ "$1" = "--against" ]; then
-    frozen=$2
+used=""
+islands=flow/spare_islands.txt
+while [ $# -gt 1 ]; do
+    case $1 in
+        --against) frozen=$2 ;;
+        --used) used=$2 ;;
+        --islands) islands=$2 ;;
+        *) break ;;
+    esac
     shift 2
-fi
-[ $# -eq 1 ] || cannot_run "usage: scripts/spare_check.sh [--against FROZEN_DB] DATABASE"
+done
+[ $# -eq 1 ] || cannot_run "usage: scripts/spare_check.sh [--against FROZEN_DB] [--used LIST] [--islands LIST] DATABASE"
 database=$1
 [ -f "$database" ] || cannot_run "no database at $database"
 [ -z "$frozen" ] || [ -f "$frozen" ] || cannot_run "no frozen database at $frozen"
+[ -z "$used" ] || [ -f "$used" ] || cannot_run "no list of used spares at $used"
 command -v openroad > /dev/null || cannot_run "openroad is not on PATH"
-islands=flow/spare_islands.txt
 [ -f "$islands" ] || cannot_run "no island list at $islands"
 name=$(echo "$database" | sed -E 's#^(.*/)?build/([^/]+)/(.*/)?([^/]+)\.[^./]+$#\2-\4#; s#^.*/##; s#\.[^.]*$##')
 out=build/spare_check/$name
@@ -38,11 +47,11 @@ if [ -n "$frozen" ]; then
 fi
 
 # CHECK
-env DATABASE="$database" ISLANDS=$islands REACH_LIST=$out/out_of_reach.txt "${frozen_env[@]}" \
+env DATABASE="$database" ISLANDS=$islands REACH_LIST=$out/out_of_reach.txt USED_LIST="$used" "${frozen_env[@]}" \
     openroad -no_init -no_splash -exit -threads 1 scripts/spare_check.tcl > "$out/check.log" 2>&1
 status=$?
-grep -E "^(islands|banned|ties|placement|channels|clearance|reach|against|SPARE CHECK)" "$out/check.log"
-echo "database: $database${frozen:+, against $frozen}; log $out/check.log"
+grep -E "^(islands|banned|ties|used|placement|channels|clearance|reach|against|SPARE CHECK)" "$out/check.log"
+echo "database: $database${frozen:+, against $frozen}${used:+, used spares in $used}; log $out/check.log"
 
 # A verdict must match the exit code, so that a crash or a cut log is never read as a pass.
 case $status in

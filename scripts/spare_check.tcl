@@ -139,16 +139,38 @@ if {[llength $banned] > 0} {
     miss banned "[first $banned]"
 }
 
+# USED SPARES
+# A metal-only change lists the spares that it uses. Their pins leave the tie-off item, and each listed name
+# must be a spare with at least one pin off its tie nets.
+set used [dict create]
+if {[info exists ::env(USED_LIST)] && $::env(USED_LIST) ne ""} {
+    if {![file isfile $::env(USED_LIST)]} {
+        cannot_run "no list of used spares at $::env(USED_LIST)"
+    }
+    set file [open $::env(USED_LIST)]
+    foreach line [split [read $file] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "#*" $line]} continue
+        if {[llength $line] != 1} {
+            cannot_run "unparsed line in $::env(USED_LIST): $line"
+        }
+        dict set used $line 1
+    }
+    close $file
+}
+
 # TIE-OFF AND OPEN OUTPUTS
 # Flops take data and clock from tie cell 1's LO and reset from its HI, every other input tie cell 0's LO. A
 # tie net reaches its own island alone.
 set tie_problems {}
 set placement_problems {}
+set still_tied {}
 dict for {name inst} $spares {
     if {![regexp {^spare_i([0-9]{3})_([a-z0-9]+)_([0-9]+)$} $name -> index kind]} continue
     if {![$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
         lappend placement_problems "$name is [$inst getPlacementStatus]"
     }
+    set spare_problems {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set pin [[$iterm getMTerm] getName]
@@ -166,8 +188,19 @@ dict for {name inst} $spares {
         }
         set expected [string map [list @ $index] $expected]
         if {$net_name ne $expected} {
-            lappend tie_problems "$name/$pin on $net_name, not $expected"
+            lappend spare_problems "$name/$pin on $net_name, not $expected"
         }
+    }
+    if {![dict exists $used $name]} {
+        lappend tie_problems {*}$spare_problems
+    } elseif {[llength $spare_problems] == 0} {
+        lappend still_tied $name
+    }
+}
+set not_spares {}
+dict for {name flag} $used {
+    if {![dict exists $spares $name] || ![regexp {^spare_i[0-9]{3}_[a-z0-9]+_[0-9]+$} $name]} {
+        lappend not_spares $name
     }
 }
 foreach net [$block getNets] {
@@ -184,6 +217,15 @@ foreach net [$block getNets] {
 puts "ties: [llength $tie_problems] spare pins off their tie nets or outputs connected"
 if {[llength $tie_problems] > 0} {
     miss ties "[llength $tie_problems] problems: [first $tie_problems]"
+}
+if {[dict size $used] > 0} {
+    puts "used: [dict size $used] spares listed as used and left out of the tie-off item"
+}
+if {[llength $still_tied] > 0} {
+    miss used "[llength $still_tied] listed spares still on their tie nets: [first $still_tied]"
+}
+if {[llength $not_spares] > 0} {
+    miss used "[llength $not_spares] listed names are no spare: [first $not_spares]"
 }
 puts "placement: [llength $placement_problems] spares not fixed"
 if {[llength $placement_problems] > 0} {

@@ -136,4 +136,15 @@ $inst setLocation [expr {$x + 460}] $y
 $inst setPlacementStatus LOCKED
 puts "moved spare: $moved"
 
+# A SPARE TAKEN INTO USE
+# Its input leaves the tie net for a net of its own, as a metal-only change would connect it.
+set taken spare_i[lindex $others 4]_nor2_0
+set iterm [[$block findInst $taken] findITerm A]
+[$block findInst $taken] setDoNotTouch 0
+[$iterm getNet] setDoNotTouch 0
+$iterm disconnect
+$iterm connect [odb::dbNet_create $block damage_taken_spare]
+puts "used spare: $taken"
+puts "tied spare: spare_i[lindex $others 5]_nor2_0"
+
 write_db $::env(DAMAGED_DB)
