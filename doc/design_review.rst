@@ -690,7 +690,13 @@ section is the one reviewed. The rows give what that reading found and what the 
      - The section names the clock source (the branch of the registers the change works with, one level
        above its leaves, through the island's ``clkbuf_4``) and the window the flop must land in, and each
        island keeps two ``diode_2``.
-     - Open: no metal-only change has been rehearsed on a frozen database
+     - Run 30, a spare flag beside the register file on run 29's frozen layout (flow's extraction): the
+       flop, clocked from the flags' free branch at 3.903 ns through the island's ``clkbuf_4``, lands at
+       4.187 ns at ss inside the tree's 4.083 to 4.602 ns, skew 0.452 ns before and after, setup +7.197 ns
+       at ss, hold +0.241 ns at ff; the branch's other 40 registers 34 ps later; CLK and D carry 1.4 and
+       16.4 um. The ``clkbuf_4``'s input broke met3's ratio on the first route and took a diode; a net that
+       the router moved broke met2's and was routed again; no violation after. Open: sign-off on a changed
+       layout
    * - P4
      - The non-scan, unclocked spare flops fail the floorplan check's every-flop-is-scan item and the
        clock-skew check's register list. OpenSTA's check_setup calls a flop with a tied clock unclocked.
@@ -721,7 +727,10 @@ section is the one reviewed. The rows give what that reading found and what the 
      - The post-route round and the ECO mark every spare and tie net dont_touch; the ECO's spare check
        compares each spare with the frozen layout. A list of used spares for the tie-off item, and sign-off's
        frozen check on base layers, are left to the first metal-only change.
-     - Spare check ``--against`` on the ECO database; open for the used-spare list
+     - Spare check ``--against`` on the ECO database; ``--used`` with its bad-input test on the 179-island
+       placement trial (an untied spare not listed, a listed spare still tied and a listed cell that is no
+       spare each fail), and on run 30's changed layout with its eight used spares (tie-off item passes).
+       Open: sign-off's frozen check on base layers
    * - P8
      - Spare flops with RESET_B held inactive and CLK tied keep Q unknown in gate simulation and the
        four-state reset check. Taps every 27.6 um, staggered by 13.8 um, cut each island row. Fill may abut a

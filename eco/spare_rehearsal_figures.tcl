@@ -183,7 +183,8 @@ if {$changed} {
 # change WIRE_NETS names the same nets.
 set nets [list $branch]
 if {[info exists ::env(WIRE_NETS)]} {
-    foreach name $::env(WIRE_NETS) {
+    # Split on spaces, not read as a Tcl list, which would drop the backslashes of the database's names.
+    foreach name [split [string trim $::env(WIRE_NETS)] " "] {
         set net [$block findNet $name]
         if {$net ne "NULL" && $net ni $nets} {
             lappend nets $net

@@ -306,3 +306,11 @@ not reach.
      - 0, 6.70 m
      - 0 (router), drc and lvs pass
      - 0.979 (sign-off's cell area)
+   * - 30 (metal-only rehearsal on run 29's frozen layout, 322057f, two threads; record 30)
+     - spare flag routed with island 154 alone: every instance unchanged, no routing or antenna violation, new flop at 4.187 ns at ss inside 4.083 to 4.602 ns, skew 0.452 ns before and after, its own paths +7.197 ns setup at ss and +0.241 ns hold at ff (flow's extraction); sign-off not run
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - unchanged
