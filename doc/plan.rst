@@ -861,13 +861,10 @@ Island mix
        - set and clear terms, enables
      * - ``nand3_2``, ``nor3_2``
        - 1 each
-       - a select, a strobe and an address match in one gate
+       - a select, a strobe and an address match in one gate, such as the set term of a new status bit
      * - ``a21oi_2``, ``o21ai_2``
        - 1 each
        - a set/clear term or a priority select in one gate
-     * - ``nand3_2``, ``nor3_2``
-       - 1 each
-       - a select-and-strobe term, such as the set term of a new status bit
      * - ``xor2_2``, ``xnor2_2``
        - 1 each
        - a counter bit, a compare
@@ -937,8 +934,11 @@ Tie-off and clocks
   the register file's flags is the free clock and otherwise the unit's gated branch, so that the new bit sees
   the same edges. The wire starts on that branch one level above its leaves (3.9 to 4.6 ns at ss) and ends at
   the island's ``clkbuf_4``, which drives the flop, so that the flop lands inside the tree's window (4.29 to
-  4.84 ns at ss in release 1.2) and the 0.6 ns skew limit holds. The change is timed and checked for skew,
-  insertion delay and antennas like any other.
+  4.84 ns at ss in release 1.2) and the 0.6 ns skew limit holds. With the ``clkbuf_4`` beside the flop, CLK
+  and D take almost no wire, and the long wire is the branch's new stub to the ``clkbuf_4`` input, which can
+  break met3's side-area ratio and then takes one of the island's diodes (run 32: 624 against 400 on its first
+  route, clean with the diode). The change is timed and checked for skew, insertion delay and antennas like
+  any other.
 
 Names and placement
   Spares are named ``spare_iNNN_CELL_K`` (``spare_i017_nand2_0``, ``spare_i017_tie_1``; the ``buf_1`` pair is
@@ -955,7 +955,8 @@ Checks and hand-off
   and names, no banned cell, every spare input on its own island's tie net and every output open, both reaches,
   and, on the ECO database, every spare unchanged from the frozen layout. Sign-off judges the spares as they
   are, in equiv, rtl, structure, gatesim, lvs and the rest. The project's floorplan, scan and clock-skew checks
-  leave the spare flops out of their register lists, since they are non-scan and unclocked by design. A later
-  metal-only change needs the spare check to leave the spares it uses out of its tie-off item, which the check
-  cannot do yet, and sign-off's frozen check to hold the change to its base layers. The table of every spare (name, cell, island,
-  place and nearest units) is generated from the database and forms part of the integration notes.
+  leave the spare flops out of their register lists, since they are non-scan and unclocked by design, and the
+  clock-skew check counts a spare flop again once a change has clocked it. A metal-only change names the spares
+  it uses in a list, which the spare check leaves out of its tie-off item alone (``--used``). Holding a change
+  to its base layers rests on sign-off's frozen check. The table of every spare (name, cell, island, place and
+  nearest units) is generated from the database and forms part of the integration notes.

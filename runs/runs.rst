@@ -306,6 +306,14 @@ not reach.
      - 0, 6.70 m
      - 0 (router), drc and lvs pass
      - 0.979 (sign-off's cell area)
+   * - 30 (release 1.3's flow in steps: frozen layout of d49021c, ECO of c47dc6a, twelve threads; record 30)
+     - frozen layout and kit-update ECO: every design and project check passes on both, SIGNOFF FAIL on record alone (no --record); insertion 4.109 to 4.656 ns frozen and 4.271 to 4.807 ns ECO, clock transition 128.89 and 140.87 ps, skew 0.448 and 0.474 ns at ss, 68.38 and 69.90 mW; first pass stopped in the post-route round on a diode against a tie cell
+     - +0.314 at sign-off (ECO +0.059)
+     - 0 at sign-off
+     - +0.020 ff at sign-off (ECO +0.055)
+     - 0, 6.78 m
+     - 0 (router), drc and lvs pass
+     - 0.978 (sign-off's cell area)
    * - 31 (ECO of run 27's frozen layout with setup repair on the extracted parasitics, 8496383, three threads; record 31)
      - kit-update ECO and sign-off's slack check alone: setup +0.060 ns where run 27's ECO read -0.110 ns
      - +0.060 at sign-off

@@ -9,7 +9,7 @@ one flat level on sky130hd with seven SRAM macros, `clk_core` at 80 MHz and `clk
 specification (Moire-DPD transmit baseband), the interface, the design review and the integration notes are
 in `doc/`.
 
-![Frozen layout of trial run 29 with the spare islands outlined: SRAMs blue, core scan flops yellow, converter flops pink](runs/29-frozen-layout.png)
+![Frozen layout of trial run 30 with the spare islands outlined: SRAMs blue, core scan flops yellow, converter flops pink](runs/30-frozen-layout.png)
 
 ## Status
 
@@ -32,6 +32,16 @@ the locked bench, and adds:
 - A tree stage that aims at the ECO's margins (latest sink at most 4.95 ns at ss, clock transition at most
   145 ps at tt), with the kit update's cost taken from run 25 (record 26).
 - The clock-skew check's test on bad inputs runs in CI, on the tree stage's database.
+- A scripted metal-only change with spares alone (`make spare-rehearsal`), and a list of used spares that the
+  spare check leaves out of its tie-off item (`--used`).
+
+Run 30 took release 1.3's flow through the frozen layout, the kit-update ECO and both sign-offs at the pinned
+twelve threads (record 30). Every design check and every project check passed on both databases, and both
+verdicts failed on `record` alone, since no `--record` was given and the figures moved from release 1.2's.
+It was a trial taken in steps on two commits, not the release run. Two faults found on the way are fixed: the
+ECO's setup repair now works on extracted parasitics (record 31), and the router's antenna loop keeps the tie
+cells' padding (record 30). A metal-only change with spares alone was rehearsed on run 29's frozen layout
+(record 32).
 
 What is open is listed in `tb/pending` with its figure and cause (the locked list lets any item stand open
 while a release after 1.2 is under way), and under Known misses below.
@@ -39,55 +49,48 @@ while a release after 1.2 is under way), and under Known misses below.
 ## Targets and measured results
 
 Figures are at ss on sign-off's extraction unless the row says otherwise. Release 1.2's columns come from run 25
-on 69f1aa2 (record 25-release-1.2). Release 1.3 has had no release run; its columns give the trial run named in
-each cell, or "not run". The ECO runs on the frozen layout with the updated kit (met1 to met3 capacitance
+on 69f1aa2 (record 25-release-1.2). Release 1.3 has had no release run; its columns give trial run 30 (record 30). The ECO runs on the frozen layout with the updated kit (met1 to met3 capacitance
 raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and is an estimate.
 
 | Target (the specification's limit) | Release 1.3 frozen | Release 1.3 ECO | Release 1.2 frozen | Release 1.2 ECO |
 |---|---|---|---|---|
-| Sign-off verdict and every project check | run 29 (trial): every design check passes, SIGNOFF FAIL on record alone (figures moved from release 1.2's); spare check fails on 5 cells | run 27's ECO (trial, first island list, release 1.2's tree): SIGNOFF FAIL on slack (one endpoint, -0.110 ns) and record | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | run 29: 192 islands, 4,416 cells, none banned; 5 cells beyond 150 um (worst 335.7 um); the 179-island list (ed223d2): placement trial only | run 27's ECO: all 2,318 spares unchanged from its frozen layout | none | none |
-| Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | run 29: 0.888 / 0.722 / 0.236 | run 27's ECO: 0.907 / 0.893 / 0.244 | 0.893 / 0.710 / 0.228 (run 25, checked later) | 0.908 / 0.734 / 0.241 (run 25, IR repeated with the kit's cut resistances) |
-| SRAM setup and hold: derated or margin stated, slack >= 0 | setup derated by 2.6, hold margin stated; run 29 passes slack at every corner | not run | typical view, 0.145 ns hold slack at ff | 0.136 ns hold slack at ff |
-| clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | run 29: 4.084 to 4.603 ns | run 27's ECO: 4.434 to 4.986 ns (frozen 4.832) | 4.289 to 4.844 ns | 4.451 to 4.998 ns |
-| Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | run 29: 122.54 ps | run 27's ECO: 141.24 ps | 135.93 ps | 147.38 ps |
-| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | run 29: 0.452 ns (sign-off 0.430) | run 27's ECO: 0.552 ns | 0.490 ns | 0.527 ns |
-| Clock-network power, tt, full load: <= 16.0 mW | run 29: 13.56 mW | - | 13.93 mW | - |
-| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO | run 29: 68.69 mW | run 27's ECO: 70.63 mW | 69.13 mW | 70.67 mW |
-| Standard-cell idle power against full load: <= 15% | run 29: 9.29% | not run | 9.96% | 9.76% |
-| Hold-buffer area: < 8% of cell area | run 29: 0.02% | not run | 0.09% | 0.11% |
-| Clock buffers added after routing: <= 20, each listed | run 29: 20 | not run | 20, one leaf resized | 0 |
-| Setup, func and shift: >= 0, ECO toward +0.05 ns | run 29: +0.291 ns | run 27's ECO: -0.110 ns, missed; run 31 (the same frozen layout, 8496383): +0.060 ns | +0.565 ns | +0.069 ns |
-| Hold, every corner: >= 0 | run 29: +0.025 ns at ff | run 27's ECO: +0.051 ns at ff | +0.015 ns at ff | +0.052 ns at ff |
-| Global routing: no overflow; detailed routing, DRC and LVS clean | run 29: 0 overflow (6.70 m), clean | not run | 0 overflow, clean | clean |
-| Static IR drop: <= 2% per rail | run 29: 4.41 mV | not run | 4.32 mV | 4.36 mV |
+| Sign-off verdict and every project check | run 30 (trial): every design check and every project check passes, SIGNOFF FAIL on record alone (figures moved from release 1.2's) | run 30: every design check and every project check passes, SIGNOFF FAIL on record alone | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | run 30: 179 islands, 4,117 cells (36,058 um2, 14.7 nW at tt), none banned, worst cell 143.5 um from an island (547.3 um in the channels) | run 30: all 4,117 spares unchanged from the frozen layout | none | none |
+| Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | run 30: 0.889 / 0.718 / 0.238 | run 30: 0.904 / 0.737 / 0.283 | 0.893 / 0.710 / 0.228 (run 25, checked later) | 0.908 / 0.734 / 0.241 (run 25, IR repeated with the kit's cut resistances) |
+| SRAM setup and hold: derated or margin stated, slack >= 0 | setup derated by 2.6, hold margin stated; run 30 passes slack at every corner | run 30 passes slack at every corner | typical view, 0.145 ns hold slack at ff | 0.136 ns hold slack at ff |
+| clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | run 30: 4.109 to 4.656 ns | run 30: 4.271 to 4.807 ns | 4.289 to 4.844 ns | 4.451 to 4.998 ns |
+| Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | run 30: 128.89 ps | run 30: 140.87 ps | 135.93 ps | 147.38 ps |
+| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | run 30: 0.448 ns (sign-off 0.427) | run 30: 0.474 ns, over the aim (sign-off 0.451) | 0.490 ns | 0.527 ns |
+| Clock-network power, tt, full load: <= 16.0 mW | run 30: 13.18 mW | - | 13.93 mW | - |
+| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO | run 30: 68.38 mW | run 30: 69.90 mW | 69.13 mW | 70.67 mW |
+| Standard-cell idle power against full load: <= 15% | run 30: 9.09% | run 30: 8.90% | 9.96% | 9.76% |
+| Hold-buffer area: < 8% of cell area | run 30: 0.04% | run 30: 0.04% | 0.09% | 0.11% |
+| Clock buffers added after routing: <= 20, each listed | run 30: 20 | run 30: 0 more | 20, one leaf resized | 0 |
+| Setup, func and shift: >= 0, ECO toward +0.05 ns | run 30: +0.314 ns | run 30: +0.059 ns | +0.565 ns | +0.069 ns |
+| Hold, every corner: >= 0 | run 30: +0.020 ns at ff | run 30: +0.055 ns at ff | +0.015 ns at ff | +0.052 ns at ff |
+| Global routing: no overflow; detailed routing, DRC and LVS clean | run 30: 0 overflow (6.78 m), clean | run 30: clean | 0 overflow, clean | clean |
+| Static IR drop: <= 2% per rail | run 30: 4.44 mV | run 30: 4.60 mV | 4.32 mV | 4.36 mV |
 | Die area (locked goal): <= 5,373,100 um2 | 5,372,983 um2 | as frozen | 5,372,983 um2 | as frozen |
 | Bench, coverage and mutants (locked bench) | pass (CI) | - | pass | - |
 
 ## Known misses
 
-- Release 1.3 has no release run yet; every release 1.3 figure above is a trial's.
-- The kit-update ECO of run 27 missed setup by 0.110 ns because its setup repair timed each resized cell's
-  nets on placement estimates (record 31). Setup repair now keeps the extracted parasitics (8496383), and the
-  same frozen layout's ECO reads +0.060 ns at sign-off (run 31); no ECO of release 1.3's layout has run yet.
-- No ECO has been run with release 1.3's tree. Run 29's latest sink (4.603 ns at ss) and clock transition
-  (122.54 ps) leave room for the kit update's 0.154 to 0.20 ns and 11.45 ps seen in run 25, which is a forecast
-  (record 29).
-- The spare list now in the flow (179 islands on a 140 um lattice over the whole standard-cell area, ed223d2)
-  has been through a placement trial only. Run 29, with the earlier 192-island list, failed the reach on five
-  cells placed after placement where release 1.2 had none (record 29).
-- No metal-only change has been rehearsed: the clock wire of a used spare flop and a list of used spares for
-  the spare check stay open (design review P3 and P7).
-- Setup at ss fell from +0.565 ns (release 1.2) to +0.291 ns in run 29, now in a correlation lane's multiplier,
-  which leaves less for the ECO's repair.
-- clk_core skew at ss is 0.452 ns in run 29 (sign-off's own figure 0.430 ns), at the 0.45 ns aim; the
-  post-route round stopped at its 20 lifts with 16 short leaves left.
+- Release 1.3 has no release run yet. Every release 1.3 figure above comes from run 30, which ran the flow in
+  steps on two commits and built no hand-off views.
+- clk_core skew at ss is 0.474 ns on run 30's ECO database, over the 0.45 ns aim and within the 0.6 ns limit
+  (0.448 ns on the frozen layout). The post-route round stops at its 20 lifts with about 100 short leaves left.
+- The metal-only rehearsal (record 32) ran on run 29's frozen layout with the flow's extraction. Sign-off was
+  not run on the changed layout, the new flag's function was not simulated, and only the new flop's paths were
+  timed. On its first route the new clock stub broke met3's antenna ratio at the island's `clkbuf_4` and took
+  one of the island's two diodes.
+- Setup at ss is +0.314 ns on run 30's frozen layout against +0.565 ns in release 1.2. The ECO's repair brings
+  the updated kit's -0.408 ns back to +0.059 ns by resizing alone, over two rounds.
 - The clock-skew check's test on bad inputs runs in CI on the tree stage's database, whose intact tree reads
   over the limits on placement parasitics, so there it shows only that the damaged items are caught.
 - The current-density check takes each SRAM's current at one node of its ring, as sign-off's IR analysis
   does, and checks only the 200 signal nets that switch the most charge.
 - Both releases: the post-route round does not split clock leaves (records 17 and 19); the cause of DRT-1231 on
-  untouched nets is unknown, and such a round is run again (records 15, 17 and 27's ECO); SRAM timing, power
+  untouched nets is unknown, and such a round is run again (records 15, 17, 27 and 31's ECO); SRAM timing, power
   and IR drop rest on a typical-only view; the cell count is 2.3 times the specification's estimate of 38,000.
 
 ## Test command
