@@ -117,6 +117,7 @@ for, and 11.98 ps to the clock transition at tt.
 What was not done
 -----------------
 
-Run 30 is not a release run. It was taken in steps on two commits, the frozen sign-off ran at three threads
-beside the ECO, and neither database has hand-off views (``make views``, ``make views-eco`` not run). The skew
+Run 30 is not a release run. It was taken in steps on two commits, and the frozen sign-off ran at three threads
+beside the ECO. ``make views`` and ``make views-eco`` ran afterwards at two threads each, side by side, and
+read every view of both databases back on the netlist's 144 port bits (400 s and 406 s). The skew
 at ss is 0.448 ns on the frozen layout, inside the 0.45 ns aim, and 0.474 ns on the ECO database, over it.
