@@ -695,8 +695,9 @@ section is the one reviewed. The rows give what that reading found and what the 
        4.187 ns at ss inside the tree's 4.083 to 4.602 ns, skew 0.452 ns before and after, setup +7.197 ns
        at ss, hold +0.241 ns at ff; the branch's other 40 registers 34 ps later; CLK and D carry 1.4 and
        16.4 um. The ``clkbuf_4``'s input broke met3's ratio on the first route and took a diode; a net that
-       the router moved broke met2's and was routed again; no violation after. Open: sign-off on a changed
-       layout
+       the router moved broke met2's and was routed again; no violation after. Run 33, the same change on
+       run 30's frozen layout: island 041, flop at 4.277 ns at ss, skew 0.448 ns before and 0.447 ns after,
+       no diode needed. Open: sign-off on a changed layout
    * - P4
      - The non-scan, unclocked spare flops fail the floorplan check's every-flop-is-scan item and the
        clock-skew check's register list. OpenSTA's check_setup calls a flop with a tied clock unclocked.

@@ -199,6 +199,46 @@ bad-input test passed on the 179-island placement trial: an untied spare not lis
 listed it leaves it (3 pins, then 2), and a listed spare still tied and a listed cell that is no spare each
 fail.
 
+Run 33: the same change on run 30's frozen layout
+-------------------------------------------------
+
+Run 33 ran ``make spare-rehearsal`` of c366160 at eight threads on run 30's frozen layout (179 islands), in
+13 min 27 s. The script chose island 041, 59.9 um from the flags, and used seven spares (inverters, ``o21ai``,
+``nand2``, ``clkbuf_4``, ``dfrtp`` and ``mux2``). No diode was needed this time.
+
+::
+
+   metal only:        0 of 522077 instance lines differ in master, place, orientation or status
+   routing:           0 violations after detailed routing
+   rerouted nets:     16, of which 2 not connected to the change: clknet_0_u_obs_fifo\/word_clk_core u_ingress/u_register_file/_1262_
+   antennas:          0 (0 changed) nets over a ratio after the first route, 0 at the end:
+   REHEARSAL PASS: metal only, routed clean, no antenna violation, new flop inside the tree's window, skew within its limit
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's extraction)
+     - Before
+     - After
+   * - The flags' branch, arrival at its four leaf inputs, ss
+     - 3.978 to 3.979 ns
+     - 3.985 to 3.987 ns
+   * - Its 40 registers, ss
+     - 4.338 to 4.366 ns
+     - 4.351 to 4.376 ns
+   * - New flop's clock arrival, ss / ff
+     - -
+     - 4.277 / 1.576 ns
+   * - New flop's setup at ss, hold at ff
+     - -
+     - +7.577 ns, +0.248 ns
+   * - clk_core at ss (skew check), skew
+     - 4.107 to 4.654 ns, 0.448 ns
+     - 4.108 to 4.654 ns, 0.447 ns
+
+The spare check with the seven used spares passes every item on the changed layout. The moved clock net of
+the observation FIFO's word clock left the skew figures unchanged.
+
 Not run
 -------
 
@@ -207,4 +247,5 @@ Not run
 - The read path ends at the spare mux2, whose output stays open. The flag's function was not simulated.
 - Timing and skew were read on the flow's extraction, not sign-off's, and the tt skew on the ss wires. They
   rest on the typical-only SRAM model. Only the new flop's paths were timed, not the moved nets' paths.
-- The two attempts ran at different thread counts, and a repeat matches only at the same count.
+- The two attempts ran at different thread counts, and a repeat matches only at the same count. The same
+  limits hold for run 33.

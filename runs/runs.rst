@@ -330,3 +330,11 @@ not reach.
      - -
      - 0 (router)
      - unchanged
+   * - 33 (metal-only rehearsal on run 30's frozen layout, c366160, eight threads; record 32)
+     - spare flag routed with island 041 alone: every instance unchanged, no routing or antenna violation, new flop at 4.277 ns at ss inside its branch's 4.351 to 4.376 ns, skew 0.448 ns before and 0.447 ns after, its own paths +7.577 ns setup at ss and +0.248 ns hold at ff (flow's extraction); sign-off not run
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - unchanged

@@ -40,8 +40,8 @@ twelve threads (record 30). Every design check and every project check passed on
 verdicts failed on `record` alone, since no `--record` was given and the figures moved from release 1.2's.
 It was a trial taken in steps on two commits, not the release run. Two faults found on the way are fixed: the
 ECO's setup repair now works on extracted parasitics (record 31), and the router's antenna loop keeps the tie
-cells' padding (record 30). A metal-only change with spares alone was rehearsed on run 29's frozen layout
-(record 32).
+cells' padding (record 30). A metal-only change with spares alone was rehearsed on the frozen layouts of runs
+29 and 30 (record 32).
 
 What is open is listed in `tb/pending` with its figure and cause (the locked list lets any item stand open
 while a release after 1.2 is under way), and under Known misses below.
@@ -79,10 +79,10 @@ raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and 
   steps on two commits.
 - clk_core skew at ss is 0.474 ns on run 30's ECO database, over the 0.45 ns aim and within the 0.6 ns limit
   (0.448 ns on the frozen layout). The post-route round stops at its 20 lifts with about 100 short leaves left.
-- The metal-only rehearsal (record 32) ran on run 29's frozen layout with the flow's extraction. Sign-off was
-  not run on the changed layout, the new flag's function was not simulated, and only the new flop's paths were
-  timed. On its first route the new clock stub broke met3's antenna ratio at the island's `clkbuf_4` and took
-  one of the island's two diodes.
+- The metal-only rehearsal (record 32) ran on run 29's and run 30's frozen layouts with the flow's extraction.
+  Sign-off was not run on the changed layouts, the new flag's function was not simulated, and only the new
+  flop's paths were timed. On run 29's layout the new clock stub broke met3's antenna ratio at the island's
+  `clkbuf_4` on its first route and took one of the island's two diodes.
 - Setup at ss is +0.314 ns on run 30's frozen layout against +0.565 ns in release 1.2. The ECO's repair brings
   the updated kit's -0.408 ns back to +0.059 ns by resizing alone, over two rounds.
 - The clock-skew check's test on bad inputs runs in CI on the tree stage's database, whose intact tree reads
