@@ -90,7 +90,7 @@ raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and 
 - The current-density check takes each SRAM's current at one node of its ring, as sign-off's IR analysis
   does, and checks only the 200 signal nets that switch the most charge.
 - Both releases: the post-route round does not split clock leaves (records 17 and 19); the cause of DRT-1231 on
-  untouched nets is unknown, and such a round is run again (records 15, 17, 27 and 31's ECO); SRAM timing, power
+  untouched nets is unknown, and such a round is run again (records 15, 17, 27 and 31); SRAM timing, power
   and IR drop rest on a typical-only view; the cell count is 2.3 times the specification's estimate of 38,000.
 
 ## Test command
