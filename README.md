@@ -43,8 +43,8 @@ ECO's setup repair now works on extracted parasitics (record 31), and the router
 cells' padding (record 30). A metal-only change with spares alone was rehearsed on the frozen layouts of runs
 29 and 30 (record 32).
 
-What is open is listed in `tb/pending` with its figure and cause (the locked list lets any item stand open
-while a release after 1.2 is under way), and under Known misses below.
+`tb/pending` is empty on this commit, the release 1.3 candidate: trial run 30 met every target, so the release
+run is taken with no open row. Known misses below lists what stays weak.
 
 ## Targets and measured results
 
