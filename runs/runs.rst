@@ -338,3 +338,11 @@ not reach.
      - -
      - 0 (router)
      - unchanged
+   * - 34 (release 1.3's release run of 7a6ecaa, twelve threads; record 34)
+     - frozen layout: SIGNOFF PASS, 29 checks, every project check passing: insertion 4.109 to 4.656 ns and skew 0.448 ns at ss, clock transition 128.89 ps at tt, 68.38 mW (clock 13.18), idle 9.09%, 20 clock buffers after routing, 179 spare islands, current density 0.889; ECO: SIGNOFF PASS, 30 checks, every project check passing: setup +0.059 ns, insertion 4.271 to 4.807 ns, skew 0.474 ns, clock transition 140.87 ps, 69.90 mW, spares unchanged, current density 0.904
+     - +0.314 at sign-off
+     - 0 at sign-off
+     - +0.020 ff at sign-off
+     - 0, 6.78 m
+     - 0 (router), drc and lvs pass
+     - 0.978 (sign-off's cell area)
