@@ -336,7 +336,8 @@ a case that the records show neither way, and which needs the run in its last co
 
 The last column now gives run 25's figures, the release run of release 1.2 (record 25), for both its frozen
 layout and its kit-update ECO. Open items after it: C1 for the 0.45 ns aim, C7 for the macro checks' margin,
-and C12.
+and C12. Rows that release 1.3 changed end with run 34's figures, the release run of release 1.3 (record 34),
+after which only C1's aim stays open, on the ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +365,8 @@ and C12.
        kit's extraction of the routed base layout, 0.483 ns after the round's resize and 20 buffers on its
        estimate. The clock-skew check on sign-off's extraction: frozen 0.490 / 0.265 / 0.184 ns at ss / tt / ff,
        0.527 / 0.285 / 0.192 ns on the ECO. Within 0.6 ns on both; the 0.45 ns aim is missed at ss, so the item stays open for
-       the aim
+       the aim. Run 34 (record 34): 0.448 / 0.264 / 0.167 ns on the frozen layout, inside the aim, and
+       0.474 / 0.276 / 0.175 ns on the ECO, over the aim at ss by 24 ps; open for the aim on the ECO
    * - C2
      - Insertion delay. The limit is 5.0 ns at ss on sign-off's extraction, for the frozen layout and the ECO
        alike. The tree is built to a latest sink of about 5.0 ns on placement, and run 23 read 5.136 ns. The
@@ -378,7 +380,8 @@ and C12.
        (Clock tree; record 26).
      - Run 25 (record 25), the clock-skew check's insertion bound: 4.289 to 4.844 ns at ss on the frozen layout,
        4.451 to 4.998 ns on the ECO, within 5.0 ns; the rows in the list of open items were removed for the release run.
-       Covered
+       Run 34 (record 34): 4.109 to 4.656 ns frozen and 4.271 to 4.807 ns on the ECO, within release 1.3's 4.95 ns
+       for the ECO. Covered
    * - C3
      - Idle power. Run 21's frozen layout read 8.651 mW in idle against 65.630 mW at full load (standard cells,
        tt, 13.18%). If full load falls by the 9 mW that the new tree saves, the limit becomes 15% of 56.63 mW,
@@ -449,8 +452,11 @@ and C12.
      - None yet. The specification should state the rule that the flow follows, and either derate the macro's
        checks (``set_timing_derate -cell_check``) or state the margin that they carry.
      - Run 25 (record 25): the clock-skew check counts each clk0 pin, and the SRAM pins lie within clk_core's
-       4.289 to 4.844 ns at ss; sign-off's slack at ss and ff passes on both layouts. Open: the specification does
-       not yet state the macro checks' margin or derate them
+       4.289 to 4.844 ns at ss; sign-off's slack at ss and ff passes on both layouts. The specification's Timing
+       budget section now derives a derate of 2.6 on the macros' setup checks at every corner, which the SDC
+       applies, and states the hold margin.
+       Run 34 (record 34), sign-off's slack at the SRAM inputs: setup +7.568 ns at ss and hold +0.177 ns at ff
+       on the frozen layout, +7.339 ns and +0.180 ns on the ECO. Covered
    * - C8
      - Scan with cloned gates. CI's scan flush runs on the placed database, before the tree, so it never sees a
        clone, and the flush of the final netlist runs only in ``make signoff``. Each clone takes its original's
@@ -517,7 +523,11 @@ and C12.
      - Unchecked
      - None yet. The specification should give the kit's limits for the trunk's layers or the reason that
        none is needed.
-     - Open. A current-density check of the trunk nets on the routed layout
+     - The specification's Current density section gives the technology LEF's limits and the method;
+       ``scripts/current_density.sh`` checks every supply wire and via, every clock net and the 200 signal nets
+       with the most switched charge in ``make signoff``, with its test on bad inputs. Run 34 (record 34):
+       worst 0.889 (supply via4), 0.718 (clock trunk, met2 RMS) and 0.238 (signal) on the frozen layout,
+       0.904, 0.737 and 0.283 on the ECO. Covered
    * - C13
      - Converter clock. ``clk_conv`` gets the same regions, clones, pads and leaf sizes against its own
        reference, and the post-route round leaves it alone. The crossings are bounded without clock latency,

@@ -9,86 +9,84 @@ one flat level on sky130hd with seven SRAM macros, `clk_core` at 80 MHz and `clk
 specification (Moire-DPD transmit baseband), the interface, the design review and the integration notes are
 in `doc/`.
 
-![Frozen layout of trial run 30 with the spare islands outlined: SRAMs blue, core scan flops yellow, converter flops pink](runs/30-frozen-layout.png)
+![Frozen layout of release 1.3 (run 34) with the spare islands outlined: SRAMs blue, core scan flops yellow, converter flops pink](runs/34-frozen-layout.png)
 
 ## Status
 
-Release 1.2 (69f1aa2) is the delivered release: its release run (run 25, record 25-release-1.2) gave SIGNOFF
-PASS for the frozen layout (moire_tx, 29 checks) and for the kit-update ECO (moire_tx_eco, 30 checks), with
-every project check passing and both sets of hand-off views read back. It stays buildable from that commit.
+Release 1.3 (7a6ecaa) is the delivered release. Its release run (run 34, record 34-release-1.3), one `make
+signoff SIGNOFF_ARGS=--record` on a clean clone at twelve threads, gave SIGNOFF PASS for the frozen layout
+(moire_tx, 29 checks) and for the kit-update ECO (moire_tx_eco, 30 checks), with every project check passing
+on both databases, the new spare and current-density checks among them, and both sets of hand-off views read
+back; `runs/signoff.csv` comes from it. Release 1.2 (69f1aa2, run 25) stays buildable from that commit.
 
-Release 1.3 is under way and has had no release run. It keeps the function, the RTL (frozen at 0d1b023) and
-the locked bench, and adds:
+Release 1.3 keeps the function, the RTL (frozen at 0d1b023) and the locked bench, and adds:
 
 - Spare cells for metal-only changes (specification, Spare cells): 179 islands of 23 cells each (logic gates of
   drive 2, hold buffers, a clock buffer, two reset flops, two diodes, two tie cells) on a 140 um lattice over
   the whole standard-cell area, placed and fixed before global placement, tied off and off the scan chains, so
-  that every standard cell outside the SRAM channels lies within 150 um of an island. The spare check (`scripts/spare_check.sh`) holds every layout to the list, and the ECO
-  to the frozen layout's spares. The table of every spare is in the integration notes.
+  that every standard cell outside the SRAM channels lies within 150 um of an island. The spare check
+  (`scripts/spare_check.sh`) holds every layout to the list, and the ECO to the frozen layout's spares. The
+  table of every spare is in the integration notes.
 - A current-density check (`scripts/current_density.sh`) on both databases: supply wires and vias with
   sign-off's IR currents, and clock nets and the 200 busiest signal nets with their switched charge, against
   the technology LEF's DC and RMS limits. The kit update's LEF now carries the kit's cut resistances.
 - The SRAMs' setup checks derated by 2.6 at every corner; their hold margin is stated in the specification.
 - A tree stage that aims at the ECO's margins (latest sink at most 4.95 ns at ss, clock transition at most
   145 ps at tt), with the kit update's cost taken from run 25 (record 26).
+- The ECO's setup repair on extracted parasitics (record 31), and the tie cells' padding in the router's
+  antenna loop (record 30).
 - The clock-skew check's test on bad inputs runs in CI, on the tree stage's database.
-- A scripted metal-only change with spares alone (`make spare-rehearsal`), and a list of used spares that the
-  spare check leaves out of its tie-off item (`--used`).
+- A scripted metal-only change with spares alone (`make spare-rehearsal`, record 32), and a list of used
+  spares that the spare check leaves out of its tie-off item (`--used`).
 
-Run 30 took release 1.3's flow through the frozen layout, the kit-update ECO and both sign-offs at the pinned
-twelve threads (record 30). Every design check and every project check passed on both databases, and both
-verdicts failed on `record` alone, since no `--record` was given and the figures moved from release 1.2's.
-It was a trial taken in steps on two commits, not the release run. Two faults found on the way are fixed: the
-ECO's setup repair now works on extracted parasitics (record 31), and the router's antenna loop keeps the tie
-cells' padding (record 30). A metal-only change with spares alone was rehearsed on the frozen layouts of runs
-29 and 30 (record 32).
-
-`tb/pending` is empty on this commit, the release 1.3 candidate: trial run 30 met every target, so the release
-run is taken with no open row. Known misses below lists what stays weak.
+`tb/pending` is empty: every target of release 1.3 is met. What stays weak is under Known misses below.
 
 ## Targets and measured results
 
-Figures are at ss on sign-off's extraction unless the row says otherwise. Release 1.2's columns come from run 25
-on 69f1aa2 (record 25-release-1.2). Release 1.3 has had no release run; its columns give trial run 30 (record 30). The ECO runs on the frozen layout with the updated kit (met1 to met3 capacitance
-raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and is an estimate.
+Figures are at ss on sign-off's extraction unless the row says otherwise. Release 1.3's columns come from its
+release run, run 34 on 7a6ecaa (record 34-release-1.3), and release 1.2's from run 25 on 69f1aa2 (record
+25-release-1.2). The ECO runs on the frozen layout with the updated kit (met1 to met3 capacitance raised 12%,
+banned cells). SRAM timing rests on the kit's typical-only view and is an estimate.
 
 | Target (the specification's limit) | Release 1.3 frozen | Release 1.3 ECO | Release 1.2 frozen | Release 1.2 ECO |
 |---|---|---|---|---|
-| Sign-off verdict and every project check | run 30 (trial): every design check and every project check passes, SIGNOFF FAIL on record alone (figures moved from release 1.2's) | run 30: every design check and every project check passes, SIGNOFF FAIL on record alone | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | run 30: 179 islands, 4,117 cells (36,058 um2, 14.7 nW at tt), none banned, worst cell 143.5 um from an island (547.3 um in the channels) | run 30: all 4,117 spares unchanged from the frozen layout | none | none |
-| Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | run 30: 0.889 / 0.718 / 0.238 | run 30: 0.904 / 0.737 / 0.283 | 0.893 / 0.710 / 0.228 (run 25, checked later) | 0.908 / 0.734 / 0.241 (run 25, IR repeated with the kit's cut resistances) |
-| SRAM setup and hold: derated or margin stated, slack >= 0 | setup derated by 2.6, hold margin stated; run 30 passes slack at every corner | run 30 passes slack at every corner | typical view, 0.145 ns hold slack at ff | 0.136 ns hold slack at ff |
-| clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | run 30: 4.109 to 4.656 ns | run 30: 4.271 to 4.807 ns | 4.289 to 4.844 ns | 4.451 to 4.998 ns |
-| Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | run 30: 128.89 ps | run 30: 140.87 ps | 135.93 ps | 147.38 ps |
-| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | run 30: 0.448 ns (sign-off 0.427) | run 30: 0.474 ns, over the aim (sign-off 0.451) | 0.490 ns | 0.527 ns |
-| Clock-network power, tt, full load: <= 16.0 mW | run 30: 13.18 mW | - | 13.93 mW | - |
-| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO | run 30: 68.38 mW | run 30: 69.90 mW | 69.13 mW | 70.67 mW |
-| Standard-cell idle power against full load: <= 15% | run 30: 9.09% | run 30: 8.90% | 9.96% | 9.76% |
-| Hold-buffer area: < 8% of cell area | run 30: 0.04% | run 30: 0.04% | 0.09% | 0.11% |
-| Clock buffers added after routing: <= 20, each listed | run 30: 20 | run 30: 0 more | 20, one leaf resized | 0 |
-| Setup, func and shift: >= 0, ECO toward +0.05 ns | run 30: +0.314 ns | run 30: +0.059 ns | +0.565 ns | +0.069 ns |
-| Hold, every corner: >= 0 | run 30: +0.020 ns at ff | run 30: +0.055 ns at ff | +0.015 ns at ff | +0.052 ns at ff |
-| Global routing: no overflow; detailed routing, DRC and LVS clean | run 30: 0 overflow (6.78 m), clean | run 30: clean | 0 overflow, clean | clean |
-| Static IR drop: <= 2% per rail | run 30: 4.44 mV | run 30: 4.60 mV | 4.32 mV | 4.36 mV |
+| Sign-off verdict and every project check | SIGNOFF PASS, 29 checks; every project check passes | SIGNOFF PASS, 30 checks; every project check passes | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | 179 islands, 4,117 cells (36,058 um2, 14.7 nW at tt), none banned, worst cell 143.5 um from an island (547.3 um in the channels) | all 4,117 spares unchanged from the frozen layout | none | none |
+| Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | 0.889 / 0.718 / 0.238 | 0.904 / 0.737 / 0.283 | 0.893 / 0.710 / 0.228 (run 25, checked later) | 0.908 / 0.734 / 0.241 (run 25, IR repeated with the kit's cut resistances) |
+| SRAM setup and hold: derated or margin stated, slack >= 0 | setup derated by 2.6, hold margin stated; worst SRAM input +7.568 ns setup at ss, +0.177 ns hold at ff | +7.339 ns setup, +0.180 ns hold | typical view, 0.145 ns hold slack at ff | 0.136 ns hold slack at ff |
+| clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | 4.109 to 4.656 ns | 4.271 to 4.807 ns | 4.289 to 4.844 ns | 4.451 to 4.998 ns |
+| Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | 128.89 ps | 140.87 ps | 135.93 ps | 147.38 ps |
+| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | 0.448 ns (sign-off 0.427) | 0.474 ns, over the aim (sign-off 0.451) | 0.490 ns | 0.527 ns |
+| Clock-network power, tt, full load: <= 16.0 mW | 13.18 mW | - | 13.93 mW | - |
+| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO | 68.38 mW | 69.90 mW | 69.13 mW | 70.67 mW |
+| Standard-cell idle power against full load: <= 15% | 9.09% | 8.90% | 9.96% | 9.76% |
+| Hold-buffer area: < 8% of cell area | 0.04% | 0.04% | 0.09% | 0.11% |
+| Clock buffers added after routing: <= 20, each listed | 20 | 0 more | 20, one leaf resized | 0 |
+| Setup, func and shift: >= 0, ECO toward +0.05 ns | +0.314 ns | +0.059 ns | +0.565 ns | +0.069 ns |
+| Hold, every corner: >= 0 | +0.020 ns at ff | +0.055 ns at ff | +0.015 ns at ff | +0.052 ns at ff |
+| Global routing: no overflow; detailed routing, DRC and LVS clean | 0 overflow (6.78 m), clean | clean | 0 overflow, clean | clean |
+| Static IR drop: <= 2% per rail | 4.43 mV | 4.60 mV | 4.32 mV | 4.36 mV |
 | Die area (locked goal): <= 5,373,100 um2 | 5,372,983 um2 | as frozen | 5,372,983 um2 | as frozen |
-| Bench, coverage and mutants (locked bench) | pass (CI) | - | pass | - |
+| Hand-off views, read back | 144 port bits | 144 port bits | 144 port bits | 144 port bits |
+| Bench, coverage and mutants (locked bench) | pass; 99.56% / 99.04%; 100% / 100% | - | pass | - |
 
 ## Known misses
 
-- Release 1.3 has no release run yet. Every release 1.3 figure above comes from run 30, which ran the flow in
-  steps on two commits.
-- clk_core skew at ss is 0.474 ns on run 30's ECO database, over the 0.45 ns aim and within the 0.6 ns limit
-  (0.448 ns on the frozen layout). The post-route round stops at its 20 lifts with about 100 short leaves left.
+- clk_core skew at ss is 0.474 ns on the ECO database, over the 0.45 ns aim and within the 0.6 ns limit
+  (0.448 ns on the frozen layout). The post-route round stops at its 20 lifts with 98 short leaves left.
 - The metal-only rehearsal (record 32) ran on run 29's and run 30's frozen layouts with the flow's extraction.
   Sign-off was not run on the changed layouts, the new flag's function was not simulated, and only the new
   flop's paths were timed. On run 29's layout the new clock stub broke met3's antenna ratio at the island's
-  `clkbuf_4` on its first route and took one of the island's two diodes.
-- Setup at ss is +0.314 ns on run 30's frozen layout against +0.565 ns in release 1.2. The ECO's repair brings
+  `clkbuf_4` on its first route and took one of the island's two diodes. Sign-off's frozen check on base
+  layers for such a change is not set up yet (design review P3 and P7).
+- Setup at ss is +0.314 ns on the frozen layout against +0.565 ns in release 1.2. The ECO's repair brings
   the updated kit's -0.408 ns back to +0.059 ns by resizing alone, over two rounds.
 - The clock-skew check's test on bad inputs runs in CI on the tree stage's database, whose intact tree reads
   over the limits on placement parasitics, so there it shows only that the damaged items are caught.
 - The current-density check takes each SRAM's current at one node of its ring, as sign-off's IR analysis
   does, and checks only the 200 signal nets that switch the most charge.
+- The ECO's insertion-delay margin (4.95 ns) and clock-transition margin (145 ps) are release targets read
+  from the figures; the clock-skew check and sign-off hold the ECO to the specification's 5.0 ns and 150 ps.
 - Both releases: the post-route round does not split clock leaves (records 17 and 19); the cause of DRT-1231 on
   untouched nets is unknown, and such a round is run again (records 15, 17, 27 and 31); SRAM timing, power
   and IR drop rest on a typical-only view; the cell count is 2.3 times the specification's estimate of 38,000.
@@ -147,7 +145,7 @@ STAGE_DB=DB openroad -no_init -exit scripts/gate_enable_slack.tcl
 
 ## RTL freeze
 
-The RTL of release 1.2 is frozen at commit 0d1b023. Its changes since release 1.1 (8a9c329) are one gate level
+The RTL of releases 1.2 and 1.3 is frozen at commit 0d1b023. Its changes since release 1.1 (8a9c329) are one gate level
 (run 21's clock report), a gate of its own for the lane read's registers (review item B12) and gates on the
 free registers of the read engine, the parser, the mapper, the shaper and the IFFT (the idle-power limit
 against release 1.2's lower full load). From here an RTL change needs a reason from a report, a review or a
