@@ -6,6 +6,7 @@ module adapt #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         abort,
+  input  logic         conv_clear,
 
   // predistorter output and feedback
   input  logic         pd_valid,
@@ -239,6 +240,7 @@ module adapt #(
     .gated_clk             (gated_clk),
     .rst_n                 (rst_n),
     .abort                 (abort),
+    .conv_clear            (conv_clear),
     .pd_valid              (pd_valid),
     .pd_data               (pd_data),
     .pd_first              (pd_first),

@@ -4,6 +4,7 @@ module adapt_capture (
   input  logic        gated_clk,
   input  logic        rst_n,
   input  logic        abort,
+  input  logic        conv_clear,
 
   // predistorter output and feedback
   input  logic        pd_valid,
@@ -76,14 +77,15 @@ module adapt_capture (
   assign complete = running && output_count[9] && feedback_count[9];
 
   // A capture in progress is lost at an abort, at an invalid feedback word, at the end of its PPDU before
-  // the last sample, and at the first sample of a new PPDU, where the converter side closes its window.
-  // An abort also cancels a capture that is armed but not yet taken.
+  // the last sample, at the first sample of a new PPDU, where the converter side closes its window, and at a
+  // converter reset, which empties the observation FIFO. An abort also cancels a capture that is armed but
+  // not yet taken.
   logic lost_running;
   logic lost_at_begin;
 
   assign lost_running = running && !complete
-                     && (abort || (write_feedback && !obs_valid) || (pd_valid && pd_last && !output_filled)
-                         || (pd_valid && pd_first));
+                     && (abort || conv_clear || (write_feedback && !obs_valid)
+                         || (pd_valid && pd_last && !output_filled) || (pd_valid && pd_first));
   assign lost_at_begin = capture_begin && (abort || (pd_last && !output_filled));
   assign cancel = lost_running || lost_at_begin || (armed && abort);
 

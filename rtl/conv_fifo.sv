@@ -12,6 +12,7 @@ module conv_fifo (
   input  logic        write_valid,
   input  logic [26:0] write_word,     // {first, last, capture, i[11:0], q[11:0]}
   output logic        fifo_fault,
+  output logic        tail_pending,   // a complete PPDU's last sample is not yet presented
 
   output logic [11:0] dac_i,          // clk_conv domain from here on
   output logic [11:0] dac_q,
@@ -26,6 +27,8 @@ module conv_fifo (
   logic [26:0] storage [DEPTH];
   logic [4:0]  read_gray;         // clk_conv domain
   logic        underflow_toggle;  // clk_conv domain
+  logic        tail_toggle;       // clk_conv domain
+  logic        abort_seen;        // clk_conv domain
 
   function automatic logic [4:0] gray(input logic [4:0] value);
     return value ^ (value >> 1);
@@ -48,9 +51,17 @@ module conv_fifo (
   logic       write_enable;
   logic       overflow;
   logic       abort_toggle;
+  logic       abort_ack;
+  logic       open_words;     // words written since the last PPDU's last word
+  logic       flush_request;
+  logic       flush_held;
+  logic       flush_send;
   logic       underflow_core;
   logic       underflow_seen;
   logic       fault_event;
+  logic       tail_core;
+  logic       tail_seen;
+  logic       tail_event;
 
   assign full         = write_gray == {~read_gray_core[4:3], read_gray_core[2:0]};
   assign write_enable = write_valid & ~full & ~conv_clear;
@@ -107,25 +118,92 @@ module conv_fifo (
     .q     (underflow_core)
   );
 
-  // A converter reset can flip the underflow toggle a cycle before conv_clear rises, so the event
-  // is registered once and then masked by conv_clear.
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_tail_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (tail_toggle),
+    .q     (tail_core)
+  );
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_abort_ack_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (abort_seen),
+    .q     (abort_ack)
+  );
+
+  // A converter reset can flip the underflow and tail toggles a cycle before conv_clear rises, so each
+  // event is registered once and then masked by conv_clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       underflow_seen <= 1'b0;
       fault_event    <= 1'b0;
       fifo_fault     <= 1'b0;
-      abort_toggle   <= 1'b0;
+      tail_seen      <= 1'b0;
+      tail_event     <= 1'b0;
     end else begin
       underflow_seen <= underflow_core;
       fault_event    <= overflow | (underflow_core ^ underflow_seen);
       fifo_fault     <= fault_event & ~conv_clear;
-      if (conv_clear) begin
-        abort_toggle <= 1'b0;
-      end else if (abort) begin
-        abort_toggle <= ~abort_toggle;
-      end
+      tail_seen      <= tail_core;
+      tail_event     <= tail_core ^ tail_seen;
     end
   end
+
+  // PPDU TAIL
+  // A PPDU stays in flight after its last word is written until the converter side has presented it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_pending <= 1'b0;
+    end else if (conv_clear || flush_send) begin
+      tail_pending <= 1'b0;
+    end else if (write_enable && write_word[25]) begin
+      tail_pending <= 1'b1;
+    end else if (tail_event) begin
+      tail_pending <= 1'b0;
+    end
+  end
+
+  // FLUSH REQUEST
+  // Only an abort whose PPDU has written words needs a flush, so a complete PPDU ahead of it keeps its tail.
+  // The toggle changes again only once the converter side has acknowledged the last change, and aborts in
+  // between are held as one more request, so no change is too short for the converter clock to see.
+  assign flush_request = abort && (open_words || write_enable);
+  assign flush_send    = (flush_request || flush_held) && (abort_toggle == abort_ack);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_words   <= 1'b0;
+      flush_held   <= 1'b0;
+      abort_toggle <= 1'b0;
+    end else if (conv_clear) begin
+      open_words   <= 1'b0;
+      flush_held   <= 1'b0;
+      abort_toggle <= 1'b0;
+    end else begin
+      if (abort) begin
+        open_words <= 1'b0;
+      end else if (write_enable) begin
+        open_words <= ~write_word[25];
+      end
+      flush_held   <= (flush_request || flush_held) && !flush_send;
+      abort_toggle <= abort_toggle ^ flush_send;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // FLUSH AGAINST A TAIL
+  // The next PPDU's first word reaches the FIFO long after the previous PPDU's last sample has left it, so a
+  // flush never meets a complete PPDU's tail.
+  flush_keeps_tail: assert property (@(posedge clk) disable iff (!rst_n)
+    (flush_send && !conv_clear) |-> !tail_pending);
+`endif
 
   // CONVERTER SIDE
   logic [4:0]  read_pointer;
@@ -141,8 +219,8 @@ module conv_fifo (
   logic        flushing;
   logic        flush_empty;  // the FIFO was empty in the previous flush cycle
   logic        abort_conv;
-  logic        abort_seen;
   logic        abort_edge;
+  logic        last_presented;
   logic        present;
   logic        discard;
   logic        underflow;
@@ -206,6 +284,8 @@ module conv_fifo (
       flush_empty      <= 1'b0;
       abort_seen       <= 1'b0;
       underflow_toggle <= 1'b0;
+      tail_toggle      <= 1'b0;
+      last_presented   <= 1'b0;
       dac_valid        <= 1'b0;
       capture_begin    <= 1'b0;
       ppdu_begin       <= 1'b0;
@@ -218,6 +298,8 @@ module conv_fifo (
         flushing         <= 1'b0;
         flush_empty      <= 1'b0;
         underflow_toggle <= 1'b0;
+        tail_toggle      <= 1'b0;
+        last_presented   <= 1'b0;
         dac_valid        <= 1'b0;
         capture_begin    <= 1'b0;
         ppdu_begin       <= 1'b0;
@@ -242,6 +324,8 @@ module conv_fifo (
         end
 
         underflow_toggle <= underflow_toggle ^ underflow;
+        last_presented   <= present & head_last;
+        tail_toggle      <= tail_toggle ^ last_presented;
         dac_valid        <= present;
         ppdu_begin       <= present & head_first;
         capture_begin    <= present & head_first & head_capture;

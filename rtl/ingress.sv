@@ -28,6 +28,7 @@ module ingress #(
   input  logic         fifo_fault,
   input  logic         underrun,
   input  logic         ppdu_done,
+  input  logic         ppdu_tail,
   /* verilator lint_off SYMRSVDWORD */
   output logic         abort,
   /* verilator lint_on SYMRSVDWORD */
@@ -241,7 +242,8 @@ module ingress #(
   end
 
   // ABORT SOURCES
-  assign external_abort = ppdu_window && (conv_clear || fifo_fault || underrun);
+  // A PPDU is in flight until its last sample has left the converter FIFO, after its window has closed.
+  assign external_abort = (ppdu_window || ppdu_tail) && (conv_clear || fifo_fault || underrun);
   assign abort_next     = external_abort || ppdu_refuse || (payload_take && length_mismatch);
 
   always_comb begin

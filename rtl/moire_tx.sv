@@ -97,6 +97,7 @@ module moire_tx #(
   logic [31:0]  coded_data;
   logic         ppdu_window;
   logic         ppdu_done;
+  logic         ppdu_tail;
   logic         fifo_fault;
   logic         underrun;
   logic         dpd_enable;
@@ -147,6 +148,7 @@ module moire_tx #(
     .fifo_fault          (fifo_fault),
     .underrun            (underrun),
     .ppdu_done           (ppdu_done),
+    .ppdu_tail           (ppdu_tail),
     .abort               (abort),
     .ppdu_window         (ppdu_window),
     .dpd_enable          (dpd_enable),
@@ -335,7 +337,8 @@ module moire_tx #(
     .dac_valid     (dac_valid),
     .capture_begin (capture_begin),
     .ppdu_begin    (ppdu_begin),
-    .fifo_fault    (fifo_fault)
+    .fifo_fault    (fifo_fault),
+    .tail_pending  (ppdu_tail)
   );
 
   // OBSERVATION FIFO
@@ -370,6 +373,7 @@ module moire_tx #(
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .abort              (abort),
+    .conv_clear         (conv_clear),
     .pd_valid           (pd_valid),
     .pd_data            (pd_data),
     .pd_first           (pd_first),

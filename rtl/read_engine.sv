@@ -32,11 +32,15 @@ module read_engine (
   logic [11:0] queue_count   [QUEUE_DEPTH];
   logic        queue_terms   [QUEUE_DEPTH];
   logic        queue_valid   [QUEUE_DEPTH];
+  logic        queue_issued  [QUEUE_DEPTH];  // every word issued, not yet all sent
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
+  logic [1:0]  issue_head;
   logic        queue_full;
   logic        queue_push;
-  logic        queue_pop;
+  logic        queue_release;
+  logic        issue_done;
+  logic        marker_unsent;
   logic [16:0] request_end;
   logic        request_terms;
   logic        engine_clk;
@@ -50,21 +54,36 @@ module read_engine (
   assign request_terms = request_end[16]
                          || ((request_address <= TERM_LAST) && (request_end[15:0] >= TERM_FIRST));
 
+  // A read keeps its entry until its last word has left the status port, so the queue counts the read being
+  // sent. The reset marker is the first word to leave with sts_last and belongs to no entry.
+  assign queue_release = sts_valid && sts_ready && sts_last && !marker_unsent;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_head <= '0;
-      queue_tail <= '0;
+      queue_head    <= '0;
+      queue_tail    <= '0;
+      issue_head    <= '0;
+      marker_unsent <= 1'b1;
       for (int e = 0; e < QUEUE_DEPTH; e++) begin
-        queue_valid[e] <= 1'b0;
+        queue_valid[e]  <= 1'b0;
+        queue_issued[e] <= 1'b0;
       end
     end else begin
       if (queue_push) begin
         queue_valid[queue_tail] <= 1'b1;
         queue_tail              <= queue_tail + 2'd1;
       end
-      if (queue_pop) begin
-        queue_valid[queue_head] <= 1'b0;
-        queue_head              <= queue_head + 2'd1;
+      if (issue_done) begin
+        queue_issued[issue_head] <= 1'b1;
+        issue_head               <= issue_head + 2'd1;
+      end
+      if (queue_release) begin
+        queue_valid[queue_head]  <= 1'b0;
+        queue_issued[queue_head] <= 1'b0;
+        queue_head               <= queue_head + 2'd1;
+      end
+      if (sts_valid && sts_ready && sts_last) begin
+        marker_unsent <= 1'b0;
       end
     end
   end
@@ -138,9 +157,10 @@ module read_engine (
   assign issue_allowed = ((output_count + in_flight) < 3'(OUTPUT_DEPTH)) || output_pop;
 
   assign issue_marker_now = issue_allowed && marker_pending;
-  assign issue_header_now = issue_allowed && !marker_pending && queue_valid[queue_head] && !header_sent;
-  assign issue_data_now   = issue_allowed && !marker_pending && queue_valid[queue_head] && header_sent;
-  assign queue_pop        = issue_data_now && (send_remaining == 12'd1);
+  assign issue_header_now = issue_allowed && !marker_pending && queue_valid[issue_head] && !queue_issued[issue_head]
+                            && !header_sent;
+  assign issue_data_now   = issue_allowed && !marker_pending && header_sent;
+  assign issue_done       = issue_data_now && (send_remaining == 12'd1);
   assign send_term        = (send_address >= TERM_FIRST) && (send_address <= TERM_LAST);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -159,8 +179,8 @@ module read_engine (
     end else begin
       if (issue_header_now) begin
         header_sent    <= 1'b1;
-        send_address   <= queue_address[queue_head];
-        send_remaining <= queue_count[queue_head];
+        send_address   <= queue_address[issue_head];
+        send_remaining <= queue_count[issue_head];
       end
       if (issue_data_now) begin
         send_address   <= send_address + 16'd1;
@@ -190,8 +210,8 @@ module read_engine (
       issue_term   <= issue_data_now && send_term;
       issue_last   <= issue_marker_now || (issue_data_now && (send_remaining == 12'd1));
       if (issue_header_now) begin
-        issue_count      <= queue_count[queue_head];
-        register_address <= queue_address[queue_head];
+        issue_count      <= queue_count[issue_head];
+        register_address <= queue_address[issue_head];
       end
       if (issue_data_now) begin
         register_address <= send_address;
@@ -286,7 +306,7 @@ module read_engine (
 
   // PENDING ACCUMULATOR READS
   always_comb begin
-    term_reads_pending = (issue_valid && issue_term) || stage1_term || stage2_term;
+    term_reads_pending = 1'b0;
     for (int e = 0; e < QUEUE_DEPTH; e++) begin
       term_reads_pending = term_reads_pending || (queue_valid[e] && queue_terms[e]);
     end
@@ -328,8 +348,8 @@ module read_engine (
     send_remaining_next = send_remaining;
     if (issue_header_now) begin
       header_sent_next    = 1'b1;
-      send_address_next   = queue_address[queue_head];
-      send_remaining_next = queue_count[queue_head];
+      send_address_next   = queue_address[issue_head];
+      send_remaining_next = queue_count[issue_head];
     end
     if (issue_data_now) begin
       send_address_next   = send_address + 16'd1;
@@ -348,8 +368,8 @@ module read_engine (
     register_address_next = register_address;
     term_address_next     = term_address;
     if (issue_header_now) begin
-      issue_count_next      = queue_count[queue_head];
-      register_address_next = queue_address[queue_head];
+      issue_count_next      = queue_count[issue_head];
+      register_address_next = queue_address[issue_head];
     end
     if (issue_data_now) begin
       register_address_next = send_address;

@@ -61,8 +61,8 @@ reason = "Gray-coded FIFO pointers, one bit changing at a time, each through syn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_conv_fifo/abort_toggle*", "u_conv_fifo/underflow_toggle*"]
-reason = "abort and underflow events cross as toggles, which change once per event, through sync_2ff"
+from = ["u_conv_fifo/abort_toggle*", "u_conv_fifo/abort_seen*", "u_conv_fifo/underflow_toggle*", "u_conv_fifo/tail_toggle*"]
+reason = "events cross as toggles through sync_2ff: the core changes the flush toggle only after its last change has come back as abort_seen, so each value stays for the converter clock to see, and the converter side's toggles change at most once per converter cycle, which the faster core clock always samples"
 
 [[crossing]]
 scheme = "qualified"

@@ -63,6 +63,7 @@ module adapt_tb;
     .rst_n              (rst_n),
     .scan_en            (1'b0),
     .abort              (abort),
+    .conv_clear         (1'b0),
     .pd_valid           (pd_valid),
     .pd_data            (pd_data),
     .pd_first           (pd_first),
