@@ -114,7 +114,7 @@ report-grt:
 	done
 
 # CHECKS
-.PHONY: test-model test-kit-update test-access-retry function ci
+.PHONY: test-model test-kit-update test-access-retry function unit ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -122,12 +122,23 @@ test-model:
 function: $(KIT)
 	signoff run signoff/moire_tx.toml -j $(FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
+# Unit testbenches, each built and run by its own script, one after another on two threads.
+UNIT_TESTS = accumulator_bank adapt crossing dpd ingress top tx_chain wrappers
+
+unit:
+	status=0; \
+	for test in $(UNIT_TESTS); do \
+	    echo "unit test $$test"; \
+	    tests/unit/$$test.sh || { echo "unit test $$test: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
 # The function checks and the flow through placement share no files, so CI runs them side by side, on 6 and 8
 # threads.
 FUNCTION_CORES = 6
 
 ci:
-	$(MAKE) -j 3 --output-sync=target test-model test-kit-update test-access-retry function ci-flow
+	$(MAKE) -j 3 --output-sync=target test-model test-kit-update test-access-retry unit function ci-flow
 
 test-kit-update:
 	tests/eco/test_kit_update.sh

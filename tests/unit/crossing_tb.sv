@@ -7,6 +7,7 @@ module crossing_tb;
   localparam int  PREFILL = 8;
   localparam int  WINDOW = 512;
   localparam int  MAX_M = 16384;
+  localparam int  STOP_CYCLES = 4;   // converter cycles from an abort to dac_valid low
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -139,9 +140,10 @@ module crossing_tb;
   int          errors = 0;
   int          faults = 0;
   int          invalid_m = -1;     // observation sample sent with obs_valid low
+  string       scenario = "";
 
   task automatic error(input string message);
-    $display("ERROR %0t: %s", $realtime, message);
+    $display("ERROR %0t: %s%s", $realtime, scenario, message);
     errors++;
   endtask
 
@@ -214,6 +216,7 @@ module crossing_tb;
   bit          in_run = 1'b0;
   int          run_ppdu = -1;
   int          run_index = 0;
+  bit          run_reported = 1'b0;  // a wrong sample was reported in this run
   int          next_ppdu = 0;
   int          m = -1;               // observation sample index, counted from the run's first sample
   bit          window_open = 1'b0;
@@ -260,6 +263,7 @@ module crossing_tb;
           run_ppdu  = found;
           next_ppdu = found + 1;
           run_index = 0;
+          run_reported = 1'b0;
           in_run    = 1'b1;
           m         = 0;
           run_samples = 0;
@@ -284,10 +288,11 @@ module crossing_tb;
         if (ppdu_begin || capture_begin) begin
           error("begin strobe inside a run");
         end
-        if (run_index >= ppdu_written[run_ppdu]
+        if (!run_reported && (run_index >= ppdu_written[run_ppdu]
             || !ppdu_lossy[run_ppdu] && words[ppdu_start[run_ppdu] + run_index]
-                                        != {1'b0, words[ppdu_start[run_ppdu] + run_index][25], 1'b0, dac_i, dac_q}) begin
+                                        != {1'b0, words[ppdu_start[run_ppdu] + run_index][25], 1'b0, dac_i, dac_q})) begin
           error($sformatf("PPDU %0d sample %0d is %03x %03x", run_ppdu, run_index, dac_i, dac_q));
+          run_reported = 1'b1;
         end
       end
       if (in_run) begin
@@ -418,6 +423,119 @@ module crossing_tb;
     expect_faults(faults_before, 0, 0, "reset");
   endtask
 
+  // ABORTS CLOSE TOGETHER
+  // Raises abort once, and again `gap` cycles later unless `gap` is 0, starting `offset` core cycles after
+  // a converter edge. Returns the time of the core edge that takes the first abort.
+  task automatic abort_pair(input int gap, input int offset, output realtime abort_edge);
+    @(posedge clk_conv);
+    @(negedge clk_core);
+    core_cycles(offset);
+    abort_edge = $realtime + CORE_PERIOD / 2;
+    for (int cycle = 0; cycle <= gap; cycle++) begin
+      abort = cycle == 0 || cycle == gap;
+      @(negedge clk_core);
+    end
+    abort = 1'b0;
+  endtask
+
+  // A flush drops dac_valid in about three converter cycles, and the check allows four.
+  task automatic expect_dac_stopped(input realtime abort_edge, input int quiet_cycles);
+    int late_samples;
+    #(abort_edge + STOP_CYCLES * CONV_PERIOD + 1.0 - $realtime);
+    if (dac_valid) begin
+      error($sformatf("dac_valid still high %0d converter cycles after the first abort", STOP_CYCLES));
+    end
+    late_samples = 0;
+    repeat (quiet_cycles) begin
+      @(negedge clk_conv);
+      late_samples += int'(dac_valid);
+    end
+    if (late_samples != 0) begin
+      error($sformatf("%0d samples on the DAC after the flush", late_samples));
+    end
+    @(negedge clk_core);
+  endtask
+
+  function automatic string abort_label(input int gap, input int offset);
+    if (gap == 0) begin
+      return $sformatf("one abort at offset %0d", offset);
+    end
+    return $sformatf("two aborts %0d apart at offset %0d", gap, offset);
+  endfunction
+
+  task automatic aborts_on_dac(input int gap, input int offset);
+    int      faults_before;
+    int      aborted;
+    realtime abort_edge;
+    scenario      = {abort_label(gap, offset), ", PPDU on the DAC: "};
+    faults_before = faults;
+    aborted       = ppdu_start.size();
+    write_ppdu(600, 1'b0, 1'b0, 40);
+    abort_pair(gap, offset, abort_edge);
+    if (!in_run || run_ppdu != aborted) begin
+      error("PPDU not on the DAC at the aborts");
+    end
+    expect_dac_stopped(abort_edge, 32);
+    write_ppdu(40, 1'b0, 1'b1);
+    core_cycles(100);
+    if (!ppdu_done[aborted + 1]) begin
+      error("next PPDU not presented whole");
+      ppdu_whole[aborted + 1] = 1'b0;
+    end
+    expect_faults(faults_before, 0, 0, "aborts");
+    scenario = "";
+  endtask
+
+  task automatic aborts_in_prefill(input int gap, input int offset);
+    int      faults_before;
+    int      aborted;
+    realtime abort_edge;
+    scenario      = {abort_label(gap, offset), ", PPDU in prefill: "};
+    faults_before = faults;
+    aborted       = ppdu_start.size();
+    write_ppdu(300, 1'b0, 1'b0, 5);
+    abort_pair(gap, offset, abort_edge);
+    expect_dac_stopped(abort_edge, 32);
+    write_ppdu(40, 1'b0, 1'b1);
+    core_cycles(100);
+    if (ppdu_seen[aborted]) begin
+      error("words of the aborted PPDU reached the DAC");
+    end
+    if (!ppdu_done[aborted + 1]) begin
+      error("next PPDU not presented whole");
+      ppdu_whole[aborted + 1] = 1'b0;
+    end
+    expect_faults(faults_before, 0, 0, "aborts");
+    scenario = "";
+  endtask
+
+  // ABORT AFTER A COMPLETE PPDU
+  // Stands for the next PPDU refused at its header, which writes no word. Returns the complete PPDU's
+  // samples that had not reached the DAC at the abort.
+  task automatic abort_after_ppdu(input int delay, output int left);
+    int faults_before;
+    int complete;
+    scenario      = $sformatf("abort %0d cycles after the last write: ", delay);
+    faults_before = faults;
+    complete      = ppdu_start.size();
+    write_ppdu(60, 1'b0, 1'b1);
+    core_cycles(delay);
+    left = 60;
+    if (ppdu_done[complete]) begin
+      left = 0;
+    end else if (in_run && run_ppdu == complete) begin
+      left = 60 - run_index - 1;
+    end
+    pulse_abort();
+    core_cycles(100);
+    if (!ppdu_done[complete]) begin
+      error($sformatf("PPDU cut with %0d samples left at the abort", left));
+      ppdu_whole[complete] = 1'b0;
+    end
+    expect_faults(faults_before, 0, 0, "abort after a PPDU");
+    scenario = "";
+  endtask
+
   initial begin
     int seed;
     int faults_before;
@@ -504,6 +622,44 @@ module crossing_tb;
     reset_in_ppdu(1'b0, 1'b1, offset, 8 + int'($urandom_range(0, 3)));
     offset = 100 + int'($urandom_range(0, 200));
     reset_in_ppdu(1'b1, 1'b1, offset, 8 + int'($urandom_range(0, 3)));
+
+    // one abort, then two aborts 1 to 3 core cycles apart, at each core cycle of a converter period
+    for (int gap = 0; gap <= 3; gap++) begin
+      int dac_failures;
+      int prefill_failures;
+      int errors_before;
+      dac_failures     = 0;
+      prefill_failures = 0;
+      for (int position = 0; position < 5; position++) begin
+        errors_before = errors;
+        aborts_on_dac(gap, position);
+        dac_failures += int'(errors != errors_before);
+        errors_before = errors;
+        aborts_in_prefill(gap, position);
+        prefill_failures += int'(errors != errors_before);
+      end
+      $display("sweep: %s, failing offsets of 5: %0d on the DAC, %0d in prefill",
+               gap == 0 ? "one abort" : $sformatf("two aborts %0d apart", gap), dac_failures, prefill_failures);
+    end
+
+    // an abort after a complete PPDU, over its tail
+    // An abort in the cycle after the last write can still belong to that PPDU, so the sweep starts one
+    // cycle later and ends when the abort finds the PPDU sent.
+    begin
+      int left;
+      int delay;
+      int failures;
+      int errors_before;
+      delay    = 1;
+      failures = 0;
+      do begin
+        errors_before = errors;
+        abort_after_ppdu(delay, left);
+        failures += int'(errors != errors_before);
+        delay++;
+      end while (left > 0 && delay <= 100);
+      $display("sweep: abort after a complete PPDU, failing delays of %0d: %0d", delay - 1, failures);
+    end
 
     for (int p = 0; p < ppdu_start.size(); p++) begin
       if (ppdu_whole[p] && !ppdu_done[p]) begin

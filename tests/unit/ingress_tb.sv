@@ -373,7 +373,7 @@ module ingress_tb;
     repeat (6) @(negedge clk);
   endtask
 
-  // PPDU HELPERS
+  // PPDU TASKS
   function automatic int payload_words(input logic wide, input logic [3:0] mcs, input int symbols);
     int per_symbol;
     case (mcs)
@@ -437,11 +437,42 @@ module ingress_tb;
     expected_status.push_back({1'b1, 32'hF000_0000});
   endtask
 
+  // Posts nine reads of `count` words while sts_ready is low, and expects exactly the first four to be
+  // answered, behind the reset marker if it is still to be sent.
+  task automatic full_queue_reads(input int count, input bit marker);
+    int words_before;
+    int words;
+    sts_ready_mode = 2;
+    stall_cycles   = 0;
+    @(negedge clk);
+    words_before = status_words;
+    for (int r = 0; r < 4; r++) begin
+      read_expect(16'h010, 12'(count));
+    end
+    for (int r = 4; r < 9; r++) begin
+      send_word(1'b1, {4'h2, 12'(count), 16'h0010});
+    end
+    settle();
+    check(stall_cycles == 0, "enc_ready waited for sts_ready");
+    sts_ready_mode = 0;
+    wait_status(200);
+    repeat (40) @(negedge clk);
+    words = status_words - words_before - int'(marker);
+    check(words == 4 * (count + 1),
+          $sformatf("nine %0d-word reads on a full queue: %0d response words (%0d reads), expected %0d (4 reads)",
+                    count, words, words / (count + 1), 4 * (count + 1)));
+    model_flags[0] = 1'b1;
+    read_expect(16'h004, 12'd1);
+    wait_status(100);
+    write_register(16'h004, 32'h0000_0001);
+  endtask
+
   // TESTS
   int   abort_count;
   int   start_count;
   int   accepted;
   logic [31:0] values [$];
+  int   short_counts [] = '{1, 2, 3, 4, 5, 6, 7, 8, 12};
 
   initial begin
     model_reset();
@@ -609,6 +640,12 @@ module ingress_tb;
     write_register(16'h004, 32'h0000_0001);
     read_expect(16'h004, 12'd1);
     wait_status(100);
+
+    // Full queue with short reads: a read holds its entry until its last word has been sent
+    $display("test: read queue full, short reads");
+    foreach (short_counts[c]) begin
+      full_queue_reads(short_counts[c], 1'b0);
+    end
 
     // Random back-pressure on both streams
     $display("test: status back-pressure");
@@ -906,6 +943,15 @@ module ingress_tb;
     model_flags    = 5'b01100;
     read_expect(16'h004, 12'd3);
     wait_status(100);
+
+    // Full queue with the reset marker still to be sent, which is not a read
+    $display("test: read queue full behind the reset marker");
+    foreach (short_counts[c]) begin
+      sts_ready_mode = 2;
+      core_reset(8);
+      send_word(1'b1, 32'h0000_0000);
+      full_queue_reads(short_counts[c], 1'b1);
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -98,7 +98,9 @@ make ci
 ```
 
 CI (`.ci/run`) installs make, Python and pytest where they are missing, checks the other tools and runs this
-command. It runs the model self-test, the kit update's and the routing retry's tests on bad inputs, and
+command. It runs the model self-test, the unit testbenches (`make unit`, among them the top-level test of
+aborts, converter resets, capture cancels and the read queue at one and four lanes), the kit update's and the
+routing retry's tests on bad inputs, and
 `signoff run signoff/moire_tx.toml --only lock,design,bench,coverage,mutants`. Beside them it runs the flow
 through detailed placement, `signoff run --early` on the placed database, the floorplan and scan check, the
 scan flush of every chain, the four-state reset simulation, the SRAM data-output loads and the spare check,
