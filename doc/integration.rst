@@ -8,12 +8,6 @@ route on met1 to met4. The ports, packets and registers are specified in the int
 interface), and the block itself in the plan (Moire-DPD transmit baseband). These notes give what the SoC
 must provide and what it gets.
 
-The delivered databases are those of release 1.1 (commit abb9182), built by run 21, its release run of
-``make signoff`` from a clean checkout (table at the end). Release 1.1 differs from release 1.0 (feb75ba, run
-18) by the clock balance after routing: the pins, the SRAM placement, the power grid and the scan chains are
-the same, and the figures below that name run 17 (release 1.0's layout) hold for it where they do not depend
-on the clock tree.
-
 Clocks
 ------
 

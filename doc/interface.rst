@@ -165,7 +165,7 @@ A packet is one or more words, the last with ``enc_last`` set. The first word is
      - Words that follow
    * - 0x0
      - Null
-     - none (bits 27:0 ignored)
+     - none
      - none, ``enc_last`` set on the header
    * - 0x1
      - Register write
@@ -180,7 +180,8 @@ A packet is one or more words, the last with ``enc_last`` set. The first word is
      - 27 bandwidth (1 = 2 MHz, 0 = 1 MHz), 26:23 MCS, 11:0 data symbols (1 to 4095)
      - the coded bits of the SIG and data symbols, see below
 
-A header is malformed when its type is not listed, when a null or read header lacks ``enc_last``, when a
+Header bits that no field names are ignored (null bits 27:0, PPDU bits 22:12, write bits 27:16). A header
+is malformed when its type is not listed, when a null or read header lacks ``enc_last``, when a
 write header carries ``enc_last``, when a read count is 0, or when a PPDU header gives an MCS above 9 at
 2 MHz, an MCS above 10 at 1 MHz, or 0 data symbols. A malformed header is discarded with every word up to
 and including the next ``enc_last``, ``BAD_PACKET`` is set and ``DISCARDS`` counts it.
@@ -236,7 +237,8 @@ while ``sts_ready`` holds the word back. Unmapped addresses read 0.
 Registers
 ---------
 
-Addresses count 32-bit words. Writes to read-only addresses and to unmapped addresses are ignored.
+Addresses count 32-bit words, and the consecutive addresses of a write or read packet wrap from 0xFFFF to
+0x0000. Writes to read-only addresses and to unmapped addresses are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -262,8 +264,16 @@ Addresses count 32-bit words. Writes to read-only addresses and to unmapped addr
    * - 0x003
      - ``STATUS``
      - RO
-     - 0 PPDU active, 1 capture armed, 2 capture done, 3 correlation busy, 4 terms ready, 5 expansion busy,
-       6 tables valid, 7 converter reset seen, 8 expansion pending, 9 correlation pending
+     - - 0 PPDU active, from the header's acceptance to the PPDU's last predistorter sample
+       - 1 capture armed, from the arm until the capture completes or is cancelled
+       - 2 capture done, from the capture's completion to the next arm
+       - 3 correlation busy
+       - 4 terms ready, from a correlation's end until the next one starts
+       - 5 expansion busy
+       - 6 tables valid, from the end of the first expansion until a core reset, through later expansions
+       - 7 converter reset seen, while the core sees the converter reset
+       - 8 expansion pending
+       - 9 correlation pending
    * - 0x004
      - ``FLAGS``
      - RW1C
@@ -283,7 +293,8 @@ Addresses count 32-bit words. Writes to read-only addresses and to unmapped addr
    * - 0x009
      - ``BASIS_SHIFT``
      - RW
-     - 4:0 basis magnitude shift
+     - 4:0 basis magnitude shift. The basis reads it throughout a correlation, so it must not be written
+       while a correlation runs or waits.
    * - 0x00A
      - ``LOOP_DELAY``
      - RW
@@ -295,8 +306,10 @@ Addresses count 32-bit words. Writes to read-only addresses and to unmapped addr
    * - 0x00C
      - ``COMMAND``
      - WO
-     - 0 arm a capture, 1 expand the coefficient set, 2 start correlation on the captured samples; with
-       several bits set, expansion is requested first, then correlation, then the arm
+     - 0 arm a capture, 1 expand the coefficient set, 2 start correlation on the captured samples. With
+       several bits set, expansion is requested first, then correlation, then the arm. An expand or
+       correlate command while that operation runs is held and starts one more run after it, and commands
+       that come while one is held merge with it. A read returns 0.
    * - 0x010 + b
      - ``COEF`` b = 0 to 11
      - RW
@@ -308,11 +321,16 @@ Addresses count 32-bit words. Writes to read-only addresses and to unmapped addr
      - +0 real bits 31:0, +1 real bits 39:32 sign-extended, +2 imaginary bits 31:0, +3 imaginary bits 39:32
        sign-extended
 
-Every abort (a converter reset seen in a PPDU, a FIFO fault, a shaper underrun or a payload length error) sets
-``PPDU_ABORT`` and counts in ``ABORTS``, and a FIFO fault also sets ``FIFO_FAULT``. Reset values are 0 except
-``DPD_SHIFT`` (22) and ``BASIS_SHIFT`` (15). ``LOOP_DELAY`` and
-``CAPTURE_START`` writes are ignored while a capture is armed or running, so that the converter domain can
-read them as static values.
+A PPDU is in flight from its header's acceptance until its last sample has been presented on the DAC. Its
+window (``STATUS`` bit 0) closes at its last predistorter sample, and the samples then still in the converter
+FIFO are part of the PPDU in flight. Every abort (a converter reset or a FIFO fault while a PPDU is in flight, a
+shaper underrun or a payload length error) sets ``PPDU_ABORT`` and counts in ``ABORTS``, and a FIFO fault also
+sets ``FIFO_FAULT``. An abort removes only the aborted PPDU's words from the converter FIFO, so a PPDU whose
+window closed before the next PPDU's abort goes to the DAC whole.
+
+Reset values are 0 except ``DPD_SHIFT`` (22) and ``BASIS_SHIFT`` (15). ``LOOP_DELAY`` and ``CAPTURE_START``
+writes are ignored while a capture is armed or running, so that the converter domain can read them as static
+values.
 
 Correlation terms
 ~~~~~~~~~~~~~~~~~
@@ -342,14 +360,17 @@ Requests that meet
      - A capture arm while correlation runs is accepted, and the capture is taken from the first PPDU that
        starts after the correlation has ended.
    * - Accumulator read against a new correlation
-     - A correlation does not start, and so does not clear the terms, while the read queue holds or sends an
-       accumulator read. A read posted after the start may see partial sums.
+     - A read that touches the terms is an accumulator read while it is in the read queue. A correlation
+       does not start, and so does not clear the terms, while the queue holds an accumulator read. A read
+       posted after the start may see partial sums.
    * - Register read against a later register write
-     - The order is free: a read takes the value when its word is prepared, so a write that follows it on the
+     - A read returns every register write that comes before it on the encoder stream. The order against a
+       later write is free: a read takes the value when its word is prepared, so a write that follows it on the
        encoder stream may be seen by it. Firmware that needs the old value waits for the response.
    * - Full read queue
-     - The queue holds four reads, the one being sent included. A read that finds it full is dropped, ``READ_DROP`` is set, and nothing is
-       sent for it. ``enc_ready`` never waits for ``sts_ready``.
+     - The queue holds four reads, the one being sent included, and a read stays in it until its word with
+       ``sts_last`` has been transferred. A read that finds it full is dropped, ``READ_DROP`` is set, and
+       nothing is sent for it. ``enc_ready`` never waits for ``sts_ready``.
    * - Coefficient set or capture arm during a PPDU
      - Coefficient registers can be written at any time, and an expansion reads them when it starts. A
        capture armed during a PPDU applies to the next PPDU.
@@ -364,10 +385,19 @@ Requests that meet
      - A PPDU header is taken only once every earlier register write and command has reached its unit, so an
        expansion commanded ahead of the header starts before the PPDU window opens.
    * - PPDU header against the previous PPDU
-     - A PPDU header waits, with ``enc_ready`` low, until the previous PPDU's window has closed.
-   * - FIFO fault outside a PPDU
-     - A fault while no PPDU window is open sets ``FIFO_FAULT`` without an abort. A converter reset outside a
-       PPDU causes no abort and sets no flag.
+     - Ingress can take a PPDU header, and the word behind it, into its two-word input buffer while the
+       previous PPDU's window is open, and then holds ``enc_ready`` low. The header waits there, up to about
+       four symbols behind a PPDU that is still being sent, and is accepted when it leaves the buffer once the
+       previous window has closed. "Accepted" in the rules on expansion and converter resets means this
+       moment.
+   * - FIFO fault or converter reset outside a PPDU
+     - Outside a PPDU means while no PPDU is in flight (Registers). A fault outside a PPDU sets
+       ``FIFO_FAULT`` without an abort. A converter reset outside a PPDU causes no abort. It cancels and
+       disarms a capture that is running (taking samples or feedback), which sets ``CAPTURE_CANCEL``, and sets
+       no other flag. An armed capture that has not started stays armed. The core learns through a synchronizer that a
+       PPDU's last sample has been presented, so a converter reset within about four core cycles after that
+       sample's converter cycle may still count as an abort of the PPDU, and verification must accept
+       either outcome.
 
 Resets
 ------
@@ -391,8 +421,10 @@ assertion and release alike, and uses it as a synchronous clear of its side of t
      - 8 ``clk_conv`` cycles (500 ns)
      - Converter domain cleared. ``dac_valid`` low while it is asserted. Within three ``clk_core`` cycles the
        core stops the PPDU in flight, discards its encoder words to its end, cancels any capture, and sets
-       ``PPDU_ABORT``. A PPDU whose header is accepted while the core sees the converter reset is discarded
-       to its end and counted as aborted in the same way. ``enc_ready`` keeps working and configuration
+       ``PPDU_ABORT``. Outside a PPDU a running capture (taking samples or feedback) is cancelled with
+       ``CAPTURE_CANCEL`` and disarmed, and an armed capture that has not started stays armed. A PPDU whose
+       header is accepted while the core sees the converter reset is discarded to its end and counted as
+       aborted in the same way. ``enc_ready`` keeps working and configuration
        packets are accepted.
 
 The host protocol after a reset marker: finish any packet in progress, send a null packet, then resend the

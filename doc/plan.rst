@@ -307,32 +307,43 @@ A predistorter sample y is rounded to 12 bits (add 8, shift right by 4, saturate
 and last samples, and ``capture`` is set on the first word when this PPDU is captured. The FIFO holds 16
 words with Gray-coded pointers through two-flop synchronizers.
 
-The converter side waits for a word with ``first`` at the head and at least 8 words in the FIFO, then gives
-one word each ``clk_conv`` cycle with ``dac_valid`` high, and drops ``dac_valid`` after the word with
-``last``. Words without ``first`` that reach the head while it waits are dropped. An empty FIFO before the
-``last`` word is an underflow: ``dac_valid`` falls and a toggle crosses to the core, which aborts the PPDU and
-sets ``FIFO_FAULT``. An abort in the core crosses the other way as a toggle and flushes the FIFO, so that a
-PPDU aborted before its prefill cannot be joined to the next one. ``dac_valid`` then falls within about three
-converter cycles, and no underflow is reported. A write into a full FIFO is an overflow, with the same
-outcome. Both can only follow a clock fault, because the integration notes require both clocks from one
-reference, locked at exactly 5:1.
+The converter side waits for a word with ``first`` at the head and at least 8 words in the FIFO, then gives one
+word each ``clk_conv`` cycle with ``dac_valid`` high, and drops ``dac_valid`` after the word with ``last``.
+Words without ``first`` that reach the head while it waits are dropped. An empty FIFO before the ``last`` word
+is an underflow: ``dac_valid`` falls and a toggle crosses to the core, which aborts the PPDU and sets
+``FIFO_FAULT``. A write into a full FIFO is an overflow, with the same outcome. Both can only follow a clock
+fault, because the integration notes require both clocks from one reference, locked at exactly 5:1.
+
+An abort in the core crosses the other way as a toggle and flushes the aborted PPDU's words from the FIFO, so
+that a PPDU aborted before its prefill cannot be joined to the next one. ``dac_valid`` then falls within about
+three converter cycles, and no underflow is reported. A PPDU that has written all its words before the next
+PPDU's abort goes to the DAC whole, and an abort whose PPDU wrote no word into the FIFO needs no flush. The core
+changes the toggle only after the converter side's acknowledgement of the previous change has come back through
+a synchronizer, and aborts that come while a flush request is outstanding are merged into one more request, sent
+when the acknowledgement returns. Every abort that needs a flush therefore reaches the converter side, however
+close together the aborts come (a payload length error followed one cycle later by a refused header, for
+example).
 
 Feedback capture
 ~~~~~~~~~~~~~~~~
 
 The converter side counts DAC samples from m = 0 at the PPDU's first sample. Observation sample m is the value
 on ``obs_i`` and ``obs_q`` at the ``clk_conv`` edge that ends the cycle in which DAC sample m is presented.
+After the PPDU's last sample the count goes on, one sample per ``clk_conv`` cycle, until the window ends or a
+new PPDU's first sample ends it.
 If the first word carried ``capture``, the 512 observation samples m = CAPTURE_START + LOOP_DELAY .. +511 are
 pushed into ``obs_fifo`` (8 words) as ``{first, valid, i[11:0], q[11:0]}``, where ``valid`` is ``obs_valid``
 and ``first`` marks the first of the 512. A new PPDU's first sample restarts the count and ends any window
 still open. ``CAPTURE_START`` and ``LOOP_DELAY`` are held static while a capture is armed or running, so the
 converter side reads them as static values.
 
-The core side writes predistorter samples n = CAPTURE_START .. +511 of a captured PPDU into CX, and the
-obs_fifo words from a ``first`` word onward into CY, both from address 0. The capture completes when both
-hold 512 samples. It is cancelled (``CAPTURE_CANCEL``, disarmed) when the PPDU is aborted, when a feedback
-word has ``valid`` low, or when the PPDU ends before sample CAPTURE_START + 511. A capture is taken from a
-PPDU only if it was armed before the PPDU's first sample and no correlation is running.
+The core side writes predistorter samples n = CAPTURE_START .. +511 of a captured PPDU into CX, and the obs_fifo
+words from a ``first`` word onward into CY, both from address 0. The capture completes when both hold 512
+samples. It is cancelled (``CAPTURE_CANCEL``, disarmed) when the PPDU is aborted, when a feedback word has
+``valid`` low, when the PPDU ends before sample CAPTURE_START + 511, or when the core sees a converter reset
+while it runs, even after the PPDU has ended. An armed capture that has not started stays armed across a
+converter reset outside a PPDU. A capture is taken from a PPDU only if it was armed before the PPDU's first
+sample and no correlation is running.
 
 Adaptation engine
 ~~~~~~~~~~~~~~~~~
@@ -384,7 +395,7 @@ Any spacing of four steps or more would do. An assertion in the bank fails if a 
 of it sits in its one-hot or group register, and the bank's unit test makes it fail with a spacing of three.
 
 A correlation starts on ``COMMAND`` bit 2, or when a capture completes with ``AUTO_CORR`` set. It then waits
-while an expansion or a capture runs and while the read queue holds or sends an accumulator read. It ends with
+while an expansion or a capture runs and while the read queue holds an accumulator read. It ends with
 the terms ready after 509 x ceil(90 / ``LANES``) cycles plus 70 (the basis of samples 0 to 3 and the lane
 pipeline). A new PPDU's first sample cancels a capture still running, because the converter side closes its
 window there.
@@ -408,20 +419,27 @@ window, and a new coefficient set delays a PPDU by at most one expansion.
 Ingress
 ~~~~~~~
 
-Ingress parses packets as the interface document gives them. A read request goes into the four-entry queue of
-the read engine, which sends the response under ``sts_ready``, so ``enc_ready`` never depends on
-``sts_ready``. Register and accumulator reads have a fixed latency of two cycles. During a PPDU payload
-``enc_ready`` follows the mapper. After a core reset, and after a malformed header, ingress discards words up
-to and including the next ``enc_last``, and the first status word after a core reset is the reset marker.
+Ingress parses packets as the interface document gives them, from a two-word input buffer. A PPDU header waits in
+the buffer until the previous PPDU's window has closed, and is accepted when it leaves the buffer. A read request
+goes into the four-entry queue of the read engine, which sends the response under ``sts_ready``, so ``enc_ready``
+never depends on ``sts_ready``. A read keeps its queue entry until its word with ``sts_last`` has been
+transferred. Register and accumulator reads have a fixed latency of two cycles. During a PPDU payload
+``enc_ready`` follows the mapper. Packets are taken in stream order, so the words that follow a payload wait
+until the mapper has taken its last payload words, which can be a symbol or more. After a core reset, and after a
+malformed header, ingress discards words up to and including the next ``enc_last``, and the first status word
+after a core reset is the reset marker.
 
 An abort is a one-cycle pulse that clears the mapper, IFFT, shaper and predistorter, cancels any capture and
-makes ingress discard to the end of the PPDU's payload. It follows a converter reset seen in the core, a FIFO
-fault, a shaper underrun, or a payload whose ``enc_last`` is early or missing. A PPDU header accepted while
-the core sees the converter reset is aborted at once and its payload discarded.
+makes ingress discard to the end of the PPDU's payload. It follows a converter reset seen in the core or a FIFO
+fault while a PPDU is in flight, a shaper underrun, or a payload whose ``enc_last`` is early or missing. A PPDU
+is in flight from its header's acceptance until its last sample has been presented on the DAC, which the
+converter side reports to the core through a synchronizer. Its window closes earlier, at its last predistorter
+sample. A PPDU header accepted while the core sees the converter reset is aborted at once and its payload
+discarded.
 
 The read engine has a clock gate of its own on the free clock (``u_engine_gate``), so that its 392 queue,
-issue, read-stage and output registers stop while no read is in progress. Only the queue's valid bits and
-pointers and the marker flag stay on the free clock. The gate is open in any cycle in which one of these holds:
+issue, read-stage and output registers stop while no read is in progress. Only the queue's valid and issued
+bits, its pointers and the two marker flags stay on the free clock. The gate is open in any cycle in which one of these holds:
 
 - a read request is presented (``request_valid``), so that the queue entry loads in the same cycle,
 - the reset marker is still to be issued (``marker_pending``, which is set in reset, so the gate is also open
