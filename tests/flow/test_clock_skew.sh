@@ -7,8 +7,9 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 # DAMAGED COPY
-# One register gets four clock delay buffers in front of its CLK pin, and one leaf net a weak driver and added load.
-DATABASE=$database DAMAGED_DB=$work/damaged.odb STAGES=4 openroad -no_init -no_splash -exit tests/flow/damage_clock_skew.tcl \
+# One register gets six clock delay buffers in front of its CLK pin, and one leaf net a weak driver and added load.
+# The delay must keep that register the latest pin at ff too, where the weak leaf gains most against the chain.
+DATABASE=$database DAMAGED_DB=$work/damaged.odb STAGES=6 openroad -no_init -no_splash -exit tests/flow/damage_clock_skew.tcl \
     > "$work/damage.log" 2>&1 || { cat "$work/damage.log"; echo "TEST FAIL: the damaged copy was not written"; exit 1; }
 register=$(sed -n 's/^delayed register: //p' "$work/damage.log")
 driver=$(sed -n 's/^weak leaf driver: \([^,]*\),.*/\1/p' "$work/damage.log")
