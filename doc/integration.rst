@@ -399,6 +399,13 @@ Both come from run 34, release 1.3's ``make signoff SIGNOFF_ARGS=--record`` in a
 (record 34-release-1.3). Release 1.2's databases (run 25, 69f1aa2) stay buildable from that commit; their
 figures are in record 25-release-1.2, and release 1.1's (run 21, abb9182) in record 21-release-1.1.
 
+These databases hold the RTL of 0d1b023. The interface document and the plan describe the RTL of 2278040,
+which differs from it in five rules: a PPDU is in flight until its last DAC sample, an abort flushes only the
+aborted PPDU's words and reaches the converter side however close it follows another, a converter reset
+cancels a running capture, and a read keeps its queue entry until it has been sent. Release 1.3's databases
+break each of these rules on the inputs of the unit tests (``make unit``). The layout of 2278040 (record 35)
+has not passed sign-off yet, so no database with these rules is delivered.
+
 .. list-table::
    :header-rows: 1
 

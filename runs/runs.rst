@@ -346,3 +346,11 @@ not reach.
      - 0, 6.78 m
      - 0 (router), drc and lvs pass
      - 0.978 (sign-off's cell area)
+   * - 35 (layout of 2278040 with the function mends, twelve threads; record 35)
+     - frozen layout: SIGNOFF FAIL, 28 checks passed, antenna failed on one met3 net with diodes (3666.04 against 3651.92); insertion 4.010 to 4.589 ns and skew 0.469 ns at ss, clock transition 120.57 ps at tt, 68.71 mW (clock 13.51), idle 9.39%; ECO run to its end (setup +0.051 ns on its own extraction), its sign-off not run
+     - +0.582 at sign-off
+     - 0 at sign-off
+     - +0.032 ff at sign-off
+     - 0, 6.76 m
+     - 0 (router), drc and lvs pass
+     - 0.979 (sign-off's cell area)

@@ -13,6 +13,14 @@ in `doc/`.
 
 ## Status
 
+The RTL at 2278040 mends five function bugs of release 1.3's RTL, each with a unit test that fails before the
+mend (`make unit`): two aborts a few core cycles apart were lost in the converter crossing, an abort flushed
+the tail of the complete PPDU ahead of it, a converter reset in a PPDU's last ten samples went unreported, a
+capture still taking feedback survived a converter reset and held a correlation, and a read left the queue
+before it was sent. Its layout, run 35 (record 35-function-mends), is not signed off: the frozen layout
+misses sign-off's antenna check on one net, and the ECO was not taken to sign-off (Known misses). Until it
+is, release 1.3's databases are the delivered ones, and they do not have the mends.
+
 Release 1.3 (7a6ecaa) is the delivered release. Its release run (run 34, record 34-release-1.3), one `make
 signoff SIGNOFF_ARGS=--record` on a clean clone at twelve threads, gave SIGNOFF PASS for the frozen layout
 (moire_tx, 29 checks) and for the kit-update ECO (moire_tx_eco, 30 checks), with every project check passing
@@ -72,6 +80,11 @@ banned cells). SRAM timing rests on the kit's typical-only view and is an estima
 
 ## Known misses
 
+- The layout of 2278040 (run 35) fails sign-off's antenna check on one net, `u_dpd/net16416`, whose met3
+  side-area ratio at T0's input buffer is 3666.04 against 3651.92. The net already carries four diodes, and
+  the flow's antenna repair leaves nets with diodes alone. The ECO on that layout ran (setup +0.051 ns on its
+  own extraction) but was not signed off, and neither set of views was written. clk_core skew at ss on that
+  frozen layout is 0.469 ns, over the 0.45 ns aim.
 - clk_core skew at ss is 0.474 ns on the ECO database, over the 0.45 ns aim and within the 0.6 ns limit
   (0.448 ns on the frozen layout). The post-route round stops at its 20 lifts with 98 short leaves left.
 - The metal-only rehearsal (record 32) ran on run 29's and run 30's frozen layouts with the flow's extraction.
@@ -127,6 +140,8 @@ Every generated file goes to `build/`, which is never committed. The flow runs a
 | `make pin-table` | the integration notes' pin table, from the database |
 | `make spare-table`, `make spare-check` | the integration notes' spare table from a database, and the spare check on the placed database |
 | `make spare-islands` | the island list `flow/spare_islands.txt` again, from `ISLAND_SOURCE_DB` (release 1.2's placement made the committed list) |
+| `make unit` | every unit testbench in `tests/unit`, the top-level test of aborts, converter resets, captures and the read queue among them |
+| `make spare-rehearsal` | the metal-only change with one island's spares on a frozen layout (record 32 ran it at 322057f and c366160, on run 29's and run 30's layouts; it is not part of the build or CI) |
 | `make cts`, `make test-clock-skew` | the flow through the tree stage, and the clock-skew check's test on bad inputs on it |
 
 Plain `make` writes only the run-time copies of the SRAM views in `build/kit`. `POST_ROUTE_REPAIR` (hold or
@@ -147,7 +162,8 @@ STAGE_DB=DB openroad -no_init -exit scripts/gate_enable_slack.tcl
 
 ## RTL freeze
 
-The RTL of releases 1.2 and 1.3 is frozen at commit 0d1b023. Its changes since release 1.1 (8a9c329) are one gate level
+The RTL of releases 1.2 and 1.3 is frozen at commit 0d1b023. Commit 2278040 changes it for the five function
+bugs under Status, each named with its cause in that commit's message. Its changes since release 1.1 (8a9c329) are one gate level
 (run 21's clock report), a gate of its own for the lane read's registers (review item B12) and gates on the
 free registers of the read engine, the parser, the mapper, the shaper and the IFFT (the idle-power limit
 against release 1.2's lower full load). From here an RTL change needs a reason from a report, a review or a
