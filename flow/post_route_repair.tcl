@@ -329,17 +329,44 @@ route_repair $route_args
 
 # ANTENNAS
 # Every violation is repaired here, those that the routed database already had too (run 15's base layout kept
-# one net at a ratio of 415 against 400 after the flow's rounds), in two rounds at most, since each round costs a
-# detailed route.
+# one net at a ratio of 415 against 400 after the flow's rounds), in three rounds at most, since each round costs a
+# detailed route. The first two take the flow's repair_antennas, and then diodes beside each violating pin on the
+# nets that it left (flow/antenna_diodes.tcl). At no margin, run 23's round inserted 6 and then 12 diodes, and the
+# detailed route left one T3 address net 3.5% over its side-area ratio (13,690 against 13,232.6 on met3), so the
+# global-route stage's margin of 30% is taken in both. repair_antennas also reroutes every net within its margin
+# (398 diodes in run 35's first round, after which 10 nets broke a rule where 2 had), so the last round adds
+# diodes beside the violating pins only, and routes only their nets again.
+source $::env(PROJECT_DIR)/flow/antenna_diodes.tcl
+
+proc antenna_diodes_round {plan} {
+    if {[llength $plan] == 0} {
+        return
+    }
+    log_cmd global_route -start_incremental
+    set nets [antenna_diodes::insert $plan]
+    antenna_diodes::legalise
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    log_cmd global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_antennas.rpt
+}
+
 if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set antenna_rounds 0
-    while {[check_antennas] > 0 && $antenna_rounds < min(2, $::env(MAX_REPAIR_ANTENNAS_ITER_DRT))} {
-        # At no margin, run 23's round inserted 6 and then 12 diodes, and the detailed route left one T3 address
-        # net 3.5% over its side-area ratio (13,690 against 13,232.6 on met3); the global-route stage's margin
-        # of 30% is taken here too.
-        repair_antennas -ratio_margin 30
+    set antenna_round_limit [expr {min(3, $::env(MAX_REPAIR_ANTENNAS_ITER_DRT))}]
+    for {set antenna_round 1} {$antenna_round <= $antenna_round_limit} {incr antenna_round} {
+        set report $::env(REPORTS_DIR)/6_repair_antennas_round$antenna_round.log
+        if {[check_antennas -report_file $report] == 0} break
+        if {$antenna_round < $antenna_round_limit} {
+            set counts [antenna_diodes::net_diodes]
+            repair_antennas -ratio_margin 30
+            antenna_diodes_round [antenna_diodes::plan $report 30 1 $counts]
+        } else {
+            antenna_diodes_round [antenna_diodes::plan $report 30]
+        }
         route_repair $route_args
-        incr antenna_rounds
     }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_repair_antennas.log
