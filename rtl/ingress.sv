@@ -203,6 +203,8 @@ module ingress #(
   logic        bad_packet;
   logic        external_abort;
   logic        abort_next;
+  logic        abort_pair_next;
+  logic        abort_pair;
   logic        ppdu_aborted;
   logic [15:0] write_pointer;
   logic        write_valid;
@@ -245,6 +247,9 @@ module ingress #(
   // A PPDU is in flight until its last sample has left the converter FIFO, after its window has closed.
   assign external_abort = (ppdu_window || ppdu_tail) && (conv_clear || fifo_fault || underrun);
   assign abort_next     = external_abort || ppdu_refuse || (payload_take && length_mismatch);
+  // ABORTS counts PPDUs: an event that stops the PPDU in its tail also stops the PPDU whose window is open or
+  // whose header it refuses, and counts two.
+  assign abort_pair_next = ppdu_tail && (conv_clear || fifo_fault || underrun) && (ppdu_window || ppdu_refuse);
 
   always_comb begin
     parse_state_next = parse_state;
@@ -332,9 +337,11 @@ module ingress #(
       ppdu_window  <= 1'b0;
       ppdu_aborted <= 1'b1;
       abort        <= 1'b0;
+      abort_pair   <= 1'b0;
     end else begin
       ppdu_start <= ppdu_begin;
       abort      <= abort_next;
+      abort_pair <= abort_pair_next;
       if (abort_next) begin
         ppdu_window <= 1'b0;
       end else if (ppdu_begin) begin
@@ -422,6 +429,7 @@ module ingress #(
     .event_read_drop      (event_read_drop),
     .event_fifo_fault     (event_fifo_fault),
     .event_abort          (abort),
+    .event_abort_pair     (abort_pair),
     .event_bad_packet     (event_bad_packet),
     .event_capture_cancel (event_capture_cancel),
     .status               (status),

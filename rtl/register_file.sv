@@ -17,6 +17,7 @@ module register_file #(
   input  logic         event_read_drop,
   input  logic         event_fifo_fault,
   input  logic         event_abort,
+  input  logic         event_abort_pair,     // with event_abort: the event stopped two PPDUs
   input  logic         event_bad_packet,
   input  logic         event_capture_cancel,
   input  logic [9:0]   status,
@@ -177,7 +178,7 @@ module register_file #(
     if (!rst_n) begin
       aborts <= '0;
     end else if (event_abort && (aborts != 16'hFFFF)) begin
-      aborts <= aborts + 16'd1;
+      aborts <= (event_abort_pair && (aborts != 16'hFFFE)) ? aborts + 16'd2 : aborts + 16'd1;
     end
   end
 

@@ -13,7 +13,7 @@ for test in abort_pair abort_pair_early; do
     runs+=("$test $phase")
   done
 done
-for test in tail_refused tail_early conv_reset_tail capture_reset read_hold read_hold_auto; do
+for test in tail_refused tail_early conv_reset_tail conv_reset_tail_pair capture_reset read_hold read_hold_auto; do
   runs+=("$test 3100")
 done
 

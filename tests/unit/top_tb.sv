@@ -573,6 +573,38 @@ module top_tb #(
     end
   endtask
 
+  // CONVERTER RESET IN A PPDU'S LAST SAMPLES WITH A SECOND PPDU ACCEPTED BEHIND IT
+  // The second header waits in ingress's input buffer and is taken the cycle after the first PPDU's window
+  // closes, while the first PPDU's last samples are still in the converter FIFO. The reset then stops both
+  // PPDUs in flight, and ABORTS counts both.
+  task automatic test_conv_reset_tail_pair();
+    logic [31:0] aborts;
+    boot();
+
+    for (int k = 1; k <= 6; k++) begin
+      int first_run = run_length.size();
+      read_register(ADDR_ABORTS, aborts);
+      void'(push_ppdu());
+      void'(push_ppdu());
+      wait_samples(PPDU_SAMPLES - k, 100000, $sformatf("%0d of %0d samples left", k, PPDU_SAMPLES));
+      if (!(dut.u_ingress.ppdu_window && dut.u_ingress.ppdu_tail)) begin
+        error($sformatf("%0d of %0d samples left: window %0b, tail %0b, expected two PPDUs in flight", k,
+                        PPDU_SAMPLES, dut.u_ingress.ppdu_window, dut.u_ingress.ppdu_tail));
+      end
+      conv_reset();
+      wait_quiet($sformatf("reset with %0d of %0d samples left and a PPDU behind", k, PPDU_SAMPLES));
+      if (run_length.size() - first_run != 1 || run_length[first_run] != PPDU_SAMPLES - k) begin
+        error($sformatf("reset with %0d of %0d samples left and a PPDU behind: DAC runs %p, expected one of %0d",
+                        k, PPDU_SAMPLES, run_length[first_run:$], PPDU_SAMPLES - k));
+      end
+      expect_register(ADDR_FLAGS, FLAG_PPDU_ABORT, FLAGS_ALL,
+                      $sformatf("FLAGS, reset with %0d of %0d samples left and a PPDU behind", k, PPDU_SAMPLES));
+      expect_register(ADDR_ABORTS, aborts + 2, 32'hFFFF,
+                      $sformatf("ABORTS, reset with %0d of %0d samples left and a PPDU behind", k, PPDU_SAMPLES));
+      clear_flags();
+    end
+  endtask
+
   // CAPTURE STILL TAKING FEEDBACK AT A CONVERTER RESET
   // With LOOP_DELAY 0 and CAPTURE_START 3965 the feedback window is samples 3965 to 4476.
   task automatic test_capture_reset();
@@ -701,6 +733,7 @@ module top_tb #(
       "tail_refused":      test_tail(1'b0);
       "tail_early":        test_tail(1'b1);
       "conv_reset_tail":   test_conv_reset_tail();
+      "conv_reset_tail_pair": test_conv_reset_tail_pair();
       "capture_reset":     test_capture_reset();
       "read_hold":         test_read_hold(1'b0);
       "read_hold_auto":    test_read_hold(1'b1);
