@@ -82,10 +82,12 @@ applicable:
 
 The net runs from a ``buf_4`` at x = 1,356 um to T1's ``din0[13]`` and to the ``buf_4`` in front of T0, about
 960 um, mostly on met3, and already carries four diodes beside T0's buffer. Its side-area ratio is 0.4% over.
-The flow's antenna repair does not take a net that has diodes (GRT-0243, "Unable to repair antennas on net
-with diodes"), so neither the router's loop nor the post-route round's two rounds changed it. The next
-layout needs a scripted repair for such a net in the post-route round (a further diode at the violating
-pin, or a buffer that splits the met3 run) before the round's last detailed route.
+It broke the rule in the detailed route of the round's second and last antenna pass, so no pass was left to
+repair it. The router's loop had left two other nets, T3's address bits 2 and 3, which the round's first pass
+repaired. After the run, repair_antennas on this frozen layout gave the net ten more diodes, so the flow's
+repair does take nets that carry diodes; its GRT-0243 warning in the second pass ("Unable to repair antennas
+on net with diodes", given where it finds that no diode helps) names no net. The next layout needs a pass that
+can still repair what the last pass's route breaks (run 36).
 
 .. list-table::
    :header-rows: 1

@@ -354,3 +354,11 @@ not reach.
      - 0, 6.76 m
      - 0 (router), drc and lvs pass
      - 0.979 (sign-off's cell area)
+   * - 36 (post-route round of fea537a on run 35's routed database, twelve threads; record 36)
+     - frozen layout: SIGNOFF PASS, 29 checks, every project check passing, the last antenna pass's seven diodes clearing run 35's met3 net: insertion 4.010 to 4.589 ns and skew 0.469 ns at ss, clock transition 120.57 ps at tt, 68.71 mW (clock 13.51), idle 9.39%, current density 0.893; ECO: SIGNOFF PASS, 30 checks, every project check passing: setup +0.073 ns, insertion 4.156 to 4.763 ns, skew 0.519 ns, clock transition 127.04 ps, 70.24 mW, spares unchanged, current density 0.908; not delivered (RTL before the ABORTS mend)
+     - +0.582 at sign-off
+     - 0 at sign-off
+     - +0.032 ff at sign-off
+     - 0, 6.76 m (run 35's global route)
+     - 0 (router), drc and lvs pass
+     - 0.979 (sign-off's cell area)
