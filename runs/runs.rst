@@ -362,3 +362,11 @@ not reach.
      - 0, 6.76 m (run 35's global route)
      - 0 (router), drc and lvs pass
      - 0.979 (sign-off's cell area)
+   * - 37 (layout of 17390cf with the ABORTS mend, twelve threads; record 37)
+     - frozen layout: SIGNOFF PASS, 29 checks, every project check passing, views read back; ECO: SIGNOFF FAIL, slack failed, one endpoint -0.0016 ns at ss (u_adapt lane 0 correlation); not delivered
+     - +0.505 at sign-off
+     - 0 at sign-off
+     - +0.012 ff at sign-off
+     - 0, 6.78 m
+     - 0 (router), drc and lvs pass
+     - see record

@@ -13,13 +13,16 @@ in `doc/`.
 
 ## Status
 
-The RTL at 2278040 mends five function bugs of release 1.3's RTL, each with a unit test that fails before the
+The RTL at 17390cf mends six function bugs of release 1.3's RTL, each with a unit test that fails before the
 mend (`make unit`): two aborts a few core cycles apart were lost in the converter crossing, an abort flushed
 the tail of the complete PPDU ahead of it, a converter reset in a PPDU's last ten samples went unreported, a
-capture still taking feedback survived a converter reset and held a correlation, and a read left the queue
-before it was sent. Its layout, run 35 (record 35-function-mends), is not signed off: the frozen layout
-misses sign-off's antenna check on one net, and the ECO was not taken to sign-off (Known misses). Until it
-is, release 1.3's databases are the delivered ones, and they do not have the mends.
+capture still taking feedback survived a converter reset and held a correlation, a read left the queue
+before it was sent (all five mended at 2278040), and a converter reset or FIFO fault that stopped a PPDU in
+its tail and the PPDU accepted behind it counted one in `ABORTS`. Its layout, run 37 (record
+37-abort-count-layout), passed sign-off on the frozen layout, but its kit-update ECO misses setup by 0.0016 ns
+on one endpoint (Known misses). Run 36 (record 36-antenna-rounds) signed off both databases of 2278040, which
+lacks the `ABORTS` mend. Until a layout of 17390cf passes on both databases, release 1.3's databases are the
+delivered ones, and they do not have the mends.
 
 Release 1.3 (7a6ecaa) is the delivered release. Its release run (run 34, record 34-release-1.3), one `make
 signoff SIGNOFF_ARGS=--record` on a clean clone at twelve threads, gave SIGNOFF PASS for the frozen layout
@@ -80,11 +83,10 @@ banned cells). SRAM timing rests on the kit's typical-only view and is an estima
 
 ## Known misses
 
-- The layout of 2278040 (run 35) fails sign-off's antenna check on one net, `u_dpd/net16416`, whose met3
-  side-area ratio at T0's input buffer is 3666.04 against 3651.92. The net already carries four diodes, and
-  the flow's antenna repair leaves nets with diodes alone. The ECO on that layout ran (setup +0.051 ns on its
-  own extraction) but was not signed off, and neither set of views was written. clk_core skew at ss on that
-  frozen layout is 0.469 ns, over the 0.45 ns aim.
+- The kit-update ECO of run 37 (RTL 17390cf) fails sign-off's slack check: setup at ss in the functional
+  mode misses by 0.0016 ns on one of 30,632 endpoints, `u_adapt/lane[0].correlation/b_real[9]` to `rr[64]`,
+  where the ECO's own timing read +0.037 ns. Its frozen layout passes (SIGNOFF PASS, 29 checks, every project
+  check). The ECO has not been repaired again yet.
 - clk_core skew at ss is 0.474 ns on the ECO database, over the 0.45 ns aim and within the 0.6 ns limit
   (0.448 ns on the frozen layout). The post-route round stops at its 20 lifts with 98 short leaves left.
 - The metal-only rehearsal (record 32) ran on run 29's and run 30's frozen layouts with the flow's extraction.
