@@ -266,7 +266,8 @@ pin-table:
 # estimate and the banned cells) to build/eco/kit. The ECO runs in a flow variant of its own under build/eco/flow:
 # the frozen layout is extracted with the updated rules in a session of its own, eco/eco.tcl replaces the banned
 # cells, repairs and routes incrementally, the routed result is extracted again and a second round of eco/eco.tcl
-# repairs what still misses, and the flow's report and GDS steps finish it with the updated kit.
+# repairs what still misses, a third round does the same on the second round's routed result, and the flow's report
+# and GDS steps finish it with the updated kit.
 # ECO_FROZEN_DB names the frozen routed layout and ECO_SYNTH its synthesized netlist. ECO_REPAIR takes full
 # (setup by resizing, hold, slew and capacitance) or hold (hold only).
 ECO_FROZEN_DB ?= $(FROZEN_DB)
@@ -281,7 +282,7 @@ ECO_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
     FLOW_VARIANT=eco TECH_LEF=$(ECO_KIT)/sky130_fd_sc_hd.tlef LAYER_PARASITICS_FILE=$(ECO_KIT)/setRC.tcl \
     RCX_RULES=$(ECO_KIT)/rcx_patterns.rules ECO_KIT=$(ECO_KIT)
 
-.PHONY: eco-kit eco eco-signoff eco-checks test-eco
+.PHONY: eco-kit eco eco-last-round eco-signoff eco-checks test-eco
 
 eco-kit:
 	$(PYTHON) eco/kit_update.py $(ECO_KIT)
@@ -300,7 +301,21 @@ eco: $(KIT) eco-kit
 	flow/access_retry.sh $(ECO_RESULTS)/6_3_eco_access_nets.txt \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_3_eco_@ATTEMPT@ \
 	    ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=2 \
-	    ECO_SOURCE=$(ECO_RESULTS)/6_1_eco.odb ECO_SPEF_NAME=6_2_routed ECO_RESULT=6_1_fill
+	    ECO_SOURCE=$(ECO_RESULTS)/6_1_eco.odb ECO_SPEF_NAME=6_2_routed ECO_RESULT=6_3_eco
+	$(MAKE) eco-last-round
+
+# The third round starts from the second round's routed database, which it leaves in place, so that it can be run
+# again on its own once the second round has been run.
+eco-last-round: $(KIT) eco-kit
+	test -s $(ECO_RESULTS)/6_3_eco.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.* $(ECO_RESULTS)/6_4_* $(ECO_RESULTS)/6_5_* $(ECO_RESULTS)/6_final.* \
+	    $(ECO_RESULTS)/6_report.*
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/extract_frozen.tcl RUN_LOG_NAME_STEM=6_4_extract \
+	    ECO_SOURCE=$(ECO_RESULTS)/6_3_eco.odb ECO_EXTRACT_NAME=6_4_routed
+	flow/access_retry.sh $(ECO_RESULTS)/6_5_eco_access_nets.txt \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_5_eco_@ATTEMPT@ \
+	    ECO_REPAIR=$(ECO_REPAIR) ECO_ROUND=3 \
+	    ECO_SOURCE=$(ECO_RESULTS)/6_3_eco.odb ECO_SPEF_NAME=6_4_routed ECO_RESULT=6_1_fill
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
 

@@ -34,9 +34,12 @@ if {$repair_mode ni {hold full}} {
     error "eco: ECO_REPAIR is $repair_mode; it takes hold or full"
 }
 set round $::env(ECO_ROUND)
-if {$round ni {1 2}} {
-    error "eco: ECO_ROUND is $round; it takes 1 (the kit update) or 2 (repair of the routed ECO layout)"
+if {$round ni {1 2 3}} {
+    error "eco: ECO_ROUND is $round; it takes 1 (the kit update), 2 or 3 (repair of the routed ECO layout)"
 }
+# Setup repair aims at this slack at the slow corner, since release 1.1's ECO ended at +0.003 ns at ss. A later
+# round leaves a routed ECO layout as it is only when it reaches the same aim.
+set setup_aim 0.05
 
 # DESIGN
 source_env_var_if_exists PLATFORM_TCL
@@ -138,13 +141,16 @@ foreach net [$block getNets] {
 puts "eco: $spares spare cells and their tie nets held out of the repairs"
 
 # NOTHING LEFT TO REPAIR
-# The second round works on the routed ECO layout and its extracted parasitics. When that layout meets setup,
-# hold and the electrical limits, it stands as it is.
-if {$round == 2} {
-    set setup_met [expr {$repair_mode eq "hold" || [sta::worst_slack -max] >= 0}]
+# The second and third rounds work on the routed ECO layout and its extracted parasitics. When that layout reaches
+# the setup aim and meets hold and the electrical limits, it stands as it is. Routing again after a round's resizes
+# moves its slack: in run 37's ECO the second round sized the slow corner to +0.061 ns on the extracted wires, and
+# sign-off read the routed result at -0.0016 ns on one endpoint, so a third round repairs what the second one's
+# routing took back.
+if {$round >= 2} {
+    set setup_met [expr {$repair_mode eq "hold" || [sta::worst_slack -max] >= $setup_aim}]
     set hold_met [expr {[sta::worst_slack -min] >= 0}]
     if {$setup_met && $hold_met && [dict size [violator_nets $before_report]] == 0} {
-        puts "eco: the routed ECO layout needs no second repair round"
+        puts "eco: the routed ECO layout needs no repair in round $round"
         if {[llength [get_ports -quiet scan_en]] > 0} {
             unset_path_exceptions -setup -from [get_ports scan_en]
         }
@@ -290,9 +296,8 @@ rename design_is_routed design_is_routed_check
 proc design_is_routed {args} {
     return 0
 }
-# The repair aims at 0.05 ns of setup, since release 1.1's ECO ended at +0.003 ns at ss.
 if {$repair_mode eq "full"} {
-    log_cmd repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal \
+    log_cmd repair_timing -setup -setup_margin $setup_aim -sequence "sizeup,swap" -skip_buffer_removal \
         -skip_gate_cloning -repair_tns $::env(TNS_END_PERCENT) -verbose
     report_eco_figures sized
 }
@@ -387,9 +392,9 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set pins [net_pins $net]
     set changed [expr {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins}]
-    # The second round also routes again every net that still broke a limit, since those are mostly detours
+    # The later rounds also route again every net that still broke a limit, since those are mostly detours
     # that the first round's congestion forced.
-    if {$round == 2 && [dict exists $repair_nets [$net getName]]} {
+    if {$round >= 2 && [dict exists $repair_nets [$net getName]]} {
         set changed 1
     }
     if {!$changed} {
