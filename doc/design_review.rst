@@ -337,7 +337,8 @@ a case that the records show neither way, and which needs the run in its last co
 The last column now gives run 25's figures, the release run of release 1.2 (record 25), for both its frozen
 layout and its kit-update ECO. Open items after it: C1 for the 0.45 ns aim, C7 for the macro checks' margin,
 and C12. Rows that release 1.3 changed end with run 34's figures, the release run of release 1.3 (record 34),
-after which only C1's aim stays open, on the ECO database.
+after which only C1's aim stays open, on the ECO database. Release 1.4's figures (runs 37 and 38, record 38)
+follow them where that release measured the row.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +367,9 @@ after which only C1's aim stays open, on the ECO database.
        estimate. The clock-skew check on sign-off's extraction: frozen 0.490 / 0.265 / 0.184 ns at ss / tt / ff,
        0.527 / 0.285 / 0.192 ns on the ECO. Within 0.6 ns on both; the 0.45 ns aim is missed at ss, so the item stays open for
        the aim. Run 34 (record 34): 0.448 / 0.264 / 0.167 ns on the frozen layout, inside the aim, and
-       0.474 / 0.276 / 0.175 ns on the ECO, over the aim at ss by 24 ps; open for the aim on the ECO
+       0.474 / 0.276 / 0.175 ns on the ECO, over the aim at ss by 24 ps; open for the aim on the ECO.
+       Release 1.4 (record 38): 0.440 / 0.264 / 0.176 ns on run 37's frozen layout and 0.472 / 0.282 /
+       0.185 ns on run 38's ECO, over the aim at ss by 22 ps; open for the aim on the ECO
    * - C2
      - Insertion delay. The limit is 5.0 ns at ss on sign-off's extraction, for the frozen layout and the ECO
        alike. The tree is built to a latest sink of about 5.0 ns on placement, and run 23 read 5.136 ns. The
@@ -381,7 +384,8 @@ after which only C1's aim stays open, on the ECO database.
      - Run 25 (record 25), the clock-skew check's insertion bound: 4.289 to 4.844 ns at ss on the frozen layout,
        4.451 to 4.998 ns on the ECO, within 5.0 ns; the rows in the list of open items were removed for the release run.
        Run 34 (record 34): 4.109 to 4.656 ns frozen and 4.271 to 4.807 ns on the ECO, within release 1.3's 4.95 ns
-       for the ECO. Covered
+       for the ECO. Release 1.4 (record 38): 4.098 to 4.538 ns frozen (run 37) and 4.219 to 4.691 ns on the ECO
+       (run 38). Covered
    * - C3
      - Idle power. Run 21's frozen layout read 8.651 mW in idle against 65.630 mW at full load (standard cells,
        tt, 13.18%). If full load falls by the 9 mW that the new tree saves, the limit becomes 15% of 56.63 mW,
@@ -456,7 +460,8 @@ after which only C1's aim stays open, on the ECO database.
        budget section now derives a derate of 2.6 on the macros' setup checks at every corner, which the SDC
        applies, and states the hold margin.
        Run 34 (record 34), sign-off's slack at the SRAM inputs: setup +7.568 ns at ss and hold +0.177 ns at ff
-       on the frozen layout, +7.339 ns and +0.180 ns on the ECO. Covered
+       on the frozen layout, +7.339 ns and +0.180 ns on the ECO. Release 1.4 (record 38): +7.535 ns and
+       +0.162 ns on run 37's frozen layout, +7.278 ns and +0.160 ns on run 38's ECO. Covered
    * - C8
      - Scan with cloned gates. CI's scan flush runs on the placed database, before the tree, so it never sees a
        clone, and the flush of the final netlist runs only in ``make signoff``. Each clone takes its original's
@@ -527,7 +532,8 @@ after which only C1's aim stays open, on the ECO database.
        ``scripts/current_density.sh`` checks every supply wire and via, every clock net and the 200 signal nets
        with the most switched charge in ``make signoff``, with its test on bad inputs. Run 34 (record 34):
        worst 0.889 (supply via4), 0.718 (clock trunk, met2 RMS) and 0.238 (signal) on the frozen layout,
-       0.904, 0.737 and 0.283 on the ECO. Covered
+       0.904, 0.737 and 0.283 on the ECO. Release 1.4 (record 38): 0.892, 0.707 and 0.222 on run 37's frozen
+       layout, 0.907, 0.732 and 0.235 on run 38's ECO. Covered
    * - C13
      - Converter clock. ``clk_conv`` gets the same regions, clones, pads and leaf sizes against its own
        reference, and the post-route round leaves it alone. The crossings are bounded without clock latency,

@@ -38,8 +38,8 @@ over a long PPDU (Design review, R5). A FIFO underflow or overflow aborts the PP
 (Moire-DPD interface, Registers). SoC jitter must fit within the uncertainties in the table.
 
 The timing models give the insertion delay from each clock pin to the registers as their clock tree path arcs
-(rising edge, release 1.3's frozen views of run 34, without the sign-off derate; release 1.2's ``clk_core``
-arcs were 4.01 to 4.54 ns at ss, release 1.1's 7.37 to 8.09 ns):
+(rising edge, release 1.4's frozen views of run 37, without the sign-off derate; release 1.3's ``clk_core``
+arcs were 3.84 to 4.36 ns at ss, release 1.2's 4.01 to 4.54 ns):
 
 .. list-table::
    :header-rows: 1
@@ -50,23 +50,24 @@ arcs were 4.01 to 4.54 ns at ss, release 1.1's 7.37 to 8.09 ns):
      - ``clk_conv`` earliest
      - ``clk_conv`` latest
    * - ss_100C_1v60
-     - 3.84 ns
-     - 4.36 ns
-     - 1.87 ns
-     - 2.16 ns
+     - 3.83 ns
+     - 4.24 ns
+     - 2.12 ns
+     - 2.29 ns
    * - tt_025C_1v80
      - 2.14 ns
-     - 2.44 ns
-     - 1.04 ns
-     - 1.21 ns
+     - 2.39 ns
+     - 1.17 ns
+     - 1.30 ns
    * - ff_n40C_1v95
      - 1.41 ns
-     - 1.60 ns
-     - 0.70 ns
-     - 0.81 ns
+     - 1.58 ns
+     - 0.78 ns
+     - 0.87 ns
 
 With sign-off's derate and the SRAM clock pins counted, the project's clock-skew check reads ``clk_core`` at
-4.109 to 4.656 ns at ss on the frozen layout and 4.271 to 4.807 ns on the ECO database (record 34).
+4.098 to 4.538 ns at ss on the frozen layout (run 37) and 4.219 to 4.691 ns on the ECO database (run 38; record
+38-release-1.4).
 
 The SoC registers on the encoder and status streams must therefore be clocked late by about this insertion
 delay, or the SoC must time the streams with the timing models, which include it. The port budgets below
@@ -125,11 +126,11 @@ pairs.
 
 Every supply wire and via is held to the technology LEF's DC current limit with the currents of sign-off's IR
 analysis (Moire-DPD transmit baseband, Current density), and the clock nets and the 200 signal nets that
-switch the most charge to the DC and RMS limits. On release 1.3's databases (run 34, record 34) the worst supply figure is 0.889 of
-the limit on the frozen layout and 0.904 on the ECO, both on the two-cut via4 array from the met5 strap at
-y = 713.08 um to CX's supply ring (release 1.2's run 25: 0.893 and 0.908). The clock trunk
-``clknet_3_5_0_clk_core_port`` reads 0.718 and 0.737 of met2's RMS limit, and the worst signal net 0.238 and
-0.283. The figures hold for the feed at the strap ends that is required above.
+switch the most charge to the DC and RMS limits. On release 1.4's databases (record 38-release-1.4) the worst
+supply figure is 0.892 of the limit on the frozen layout (run 37) and 0.907 on the ECO (run 38), both on the
+two-cut via4 array from the met5 strap at y = 713.08 um to CX's supply ring (release 1.3's run 34: 0.889 and
+0.904). The worst clock wire reads 0.707 and 0.732 of met2's RMS limit, and the worst signal net 0.222 and
+0.235. The figures hold for the feed at the strap ends that is required above.
 
 Pins
 ----
@@ -139,7 +140,8 @@ edges carry only the supply straps. The order follows the floorplan (Moire-DPD t
 Floorplan): scan and test controls, the encoder stream, ``clk_core`` and ``rst_core_n`` and the status stream
 on the north edge, the observation inputs, chain 8, ``clk_conv`` and ``rst_conv_n`` and the DAC outputs on the
 south edge. The tables are generated from run 17's frozen database by ``scripts/pin_table.tcl``
-(``make pin-table``) and are not edited by hand; they came out the same as from run 13's database.
+(``make pin-table``) and are not edited by hand; they came out the same from run 37's frozen database
+(release 1.4).
 Positions are the pin centres in um from the block's lower left corner.
 
 .. include:: integration_pins.rst
@@ -191,17 +193,17 @@ reference pin), not from the clock pin.
 The budgets assume a ``sky130_fd_sc_hd__buf_4`` driving each input, 10 fF on each output and at most 1.0 ns
 of transition on any net.
 
-On release 1.3's frozen layout (run 34) the mean ``clk_core`` arrival at the port registers is 4.187 ns at ss,
-2.341 ns at tt and 1.542 ns at ff, and ``clk_conv``'s 2.050, 1.139 and 0.761 ns. Every port register lies
-within 0.104 ns of its clock's mean at ss (``clk_core``; 0.174 ns for ``clk_conv``), against sign-off's 0.5 ns
-port-skew limit for ``clk_core`` in the functional mode (record 34; release 1.2's mean was 4.365 ns at ss,
-release 1.1's 7.88 ns).
+On release 1.4's frozen layout (run 37) the mean ``clk_core`` arrival at the port registers is 4.084 ns at ss,
+2.282 ns at tt and 1.508 ns at ff, and ``clk_conv``'s 2.262, 1.253 and 0.836 ns. Every port register lies
+within 0.154 ns of its clock's mean at ss (``clk_core``; 0.101 ns for ``clk_conv``), against sign-off's 0.5 ns
+port-skew limit for ``clk_core`` in the functional mode (record 38-release-1.4; release 1.3's mean was
+4.187 ns at ss).
 
 Scan
 ----
 
-Full scan with nine chains, none of which mixes clocks. Chain lengths are from the scan flush of run 17's frozen
-netlist (``scripts/scan_flush.sh``, every chain flushed in 1,922 shift cycles, none inverting):
+Full scan with nine chains, none of which mixes clocks. Chain lengths are from the scan flush of run 37's frozen
+netlist (``scripts/scan_flush.sh``, every chain flushed in 1,924 shift cycles, none inverting):
 
 .. list-table::
    :header-rows: 1
@@ -213,11 +215,11 @@ netlist (``scripts/scan_flush.sh``, every chain flushed in 1,922 shift cycles, n
    * - 0 to 7
      - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``, north
      - ``clk_core``
-     - 1,841 (1,842 on chain 0)
+     - 1,844 (1,843 on chains 2, 5 and 7)
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``, south
      - ``clk_conv``
-     - 289
+     - 291
 
 ``scan_en`` high selects every flop's scan input and opens every clock gate through its test enable.
 ``test_mode`` high bypasses both reset synchronizers. Sign-off times the functional mode and shift (both
@@ -274,19 +276,19 @@ the channel mouths.
      - 335.7 um (a repair buffer beside T1)
      - 0 of 319
      - 541.8 um
-   * - Run 34's frozen layout (release 1.3; 179 islands, the list in the flow; run 30's read the same)
-     - 0 of 100,896
-     - 143.5 um
-     - 0 of 456
-     - 547.3 um
-   * - Run 34's ECO database (release 1.3)
-     - 0 of 100,919
-     - 143.5 um
-     - 0 of 460
-     - 547.3 um
+   * - Run 37's frozen layout (release 1.4; 179 islands, the list in the flow)
+     - 0 of 100,757
+     - 143.6 um
+     - 0 of 593
+     - 548.6 um
+   * - Run 38's ECO database (release 1.4)
+     - 0 of 100,820
+     - 143.6 um
+     - 0 of 597
+     - 548.6 um
 
-The tables are generated by ``scripts/spare_table.tcl`` (``make spare-table``) from run 34's frozen layout,
-release 1.3's (the same as run 30's). The ECO of run 34 left every spare as frozen. Positions
+The tables are generated by ``scripts/spare_table.tcl`` (``make spare-table``) from run 37's frozen layout,
+release 1.4's. The ECO of run 38 left every spare as frozen. Positions
 are the cells' lower left corners in um. Nearest units are the two top-level units with the most cells within
 150 um of the island centre (``top`` counts the cells outside the units, such as port buffers).
 
@@ -367,8 +369,9 @@ Two sets are delivered, one for each kit:
 
 The ECO keeps pins, SRAM placement and the power grid exactly as frozen, so both abstracts have the same
 pins. Its SPEF and timing models hold only with the updated kit. The cells' Liberty is the same in both kits.
-On run 17's frozen database the set was built and read back in 441 s on two threads (20 files, 0.59 GB, most of
-it GDS and SPEF); the check passed on all 144 port bits, as it did on run 21's.
+On run 37's frozen database the set was built and read back in 747 s on two threads (21 files, 0.59 GB, most of
+it GDS and SPEF); the check passed on all 144 port bits. On run 38's ECO database the set took 1,334 s beside the
+ECO's sign-off, and the check passed on all 144 port bits.
 
 Power
 -----
@@ -380,31 +383,27 @@ Power
      - Value
      - Source
    * - Block in the workload, SRAMs included
-     - 68.38 mW (clock 13.18 mW, SRAMs 33.65 mW); release 1.2: 69.13 mW (clock 13.93 mW)
-     - run 34 frozen sign-off, power check, tt
+     - 68.54 mW (clock 13.29 mW, SRAMs 33.65 mW); release 1.3: 68.38 mW (clock 13.18 mW)
+     - run 37 frozen sign-off, power check, tt
    * - Standard cells in the workload
-     - 48.82 mW; release 1.2: 49.60 mW
-     - run 34 frozen, ``scripts/idle_power.sh``, tt with extracted parasitics
+     - 48.89 mW; release 1.3: 48.82 mW
+     - run 37 frozen, ``scripts/idle_power.sh``, tt with extracted parasitics
    * - Standard cells in idle (no PPDU, no adaptation, both clocks running)
-     - 4.44 mW, 9.09% of full load (limit 15%); release 1.2: 4.94 mW, 9.96%
-     - run 34 frozen, ``scripts/idle_power.sh``
+     - 4.59 mW, 9.38% of full load (limit 15%); release 1.3: 4.44 mW, 9.09%
+     - run 37 frozen, ``scripts/idle_power.sh``
    * - Each SRAM
-     - its typical view's power plus 3 mW (estimate), 3.6 to 7.4 mW each in run 25's IR analysis (not read again for run 34)
+     - its typical view's power plus 3 mW (estimate), 3.6 to 7.4 mW each in run 25's IR analysis (not read again since)
      - sign-off's power check, with the specification's 3 mW added to each macro
 
 Delivered databases
 -------------------
 
-Both come from run 34, release 1.3's ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 7a6ecaa
-(record 34-release-1.3). Release 1.2's databases (run 25, 69f1aa2) stay buildable from that commit; their
-figures are in record 25-release-1.2, and release 1.1's (run 21, abb9182) in record 21-release-1.1.
-
-These databases hold the RTL of 0d1b023. The interface document and the plan describe the RTL of 2278040,
-which differs from it in five rules: a PPDU is in flight until its last DAC sample, an abort flushes only the
-aborted PPDU's words and reaches the converter side however close it follows another, a converter reset
-cancels a running capture, and a read keeps its queue entry until it has been sent. Release 1.3's databases
-break each of these rules on the inputs of the unit tests (``make unit``). The layout of 2278040 (record 35)
-has not passed sign-off yet, so no database with these rules is delivered.
+The frozen database comes from run 37 (``make layout``, ``make signoff-run SIGNOFF_ARGS=--record`` and
+``make views`` on a clean clone of 17390cf) and the ECO database from run 38 (the kit-update ECO of 2a4f653 on
+run 37's frozen layout, its sign-off with ``--record`` and its views), together release 1.4 (record
+38-release-1.4). The interface document and the plan describe their RTL. Release 1.3's databases (run 34,
+7a6ecaa) stay buildable from that commit and hold the RTL of 0d1b023, which breaks six of those rules on the
+inputs of the unit tests (``make unit``); their figures are in record 34-release-1.3.
 
 .. list-table::
    :header-rows: 1
@@ -416,35 +415,35 @@ has not passed sign-off yet, so no database with these rules is delivered.
      - SIGNOFF PASS (29 checks)
      - SIGNOFF PASS (30 checks)
    * - Setup WNS at ss, hold WNS at ff
-     - +0.314 ns, +0.020 ns
-     - +0.059 ns, +0.055 ns
+     - +0.505 ns, +0.012 ns
+     - +0.059 ns, +0.050 ns
    * - Slew pins over 1.0 ns at ss
      - 0
      - 0
    * - ``clk_core`` insertion delay at ss (limit 5.0 ns; ECO 4.95 ns)
-     - 4.109 to 4.656 ns
-     - 4.271 to 4.807 ns
+     - 4.098 to 4.538 ns
+     - 4.219 to 4.691 ns
    * - ``clk_core`` skew at ss (limit 0.6 ns, aim 0.45 ns)
-     - 0.448 ns
-     - 0.474 ns
+     - 0.440 ns
+     - 0.472 ns
    * - Clock transition at the registers, tt (limit 150 ps; ECO 145 ps)
-     - 128.89 ps
-     - 140.87 ps
+     - 114.63 ps
+     - 122.64 ps
    * - Idle power against full load
-     - 9.09%
-     - 8.90%
+     - 9.38%
+     - 9.20%
    * - Power at full load (tt)
-     - 68.38 mW
-     - 69.90 mW
+     - 68.54 mW
+     - 70.07 mW
    * - Current density, worst ratio to the limit
-     - 0.889
-     - 0.904
+     - 0.892
+     - 0.907
    * - Spare cells
      - 179 islands, 4,117 cells
      - all 4,117 as frozen
    * - Static IR drop, worst
-     - 4.43 mV
-     - 4.60 mV
+     - 4.36 mV
+     - 4.53 mV
    * - Views built and read back
      - ``make views``: check passed on 144 port bits
      - ``make views-eco``: check passed on 144 port bits
@@ -452,21 +451,22 @@ has not passed sign-off yet, so no database with these rules is delivered.
 Known misses and estimates
 --------------------------
 
-- The updated kit's 12% more capacitance on met1 to met3 adds 0.151 ns to the ``clk_core`` tree at ss and
-  12 ps to the clock transition at tt (record 34); the tree stage aims low enough that the ECO database ends at
-  4.807 ns and 140.87 ps, inside release 1.3's ECO margins of 4.95 ns and 145 ps.
-- ``clk_core`` skew at ss is 0.474 ns on the ECO database, over the 0.45 ns aim and within the 0.6 ns limit
-  (0.448 ns on the frozen database). The tree is balanced on placement parasitics when it is built, and after
-  routing on the extracted arrivals by 20 lift buffers, which stopped with 98 short leaves left (record 34).
+- The updated kit's 12% more capacitance on met1 to met3 adds 0.153 ns to the ``clk_core`` tree at ss and
+  8.01 ps to the clock transition at tt (runs 37 and 38); the ECO database ends at 4.691 ns and
+  122.64 ps, inside the ECO margins of 4.95 ns and 145 ps.
+- ``clk_core`` skew at ss is 0.472 ns on the ECO database, over the 0.45 ns aim and within the 0.6 ns limit
+  (0.440 ns on the frozen database). The tree is balanced on placement parasitics when it is built, and after
+  routing on the extracted arrivals by 20 lift buffers, which stopped with 53 short leaves left (record 37).
   The port budgets count from the mean arrival at the registers.
-- The tree stage puts 247 clock pads in (``clkbuf_2`` and ``clkbuf_1``, at most two in series; 1,054 in
-  release 1.2), part of the 13.18 mW of the clock network at full load (run 34).
-- In release 1.1 the clock trees were 8.12 to 8.57 ns long at ss, and 874 lift buffers after routing raised
-  the clock network's power at full load to 24.99 mW (record 21); release 1.2 takes both away.
-- In release 1.1 one mutant survived: ``product_valid`` stuck at 1 in the IFFT's product stage. On release
-  1.2's RTL the same mutant is proved equivalent by the mutation check, and the draw leaves no survivor
-  (100% of all mutants and of the control set).
-- The block has 87,310 cells after synthesis, 2.3 times the specification's estimate of about 38,000, and the
+- The tree stage puts 221 clock pads in (all ``clkbuf_2`` in run 37's frozen database; 247 in release 1.3),
+  part of the 13.29 mW of the clock network at full load (run 37).
+- One mutant of sign-off's draw survives the locked bench: ``abort_toggle`` stuck at 0 in its update in the
+  converter FIFO (96.67% of all mutants caught, 100% of the control set). The project's ``crossing_tb`` fails
+  on that change at all twelve converter phases.
+- The ECO's setup repair reads its own extraction, which agreed with sign-off within 2 ps on routed wires in
+  run 38, but routing again after a round's resizes moves slack: run 37's second round read +0.061 ns before
+  routing and sign-off -0.0016 ns after it, and the third round mended that endpoint (record 38-release-1.4).
+- The block has 87,312 cells after synthesis, 2.3 times the specification's estimate of about 38,000, and the
   lock's planned size of 76,000 cells is twice that estimate. The plan gives the cause (Moire-DPD transmit
   baseband, Units and data flow).
 - The SRAMs have only a typical view, which stands in at every corner with a 10% derate in sign-off. SRAM
@@ -476,8 +476,8 @@ Known misses and estimates
   drop alike.
 - The SRAMs' setup requirement is derated by 2.6 at every corner, the kit's flops' largest ratio of ss to
   typical setup. Their hold requirement (-0.056 ns) is not derated: the worst hold slack at an SRAM input at ff
-  was 0.177 ns on run 34's frozen layout and 0.180 ns on its ECO (0.145 and 0.136 ns in release 1.2), against
-  the 0.056 ns that a hold requirement of zero would take.
+  was 0.162 ns on run 37's frozen layout and 0.160 ns on run 38's ECO (0.177 and 0.180 ns in release
+  1.3), against the 0.056 ns that a hold requirement of zero would take.
 - Idle and workload power of the standard cells are measured at the typical corner from the bench's activity.
-- The views of both sets were written by ``make views`` and ``make views-eco`` from run 34's databases, inside
-  ``make signoff``; they stay under ``build/`` and are not committed.
+- The views of both sets were written by ``make views`` and ``make views-eco`` from run 37's and run 38's
+  databases; they stay under ``build/`` and are not committed.

@@ -1,5 +1,5 @@
 Layout of 17390cf: frozen layout signed off, ECO misses setup by 1.6 ps
-======================================================================
+=======================================================================
 
 Run 37 laid out the RTL of 17390cf (the five function mends of 2278040 and the ``ABORTS`` mend) with the
 post-route round of fea537a, on a clean clone at the pinned twelve threads: ``make layout`` from 17:36 to
@@ -50,6 +50,7 @@ lane as the ECO setup miss of run 27. The ECO's own timing on its extraction wit
 What was not run
 ----------------
 
-The ECO was not repaired again, so run 37's databases are not delivered and release 1.3's stay the
-delivered ones. ``runs/signoff.csv`` was not taken from this run. The figures of the ECO's project checks
-were not read into this record.
+This run did not repair the ECO again; ``runs/signoff.csv`` took its frozen rows only with record 38. The
+figures of the ECO's project checks were not read into this record. Run 38 (record 38-release-1.4) repaired
+the ECO with a third round on this run's second-round database; run 37's frozen layout and run 38's ECO
+database are release 1.4.

@@ -370,3 +370,11 @@ not reach.
      - 0, 6.78 m
      - 0 (router), drc and lvs pass
      - see record
+   * - 38 (ECO's third round, 2a4f653, on run 37's ECO; record 38-release-1.4, release 1.4)
+     - ECO: SIGNOFF PASS, 30 checks, every project check passing, views read back; with run 37's frozen layout, release 1.4: setup +0.059 ns, hold +0.050 ns at ff, insertion 4.219 to 4.691 ns, skew 0.472 ns at ss, clock transition 122.64 ps at tt, 70.07 mW, spares unchanged, current density 0.907; a whole make eco at 2a4f653 wrote the same database
+     - +0.059 at sign-off
+     - 0 at sign-off
+     - +0.050 ff at sign-off
+     - as run 37
+     - 0 (router), drc and lvs pass
+     - 1.006 (sign-off's cell area)

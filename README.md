@@ -9,28 +9,32 @@ one flat level on sky130hd with seven SRAM macros, `clk_core` at 80 MHz and `clk
 specification (Moire-DPD transmit baseband), the interface, the design review and the integration notes are
 in `doc/`.
 
-![Frozen layout of release 1.3 (run 34) with the spare islands outlined: SRAMs blue, core scan flops yellow, converter flops pink](runs/34-frozen-layout.png)
+![Frozen layout of release 1.4 (run 37) with the spare islands outlined: SRAMs blue, core scan flops yellow, converter flops pink](runs/37-frozen-layout.png)
 
 ## Status
 
-The RTL at 17390cf mends six function bugs of release 1.3's RTL, each with a unit test that fails before the
-mend (`make unit`): two aborts a few core cycles apart were lost in the converter crossing, an abort flushed
-the tail of the complete PPDU ahead of it, a converter reset in a PPDU's last ten samples went unreported, a
-capture still taking feedback survived a converter reset and held a correlation, a read left the queue
-before it was sent (all five mended at 2278040), and a converter reset or FIFO fault that stopped a PPDU in
-its tail and the PPDU accepted behind it counted one in `ABORTS`. Its layout, run 37 (record
-37-abort-count-layout), passed sign-off on the frozen layout, but its kit-update ECO misses setup by 0.0016 ns
-on one endpoint (Known misses). Run 36 (record 36-antenna-rounds) signed off both databases of 2278040, which
-lacks the `ABORTS` mend. Until a layout of 17390cf passes on both databases, release 1.3's databases are the
-delivered ones, and they do not have the mends.
+Release 1.4 is the delivered release: release 1.3's flow with the RTL of 17390cf, the post-route round's
+antenna passes of fea537a and the ECO's third round of 2a4f653. Its frozen layout is run 37's, one `make
+layout`, `make signoff-run SIGNOFF_ARGS=--record` and `make views` on a clean clone of 17390cf at twelve
+threads: SIGNOFF PASS (moire_tx, 29 checks), every project check passing, views read back. Its kit-update ECO
+is run 38 on that frozen layout, at 2a4f653: `make eco-last-round` on run 37's second-round ECO database,
+then `make eco-signoff SIGNOFF_ARGS=--record` and `make views-eco`: SIGNOFF PASS (moire_tx_eco, 30 checks),
+every project check passing, views read back. A whole `make eco` from the frozen layout in a second clean
+clone of 2a4f653 wrote the same ECO database, byte for byte. `runs/signoff.csv` comes from runs 37 and 38
+(record 38-release-1.4).
 
-Release 1.3 (7a6ecaa) is the delivered release. Its release run (run 34, record 34-release-1.3), one `make
-signoff SIGNOFF_ARGS=--record` on a clean clone at twelve threads, gave SIGNOFF PASS for the frozen layout
-(moire_tx, 29 checks) and for the kit-update ECO (moire_tx_eco, 30 checks), with every project check passing
-on both databases, the new spare and current-density checks among them, and both sets of hand-off views read
-back; `runs/signoff.csv` comes from it. Release 1.2 (69f1aa2, run 25) stays buildable from that commit.
+The RTL of 17390cf mends six function bugs of release 1.3's RTL (0d1b023), each with a unit test that fails
+before the mend and passes after it (`make unit`): two aborts a few core cycles apart were lost in the
+converter crossing, an abort flushed the tail of the complete PPDU ahead of it, a converter reset in a PPDU's
+last ten samples went unreported, a capture still taking feedback survived a converter reset and held a
+correlation, a read left the queue before it was sent (all five mended at 2278040), and a converter reset or
+FIFO fault that stopped a PPDU in its tail and the PPDU accepted behind it counted one in `ABORTS` (17390cf).
+The post-route round ends with a pass of the project's own diodes beside each pin that still breaks an
+antenna rule (record 36). The ECO's third round repairs what the second round's routing takes back (run 37's
+second round read +0.061 ns before routing, sign-off -0.0016 ns after it).
 
-Release 1.3 keeps the function, the RTL (frozen at 0d1b023) and the locked bench, and adds:
+Release 1.3 (7a6ecaa, run 34, record 34-release-1.3) stays buildable from that commit and holds the RTL of
+0d1b023; release 1.2 (69f1aa2, run 25) from its own. Release 1.3 added to release 1.2:
 
 - Spare cells for metal-only changes (specification, Spare cells): 179 islands of 23 cells each (logic gates of
   drive 2, hold buffers, a clock buffer, two reset flops, two diodes, two tie cells) on a 140 um lattice over
@@ -40,7 +44,7 @@ Release 1.3 keeps the function, the RTL (frozen at 0d1b023) and the locked bench
   table of every spare is in the integration notes.
 - A current-density check (`scripts/current_density.sh`) on both databases: supply wires and vias with
   sign-off's IR currents, and clock nets and the 200 busiest signal nets with their switched charge, against
-  the technology LEF's DC and RMS limits. The kit update's LEF now carries the kit's cut resistances.
+  the technology LEF's DC and RMS limits. The kit update's LEF carries the kit's cut resistances.
 - The SRAMs' setup checks derated by 2.6 at every corner; their hold margin is stated in the specification.
 - A tree stage that aims at the ECO's margins (latest sink at most 4.95 ns at ss, clock transition at most
   145 ps at tt), with the kit update's cost taken from run 25 (record 26).
@@ -50,60 +54,67 @@ Release 1.3 keeps the function, the RTL (frozen at 0d1b023) and the locked bench
 - A scripted metal-only change with spares alone (`make spare-rehearsal`, record 32), and a list of used
   spares that the spare check leaves out of its tie-off item (`--used`).
 
-`tb/pending` is empty: every target of release 1.3 is met. What stays weak is under Known misses below.
+`tb/pending` is empty. What stays weak is under Known misses below.
 
 ## Targets and measured results
 
-Figures are at ss on sign-off's extraction unless the row says otherwise. Release 1.3's columns come from its
-release run, run 34 on 7a6ecaa (record 34-release-1.3), and release 1.2's from run 25 on 69f1aa2 (record
-25-release-1.2). The ECO runs on the frozen layout with the updated kit (met1 to met3 capacitance raised 12%,
-banned cells). SRAM timing rests on the kit's typical-only view and is an estimate.
+Figures are at ss on sign-off's extraction unless the row says otherwise. Release 1.4's frozen column comes
+from run 37 on 17390cf and its ECO column from run 38 on 2a4f653 (record 38-release-1.4); release 1.3's from
+its release run, run 34 on 7a6ecaa (record 34-release-1.3). The ECO runs on the frozen layout with the updated
+kit (met1 to met3 capacitance raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and
+is an estimate.
 
-| Target (the specification's limit) | Release 1.3 frozen | Release 1.3 ECO | Release 1.2 frozen | Release 1.2 ECO |
+| Target (the specification's limit) | Release 1.4 frozen (run 37) | Release 1.4 ECO (run 38) | Release 1.3 frozen (run 34) | Release 1.3 ECO (run 34) |
 |---|---|---|---|---|
-| Sign-off verdict and every project check | SIGNOFF PASS, 29 checks; every project check passes | SIGNOFF PASS, 30 checks; every project check passes | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | 179 islands, 4,117 cells (36,058 um2, 14.7 nW at tt), none banned, worst cell 143.5 um from an island (547.3 um in the channels) | all 4,117 spares unchanged from the frozen layout | none | none |
-| Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | 0.889 / 0.718 / 0.238 | 0.904 / 0.737 / 0.283 | 0.893 / 0.710 / 0.228 (run 25, checked later) | 0.908 / 0.734 / 0.241 (run 25, IR repeated with the kit's cut resistances) |
-| SRAM setup and hold: derated or margin stated, slack >= 0 | setup derated by 2.6, hold margin stated; worst SRAM input +7.568 ns setup at ss, +0.177 ns hold at ff | +7.339 ns setup, +0.180 ns hold | typical view, 0.145 ns hold slack at ff | 0.136 ns hold slack at ff |
-| clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | 4.109 to 4.656 ns | 4.271 to 4.807 ns | 4.289 to 4.844 ns | 4.451 to 4.998 ns |
-| Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | 128.89 ps | 140.87 ps | 135.93 ps | 147.38 ps |
-| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | 0.448 ns (sign-off 0.427) | 0.474 ns, over the aim (sign-off 0.451) | 0.490 ns | 0.527 ns |
-| Clock-network power, tt, full load: <= 16.0 mW | 13.18 mW | - | 13.93 mW | - |
-| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO | 68.38 mW | 69.90 mW | 69.13 mW | 70.67 mW |
-| Standard-cell idle power against full load: <= 15% | 9.09% | 8.90% | 9.96% | 9.76% |
-| Hold-buffer area: < 8% of cell area | 0.04% | 0.04% | 0.09% | 0.11% |
-| Clock buffers added after routing: <= 20, each listed | 20 | 0 more | 20, one leaf resized | 0 |
-| Setup, func and shift: >= 0, ECO toward +0.05 ns | +0.314 ns | +0.059 ns | +0.565 ns | +0.069 ns |
-| Hold, every corner: >= 0 | +0.020 ns at ff | +0.055 ns at ff | +0.015 ns at ff | +0.052 ns at ff |
-| Global routing: no overflow; detailed routing, DRC and LVS clean | 0 overflow (6.78 m), clean | clean | 0 overflow, clean | clean |
-| Static IR drop: <= 2% per rail | 4.43 mV | 4.60 mV | 4.32 mV | 4.36 mV |
+| Sign-off verdict and every project check | SIGNOFF PASS, 29 checks; every project check passes | SIGNOFF PASS, 30 checks; every project check passes | SIGNOFF PASS, 29 checks; every project check passes | SIGNOFF PASS, 30 checks; every project check passes |
+| Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | 179 islands, 4,117 cells (36,058 um2, 14.7 nW at tt), none banned, worst cell 143.6 um from an island (548.6 um in the channels) | all 4,117 spares unchanged from the frozen layout, none banned; worst cell 143.6 um | 179 islands, 4,117 cells, worst cell 143.5 um (547.3 um in the channels) | all 4,117 spares unchanged |
+| Current density: supply, clock and top 200 signal nets, worst ratio <= 1.0 | 0.892 / 0.707 / 0.222 | 0.907 / 0.732 / 0.235 | 0.889 / 0.718 / 0.238 | 0.904 / 0.737 / 0.283 |
+| SRAM setup and hold: derated or margin stated, slack >= 0 | setup derated by 2.6, hold margin stated; worst SRAM input +7.535 ns setup at ss, +0.162 ns hold at ff | +7.278 ns setup, +0.160 ns hold | +7.568 ns setup, +0.177 ns hold | +7.339 ns setup, +0.180 ns hold |
+| clk_core insertion delay at ss: <= 5.0 ns, ECO <= 4.95 ns | 4.098 to 4.538 ns | 4.219 to 4.691 ns | 4.109 to 4.656 ns | 4.271 to 4.807 ns |
+| Clock transition at the registers, tt: <= 150 ps, ECO <= 145 ps | 114.63 ps | 122.64 ps | 128.89 ps | 140.87 ps |
+| clk_core skew, every corner and mode: <= 0.6 ns, aim 0.45 | 0.440 ns (sign-off 0.419) | 0.472 ns, over the aim (sign-off 0.450) | 0.448 ns (sign-off 0.427) | 0.474 ns, over the aim (sign-off 0.451) |
+| Clock-network power, tt, full load: <= 16.0 mW | 13.29 mW | - | 13.18 mW | - |
+| Block power, tt, full load: <= 74.0 mW frozen, <= 76.0 mW ECO | 68.54 mW | 70.07 mW | 68.38 mW | 69.90 mW |
+| Standard-cell idle power against full load: <= 15% | 9.38% | 9.20% | 9.09% | 8.90% |
+| Hold-buffer area: < 8% of cell area | 0.06% | 0.08% | 0.04% | 0.04% |
+| Clock buffers added after routing: <= 20, each listed | 20 | 0 more | 20 | 0 more |
+| Setup, func and shift: >= 0, ECO toward +0.05 ns | +0.505 ns | +0.059 ns | +0.314 ns | +0.059 ns |
+| Hold, every corner: >= 0 | +0.012 ns at ff | +0.050 ns at ff | +0.020 ns at ff | +0.055 ns at ff |
+| Global routing: no overflow; detailed routing, DRC and LVS clean | 0 overflow (6.78 m), clean | clean | 0 overflow (6.78 m), clean | clean |
+| Static IR drop: <= 2% per rail | 4.36 mV | 4.53 mV | 4.43 mV | 4.60 mV |
 | Die area (locked goal): <= 5,373,100 um2 | 5,372,983 um2 | as frozen | 5,372,983 um2 | as frozen |
 | Hand-off views, read back | 144 port bits | 144 port bits | 144 port bits | 144 port bits |
-| Bench, coverage and mutants (locked bench) | pass; 99.56% / 99.04%; 100% / 100% | - | pass | - |
+| Bench, coverage and mutants (locked bench) | pass; 99.57% / 98.94%; 96.67% / 100% (one survivor, Known misses) | - | pass; 99.56% / 99.04%; 100% / 100% | - |
 
 ## Known misses
 
-- The kit-update ECO of run 37 (RTL 17390cf) fails sign-off's slack check: setup at ss in the functional
-  mode misses by 0.0016 ns on one of 30,632 endpoints, `u_adapt/lane[0].correlation/b_real[9]` to `rr[64]`,
-  where the ECO's own timing read +0.037 ns. Its frozen layout passes (SIGNOFF PASS, 29 checks, every project
-  check). The ECO has not been repaired again yet.
-- clk_core skew at ss is 0.474 ns on the ECO database, over the 0.45 ns aim and within the 0.6 ns limit
-  (0.448 ns on the frozen layout). The post-route round stops at its 20 lifts with 98 short leaves left.
+- clk_core skew at ss is 0.472 ns on the ECO database (sign-off's 0.450 ns), over the 0.45 ns aim and within
+  the 0.6 ns limit (0.440 ns on the frozen layout). The post-route round stops at its 20 lifts with 53 short
+  leaves left (record 37), and the updated kit adds 0.153 ns to the latest sink.
+- One mutant of sign-off's draw survives the locked bench on release 1.4's RTL: `abort_toggle` stuck at 0 in
+  its update in the converter FIFO (96.67% of all mutants caught, 100% of the control set, against 85% and
+  70%). The project's `crossing_tb` fails on that change at all twelve converter phases (record 35); the
+  locked bench passes with the flush gone, and it is not changed.
+- The ECO's repair reads its own extraction of the routed layout, which agreed with sign-off within 2 ps in
+  run 38, but a round's resizes are routed after its timing is read: the third round exists because run
+  37's second round lost 0.063 ns to that routing. A layout whose third round still misses needs another.
+- Release 1.4 was not made by one `make signoff SIGNOFF_ARGS=--record` on a clean clone of one commit: its
+  frozen layout and sign-off are run 37's at 17390cf, and its ECO is run 38's third round at 2a4f653 on run
+  37's second-round database. 2a4f653 changes only the ECO, and its whole `make eco` repeated run 38's ECO
+  database exactly, but the single release run of about eight hours was not made.
 - The metal-only rehearsal (record 32) ran on run 29's and run 30's frozen layouts with the flow's extraction.
   Sign-off was not run on the changed layouts, the new flag's function was not simulated, and only the new
   flop's paths were timed. On run 29's layout the new clock stub broke met3's antenna ratio at the island's
   `clkbuf_4` on its first route and took one of the island's two diodes. Sign-off's frozen check on base
   layers for such a change is not set up yet (design review P3 and P7).
-- Setup at ss is +0.314 ns on the frozen layout against +0.565 ns in release 1.2. The ECO's repair brings
-  the updated kit's -0.408 ns back to +0.059 ns by resizing alone, over two rounds.
 - The clock-skew check's test on bad inputs runs in CI on the tree stage's database, whose intact tree reads
   over the limits on placement parasitics, so there it shows only that the damaged items are caught.
 - The current-density check takes each SRAM's current at one node of its ring, as sign-off's IR analysis
   does, and checks only the 200 signal nets that switch the most charge.
 - The ECO's insertion-delay margin (4.95 ns) and clock-transition margin (145 ps) are release targets read
   from the figures; the clock-skew check and sign-off hold the ECO to the specification's 5.0 ns and 150 ps.
-- Both releases: the post-route round does not split clock leaves (records 17 and 19); the cause of DRT-1231 on
-  untouched nets is unknown, and such a round is run again (records 15, 17, 27 and 31); SRAM timing, power
+- Every release: the post-route round does not split clock leaves (records 17 and 19); the cause of DRT-1231
+  on untouched nets is unknown, and such a round is run again (records 15, 17, 27 and 31); SRAM timing, power
   and IR drop rest on a typical-only view; the cell count is 2.3 times the specification's estimate of 38,000.
 
 ## Test command
@@ -133,7 +144,8 @@ Every generated file goes to `build/`, which is never committed. The flow runs a
 | `make layout` | the frozen layout in `build/flow`: `make routed` (synthesis to detailed routing, with the project's global-route stage), then `make repair` (both corners extracted, then the post-route repair round into the `frozen` variant, with its GDS) |
 | `make signoff` | `make layout`, `signoff run signoff/moire_tx.toml` with the project's checks, the frozen views, `make eco`, `make eco-signoff` and the ECO's views; every step runs after a miss, and the target fails if any did |
 | `make signoff SIGNOFF_ARGS=--record` | the same, writing `runs/signoff.csv` |
-| `make eco` | the updated kit (`eco/kit_update.py`) and the ECO on the frozen layout, in `build/eco` |
+| `make eco` | the updated kit (`eco/kit_update.py`) and the ECO on the frozen layout in three rounds, in `build/eco` |
+| `make eco-last-round` | the ECO's third round, its report and GDS again, on the second round's database in `build/eco` |
 | `make eco-signoff` | `signoff run signoff/moire_tx_eco.toml` and the project's checks on the ECO database |
 | `make views`, `make views-eco` | the hand-off views of each database (GDS, LEF, Liberty, netlist, SPEF, SDC), read back |
 | `make project-checks`, `make eco-checks` | the project's checks alone, on the frozen or the ECO database |
@@ -164,12 +176,13 @@ STAGE_DB=DB openroad -no_init -exit scripts/gate_enable_slack.tcl
 
 ## RTL freeze
 
-The RTL of releases 1.2 and 1.3 is frozen at commit 0d1b023. Commit 2278040 changes it for the five function
-bugs under Status, each named with its cause in that commit's message. Its changes since release 1.1 (8a9c329) are one gate level
-(run 21's clock report), a gate of its own for the lane read's registers (review item B12) and gates on the
-free registers of the read engine, the parser, the mapper, the shaper and the IFFT (the idle-power limit
-against release 1.2's lower full load). From here an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL of release 1.4 is frozen at commit 17390cf. It changes the RTL of releases 1.2 and 1.3 (0d1b023) for
+the six function bugs under Status, at 2278040 for five and at 17390cf for the sixth, each named with its cause
+in its commit's message. The changes of 0d1b023 since release 1.1 (8a9c329) are one gate level (run 21's clock
+report), a gate of its own for the lane read's registers (review item B12) and gates on the free registers of
+the read engine, the parser, the mapper, the shaper and the IFFT (the idle-power limit against release 1.2's
+lower full load). From here an RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Tools
 
