@@ -338,7 +338,8 @@ The last column now gives run 25's figures, the release run of release 1.2 (reco
 layout and its kit-update ECO. Open items after it: C1 for the 0.45 ns aim, C7 for the macro checks' margin,
 and C12. Rows that release 1.3 changed end with run 34's figures, the release run of release 1.3 (record 34),
 after which only C1's aim stays open, on the ECO database. Release 1.4's figures (runs 37 and 38, record 38)
-follow them where that release measured the row.
+follow them where that release measured the row; its release run, run 39 (record 39-release-run), gave the same
+figures.
 
 .. list-table::
    :header-rows: 1

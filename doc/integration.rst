@@ -398,10 +398,12 @@ Power
 Delivered databases
 -------------------
 
-The frozen database comes from run 37 (``make layout``, ``make signoff-run SIGNOFF_ARGS=--record`` and
-``make views`` on a clean clone of 17390cf) and the ECO database from run 38 (the kit-update ECO of 2a4f653 on
-run 37's frozen layout, its sign-off with ``--record`` and its views), together release 1.4 (record
-38-release-1.4). The interface document and the plan describe their RTL. Release 1.3's databases (run 34,
+Release 1.4's databases come from its release run, run 39: one ``make signoff SIGNOFF_ARGS=--record`` on a
+clean clone of 1850a33 with an empty build folder, which built the frozen layout, its sign-off and views, the
+kit-update ECO on it, and the ECO's sign-off and views (record 39-release-run). Every figure of run 39 is the one
+of run 37 (the frozen layout, ``make layout``, ``make signoff-run SIGNOFF_ARGS=--record`` and ``make views`` on a
+clean clone of 17390cf) and run 38 (the ECO's third round of 2a4f653 on run 37's layout, its sign-off and views;
+record 38-release-1.4), which first made them; the figures below name those runs. The interface document and the plan describe their RTL. Release 1.3's databases (run 34,
 7a6ecaa) stay buildable from that commit and hold the RTL of 0d1b023, which breaks six of those rules on the
 inputs of the unit tests (``make unit``); their figures are in record 34-release-1.3.
 

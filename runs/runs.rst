@@ -378,3 +378,11 @@ not reach.
      - as run 37
      - 0 (router), drc and lvs pass
      - 1.006 (sign-off's cell area)
+   * - 39 (release run of 1850a33: one make signoff, twelve threads; record 39-release-run, release 1.4)
+     - frozen layout and ECO: SIGNOFF PASS, 29 and 30 checks, every project check passing on both, both sets of views read back; every figure equal to runs 37 and 38 and runs/signoff.csv rewritten unchanged
+     - +0.505 frozen, +0.059 ECO, at sign-off
+     - 0 at sign-off
+     - +0.012 frozen, +0.050 ECO, ff at sign-off
+     - 0, 6.78 m
+     - 0 (router), drc and lvs pass
+     - 0.980 frozen, 1.006 ECO (sign-off's cell area)

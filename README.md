@@ -14,14 +14,13 @@ in `doc/`.
 ## Status
 
 Release 1.4 is the delivered release: release 1.3's flow with the RTL of 17390cf, the post-route round's
-antenna passes of fea537a and the ECO's third round of 2a4f653. Its frozen layout is run 37's, one `make
-layout`, `make signoff-run SIGNOFF_ARGS=--record` and `make views` on a clean clone of 17390cf at twelve
-threads: SIGNOFF PASS (moire_tx, 29 checks), every project check passing, views read back. Its kit-update ECO
-is run 38 on that frozen layout, at 2a4f653: `make eco-last-round` on run 37's second-round ECO database,
-then `make eco-signoff SIGNOFF_ARGS=--record` and `make views-eco`: SIGNOFF PASS (moire_tx_eco, 30 checks),
-every project check passing, views read back. A whole `make eco` from the frozen layout in a second clean
-clone of 2a4f653 wrote the same ECO database, byte for byte. `runs/signoff.csv` comes from runs 37 and 38
-(record 38-release-1.4).
+antenna passes of fea537a and the ECO's third round of 2a4f653. Its release run is run 39: one `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of 1850a33 with an empty build folder, at twelve threads, from the RTL
+to both GDS files in 4 h 33 min: SIGNOFF PASS for the frozen layout (moire_tx, 29 checks) and for the
+kit-update ECO (moire_tx_eco, 30 checks), every project check passing on both databases, both sets of views
+read back (record 39-release-run). Every figure of run 39 is the one that runs 37 and 38 gave, which first
+made release 1.4's frozen layout (`make layout` and its sign-off at 17390cf) and its ECO (the third round at
+2a4f653, record 38-release-1.4), and `runs/signoff.csv`, written by run 39, is unchanged from theirs.
 
 The RTL of 17390cf mends six function bugs of release 1.3's RTL (0d1b023), each with a unit test that fails
 before the mend and passes after it (`make unit`): two aborts a few core cycles apart were lost in the
@@ -58,13 +57,14 @@ Release 1.3 (7a6ecaa, run 34, record 34-release-1.3) stays buildable from that c
 
 ## Targets and measured results
 
-Figures are at ss on sign-off's extraction unless the row says otherwise. Release 1.4's frozen column comes
-from run 37 on 17390cf and its ECO column from run 38 on 2a4f653 (record 38-release-1.4); release 1.3's from
-its release run, run 34 on 7a6ecaa (record 34-release-1.3). The ECO runs on the frozen layout with the updated
+Figures are at ss on sign-off's extraction unless the row says otherwise. Release 1.4's columns come from its
+release run, run 39 on 1850a33 (record 39-release-run), whose figures are those of run 37 (frozen, 17390cf) and
+run 38 (ECO, 2a4f653; record 38-release-1.4); release 1.3's from its release run, run 34 on 7a6ecaa (record
+34-release-1.3). The ECO runs on the frozen layout with the updated
 kit (met1 to met3 capacitance raised 12%, banned cells). SRAM timing rests on the kit's typical-only view and
 is an estimate.
 
-| Target (the specification's limit) | Release 1.4 frozen (run 37) | Release 1.4 ECO (run 38) | Release 1.3 frozen (run 34) | Release 1.3 ECO (run 34) |
+| Target (the specification's limit) | Release 1.4 frozen (runs 39 and 37) | Release 1.4 ECO (runs 39 and 38) | Release 1.3 frozen (run 34) | Release 1.3 ECO (run 34) |
 |---|---|---|---|---|
 | Sign-off verdict and every project check | SIGNOFF PASS, 29 checks; every project check passes | SIGNOFF PASS, 30 checks; every project check passes | SIGNOFF PASS, 29 checks; every project check passes | SIGNOFF PASS, 30 checks; every project check passes |
 | Spare cells: the specification's count and mix, reach, none banned, none changed by the ECO | 179 islands, 4,117 cells (36,058 um2, 14.7 nW at tt), none banned, worst cell 143.6 um from an island (548.6 um in the channels) | all 4,117 spares unchanged from the frozen layout, none banned; worst cell 143.6 um | 179 islands, 4,117 cells, worst cell 143.5 um (547.3 um in the channels) | all 4,117 spares unchanged |
@@ -98,10 +98,6 @@ is an estimate.
 - The ECO's repair reads its own extraction of the routed layout, which agreed with sign-off within 2 ps in
   run 38, but a round's resizes are routed after its timing is read: the third round exists because run
   37's second round lost 0.063 ns to that routing. A layout whose third round still misses needs another.
-- Release 1.4 was not made by one `make signoff SIGNOFF_ARGS=--record` on a clean clone of one commit: its
-  frozen layout and sign-off are run 37's at 17390cf, and its ECO is run 38's third round at 2a4f653 on run
-  37's second-round database. 2a4f653 changes only the ECO, and its whole `make eco` repeated run 38's ECO
-  database exactly, but the single release run of about eight hours was not made.
 - The metal-only rehearsal (record 32) ran on run 29's and run 30's frozen layouts with the flow's extraction.
   Sign-off was not run on the changed layouts, the new flag's function was not simulated, and only the new
   flop's paths were timed. On run 29's layout the new clock stub broke met3's antenna ratio at the island's
